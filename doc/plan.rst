@@ -1,0 +1,167 @@
+Petropolis-PWE specification
+============================
+
+Petropolis-PWE carries eight E1 or T1 lines as structured CESoPSN pseudowires over MPLS on one 100 Mb/s MII, with adaptive clock recovery for every port. It is one flat layout in IHP SG13G2 at 115 MHz. The chip top ``pwe_chip`` holds the 88-pad ring and the core ``pwe_core``. The behaviour at the pins and in the registers is given in the Petropolis-PWE interface document. This document gives the structure behind it: units, memories, clocks, resets, budgets and the floorplan.
+
+Data flow
+---------
+
+A line byte goes from ``line_rx`` into the assembly buffer. The packetizer reads it back as part of a packet and passes the packet through the transmit FIFO to ``mii_tx``. A received frame goes from ``mii_rx`` through the receive FIFO to the depacketizer, which writes its payload into the port's jitter buffer. ``line_tx`` plays it out. The recovery loop sits between the arrival events of the contexts and the eight NCOs.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Count
+     - Job
+   * - ``line_rx``
+     - 8
+     - E1/T1 deframer on the synchronized line inputs, timeslot byte staging, writes into the assembly buffer, frame-done events.
+   * - ``line_tx``
+     - 8
+     - 32-bit NCO, bit and frame timing, slot take, playout fetch, port register, shifter, idle pattern.
+   * - ``port_ctrl``
+     - 8
+     - Port state (idle, active, draining), the bounded drain, the port's clock request.
+   * - ``jitter_buffer``
+     - 8
+     - One 512x64 macro, arbiter in which the depacketizer write wins over the playout read.
+   * - ``asm_buffer``
+     - 1
+     - One 512x64 macro, round-robin arbiter over eight port writes and the packetizer read.
+   * - ``packetizer``
+     - 1
+     - Picks a ready pseudowire, builds the Ethernet header, label stack and control word, reads the payload, pads to 64 bytes, appends the FCS, one byte per cycle.
+   * - ``mii_tx``, ``mii_rx``
+     - 1 each
+     - MII framing in the PHY clock domains.
+   * - ``async_fifo``
+     - 2
+     - Transmit and receive FIFOs between ``clk`` and the MII clocks, 16 entries, Gray pointers, reset of both sides by request and acknowledge.
+   * - ``depacketizer``
+     - 1
+     - Header parse, label lookup, CRC-32 check, speculative jitter-buffer writes, header and commit requests, one byte per cycle.
+   * - ``pw_contexts``
+     - 1
+     - Pseudowire state in flops: transmit frame gathering and sequence numbers, receive lock, arrival bits, header and commit checks, slot takes, counters.
+   * - ``clock_recovery``
+     - 1
+     - Time-multiplexed loop: delay, window minimum, minima history in the 256x32 macro, PI filter on one shared three-stage multiply-accumulate.
+   * - ``spi_regs``
+     - 1
+     - SPI slave, every configuration register, status read mux, soft-reset and BIST requests.
+   * - ``mbist``
+     - 1
+     - March C- on all ten macros in parallel.
+   * - ``clock_control``
+     - 1
+     - Root clock gates and their enable flops.
+   * - wrappers
+     -
+     - ``sram_512x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``clock_mux``, ``pad_in``, ``pad_out`` and the supply pads.
+
+Unit interfaces
+---------------
+
+Each unit runs on its own gated branch of ``clk`` (port ``clk``) and has an active-low asynchronous reset ``rst_n`` that already includes its soft reset. A request into another unit holds ``valid`` and its payload until the cycle in which ``ready`` is high (a transfer). Per-port signals are packed arrays ``[7:0]`` indexed by port ``k-1``. Per-pseudowire signals are packed arrays ``[NUM_PW-1:0]``. ``PW_BITS`` is 4. Configuration reaches the units as plain wires from ``spi_regs``, and status and counters go back the same way, since a gated flop holds its value.
+
+Memory wrappers
+~~~~~~~~~~~~~~~
+
+``sram_512x64`` and ``sram_256x32`` have the same ports, with ``ADDR_BITS`` 9 or 8 and ``DATA_BITS`` 64 or 32. The macro instance inside is ``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``
+     - in
+     - Drives both A_CLK and A_BIST_CLK.
+   * - ``read``, ``write``
+     - in
+     - One functional access this cycle. A_MEN is asserted only when one of them is.
+   * - ``addr``, ``wdata``, ``wmask``
+     - in
+     - Address, write data and bit mask (1 writes the bit).
+   * - ``bist_en``
+     - in
+     - Selects the BIST port (A_BIST_EN). It must change only with one idle cycle on each side.
+   * - ``bist_read``, ``bist_write``, ``bist_addr``, ``bist_wdata``
+     - in
+     - BIST access, all mask bits set.
+   * - ``rdata``
+     - out
+     - DOUT registered with no logic before the register, loaded in the cycle after a read of either port. It is valid one cycle after the read's address cycle and holds until the next read.
+
+``A_DLY`` is tied to 1.
+
+Line port
+~~~~~~~~~
+
+Each port ``k`` is the generate block ``port[k-1]`` in ``pwe_core`` with instances ``u_port_ctrl``, ``u_line_rx``, ``u_line_tx`` and ``u_jitter_buffer`` (whose wrapper is ``u_sram``).
+
+``port_ctrl``: inputs ``provision``, ``soft_reset`` (the port's reset is running), ``rx_frame_boundary`` and ``tx_frame_boundary`` (one-cycle pulses), ``bist_active``. Outputs ``state[1:0]`` (0 idle, 1 active, 2 draining), ``rx_run``, ``tx_run``, ``accepting`` (active and not in reset), ``clock_request``.
+
+``line_rx``: inputs ``line_clk``, ``line_sync``, ``line_data`` (already synchronized into ``clk``), ``t1_mode``, ``run``. Assembly-buffer write request ``asm_valid``, ``asm_ready``, ``asm_addr[5:0]`` (ring frame ``[5:2]``, word ``[1:0]``), ``asm_lane[2:0]``, ``asm_data[7:0]``. Frame-done event ``frame_valid``, ``frame_ready``, ``frame_index[3:0]``. Status ``rx_los``, ``rx_lock``, pulse ``frame_boundary``.
+
+``line_tx``: inputs ``t1_mode``, ``run``, ``freq_word[31:0]``, ``idle_pattern[7:0]``, ``owned_mask[31:0]``. Outputs ``tx_clk``, ``tx_sync``, ``tx_data`` (registered). Slot take ``take_valid``, ``take_ready``, ``take_frame[15:0]``, and its answer ``take_done``, ``take_mask[31:0]`` (timeslots that arrived) one or more cycles after the transfer. Jitter-buffer read ``jb_valid``, ``jb_ready``, ``jb_addr[8:0]``, answer ``jb_rdata[63:0]`` valid in the cycle ``jb_rdata_valid``. Playout position ``play_frame[15:0]``, ``bit_index[7:0]``, ``nco_top[7:0]``. Status ``idle_frames[15:0]``, pulse ``frame_boundary``.
+
+``jitter_buffer``: write port ``wr_valid``, ``wr_ready``, ``wr_addr[8:0]``, ``wr_lane[2:0]``, ``wr_data[7:0]``. Read port ``rd_valid``, ``rd_ready``, ``rd_addr[8:0]``, ``rd_rdata[63:0]``, ``rd_rdata_valid``. BIST ``bist_en``, ``bist_read``, ``bist_write``, ``bist_addr[8:0]``, ``bist_wdata[63:0]``, ``bist_rdata[63:0]``. Functional ready is low while ``bist_active``.
+
+Assembly buffer and packetizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``asm_buffer`` (instance ``u_asm_buffer``, wrapper ``u_sram``): eight write ports with the ``line_rx`` signals as ``[7:0]`` arrays, one read port ``rd_valid``, ``rd_ready``, ``rd_addr[8:0]``, ``rd_rdata[63:0]``, ``rd_rdata_valid`` for the packetizer, and the BIST port as for ``jitter_buffer``. Word address is port ``[8:6]``, ring frame ``[5:2]``, word ``[1:0]``.
+
+``packetizer``: from the contexts ``tx_ready[NUM_PW]``, ``tx_first_frame[NUM_PW][3:0]``, ``tx_seq[NUM_PW][15:0]``, and the request ``sent_valid``, ``sent_ready``, ``sent_pw[3:0]`` when a packet has gone into the FIFO. Configuration ``pw_port``, ``pw_fpp_m1``, ``pw_ts_mask``, ``pw_tx_label``, ``local_mac[47:0]``, ``peer_mac[47:0]``, ``tunnel_label[19:0]``, ``tunnel_enable``, and for the control word ``port_l_bit[7:0]`` and ``pw_r_bit[NUM_PW]``. FIFO write ``txf_valid``, ``txf_ready``, ``txf_data[7:0]``, ``txf_last``. Counter ``tx_packets[15:0]``. ``bist_active`` holds it between packets.
+
+Receive path
+~~~~~~~~~~~~
+
+``mii_rx`` writes the receive FIFO with entries of data ``[7:0]``, ``last``, ``error`` and ``overflow``. A full FIFO ends the frame with an entry that has ``last``, ``error`` and ``overflow`` set, and the rest of the frame is dropped.
+
+``depacketizer``: FIFO read ``rxf_valid``, ``rxf_ready``, ``rxf_data[7:0]``, ``rxf_last``, ``rxf_error``, ``rxf_overflow``. Configuration ``local_mac``, ``pw_enable``, ``pw_rx_label``, ``pw_port``, ``pw_fpp_m1``, ``pw_ts_mask``, and ``port_accepting[7:0]``. Header request ``hdr_valid``, ``hdr_ready``, ``hdr_pw[3:0]``, ``hdr_seq[15:0]``, answer ``hdr_done``, ``hdr_status[1:0]`` (0 accept, 1 late, 2 too early, 3 duplicate), ``hdr_frame[15:0]``. Commit request ``cmt_valid``, ``cmt_ready``, ``cmt_pw[3:0]``, ``cmt_frame[15:0]``, ``cmt_abort`` (count the packet without committing), answer ``cmt_done``, ``cmt_ok``. Jitter-buffer writes as ``[7:0]`` arrays of the ``jitter_buffer`` write port. Counters ``rx_packets``, ``rx_fcs_errors``, ``rx_discards``, ``rx_overflows``, all ``[15:0]``. ``bist_active`` holds it between frames.
+
+``pw_contexts``: configuration ``pw_enable``, ``pw_port``, ``pw_fpp_m1``, ``pw_depth[NUM_PW][6:0]``, ``pw_ts_mask``, ``port_t1_mode``. Frame-done events from the eight ``line_rx`` as arrays. The packetizer signals above. Slot takes from the eight ``line_tx`` as arrays. The depacketizer's header and commit requests. Playout positions ``bit_index``, ``nco_top`` of every port. Arrival event to the loop ``arr_valid``, ``arr_ready``, ``arr_port[2:0]``, ``arr_pw[3:0]``, ``arr_frame_diff[15:0]`` (playout frame less the packet's first frame), ``arr_bit[7:0]``, ``arr_nco[7:0]``, taken at the header check. Outputs ``owned_mask[7:0][31:0]``, ``pw_locked``, ``pw_r_bit``, and the counters ``pw_tx_packets``, ``pw_rx_packets``, ``pw_rx_late``, ``pw_rx_duplicates``, each ``[NUM_PW][15:0]``. Input ``bist_clear`` (one cycle, held as a request) clears every arrival bit and unlocks every pseudowire, and ``port_reset[7:0]`` clears the arrival bits of that port's pseudowires. Header checks, commits and takes are done one at a time, so each sees the others' results.
+
+Recovery loop and BIST
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clock_recovery`` (instance ``u_clock_recovery``, history wrapper ``u_history``): the arrival event above, configuration ``loop_enable``, ``loop_source_pw``, ``loop_source_valid``, ``loop_window``, ``loop_history_len``, ``loop_kp``, ``loop_ki``, ``nco_nominal``, ``port_t1_mode``, ``pw_enable``, ``port_reset[7:0]``. Outputs ``freq_word[7:0][31:0]``, ``loop_locked[7:0]``, ``loop_holdover[7:0]``, ``clock_request``. BIST port of the history as for ``jitter_buffer``.
+
+``mbist``: ``start`` (one-cycle pulse), BIST ports of all ten wrappers, outputs ``active`` (opens every branch with a macro and holds functional requests), ``done``, ``fail``, ``result[9:0]``, and the one-cycle ``clear`` to the contexts.
+
+Clocks and power
+----------------
+
+``clk`` enters on the south edge. The root of its tree is at the core centre, and the root clock gates stand there: one per line port (receive and transmit together), one each for the packetizer with the assembly buffer, the depacketizer, the contexts, the recovery loop, the SPI registers, and BIST. Each root gate's enable comes straight from a flop clocked by the root, near the gate, with no logic after it. That flop samples the OR of the branch's requests, so a branch wakes within two cycles of a request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Branch
+     - Clocked while
+   * - port ``k``
+     - provisioned, draining, in soft reset, or BIST runs
+   * - packetizer
+     - any port is active, a packet is in progress, its soft reset runs, or BIST runs
+   * - depacketizer
+     - the receive FIFO is not empty, a frame is in progress, or its soft reset runs
+   * - contexts
+     - any port is active, any pseudowire is enabled, a request is waiting, or BIST runs
+   * - recovery loop
+     - any port's loop is enabled, an arrival event is waiting, its soft reset runs, or BIST runs
+   * - SPI registers
+     - an SPI transaction is in progress or a write is waiting
+   * - BIST
+     - BIST runs or a start is waiting
+
+Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk`` and every gate's test enable opens it, so scan has one clock. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end.

@@ -1,0 +1,14 @@
+// Input pad wrapper
+
+module pad_in (
+  inout  wire  pad,
+  output logic core
+);
+
+  (* keep *)
+  sg13g2_IOPadIn u_cell (
+    .pad (pad),
+    .p2c (core)
+  );
+
+endmodule

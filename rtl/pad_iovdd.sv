@@ -1,0 +1,8 @@
+// IOVdd supply pad wrapper
+
+module pad_iovdd ();
+
+  (* keep *)
+  sg13g2_IOPadIOVdd u_cell ();
+
+endmodule

@@ -1,0 +1,8 @@
+// IOVss supply pad wrapper
+
+module pad_iovss ();
+
+  (* keep *)
+  sg13g2_IOPadIOVss u_cell ();
+
+endmodule

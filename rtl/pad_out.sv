@@ -1,0 +1,15 @@
+// Output pad wrapper
+
+module pad_out (
+  input  logic core,
+  inout  wire  pad
+);
+
+  // 16 mA is the weakest driver that meets the line budget into 10 pF
+  (* keep *)
+  sg13g2_IOPadOut16mA u_cell (
+    .c2p (core),
+    .pad (pad)
+  );
+
+endmodule

@@ -1,0 +1,8 @@
+// Vdd supply pad wrapper
+
+module pad_vdd ();
+
+  (* keep *)
+  sg13g2_IOPadVdd u_cell ();
+
+endmodule

@@ -1,0 +1,8 @@
+// Vss supply pad wrapper
+
+module pad_vss ();
+
+  (* keep *)
+  sg13g2_IOPadVss u_cell ();
+
+endmodule
