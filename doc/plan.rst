@@ -165,3 +165,91 @@ Clocks and power
      - BIST runs or a start is waiting
 
 Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk`` and every gate's test enable opens it, so scan has one clock. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end.
+
+Memories
+--------
+
+All ten memories are the kit's single-port macros with BIST ports. DOUT arrives about 6.4 ns after the clock at the slow corner, so every wrapper registers it with no logic in front of the register, and BIST reads through the same register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Macro
+     - Count
+     - Use
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 8
+     - Jitter buffer of each port: 128 frame slots of 4 words, timeslot ``t`` in byte ``t mod 8`` of word ``t/8``. 128 frames are 16 ms.
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1
+     - Assembly buffer: 64 words per port, a ring of 16 frames, so a packet of up to 8 frames is double-buffered.
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - Minima history: 32 windows per port.
+
+Resets
+------
+
+``rst_n`` is released through one ``reset_sync`` in each clock domain (``clk``, ``mii_tx_clk``, ``mii_rx_clk``). The interface document gives the minimum length of each reset. The chip reset needs five MII clock periods, because the MII domains need two cycles to release their synchronizer and then clear the FIFO pointers that the ``clk`` side reads through its own synchronizers. A soft reset of a packet engine first asks the MII side to finish its frame and reset its half of the FIFO, waits for the acknowledge through a synchronizer, and then resets its own side. No Gray pointer therefore moves on one side alone.
+
+A reset of one clock domain alone leaves the others running. While the ``clk`` side of a FIFO is in reset its ``ready`` and ``valid`` are low, and while the MII side is in reset the MII outputs are idle and received frames are dropped.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Budget
+   * - ``clk``
+     - 8.695 ns, setup uncertainty 0.261 ns (3%), hold uncertainty 0.05 ns, 5% OCV.
+   * - Macro read
+     - About 6.4 ns DOUT at slow, register only.
+   * - NCO
+     - 32-bit add in one cycle.
+   * - Recovery multiply-accumulate
+     - Three pipeline stages, shared by the eight ports.
+   * - Clock-gate enables
+     - Flop to gate with no logic, gate near the root.
+   * - Line outputs, ``spi_miso``, ``bist_*``
+     - Valid 12 ns after ``clk`` at its pin, into 10 pF, so the output delay is 8.695 - 12 = -3.305 ns against the pin. The output path is insertion (at most 3.5 ns with the input pad), clock to output (about 0.4 ns) and the 16 mA pad (about 4.3 ns), which leaves about 3.8 ns.
+   * - MII
+     - Input delay 20 ns against ``mii_rx_clk``, output delay 16 ns against ``mii_tx_clk``, 10 pF.
+   * - Asynchronous inputs
+     - Two-flop synchronizers, each bounded by a maximum delay of one ``clk`` period.
+   * - Scan shift
+     - 40 ns. Inputs 10 ns after the edge, outputs 10 ns before it, 10 pF.
+   * - ``clk`` insertion
+     - At most 3.5 ns at slow, pad included.
+   * - Playout latency
+     - NCO tick to byte in the port register, at most 6 cycles without a competing write.
+
+Floorplan
+---------
+
+Each pad cell is 80 by 180 um, with its 70 um bond pad outside it and the seal ring outside that, so the pad row starts 140 um inside the die edge. The south edge holds 25 pads and needs 25 x 80 + 2 x 180 + 2 x 140 = 2,640 um. West and east hold 22 pads each and need 2,400 um. The die is therefore 2,800 by 2,560 um. The core sits 370 um inside the die edge (140 um of seal ring and bond pad, 180 um of pad cell and 50 um for the core ring), so it is 2,060 by 1,820 um, or 3.75 mm2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Area (mm2)
+     - Share of core
+   * - Nine 512x64 macros at 784.48 by 191.34 um
+     - 1.351
+     - 36.0%
+   * - One 256x32 macro at 416.64 by 118.78 um
+     - 0.049
+     - 1.3%
+   * - Standard cells (planned)
+     - 0.55
+     - 14.7%
+   * - Total
+     - 1.95
+     - 52%
+
+Jitter buffers 1 to 3 stand in a stack about 120 um in from the west core edge, and 4 to 6 in one from the east. Their pin edges face logic channels of at least 60 um. Each port's ``line_rx`` and ``line_tx`` sit in the band between its pads and its jitter buffer. Jitter buffers 7 and 8 sit near the south edge with their pins up, above the band for ports 7 and 8. The assembly buffer sits near the north edge with its pins down, below the band for the MII logic, and the minima macro sits beside it. The packet engines, the contexts and the loop fill the centre. Macros are not rotated. Signals use Metal1 to Metal5. The grid uses Metal5, TopMetal1 and TopMetal2, fed from the five VDD and five VSS pads, with Metal5 straps crossing the macros' Metal4 supply pins.
