@@ -1,0 +1,18 @@
+// Static clock select
+
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  // Keep the select static. The cell has no glitch protection.
+  sg13g2_mux2_1 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule
