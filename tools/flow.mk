@@ -1,0 +1,36 @@
+# Tool commands of the build, included by the Makefile
+
+THREADS ?= 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+        $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lef/$(m).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+# synthesis: pads, scan flops and hold cells are left to layout
+SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+SYNTHESIZE = TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(LEFS)" SYNTH_LIBS="$(SLOW_LIBS)" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" NUM_CORES=$(THREADS) DESIGN_NAME=pwe_chip NUM_PW=$(NUM_PW) \
+  SYNTH_FILES="$(RTL_FILES)" SYNTH_KEEP_MODULES=pwe_core SDC_FILE=$(abspath $(FLOW_SDC)) \
+  SYNTH_STAGES=$(abspath $(SYNTH_DIR)/stages) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+  SYNTH_REPORTS=$(abspath $(SYNTH_DIR)) \
+  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+
+# cells without buffers, and all cells, from the synthesis report
+COUNT_CELLS = awk '$$3 ~ /^sg13g2_/ && $$3 !~ /IOPad/ { all += $$1; area += $$2; if ($$3 !~ /^sg13g2_buf_/) logic += $$1 } \
+  END { printf "standard cells %d, without buffers %d, area %.0f um2\n", all, logic, area }' $(SYNTH_DIR)/synth_stat.txt
+
+# layout: the flow's make, run on the router, one stage at a time
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_BUILD)) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+  OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS)
+LAYOUT_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/pwe_chip/base
+LAYOUT_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/pwe_chip/base
+
+# own scripts on a saved layout
+LAYOUT_SCRIPT = /usr/local/bin/laypnr -exit -threads $(THREADS)
