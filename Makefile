@@ -1,0 +1,121 @@
+# Petropolis-PWE build
+
+SHELL := /bin/bash
+NUM_PW ?= 12
+BUILD := build
+FLOW_BUILD := $(BUILD)/flow
+SIGNOFF_BUILD := $(BUILD)/signoff
+SYNTH_DIR := $(FLOW_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/pwe_chip.v
+FLOW_SDC := $(SYNTH_DIR)/pwe_chip.sdc
+KEYS := $(FLOW_BUILD)/keys
+REPORTS := $(FLOW_BUILD)/reports
+
+# RTL_EXTRA adds sources that are not part of the design, such as a stand-in
+# for a unit that is not written yet.
+RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(RTL_EXTRA)
+
+include tools/flow.mk
+
+.PHONY: all ci-flow synth floorplan place timing equiv early check-floorplan clean-flow FORCE
+all: ci-flow
+
+# The flow that CI runs, through global placement, and its checks.
+ci-flow: place timing
+
+# ---------------------------------------------------------------------------
+# Stage keys
+
+# A stage reruns when the contents of its inputs change, not their dates. Its
+# key holds a hash of those inputs and of the key before it, and is rewritten
+# only when the hash changes.
+define stage_key
+$(KEYS)/$(1).key: $(2) FORCE
+	@mkdir -p $(KEYS)
+	@{ sha256sum $(2) | cut -d' ' -f1; echo "$(3)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+
+SYNTH_INPUTS = $(RTL_FILES) constraints/flow.sdc constraints/functional.sdc tools/synth.tcl tools/flow.mk
+$(eval $(call stage_key,synth,$(SYNTH_INPUTS),NUM_PW=$(NUM_PW)))
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(KEYS)/synth.key
+	@mkdir -p $(SYNTH_DIR)
+	cat constraints/flow.sdc constraints/functional.sdc > $(FLOW_SDC)
+	$(SYNTHESIZE)
+	@$(COUNT_CELLS) | tee $(SYNTH_DIR)/cell_count.txt
+
+# ---------------------------------------------------------------------------
+# Floorplan: pad ring, scan flops, macros, rows and power grid
+
+# Run steps of the layout flow once the key of the first one changes.
+define layout_step
+$(eval $(call stage_key,$(1),$(KEYS)/$(2).key $(3),))
+$(LAYOUT_RESULTS)/$(1).odb: $(KEYS)/$(1).key $(LAYOUT_RESULTS)/$(2).odb
+	$$(LAYOUT) $(4)
+endef
+
+# The netlist enters the flow as its first database.
+$(eval $(call stage_key,1_synth,$(KEYS)/synth.key,))
+$(LAYOUT_RESULTS)/1_synth.odb: $(KEYS)/1_synth.key $(SYNTH_NETLIST)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT) do-1_synth
+
+$(eval $(call layout_step,2_1_floorplan,1_synth,flow/config.mk flow/pad_ring.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl,do-2_1_floorplan))
+$(eval $(call layout_step,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl,do-2_2_floorplan_macro))
+$(eval $(call layout_step,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/rows.tcl,do-2_3_floorplan_tapcell))
+$(eval $(call layout_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+
+floorplan: $(LAYOUT_RESULTS)/2_4_floorplan_pdn.odb
+
+# ---------------------------------------------------------------------------
+# Placement: global placement, scan stitching, repair and legalization
+
+$(eval $(call layout_step,3_2_place_iop,2_4_floorplan_pdn,,do-3_1_place_gp_skip_io do-3_2_place_iop))
+$(eval $(call layout_step,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl,do-3_3_place_gp))
+$(eval $(call layout_step,3_5_place_dp,3_3_place_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+
+PLACED_DEF := $(FLOW_BUILD)/pwe_chip_placed.def
+PLACED_NETLIST := $(FLOW_BUILD)/pwe_chip_placed.v
+
+place: $(PLACED_DEF)
+
+# Check the placed design as CI requires, then write its DEF and netlist.
+$(PLACED_DEF): $(LAYOUT_RESULTS)/3_5_place_dp.odb flow/check_placed.tcl
+	@mkdir -p $(REPORTS)
+	PLACED_ODB=$(LAYOUT_RESULTS)/3_place.odb SDC_FILES="constraints/flow.sdc constraints/functional.sdc" \
+	  LIBS="$(SLOW_LIBS)" PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) \
+	  $(LAYOUT_SCRIPT) flow/check_placed.tcl 2>&1 | tee $(REPORTS)/check_placed.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# ---------------------------------------------------------------------------
+# Placed timing in every mode, at the slow corner
+
+MODES := func bist shift
+MODE_SDC_func := constraints/func.sdc constraints/functional.sdc
+MODE_SDC_bist := constraints/bist.sdc constraints/functional.sdc
+MODE_SDC_shift := constraints/shift.sdc
+
+timing: $(REPORTS)/timing_summary.txt
+
+$(REPORTS)/timing_summary.txt: $(PLACED_DEF) flow/report_timing.tcl $(foreach m,$(MODES),$(MODE_SDC_$(m)))
+	@mkdir -p $(REPORTS)
+	@rm -f $@
+	@set -e; for mode in $(MODES); do \
+	  case $$mode in func) sdc="$(MODE_SDC_func)";; bist) sdc="$(MODE_SDC_bist)";; shift) sdc="$(MODE_SDC_shift)";; esac; \
+	  PLACED_ODB=$(LAYOUT_RESULTS)/3_place.odb MODE=$$mode SDC_FILES="$$sdc" LIBS="$(SLOW_LIBS)" \
+	    REPORT=$(REPORTS)/timing_$$mode.txt SUMMARY=$@ \
+	    $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(REPORTS)/timing_$$mode.log 2>&1 \
+	    || { tail -20 $(REPORTS)/timing_$$mode.log; exit 1; }; \
+	done
+	@cat $@
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(KEYS) $(SYNTH_DIR)
