@@ -117,5 +117,12 @@ $(REPORTS)/timing_summary.txt: $(PLACED_DEF) flow/report_timing.tcl $(foreach m,
 	done
 	@cat $@
 
+# ---------------------------------------------------------------------------
+# Checks on the placed design
+
+# sign-off's early checks: constraints in every mode and corner
+early: $(PLACED_DEF)
+	signoff run signoff/pwe_chip.toml --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early -j $(THREADS)
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(KEYS) $(SYNTH_DIR)

@@ -21,6 +21,9 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks mii_rx_clk] -to [get
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mii_rx_clk]
 set_false_path -hold -from [get_clocks mii_rx_clk] -to [get_clocks clk]
 
+# board drivers, clocks included
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
 # line ports, SPI, reset and BIST start
 set asynchronous_inputs [get_ports {line_rx_clk[*] line_rx_sync[*] line_rx_data[*] spi_sclk spi_cs_n spi_mosi rst_n bist_start}]
 set clocked_outputs [get_ports {line_tx_clk[*] line_tx_sync[*] line_tx_data[*] spi_miso bist_done bist_fail}]

@@ -17,6 +17,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks {mii_tx_clk mii_rx_clk}]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# board drivers, clocks included
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
 # tester inputs, scan inputs among them
 set tester_inputs [get_ports {line_rx_clk[*] line_rx_sync[*] line_rx_data[*] mii_rxd[*] mii_rx_dv mii_rx_er spi_sclk spi_cs_n spi_mosi rst_n bist_start}]
 set_input_delay -max 10.0 -clock clk $tester_inputs
