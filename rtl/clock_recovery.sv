@@ -58,10 +58,10 @@ module clock_recovery #(
     STEP_FETCH,
     STEP_COLLECT,
     STEP_ERROR,
-    STEP_LOCK,
     STEP_INTEGRAL,
     STEP_INTEGRAL_WAIT,
     STEP_BASE,
+    STEP_LOCK,
     STEP_OUTPUT,
     STEP_OUTPUT_WAIT
   } step_t;
@@ -77,7 +77,7 @@ module clock_recovery #(
     end
   end
 
-  // Per-port state
+  // Per-job_port state
   logic [7:0]                  engaged;
   logic [7:0][4:0]             source_seen;
   logic [7:0][21:0]            heard_time;
@@ -92,21 +92,28 @@ module clock_recovery #(
   logic [7:0][25:0]            integral;
   logic [7:0][31:0]            increment;
 
+  // The port in work, from its arrival to the end of its window
+  logic [2:0]                  job_port;
+  logic [7:0]                  job_select;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      job_select[index] = job_port == 3'(index);
+    end
+  end
+
   // Arrival pipeline
   logic                        event_valid;
-  logic [2:0]                  event_port;
   logic [PW_BITS-1:0]          event_pw;
   logic [15:0]                 event_frame_diff;
   logic [7:0]                  event_bit;
   logic [7:0]                  event_nco;
-
   logic                        delay_valid;
-  logic [2:0]                  delay_port;
   logic [31:0]                 delay;
 
   // Window-end engine
   step_t                       step;
-  logic [2:0]                  job_port;
+  logic                        locking;
   logic [31:0]                 job_min;
   logic [4:0]                  fetch_index;
   logic [5:0]                  fetch_left;
@@ -114,8 +121,9 @@ module clock_recovery #(
   logic                        minimum_first;
   logic [31:0]                 minimum;
   logic [15:0]                 error;
+  logic [15:0]                 gain;
+  logic [31:0]                 addend;
   logic [25:0]                 integral_new;
-  logic [31:0]                 base;
 
   // Shared time base for the holdover timers
   logic [21:0] timebase;
@@ -128,7 +136,7 @@ module clock_recovery #(
     end
   end
 
-  // Decode the port conditions
+  // Decode the job_port conditions
   logic [15:0] pw_enable_all;
   logic [7:0]  source_ok;
   logic [7:0]  clear;
@@ -141,22 +149,17 @@ module clock_recovery #(
   always_comb begin
     pw_enable_all = 16'(pw_enable);
 
-    event_match = event_valid
-                & loop_enable[event_port]
-                & loop_source_valid[event_port]
-                & (loop_source_pw[event_port] == event_pw)
-                & pw_enable_all[event_pw]
-                & ~port_reset[event_port]
-                & (source_seen[event_port] == {1'b1, event_pw})
-                & ~bist_active;
+    // Take only the clock source. A job_port that is restarting drops the
+    // delay at the window update, so the other conditions are not repeated here.
+    event_match = event_valid & (loop_source_pw[job_port] == event_pw);
 
-    for (int port = 0; port < 8; port++) begin
-      source_ok[port] = loop_source_valid[port] & pw_enable_all[loop_source_pw[port]];
-      clear[port]     = port_reset[port] | ~loop_enable[port];
-      changed[port]   = source_seen[port] != {loop_source_valid[port], loop_source_pw[port]};
-      heard[port]     = event_match & (event_port == 3'(port));
-      silent[port]    = engaged[port] & ~holdover[port] & ~heard[port] & (timebase == heard_time[port]);
-      restart[port]   = clear[port] | changed[port] | ~source_ok[port] | silent[port] | bist_active;
+    for (int index = 0; index < 8; index++) begin
+      source_ok[index] = loop_source_valid[index] & pw_enable_all[loop_source_pw[index]];
+      clear[index]     = port_reset[index] | ~loop_enable[index];
+      changed[index]   = source_seen[index] != {loop_source_valid[index], loop_source_pw[index]};
+      heard[index]     = event_match & job_select[index];
+      silent[index]    = engaged[index] & ~holdover[index] & ~heard[index] & (timebase == heard_time[index]);
+      restart[index]   = clear[index] | changed[index] | ~source_ok[index] | silent[index] | bist_active;
     end
   end
 
@@ -171,7 +174,7 @@ module clock_recovery #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_valid      <= 1'b0;
-      event_port       <= '0;
+      job_port             <= '0;
       event_pw         <= '0;
       event_frame_diff <= '0;
       event_bit        <= '0;
@@ -179,7 +182,7 @@ module clock_recovery #(
     end else begin
       event_valid <= arr_valid & arr_ready;
       if (arr_valid & arr_ready) begin
-        event_port       <= arr_port;
+        job_port             <= arr_port;
         event_pw         <= arr_pw;
         event_frame_diff <= arr_frame_diff;
         event_bit        <= arr_bit;
@@ -201,7 +204,7 @@ module clock_recovery #(
                 + {frames_wide[17:0], 6'b0}
                 + frames_wide
                 + {16'b0, event_bit};
-    if (port_t1_mode[event_port]) begin
+    if (port_t1_mode[job_port]) begin
       delay_next = {t1_bits, event_nco};
     end else begin
       delay_next = {event_frame_diff, event_bit, event_nco};
@@ -211,51 +214,47 @@ module clock_recovery #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid <= 1'b0;
-      delay_port  <= '0;
       delay       <= '0;
     end else begin
       delay_valid <= event_match;
       if (event_match) begin
-        delay_port <= event_port;
-        delay      <= delay_next;
+        delay <= delay_next;
       end
     end
   end
 
   // Keep the window minimum
+  logic        job_alive;
   logic        window_update;
   logic        window_last;
   logic [6:0]  window_size_m1;
+  logic [6:0]  window_count_next;
   logic [31:0] window_min_next;
 
   always_comb begin
-    window_update   = delay_valid & ~restart[delay_port];
-    window_size_m1  = 7'((8'd1 << loop_window[delay_port]) - 8'd1);
-    window_last     = window_count[delay_port] >= window_size_m1;
-    window_min_next = window_min[delay_port];
-    if (window_count[delay_port] == 7'd0 || $signed(delay) < $signed(window_min[delay_port])) begin
+    job_alive         = ~restart[job_port];
+    window_update     = delay_valid & job_alive;
+    window_size_m1    = 7'((8'd1 << loop_window[job_port]) - 8'd1);
+    window_last       = window_count[job_port] >= window_size_m1;
+    window_count_next = window_last ? 7'd0 : window_count[job_port] + 7'd1;
+    window_min_next   = window_min[job_port];
+    if (window_count[job_port] == 7'd0 || $signed(delay) < $signed(window_min[job_port])) begin
       window_min_next = delay;
     end
   end
 
   // Engine datapath
-  logic              job_alive;
-  logic [5:0]        history_used;
-  logic [5:0]        history_length;
-  logic [32:0]       difference;
-  logic [15:0]       error_clipped;
-  logic              mac_in_valid;
-  logic [15:0]       mac_gain;
-  logic [31:0]       mac_addend;
-  logic              mac_subtract;
-  logic              mac_out_valid;
-  logic [31:0]       mac_result;
-  logic [25:0]       integral_clamped;
+  logic [5:0]  history_used;
+  logic [5:0]  history_length;
+  logic [32:0] difference;
+  logic [15:0] error_clipped;
+  logic        mac_in_valid;
+  logic        mac_out_valid;
+  logic [31:0] mac_result;
+  logic [25:0] integral_clamped;
 
   always_comb begin
-    job_alive = ~restart[job_port];
-
-    // Count the entry being written, up to the 32 entries per port
+    // Count the entry being written, up to the 32 entries per job_port
     history_used = (history_count[job_port] == 6'd32) ? 6'd32 : history_count[job_port] + 6'd1;
     history_length = 6'(loop_history_len[job_port]) + 6'd1;
     if (history_used < history_length) begin
@@ -279,29 +278,17 @@ module clock_recovery #(
       integral_clamped = mac_result[25:0];
     end
 
-    mac_in_valid = 1'b0;
-    mac_gain     = loop_ki[job_port];
-    mac_addend   = {{6{integral[job_port][25]}}, integral[job_port]};
-    mac_subtract = 1'b0;
-    if (step == STEP_INTEGRAL) begin
-      mac_in_valid = job_alive;
-    end
-    if (step == STEP_OUTPUT) begin
-      mac_in_valid = job_alive;
-      mac_gain     = loop_kp[job_port];
-      mac_addend   = base;
-      mac_subtract = 1'b1;
-    end
+    mac_in_valid = job_alive & ((step == STEP_INTEGRAL) | (step == STEP_OUTPUT));
   end
 
   loop_mac u_mac (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (mac_in_valid),
-    .gain      (mac_gain),
+    .gain      (gain),
     .error     (error),
-    .addend    (mac_addend),
-    .subtract  (mac_subtract),
+    .addend    (addend),
+    .subtract  (step == STEP_OUTPUT),
     .out_valid (mac_out_valid),
     .result    (mac_result)
   );
@@ -342,7 +329,7 @@ module clock_recovery #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step          <= STEP_IDLE;
-      job_port      <= '0;
+      locking       <= 1'b0;
       job_min       <= '0;
       fetch_index   <= '0;
       fetch_left    <= '0;
@@ -350,8 +337,9 @@ module clock_recovery #(
       minimum_first <= 1'b0;
       minimum       <= '0;
       error         <= '0;
+      gain          <= '0;
+      addend        <= '0;
       integral_new  <= '0;
-      base          <= '0;
     end else begin
       read_pipe <= {read_pipe[READ_LATENCY-2:0], history_read};
 
@@ -365,10 +353,9 @@ module clock_recovery #(
 
       case (step)
         STEP_IDLE: begin
-          if (window_update & window_last) begin
-            step     <= STEP_STORE;
-            job_port <= delay_port;
-            job_min  <= window_min_next;
+          if (window_update && window_last) begin
+            step    <= STEP_STORE;
+            job_min <= window_min_next;
           end
         end
 
@@ -393,17 +380,19 @@ module clock_recovery #(
           end
         end
 
+        // A first window only takes the reference. A steering job_port keeps its
+        // integral over a relock, and a cleared job_port starts from zero.
         STEP_ERROR: begin
-          error <= error_clipped;
+          error   <= error_clipped;
+          gain    <= loop_ki[job_port];
+          addend  <= {{6{integral[job_port][25]}}, integral[job_port]};
+          locking <= ~locked[job_port];
           if (locked[job_port]) begin
             step <= STEP_INTEGRAL;
           end else begin
-            step <= STEP_LOCK;
+            integral_new <= steering[job_port] ? integral[job_port] : 26'd0;
+            step         <= STEP_BASE;
           end
-        end
-
-        STEP_LOCK: begin
-          step <= STEP_IDLE;
         end
 
         STEP_INTEGRAL: begin
@@ -418,8 +407,13 @@ module clock_recovery #(
         end
 
         STEP_BASE: begin
-          base <= nco_nominal[job_port] - {{6{integral_new[25]}}, integral_new};
-          step <= STEP_OUTPUT;
+          gain   <= loop_kp[job_port];
+          addend <= nco_nominal[job_port] - {{6{integral_new[25]}}, integral_new};
+          step   <= locking ? STEP_LOCK : STEP_OUTPUT;
+        end
+
+        STEP_LOCK: begin
+          step <= STEP_IDLE;
         end
 
         STEP_OUTPUT: begin
@@ -437,18 +431,24 @@ module clock_recovery #(
         end
       endcase
 
-      // Drop the job when its port restarts
+      // Drop the job when its job_port restarts
       if (step != STEP_IDLE && !job_alive) begin
         step <= STEP_IDLE;
       end
     end
   end
 
-  // Per-port writes from the pipeline and the engine
-  logic [31:0] lock_increment;
+  // Per-job_port writes from the pipeline and the engine
+  logic        lock_write;
+  logic        filter_write;
+  logic [31:0] increment_next;
+  logic [4:0]  history_next_next;
 
   always_comb begin
-    lock_increment = nco_nominal[job_port] - {{6{integral[job_port][25]}}, integral[job_port]};
+    lock_write        = (step == STEP_LOCK) & job_alive;
+    filter_write      = lock_write | ((step == STEP_OUTPUT_WAIT) & mac_out_valid & job_alive);
+    increment_next    = (step == STEP_LOCK) ? addend : mac_result;
+    history_next_next = history_next[job_port] + 5'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -467,63 +467,60 @@ module clock_recovery #(
       integral      <= '0;
       increment     <= '0;
     end else begin
-      for (int port = 0; port < 8; port++) begin
-        engaged[port]     <= loop_enable[port];
-        source_seen[port] <= {loop_source_valid[port], loop_source_pw[port]};
+      for (int index = 0; index < 8; index++) begin
+        engaged[index]     <= loop_enable[index];
+        source_seen[index] <= {loop_source_valid[index], loop_source_pw[index]};
 
         // Holdover timer and status
-        if (clear[port] || changed[port] || heard[port]) begin
-          heard_time[port] <= timebase;
+        if (clear[index] || changed[index] || heard[index]) begin
+          heard_time[index] <= timebase;
         end
-        if (clear[port]) begin
-          holdover[port] <= 1'b0;
-        end else if (!source_ok[port] || silent[port]) begin
-          holdover[port] <= 1'b1;
-        end else if (heard[port]) begin
-          holdover[port] <= 1'b0;
+        if (clear[index]) begin
+          holdover[index] <= 1'b0;
+        end else if (!source_ok[index] || silent[index]) begin
+          holdover[index] <= 1'b1;
+        end else if (heard[index]) begin
+          holdover[index] <= 1'b0;
         end
 
         // Window and history
-        if (restart[port]) begin
-          window_count[port] <= '0;
-        end else if (window_update && delay_port == 3'(port)) begin
-          window_count[port] <= window_last ? 7'd0 : window_count[port] + 7'd1;
+        if (restart[index]) begin
+          window_count[index] <= '0;
+        end else if (window_update && job_select[index]) begin
+          window_count[index] <= window_count_next;
         end
-        if (window_update && delay_port == 3'(port)) begin
-          window_min[port] <= window_min_next;
+        if (window_update && job_select[index]) begin
+          window_min[index] <= window_min_next;
         end
-        if (clear[port]) begin
-          history_next[port] <= '0;
-        end else if (history_write && job_port == 3'(port)) begin
-          history_next[port] <= history_next[port] + 5'd1;
+        if (clear[index]) begin
+          history_next[index] <= '0;
+        end else if (history_write && job_select[index]) begin
+          history_next[index] <= history_next_next;
         end
-        if (restart[port]) begin
-          history_count[port] <= '0;
-        end else if (history_write && job_port == 3'(port)) begin
-          history_count[port] <= history_used;
+        if (restart[index]) begin
+          history_count[index] <= '0;
+        end else if (history_write && job_select[index]) begin
+          history_count[index] <= history_used;
         end
 
-        // Filter state
-        if (restart[port]) begin
-          locked[port] <= 1'b0;
-        end else if (step == STEP_LOCK && job_port == 3'(port)) begin
-          locked[port]    <= 1'b1;
-          reference[port] <= minimum;
+        // Filter state. Integral and increment are not cleared, because a
+        // job_port that is not steering reads them as zero and nominal.
+        if (restart[index]) begin
+          locked[index] <= 1'b0;
+        end else if (lock_write && job_select[index]) begin
+          locked[index] <= 1'b1;
         end
-        if (clear[port]) begin
-          steering[port]  <= 1'b0;
-          integral[port]  <= '0;
-          increment[port] <= '0;
-        end else if (job_port == 3'(port) && job_alive) begin
-          if (step == STEP_LOCK) begin
-            steering[port]  <= 1'b1;
-            increment[port] <= lock_increment;
-          end
-          if (step == STEP_OUTPUT_WAIT && mac_out_valid) begin
-            steering[port]  <= 1'b1;
-            integral[port]  <= integral_new;
-            increment[port] <= mac_result;
-          end
+        if (lock_write && job_select[index]) begin
+          reference[index] <= minimum;
+        end
+        if (clear[index]) begin
+          steering[index] <= 1'b0;
+        end else if (filter_write && job_select[index]) begin
+          steering[index] <= 1'b1;
+        end
+        if (filter_write && job_select[index]) begin
+          integral[index]  <= integral_new;
+          increment[index] <= increment_next;
         end
       end
     end
@@ -531,11 +528,11 @@ module clock_recovery #(
 
   // Drive the NCOs and status
   always_comb begin
-    for (int port = 0; port < 8; port++) begin
-      if (loop_enable[port] && steering[port]) begin
-        freq_word[port] = increment[port];
+    for (int index = 0; index < 8; index++) begin
+      if (loop_enable[index] && steering[index]) begin
+        freq_word[index] = increment[index];
       end else begin
-        freq_word[port] = nco_nominal[port];
+        freq_word[index] = nco_nominal[index];
       end
     end
     loop_locked   = locked;

@@ -360,8 +360,8 @@ module clock_recovery_tb;
     loop_history_len[1]  <= 5'd31;
     loop_kp[0]           <= 16'd4000;
     loop_ki[0]           <= 16'd200;
-    loop_kp[1]           <= 16'd45000;
-    loop_ki[1]           <= 16'd3100;
+    loop_kp[1]           <= 16'd3000;
+    loop_ki[1]           <= 16'd40;
     port_t1_mode[1]      <= 1'b1;
     nco_nominal[1]       <= T1_NOMINAL;
     pw_enable            <= 12'b0000_0010_0111;
@@ -465,23 +465,47 @@ module clock_recovery_tb;
       end
     end
 
-    // Silence: holdover after 2^22 cycles without a source packet
+    // Delays either side of zero, where only a signed minimum is right
+    $display("clock_recovery_tb: delays either side of zero on port 4");
+    loop_enable[3]       <= 1'b1;
+    loop_source_valid[3] <= 1'b1;
+    loop_source_pw[3]    <= 4'd6;
+    pw_enable[6]         <= 1'b1;
+    loop_window[3]       <= 3'd1;
+    loop_history_len[3]  <= 5'd2;
+    loop_kp[3]           <= 16'd1000;
+    loop_ki[3]           <= 16'd100;
+    repeat (3) @(negedge clk);
+    for (int packet = 0; packet < 40; packet++) begin
+      send_delay(3, 6, int'($urandom_range(0, 20000)) - 10000);
+      wait_idle();
+      check_ports($sformatf("zero crossing packet %0d", packet));
+    end
+
+    // Silence: holdover after 2^22 cycles without a source packet.
+    // Port 2 gets one packet in the very cycle its timer runs out, which must win.
     $display("clock_recovery_tb: silence for 2^22 cycles");
     begin
       int unsigned held [8];
       longint last;
+      longint target;
       longint entered [8];
+      send_delay(0, 0, drifting_delay(0, 35.0, -12 * 65536, 500));
+      wait_idle();
+      check_ports("last packet before silence");
       for (int port = 0; port < 8; port++) begin
         held[port] = freq_word[port];
         entered[port] = -1;
       end
-      send_delay(0, 0, drifting_delay(0, 35.0, -12 * 65536, 500));
-      wait_idle();
-      check_ports("last packet before silence");
       last = accepted_cycle[0];
+      target = accepted_cycle[1] + longint'(HOLDOVER_CYCLES);
+      while (cycle < target - 2) @(negedge clk);
+      send_delay(1, 2, drifting_delay(1, -45.0, -25 * 49408, 2000));
+      if (accepted_cycle[1] != target) fail($sformatf("timed packet taken %0d cycles late", accepted_cycle[1] - target));
+      held[1] = freq_word[1];
       while (cycle < last + longint'(HOLDOVER_CYCLES) + 8) begin
         @(negedge clk);
-        for (int port = 0; port < 3; port++) begin
+        for (int port = 0; port < 4; port++) begin
           if (loop_holdover[port] && entered[port] < 0) entered[port] = cycle;
         end
       end
@@ -490,9 +514,12 @@ module clock_recovery_tb;
       end else begin
         $display("clock_recovery_tb: port 1 holdover %0d cycles after its last arrival", entered[0] - last);
       end
-      for (int port = 0; port < 3; port++) begin
-        model_restart(port);
-        model_holdover[port] = 1'b1;
+      if (entered[1] >= 0) fail("port 2 went into holdover although a packet came in time");
+      for (int port = 0; port < 4; port++) begin
+        if (port != 1) begin
+          model_restart(port);
+          model_holdover[port] = 1'b1;
+        end
         if (freq_word[port] !== held[port]) fail($sformatf("port %0d increment moved in holdover", port + 1));
       end
       check_ports("holdover");
