@@ -34,3 +34,42 @@ LAYOUT_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/pwe_chip/base
 
 # own scripts on a saved layout
 LAYOUT_SCRIPT = /usr/local/bin/laypnr -exit -threads $(THREADS)
+
+# Equivalence of the placed netlist with the RTL. The pads are modeled as
+# wires, and the supply pads, which hold no logic, are left out of the copy of
+# the netlist. Both test pins are held low: line_tx_data carries the scan
+# outputs too, and taking it out of the comparison would leave the transmit
+# path unproved. The checker refuses paths through links, so it runs in the
+# build folder's real path.
+EQUIV_DIR = $(realpath $(BUILD))/flow/equiv
+EQUIV_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+define EQUIV
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	gatesyn models --lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib -o $(EQUIV_DIR)/in/pads.v 2> $(EQUIV_DIR)/models.log
+	gatesyn ref --top pwe_chip $(addprefix --lib ,$(EQUIV_LIBS)) -G NUM_PW=$(NUM_PW) -o $(EQUIV_DIR)/in/ref.v \
+	  --findings $(EQUIV_DIR)/in/ref.findings $(EQUIV_DIR)/in/pads.v $(RTL_FILES) 2> $(EQUIV_DIR)/ref.log \
+	  || (tail -20 $(EQUIV_DIR)/ref.log; false)
+	sed -e '/^ *sg13g2_IOPad\(Vdd\|Vss\|IOVdd\|IOVss\) .*();$$/d' $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'pwe_chip'"; \
+	  echo "verilog_design2_top: 'pwe_chip'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'mii_tx_clk', 'mii_rx_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1 \
+	  || (tail -8 equiv.log | cut -c1-600; false)
+	@tail -1 $(EQUIV_DIR)/equiv.log | cut -c1-400
+endef
+comma := ,
