@@ -21,7 +21,7 @@ include tools/flow.mk
 all: ci-flow
 
 # The flow that CI runs, through global placement, and its checks.
-ci-flow: place timing
+ci-flow: place timing equiv early
 
 # ---------------------------------------------------------------------------
 # Stage keys
@@ -119,6 +119,12 @@ $(REPORTS)/timing_summary.txt: $(PLACED_DEF) flow/report_timing.tcl $(foreach m,
 
 # ---------------------------------------------------------------------------
 # Checks on the placed design
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+
+# the placed netlist against the RTL, in functional mode
+equiv: $(PLACED_NETLIST)
+	$(EQUIV)
 
 # sign-off's early checks: constraints in every mode and corner
 early: $(PLACED_DEF)
