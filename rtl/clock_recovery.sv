@@ -77,7 +77,7 @@ module clock_recovery #(
     end
   end
 
-  // Per-job_port state
+  // Per-port state
   logic [7:0]                  engaged;
   logic [7:0][4:0]             source_seen;
   logic [7:0][21:0]            heard_time;
@@ -136,7 +136,7 @@ module clock_recovery #(
     end
   end
 
-  // Decode the job_port conditions
+  // Decode the port conditions
   logic [15:0] pw_enable_all;
   logic [7:0]  source_ok;
   logic [7:0]  clear;
@@ -149,7 +149,7 @@ module clock_recovery #(
   always_comb begin
     pw_enable_all = 16'(pw_enable);
 
-    // Take only the clock source. A job_port that is restarting drops the
+    // Take only the clock source. A port that is restarting drops the
     // delay at the window update, so the other conditions are not repeated here.
     event_match = event_valid & (loop_source_pw[job_port] == event_pw);
 
@@ -174,7 +174,7 @@ module clock_recovery #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_valid      <= 1'b0;
-      job_port             <= '0;
+      job_port         <= '0;
       event_pw         <= '0;
       event_frame_diff <= '0;
       event_bit        <= '0;
@@ -182,7 +182,7 @@ module clock_recovery #(
     end else begin
       event_valid <= arr_valid & arr_ready;
       if (arr_valid & arr_ready) begin
-        job_port             <= arr_port;
+        job_port         <= arr_port;
         event_pw         <= arr_pw;
         event_frame_diff <= arr_frame_diff;
         event_bit        <= arr_bit;
@@ -254,7 +254,7 @@ module clock_recovery #(
   logic [25:0] integral_clamped;
 
   always_comb begin
-    // Count the entry being written, up to the 32 entries per job_port
+    // Count the entry being written, up to the 32 entries per port
     history_used = (history_count[job_port] == 6'd32) ? 6'd32 : history_count[job_port] + 6'd1;
     history_length = 6'(loop_history_len[job_port]) + 6'd1;
     if (history_used < history_length) begin
@@ -380,8 +380,8 @@ module clock_recovery #(
           end
         end
 
-        // A first window only takes the reference. A steering job_port keeps its
-        // integral over a relock, and a cleared job_port starts from zero.
+        // A first window only takes the reference. A steering port keeps its
+        // integral over a relock, and a cleared port starts from zero.
         STEP_ERROR: begin
           error   <= error_clipped;
           gain    <= loop_ki[job_port];
@@ -431,14 +431,14 @@ module clock_recovery #(
         end
       endcase
 
-      // Drop the job when its job_port restarts
+      // Drop the job when its port restarts
       if (step != STEP_IDLE && !job_alive) begin
         step <= STEP_IDLE;
       end
     end
   end
 
-  // Per-job_port writes from the pipeline and the engine
+  // Per-port writes from the pipeline and the engine
   logic        lock_write;
   logic        filter_write;
   logic [31:0] increment_next;
@@ -504,7 +504,7 @@ module clock_recovery #(
         end
 
         // Filter state. Integral and increment are not cleared, because a
-        // job_port that is not steering reads them as zero and nominal.
+        // port that is not steering reads them as zero and nominal.
         if (restart[index]) begin
           locked[index] <= 1'b0;
         end else if (lock_write && job_select[index]) begin
