@@ -1,0 +1,729 @@
+// Testbench runs, included in pwe_tb
+
+  // ---------------------------------------------------------------
+  // output checks after reset
+
+  bit outputs_checked = 0;
+
+  always @(posedge clk) begin
+    if (outputs_checked && rst_n === 1'b1) begin
+      if ($isunknown({mii_tx_en, line_tx_clk, line_tx_sync, spi_miso, bist_done, bist_fail}))
+        fail($sformatf("control output unknown: tx_en %b tx_clk %b tx_sync %b miso %b bist %b%b",
+                       mii_tx_en, line_tx_clk, line_tx_sync, spi_miso, bist_done, bist_fail));
+      if (mii_tx_en === 1'b1 && $isunknown(mii_txd))
+        fail($sformatf("mii_txd is %b while mii_tx_en is high", mii_txd));
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // full load
+
+  task automatic test_workload();
+    int frames;
+    frames = 8;
+    if ($value$plusargs("window_frames=%d", frames))
+      ;
+    power_up();
+    outputs_checked = 1;
+    base_config(1);
+    for (int port = 1; port <= 8; port++)
+      provision_port(port, 0, 1);
+    full_load_pseudowires(1, 8, 4);
+    for (int port = 1; port <= 8; port++)
+      loop_setup(port, first_pw_of_port(port), 0, 4, 256, 16);
+    progress("eight E1 ports and twelve pseudowires configured, SPI now quiet");
+    $display("FIGURE power_from_ns %0d", int'($realtime));
+    wait_frames(6.0);
+    measure_throughput("", frames, 1984);
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+    check_tx_counters();
+  endtask
+
+  // ---------------------------------------------------------------
+  // partial load
+
+  task automatic test_partial();
+    power_up();
+    outputs_checked = 1;
+    base_config(0);
+    provision_port(1, 0, 1);
+    provision_port(2, 0, 1);
+    pw_setup(0, 1, 32'hFFFF_FFFE, 1, 4);
+    pw_setup(1, 2, 32'hFFFF_FFFE, 1, 4);
+    loop_setup(1, 0, 0, 4, 256, 16);
+    loop_setup(2, 1, 0, 4, 256, 16);
+    progress("two E1 ports configured, SPI now quiet");
+    $display("FIGURE power_from_ns %0d", int'($realtime));
+    wait_frames(6.0);
+    measure_throughput("partial_", 8, 496);
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+  endtask
+
+  // ---------------------------------------------------------------
+  // idle
+
+  task automatic test_idle();
+    logic [31:0] data;
+    power_up();
+    outputs_checked = 1;
+
+    // reset values and register map rules
+    progress("checking reset values");
+    expect_reg(REG_GLOBAL_CTRL, 32'h0, 32'hFFFF_FFFF, "GLOBAL_CTRL");
+    expect_reg(REG_GLOBAL_STATUS, 32'h0, 32'h00FF_FF07, "GLOBAL_STATUS");
+    expect_reg(REG_LOCAL_MAC_LO, 32'h0, 32'hFFFF_FFFF, "LOCAL_MAC_LO");
+    expect_reg(port_reg(1, PORT_CTRL), 32'h0000_FF00, 32'hFFFF_FFFF, "PORT_CTRL 1");
+    expect_reg(port_reg(8, PORT_STATUS), 32'h0, 32'h3, "PORT_STATUS 8 state");
+    expect_reg(port_reg(8, PORT_NCO_NOMINAL), NCO_E1, 32'hFFFF_FFFF, "NCO_NOMINAL 8");
+    expect_reg(pw_reg(11, PW_CTRL), 32'h0, 32'hFFFF_FFFF, "PW_CTRL 11");
+    reg_write(REG_LOCAL_MAC_HI, 32'hFFFF_FFFF);
+    expect_reg(REG_LOCAL_MAC_HI, 32'h0000_FFFF, 32'hFFFF_FFFF, "LOCAL_MAC_HI reserved bits");
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID after a write");
+    reg_write('h0009, 32'h1234_5678);
+    expect_reg('h0009, 32'h0, 32'hFFFF_FFFF, "unlisted address 0x0009");
+    expect_reg('h0180, 32'h0, 32'hFFFF_FFFF, "unlisted address 0x0180");
+
+    // a cut transaction has no effect
+    begin
+      logic [31:0] unused;
+      u_spi.transfer({1'b0, 15'(REG_PEER_MAC_LO)}, 32'hDEAD_BEEF, unused, 40);
+    end
+    expect_reg(REG_PEER_MAC_LO, 32'h0, 32'hFFFF_FFFF, "PEER_MAC_LO after a cut write");
+    base_config(0);
+
+    // nothing provisioned, SPI quiet
+    progress("idle with SPI quiet");
+    $display("FIGURE power_from_ns %0d", int'($realtime));
+    #(400000.0);
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+    if (u_phy.tx_frames != 0)
+      fail($sformatf("%0d frames sent with nothing provisioned", u_phy.tx_frames));
+    reg_read(REG_GLOBAL_STATUS, data);
+    if (data[23:8] != 0)
+      fail($sformatf("GLOBAL_STATUS shows active ports at idle: %08h", data));
+  endtask
+
+  // ---------------------------------------------------------------
+  // memory BIST
+
+  task automatic wait_bist_done(input realtime limit_ns, input string how);
+    realtime start;
+    start = $realtime;
+    while (bist_done !== 1'b1 && $realtime - start < limit_ns)
+      #(100.0);
+    if (bist_done !== 1'b1)
+      fail($sformatf("BIST %s not done after %0.1f us", how, limit_ns / 1000.0));
+    else
+      progress($sformatf("BIST %s done after %0.2f us, fail %b", how, ($realtime - start) / 1000.0, bist_fail));
+    if (bist_fail !== 1'b0)
+      fail($sformatf("BIST %s failed", how));
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] data;
+    realtime start;
+    int frames_before;
+    power_up();
+    outputs_checked = 1;
+    base_config(0);
+
+    // by pin at idle
+    progress("BIST by pin at idle");
+    $display("FIGURE power_from_ns %0d", int'($realtime));
+    bist_start = 1;
+    #(100.0);
+    bist_start = 0;
+    reg_read(REG_GLOBAL_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("GLOBAL_STATUS %08h does not show BIST running", data));
+    wait_bist_done(70000.0, "by pin");
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+    expect_reg(REG_GLOBAL_STATUS, 32'h2, 32'h7, "GLOBAL_STATUS after BIST");
+    expect_reg(REG_BIST_RESULT, 32'h0, 32'h3FF, "BIST_RESULT");
+
+    // by register at idle
+    progress("BIST by register at idle");
+    reg_write(REG_GLOBAL_CTRL, 32'h1);
+    if (bist_done !== 1'b0)
+      fail("bist_done still high after a new start");
+    expect_reg(REG_GLOBAL_CTRL, 32'h1, 32'h1, "GLOBAL_CTRL bist_start while running");
+    wait_bist_done(70000.0, "by register");
+    expect_reg(REG_GLOBAL_CTRL, 32'h0, 32'h1, "GLOBAL_CTRL bist_start after BIST");
+
+    // during traffic, and traffic after it
+    progress("BIST during traffic");
+    provision_port(1, 0, 1);
+    provision_port(5, 0, 0);
+    pw_setup(0, 1, 32'h0000_FFFE, 1, 4);
+    pw_setup(1, 1, 32'hFFFF_0000, 1, 4);
+    pw_setup(2, 5, 32'hFFFF_FFFE, 1, 4);
+    loop_setup(1, 0, 0, 2, 256, 16);
+    wait_frames(6.0);
+    expect_data_flowing(1, 1);
+    expect_data_flowing(5, 5);
+
+    start = $realtime;
+    for (int k = 1; k <= 8; k++)
+      ref_model.add_loose(k, start - FRAME_NS, start + 4.0 * FRAME_NS);
+    ref_model.add_rx_void(start - 10000.0, start + 80000.0);
+    reg_write(REG_GLOBAL_CTRL, 32'h1);
+    #(10000.0);
+    frames_before = u_phy.tx_frames;
+    wait_bist_done(70000.0, "during traffic");
+    if (u_phy.tx_frames != frames_before)
+      fail($sformatf("%0d packets sent while BIST ran", u_phy.tx_frames - frames_before));
+    ref_model.bist_end($realtime);
+    ref_model.add_loose(1, start, $realtime + 4.0 * FRAME_NS);
+    ref_model.add_loose(5, start, $realtime + 4.0 * FRAME_NS);
+    ref_model.add_rx_void(start, $realtime + 10000.0);
+
+    // pseudowires relock by themselves and play again
+    wait_frames(7.0);
+    expect_data_flowing(1, 1);
+    expect_data_flowing(5, 5);
+    expect_reg(pw_reg(0, PW_STATUS), 32'h1, 32'h1, "PW_STATUS 0 locked after BIST");
+  endtask
+
+  // ---------------------------------------------------------------
+  // receive errors
+
+  function automatic real target_increment(real ppm);
+    return (2.0 ** 32) * E1_HZ * (1.0 + ppm * 1.0e-6) * clk_period_ns * 1.0e-9;
+  endfunction
+
+  // Frame that the far end sends for a pseudowire, with a longer pad
+  function automatic byte_queue_t far_end_packet(int pw, int seq, int pad);
+    byte_queue_t bytes;
+    bytes = ref_model.build_packet(pw, seq, seq, 8 + pw, 0, 0);
+    for (int i = 0; i < 4; i++)
+      void'(bytes.pop_back());
+    for (int i = 0; i < pad; i++)
+      bytes.push_back(8'h00);
+    for (int i = 0; i < 4; i++)
+      bytes.push_back(8'h00);
+    return ref_model.loop_back(bytes, pw);
+  endfunction
+
+  // Send a padded packet whose header check falls 10 us before a take,
+  // with its first frame two frames ahead, so that the commit lands
+  // after or before the playout of that frame starts.
+  task automatic late_at_commit(input int pw, input int port, input int pad, input string what);
+    realtime take_time;
+    realtime header_time;
+    int take_frame;
+    int first;
+    int seq;
+    rx_guess g;
+    while (ref_model.guess[pw][1].alive || !ref_model.guess[pw][0].locked)
+      wait_frames(1.0);
+    g = ref_model.guess[pw][0];
+    wait_take(port);
+    take_time = mon_last_take[port];
+    take_frame = mon_frame[port] + 1;
+    header_time = take_time + 7.0 * FRAME_NS * target_increment(0.0) / real'(NCO_E1) - 10000.0;
+    first = take_frame + 6 + 2;
+    seq = (g.seq_ref + (first - g.f_ref)) & 'hFFFF;
+    u_phy.set_action(pw, seq, ACT_DROP);
+    u_phy.inject_with_header_at(far_end_packet(pw, seq, pad), header_time);
+    progress($sformatf("pw %0d seq %0d sent with %0d pad bytes, %s", pw, seq, pad, what));
+  endtask
+
+  task automatic test_errors();
+    int seq;
+    logic [31:0] data;
+    power_up();
+    outputs_checked = 1;
+    base_config(0);
+    for (int port = 1; port <= 6; port++)
+      provision_port(port, 0, 0);
+    pw_setup(0, 1, 32'h0000_FFFE, 1, 4);
+    pw_setup(1, 1, 32'hFFFF_0000, 1, 4);
+    pw_setup(2, 2, 32'hFFFF_FFFE, 1, 4);
+    pw_setup(3, 3, 32'hFFFF_FFFE, 1, 4);
+    pw_setup(4, 4, 32'hFFFF_FFFE, 1, 4);
+    pw_setup(5, 5, 32'hFFFF_FFFE, 1, 6);
+    pw_setup(6, 6, 32'hFFFF_FFFE, 1, 6);
+    progress("six ports configured");
+    wait_frames(6.0);
+    expect_data_flowing(1, 6);
+
+    // two pseudowires on port 1, one losing packets, one with FCS errors
+    progress("loss on pw 0 and FCS errors on pw 1, both on port 1");
+    seq = ref_model.tx_seq_next[0];
+    for (int i = 0; i < 3; i++)
+      u_phy.set_action(0, seq + 2 + 2 * i, ACT_DROP);
+    seq = ref_model.tx_seq_next[1];
+    for (int i = 0; i < 3; i++)
+      u_phy.set_action(1, seq + 3 + 2 * i, ACT_PAYLOAD_FCS);
+
+    // loss, misorder and a duplicate on pw 2
+    progress("loss, misorder and duplicate on pw 2");
+    seq = ref_model.tx_seq_next[2];
+    u_phy.set_action(2, seq + 2, ACT_DROP);
+    u_phy.set_action(2, seq + 4, ACT_DELAY, 150000);
+    u_phy.set_action(2, seq + 6, ACT_DUPLICATE);
+
+    // FCS errors that look like other packets, and a receive error
+    progress("corrupted sequence number and label, and mii_rx_er, on pw 3");
+    seq = ref_model.tx_seq_next[3];
+    u_phy.set_action(3, seq + 2, ACT_SEQ_FCS, 1);
+    u_phy.set_action(3, seq + 4, ACT_LABEL_FCS, 2);
+    u_phy.set_action(3, seq + 6, ACT_RX_ER);
+
+    // each discard reason on pw 4
+    progress("discards on pw 4");
+    seq = ref_model.tx_seq_next[4];
+    u_phy.set_action(4, seq + 2, ACT_BAD_MAC);
+    u_phy.set_action(4, seq + 3, ACT_BAD_TYPE);
+    u_phy.set_action(4, seq + 4, ACT_BAD_STACK);
+    u_phy.set_action(4, seq + 5, ACT_BAD_CW);
+    u_phy.set_action(4, seq + 6, ACT_BAD_LENGTH);
+    u_phy.set_action(4, seq + 7, ACT_UNKNOWN_LABEL);
+
+    // late at the header and too early on pw 5
+    progress("late at header and too early on pw 5");
+    seq = ref_model.tx_seq_next[5];
+    u_phy.set_action(5, seq + 2, ACT_DELAY, 690000);
+    u_phy.queue_frame(far_end_packet(5, (seq + 140) & 'hFFFF, 0), $realtime + 20000.0, 0, 0);
+
+    // late only at the commit on pw 6, then a long packet that commits in time
+    late_at_commit(6, 6, 1800, "commit after the playout start");
+    wait_frames(2.0);
+    late_at_commit(6, 6, 1350, "commit before the playout start");
+
+    wait_frames(12.0);
+    progress("checking counters");
+    check_rx_counters(0);
+    for (int pw = 0; pw <= 6; pw++)
+      expect_reg(pw_reg(pw, PW_STATUS), 32'h1, 32'h1, $sformatf("PW_STATUS %0d locked", pw));
+    reg_read(REG_RX_OVERFLOWS, data);
+    if (data[15:0] != 0)
+      fail($sformatf("RX_OVERFLOWS is %0d", data[15:0]));
+  endtask
+
+  // ---------------------------------------------------------------
+  // T1 ports and several frames per packet
+
+  task automatic test_t1();
+    logic [31:0] data;
+    power_up();
+    outputs_checked = 1;
+    base_config(1);
+    provision_port(3, 1, 1);
+    provision_port(4, 1, 0);
+    provision_port(5, 0, 0);
+    pw_setup(0, 3, 32'h01FF_FFFE, 2, 6);
+    pw_setup(1, 4, 32'h0000_1FFE, 1, 4);
+    pw_setup(2, 4, 32'h01FF_E000, 1, 4);
+    pw_setup(3, 5, 32'hFFFF_FFFE, 3, 8);
+    loop_setup(3, 0, 0, 2, 256, 16);
+    progress("T1 ports 3 and 4, E1 port 5 at three frames a packet");
+    wait_frames(13.0);
+    expect_data_flowing(3, 5);
+    expect_reg(port_reg(4, PORT_STATUS), 32'h9, 32'hF, "PORT_STATUS 4 active and locked");
+
+    // misplaced sync on port 4
+    progress("misplaced sync on port 4");
+    ref_model.add_line_bad(4, $realtime, $realtime + 3.0 * FRAME_NS);
+    line_slip[4] = 1;
+    wait_frames(3.0);
+    expect_reg(port_reg(4, PORT_STATUS), 32'h8, 32'hC, "PORT_STATUS 4 relocked");
+
+    // line clock stopped on port 4
+    progress("line clock stopped on port 4");
+    ref_model.add_line_bad(4, $realtime, $realtime + 4.0 * FRAME_NS);
+    line_running[4] = 0;
+    #(15000.0);
+    expect_reg(port_reg(4, PORT_STATUS), 32'h4, 32'h4, "PORT_STATUS 4 loss of clock");
+    line_running[4] = 1;
+    #(12000.0);
+    expect_reg(port_reg(4, PORT_STATUS), 32'h0, 32'h4, "PORT_STATUS 4 clock back");
+    wait_frames(8.0);
+    expect_data_flowing(3, 5);
+    check_tx_counters();
+  endtask
+
+  // ---------------------------------------------------------------
+  // provisioning
+
+  task automatic test_provision();
+    logic [31:0] data;
+    logic [31:0] previous;
+    realtime start;
+    int frame;
+    power_up();
+    outputs_checked = 1;
+    base_config(0);
+    for (int port = 1; port <= 3; port++) begin
+      provision_port(port, 0, 0);
+      pw_setup(port - 1, port, 32'hFFFF_FFFE, 1, 4);
+    end
+    progress("three ports running");
+    wait_frames(6.0);
+    expect_data_flowing(1, 3);
+
+    // deprovision port 2 just after a frame has come in
+    progress("deprovisioning port 2 after a frame boundary");
+    frame = ref_model.line_frame_last[2];
+    while (ref_model.line_frame_last[2] == frame)
+      #(200.0);
+    ref_model.add_loose(2, $realtime - FRAME_NS, 1.0e18);
+    pw_disable(1);
+    deprovision_port(2, 0);
+    start = $realtime;
+    poll_reg(port_reg(2, PORT_STATUS), 32'h3, 32'h0, 2.0 * FRAME_NS + 300000.0, "PORT_STATUS 2 state");
+    progress($sformatf("port 2 idle after %0.1f us", ($realtime - start) / 1000.0));
+    mon_enable[2] = 0;
+    expect_reg(REG_GLOBAL_STATUS, 32'h0, 32'h0000_0200, "GLOBAL_STATUS port 2 active");
+
+    // packets for a pseudowire of the idle port must not block the others
+    progress("packets for an idle port");
+    pw_enable(1);
+    reg_read(pw_reg(1, PW_RX_PACKETS), previous);
+    for (int i = 0; i < 4; i++)
+      u_phy.queue_frame(far_end_packet(1, i, 0), $realtime + 1000.0 + 30000.0 * i, 0, 0);
+    wait_frames(1.5);
+    expect_data_flowing(1, 1);
+    expect_data_flowing(3, 3);
+    reg_read(pw_reg(1, PW_RX_PACKETS), data);
+    if (data[15:0] != previous[15:0])
+      fail($sformatf("%0d packets committed for an idle port", data[15:0] - previous[15:0]));
+    pw_disable(1);
+
+    // reprovision; the first packet is checked like any other
+    progress("reprovisioning port 2");
+    provision_port(2, 0, 0);
+    ref_model.add_loose(2, $realtime - FRAME_NS, $realtime + 2.0 * FRAME_NS);
+    ref_model.loose_to[2][0] = $realtime;
+    pw_enable(1);
+    wait_frames(7.0);
+    expect_data_flowing(1, 3);
+    if (ref_model.tx_first[1])
+      fail("no packet from pw 1 after reprovisioning");
+
+    // deprovision port 3 with its line clock stopped
+    progress("deprovisioning port 3 with its line clock stopped");
+    line_running[3] = 0;
+    ref_model.add_loose(3, $realtime - FRAME_NS, 1.0e18);
+    ref_model.add_line_bad(3, $realtime - FRAME_NS, 1.0e18);
+    #(20000.0);
+    pw_disable(2);
+    deprovision_port(3, 0);
+    start = $realtime;
+    poll_reg(port_reg(3, PORT_STATUS), 32'h3, 32'h0, 32768.0 * clk_period_ns + 2.0 * FRAME_NS, "PORT_STATUS 3 state");
+    progress($sformatf("port 3 idle after %0.1f us", ($realtime - start) / 1000.0));
+    mon_enable[3] = 0;
+    line_running[3] = 1;
+    expect_data_flowing(1, 2);
+
+    // all idle, then single frames into closed clock gates
+    progress("frames into an idle chip");
+    pw_disable(0);
+    pw_disable(1);
+    deprovision_port(1, 0);
+    deprovision_port(2, 0);
+    for (int k = 1; k <= 2; k++)
+      ref_model.add_loose(k, $realtime - FRAME_NS, 1.0e18);
+    poll_reg(port_reg(1, PORT_STATUS), 32'h3, 32'h0, 3.0 * FRAME_NS, "PORT_STATUS 1 state");
+    poll_reg(port_reg(2, PORT_STATUS), 32'h3, 32'h0, 3.0 * FRAME_NS, "PORT_STATUS 2 state");
+    for (int k = 1; k <= 2; k++)
+      mon_enable[k] = 0;
+    #(50000.0);
+    reg_read(REG_RX_DISCARDS, previous);
+    for (int i = 0; i < 8; i++) begin
+      byte_queue_t bytes;
+      bytes = far_end_packet(0, i, 0);
+      bytes[0] = 8'h0E;
+      ref_model.renew_fcs(bytes);
+      u_phy.queue_frame(bytes, $realtime + 1000.0, 0, 0);
+      #(15000.0 + 1.1 * i);
+    end
+    #(5000.0);
+    reg_read(REG_RX_DISCARDS, data);
+    if (data[15:0] != previous[15:0] + 8)
+      fail($sformatf("RX_DISCARDS rose by %0d for 8 frames into an idle chip", data[15:0] - previous[15:0]));
+  endtask
+
+  // ---------------------------------------------------------------
+  // clock recovery
+
+  task automatic expect_increment(input int port, input real target, input real tolerance, input string what);
+    logic [31:0] data;
+    reg_read(port_reg(port, PORT_NCO_FREQ), data);
+    progress($sformatf("port %0d NCO_FREQ %0d, target %0.0f, %s", port, data, target, what));
+    if (real'(data) > target + tolerance || real'(data) < target - tolerance)
+      fail($sformatf("port %0d NCO_FREQ %0d is more than %0.0f from %0.0f (%s)", port, data, tolerance, target, what));
+  endtask
+
+  task automatic test_recovery();
+    logic [31:0] data;
+    logic [31:0] held;
+    real target1;
+    real target2;
+    real tolerance;
+    real expected_hz;
+    // port 1 far end 200 ppm fast, port 2 on frequency with two delays
+    line_ppm[1] = 200.0;
+    line_ppm[2] = 0.0;
+    line_start_ns[1] = 0.0;
+    power_up();
+    outputs_checked = 1;
+    base_config(0);
+    target1 = target_increment(200.0);
+    target2 = target_increment(0.0);
+    provision_port(1, 0, 1);
+    provision_port(2, 0, 1);
+    pw_setup(0, 1, 32'hFFFF_FFFE, 1, 6);
+    pw_setup(1, 2, 32'h0000_FFFE, 1, 6);
+    pw_setup(2, 2, 32'hFFFF_0000, 1, 6);
+    u_phy.pw_delay_step_ns[2] = 300.0;
+    loop_setup(1, 0, 0, 1, 65535, 1024);
+    loop_setup(2, 1, 0, 1, 65535, 1024);
+    progress("loops on ports 1 and 2 running");
+
+    for (int i = 0; i < 5; i++) begin
+      wait_frames(4.0);
+      reg_read(port_reg(1, PORT_NCO_FREQ), data);
+      progress($sformatf("port 1 NCO_FREQ %0d, target %0.0f", data, target1));
+    end
+    mon_count_restart[1] = 1;
+    wait_frames(2.0);
+
+    // converged from the offset, and the port runs at that rate
+    tolerance = 0.3 * (target1 - real'(NCO_E1));
+    tolerance = (tolerance < 0.0) ? -tolerance : tolerance;
+    expect_increment(1, target1, tolerance, "converged");
+    expect_reg(port_reg(1, PORT_LOOP_STATUS), 32'h1, 32'h3, "LOOP_STATUS 1 locked");
+    reg_read(port_reg(1, PORT_NCO_FREQ), data);
+    expected_hz = real'(data) * 1.0e9 / (clk_period_ns * (2.0 ** 32));
+    if (mon_hz[1] > expected_hz * 1.001 || mon_hz[1] < expected_hz * 0.999)
+      fail($sformatf("line_tx_clk 1 runs at %0.1f Hz, NCO_FREQ gives %0.1f Hz", mon_hz[1], expected_hz));
+    else
+      progress($sformatf("line_tx_clk 1 at %0.1f Hz", mon_hz[1]));
+
+    // port 2 follows its source, not the drifting pseudowire
+    tolerance = 0.3 * (real'(NCO_E1) - target2);
+    tolerance = (tolerance < 0.0) ? -tolerance : tolerance;
+    expect_increment(2, target2, tolerance + 800.0, "source on a steady delay");
+
+    // switching the source to the drifting pseudowire slows the port
+    progress("clock source of port 2 moved to pw 2");
+    loop_setup(2, 2, 0, 1, 65535, 1024);
+    wait_frames(6.0);
+    reg_read(port_reg(2, PORT_NCO_FREQ), data);
+    progress($sformatf("port 2 NCO_FREQ %0d", data));
+    if (real'(data) > target2 - 20000.0)
+      fail($sformatf("port 2 NCO_FREQ %0d did not follow the slower source", data));
+
+    // holdover when the source is disabled
+    progress("source of port 2 disabled");
+    pw_disable(2);
+    #(5000.0);
+    expect_reg(port_reg(2, PORT_LOOP_STATUS), 32'h2, 32'h2, "LOOP_STATUS 2 holdover");
+    reg_read(port_reg(2, PORT_NCO_FREQ), held);
+    wait_frames(2.0);
+    expect_reg(port_reg(2, PORT_NCO_FREQ), held, 32'hFFFF_FFFF, "NCO_FREQ 2 held");
+
+    // loop off gives the nominal word
+    reg_write(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 0, 8'hFF));
+    #(2000.0);
+    expect_reg(port_reg(1, PORT_NCO_FREQ), NCO_E1, 32'hFFFF_FFFF, "NCO_FREQ 1 with the loop off");
+  endtask
+
+  // ---------------------------------------------------------------
+  // each reset alone in mid-traffic
+
+  task automatic two_port_traffic(input int loop_window);
+    base_config(0);
+    provision_port(1, 0, 1);
+    provision_port(2, 0, 0);
+    pw_setup(0, 1, 32'hFFFF_FFFE, 1, 4);
+    pw_setup(1, 2, 32'hFFFF_FFFE, 1, 4);
+    loop_setup(1, 0, loop_window, 1, 256, 16);
+  endtask
+
+  task automatic relock_all();
+    for (int pw = 0; pw < NUM_PW; pw++)
+      if (ref_model.pw_enabled[pw]) begin
+        pw_disable(pw);
+        pw_enable(pw);
+      end
+  endtask
+
+  // Chip reset; an SPI read starts in the cycle rst_n rises
+  task automatic chip_reset_with_access(input realtime length_ns);
+    logic [31:0] data;
+    u_phy.tolerate_cut = 1;
+    u_phy.rx_queue.delete();
+    chip_reset(length_ns);
+    reg_read(REG_ID, data);
+    if (data !== CHIP_ID)
+      fail($sformatf("ID read in the first cycle after reset gave %08h", data));
+    #(10000.0);
+    u_phy.tolerate_cut = 0;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    realtime start;
+    power_up();
+    outputs_checked = 1;
+    two_port_traffic(2);
+    wait_frames(6.0);
+    expect_data_flowing(1, 2);
+
+    // port soft reset on port 1, port 2 carries on
+    progress("soft reset of port 1");
+    start = $realtime;
+    ref_model.add_loose(1, start - FRAME_NS, start + 9.0 * FRAME_NS);
+    reg_write(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 1, 8'hFF) | 32'h4);
+    poll_reg(port_reg(1, PORT_CTRL), 32'h4, 32'h0, 20000.0, "PORT_CTRL 1 soft_reset");
+    expect_reg(port_reg(1, PORT_STATUS), 32'h1, 32'h3, "PORT_STATUS 1 after its soft reset");
+    reg_write(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 1, 8'hFF));
+    pw_disable(0);
+    pw_enable(0);
+    wait_frames(7.0);
+    expect_data_flowing(1, 2);
+
+    // loop reset: nominal word until the loop relocks
+    progress("soft reset of the recovery loop");
+    reg_write(REG_GLOBAL_CTRL, 32'h8);
+    poll_reg(REG_GLOBAL_CTRL, 32'h8, 32'h0, 20000.0, "GLOBAL_CTRL loop_reset");
+    expect_reg(port_reg(1, PORT_NCO_FREQ), NCO_E1, 32'hFFFF_FFFF, "NCO_FREQ 1 after the loop reset");
+
+    // depacketizer reset: the frame in progress is dropped
+    progress("soft reset of the depacketizer");
+    start = $realtime;
+    ref_model.add_rx_void(start - 10000.0, start + 40000.0);
+    reg_write(REG_GLOBAL_CTRL, 32'h4);
+    poll_reg(REG_GLOBAL_CTRL, 32'h4, 32'h0, 30000.0, "GLOBAL_CTRL depkt_reset");
+    wait_frames(6.0);
+    expect_data_flowing(1, 2);
+
+    // packetizer reset: no frame may be cut on the MII
+    progress("soft reset of the packetizer");
+    start = $realtime;
+    for (int k = 1; k <= 2; k++)
+      ref_model.add_loose(k, start - FRAME_NS, start + 10.0 * FRAME_NS);
+    reg_write(REG_GLOBAL_CTRL, 32'h2);
+    poll_reg(REG_GLOBAL_CTRL, 32'h2, 32'h0, 50000.0, "GLOBAL_CTRL pkt_reset");
+    for (int pw = 0; pw < 2; pw++)
+      ref_model.resync_tx(pw, $realtime);
+    relock_all();
+    wait_frames(7.0);
+    expect_data_flowing(1, 2);
+
+    // chip reset in mid-traffic, then everything again
+    progress("chip reset in mid-traffic");
+    chip_reset_with_access(200.0);
+    expect_reg(port_reg(1, PORT_CTRL), 32'h0000_FF00, 32'hFFFF_FFFF, "PORT_CTRL 1 after reset");
+    expect_reg(pw_reg(0, PW_CTRL), 32'h0, 32'hFFFF_FFFF, "PW_CTRL 0 after reset");
+    expect_reg(REG_LOCAL_MAC_LO, 32'h0, 32'hFFFF_FFFF, "LOCAL_MAC_LO after reset");
+    two_port_traffic(0);
+    wait_frames(6.0);
+    expect_data_flowing(1, 2);
+  endtask
+
+  // ---------------------------------------------------------------
+  // resets at their minimum length from a random start
+
+  task automatic test_reset_start();
+    logic [31:0] data;
+    realtime offset;
+    realtime predicted;
+    realtime last_start;
+    int frames;
+
+    // run from the random state, then the shortest chip reset
+    u_phy.tolerate_cut = 1;
+    u_phy.check_enable = 0;
+    #(1000.0 + real'($urandom_range(1000, 0)));
+    progress("minimum chip reset from a random start");
+    u_phy.rx_queue.delete();
+    ref_model.reset_all();
+    chip_reset(200.0);
+    reg_read(REG_ID, data);
+    if (data !== CHIP_ID)
+      fail($sformatf("ID read in the first cycle after reset gave %08h", data));
+    #(2000.0);
+    u_phy.tolerate_cut = 0;
+    u_phy.check_enable = 1;
+    outputs_checked = 1;
+    two_port_traffic(0);
+    wait_frames(6.0);
+    expect_data_flowing(1, 2);
+
+    // every soft reset at once, and the chip reset over them
+    progress("all soft resets together, chip reset while they run");
+    reg_write(port_reg(2, PORT_CTRL), port_ctrl_value(1, 0, 0, 8'hFF) | 32'h4);
+    reg_write(REG_GLOBAL_CTRL, 32'hE);
+    chip_reset_with_access(200.0);
+    expect_reg(REG_GLOBAL_CTRL, 32'h0, 32'hF, "GLOBAL_CTRL after reset");
+    two_port_traffic(0);
+    wait_frames(6.0);
+    expect_data_flowing(1, 2);
+
+    // depacketizer reset at each offset into an arriving frame
+    progress("depacketizer resets across an arriving frame");
+    for (int i = 0; i < 12; i++) begin
+      realtime effect;
+      offset = -400.0 + 150.0 * i + real'($urandom_range(40, 0));
+      ref_model.add_rx_void($realtime - 10000.0, $realtime + 30000.0);
+      effect = $realtime + 60.0 + 48.0 * u_spi.period_ns;
+      u_phy.queue_frame(far_end_packet(0, 40000 + i, 0), effect + offset - 8.0 * 2.0 * u_phy.rx_period_ns, 1, 0);
+      reg_write(REG_GLOBAL_CTRL, 32'h4);
+      poll_reg(REG_GLOBAL_CTRL, 32'h4, 32'h0, 30000.0, "GLOBAL_CTRL depkt_reset");
+    end
+    wait_frames(6.0);
+    expect_data_flowing(1, 2);
+
+    // packetizer reset at offsets into a frame on its way out
+    progress("packetizer resets across a departing frame");
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 1; k <= 2; k++)
+        ref_model.add_loose(k, $realtime - FRAME_NS, $realtime + 3.0 * FRAME_NS);
+      frames = u_phy.tx_frames;
+      while (u_phy.tx_frames == frames)
+        #(100.0);
+      last_start = u_phy.last_tx_end;
+      predicted = last_start + FRAME_NS - 3000.0 + 1500.0 * i + real'($urandom_range(100, 0));
+      #(predicted - $realtime - 60.0 - 48.0 * u_spi.period_ns);
+      reg_write(REG_GLOBAL_CTRL, 32'h2);
+      poll_reg(REG_GLOBAL_CTRL, 32'h2, 32'h0, 50000.0, "GLOBAL_CTRL pkt_reset");
+      for (int pw = 0; pw < 2; pw++)
+        ref_model.resync_tx(pw, $realtime);
+    end
+    relock_all();
+    wait_frames(7.0);
+    expect_data_flowing(1, 2);
+
+    // shortest chip reset at offsets into a departing frame
+    progress("chip resets across a departing frame");
+    for (int i = 0; i < 2; i++) begin
+      frames = u_phy.tx_frames;
+      while (u_phy.tx_frames == frames)
+        #(100.0);
+      #(FRAME_NS - 6000.0 + 2500.0 * i + real'($urandom_range(100, 0)));
+      chip_reset_with_access(200.0);
+      two_port_traffic(0);
+      wait_frames(6.0);
+      expect_data_flowing(1, 2);
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // four-state check of the control outputs
+
+  task automatic test_xcheck();
+    power_up();
+    outputs_checked = 1;
+    progress("outputs after reset");
+    #(2000.0);
+    two_port_traffic(0);
+    wait_frames(4.0);
+    bist_start = 1;
+    #(100.0);
+    bist_start = 0;
+    wait_bist_done(70000.0, "by pin");
+  endtask
