@@ -17,11 +17,11 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(RTL_EXTRA)
 
 include tools/flow.mk
 
-.PHONY: all ci-flow synth floorplan place timing equiv early check-floorplan clean-flow FORCE
+.PHONY: all ci-flow synth floorplan place timing equiv early check-floorplan check-floorplan-fails clean-flow FORCE
 all: ci-flow
 
 # The flow that CI runs, through global placement, and its checks.
-ci-flow: place timing equiv early
+ci-flow: place timing equiv early check-floorplan check-floorplan-fails
 
 # ---------------------------------------------------------------------------
 # Stage keys
@@ -129,6 +129,22 @@ equiv: $(PLACED_NETLIST)
 # sign-off's early checks: constraints in every mode and corner
 early: $(PLACED_DEF)
 	signoff run signoff/pwe_chip.toml --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early -j $(THREADS)
+
+# floorplan and scan targets, on the placed design and the layout settings
+PLACED_ODB := $(LAYOUT_RESULTS)/3_place.odb
+check-floorplan: $(PLACED_DEF)
+	PLACED_ODB=$(PLACED_ODB) LAYOUT_CONFIG=flow/config.mk $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl \
+	  2>&1 | grep -v '^read \|generated-by\|ORD-0030' | tee $(REPORTS)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+# The same check on a damaged copy and bad settings must fail on each fault.
+check-floorplan-fails: $(PLACED_DEF)
+	@PLACED_ODB=$(PLACED_ODB) LAYOUT_CONFIG=tests/cases/floorplan_bad.mk DAMAGE=tests/cases/floorplan_bad.tcl \
+	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(REPORTS)/check_floorplan_bad.log; \
+	  for item in 'macro orientation' 'keep-outs' 'scan chains' 'routing layers'; do \
+	    grep -q "^FAIL $$item:" $(REPORTS)/check_floorplan_bad.log || { echo "missed fault: $$item"; exit 1; }; \
+	  done; \
+	  test $$status -eq 1 && echo "floorplan check: 4 planted faults caught"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(KEYS) $(SYNTH_DIR)

@@ -1,0 +1,51 @@
+# Layout settings for pwe_chip
+
+export DESIGN_NAME = pwe_chip
+export DESIGN_NICKNAME = pwe_chip
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# netlist and constraints, both made by the synthesis stage
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/pwe_chip.v
+export SDC_FILE = $(FLOW_BUILD)/synth/pwe_chip.sdc
+
+# memories, with the pads' views that the platform adds for a pad ring
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+# The memories have no -40 C view; their fast corner is characterized at -55 C.
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/gds/$(m).gds)
+export CORNERS = slow fast
+
+# floorplan: die, core and pad ring
+export DIE_AREA = 0 0 2800 2560
+export CORE_AREA = 370.08 370.44 2429.76 2188.62
+export FOOTPRINT_TCL = $(FLOW_DIR)pad_ring.tcl
+export DONT_BUFFER_PORTS = 1
+export MAKE_TRACKS = $(FLOW_DIR)make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# macros, rows and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)rows.tcl
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# fill without decaps, which break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
