@@ -17,7 +17,7 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(RTL_EXTRA)
 
 include tools/flow.mk
 
-.PHONY: all ci-flow synth floorplan place timing equiv early check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: all ci-flow synth floorplan place timing equiv early check-floorplan check-floorplan-fails picture clean-flow FORCE
 all: ci-flow
 
 # The flow that CI runs, through global placement, and its checks.
@@ -145,6 +145,13 @@ check-floorplan-fails: $(PLACED_DEF)
 	    grep -q "^FAIL $$item:" $(REPORTS)/check_floorplan_bad.log || { echo "missed fault: $$item"; exit 1; }; \
 	  done; \
 	  test $$status -eq 1 && echo "floorplan check: 4 planted faults caught"
+
+# picture of the placed design
+PICTURE_LEFS = $(TECH_LEF) $(LEFS) $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+picture: $(FLOW_BUILD)/pwe_chip_placed.png
+$(FLOW_BUILD)/pwe_chip_placed.png: $(PLACED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=2 openroad -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(KEYS) $(SYNTH_DIR)
