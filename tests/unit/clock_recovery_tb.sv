@@ -236,6 +236,13 @@ module clock_recovery_tb;
     end
   end
 
+  // Refuse arrivals in reset and while BIST runs
+  always @(negedge clk) begin
+    if ((!rst_n || bist_active) && arr_ready) begin
+      fail("arrival ready in reset or while BIST runs");
+    end
+  end
+
   // Cycle counter and time of the last accepted arrival per port
   longint cycle = 0;
   longint accepted_cycle [8];
@@ -536,6 +543,13 @@ module clock_recovery_tb;
       if (!loop_locked[0] || freq_word[0] !== E1_NOMINAL - int'(model_integral[0])) begin
         fail("relock did not keep the integral");
       end
+
+      // Minima from before the holdover are lower, so they must not be read again
+      for (int packet = 0; packet < 40; packet++) begin
+        send_delay(0, 0, -3 * 65536 + 20 * packet + int'($urandom_range(0, 300)));
+        wait_idle();
+        check_ports($sformatf("after relock packet %0d", packet));
+      end
     end
 
     // Port reset clears the port
@@ -600,6 +614,21 @@ module clock_recovery_tb;
     wait_idle();
     check_ports("after BIST");
 
+    // Loop reset with the loops still enabled: every port starts again
+    $display("clock_recovery_tb: loop reset with loops enabled");
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (32) @(negedge clk);
+    rst_n = 1'b1;
+    for (int port = 0; port < 8; port++) model_clear(port);
+    repeat (3) @(negedge clk);
+    check_ports("after loop reset");
+    for (int packet = 0; packet < 8; packet++) begin
+      send_delay(0, 0, -4 * 65536 + int'($urandom_range(0, 300)));
+      wait_idle();
+      check_ports($sformatf("after loop reset packet %0d", packet));
+    end
+
     // Closed loop from 40 ppm
     $display("clock_recovery_tb: closed loop on port 5 from 40 ppm");
     loop_enable[4]       <= 1'b1;
@@ -631,7 +660,23 @@ module clock_recovery_tb;
       if (worst > 1.5) fail("closed loop did not converge to within 1.5 ppm");
     end
 
+    // Clock request: held while a loop runs or an event is in work, dropped after
+    $display("clock_recovery_tb: clock request");
     wait_idle();
+    if (clock_request !== 1'b1) fail("no clock request while loops are enabled");
+    loop_enable = '0;
+    for (int port = 0; port < 8; port++) model_clear(port);
+    #1;
+    if (clock_request !== 1'b1) fail("clock request dropped before the disabled ports were cleared");
+    @(negedge clk);
+    if (clock_request !== 1'b0) fail("clock request held with every loop disabled");
+    if (dut.steering !== '0 || dut.locked !== '0 || dut.holdover !== '0) fail("disabled ports not cleared");
+    check_ports("every loop disabled");
+    send_event(5, 5, 16'hFFF0, 8'd0, 8'd0);
+    if (clock_request !== 1'b1) fail("no clock request while an event is in work");
+    wait_idle();
+    if (clock_request !== 1'b0) fail("clock request held after the event");
+
     if (expected_writes.size() != 0) fail($sformatf("%0d history writes missing", expected_writes.size()));
     $display("clock_recovery_tb: %0d windows, %0d high and %0d low clips, %0d integral limits",
              windows_done, clipped_high, clipped_low, integral_limited);
