@@ -50,6 +50,6 @@ module sram_256x32 (
 
   // Check the idle cycle on each side of a bist_en change
   assert property (@(posedge clk)
-    $changed(bist_en) |-> !(read | write | bist_read | bist_write) && !$past(read | write | bist_read | bist_write));
+    (bist_en ^ $past(bist_en)) |-> !(read | write | bist_read | bist_write) && !$past(read | write | bist_read | bist_write));
 
 endmodule
