@@ -1,0 +1,193 @@
+// Root clock gates
+
+module clock_control (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       test_mode,
+
+  // branch requests
+  input  logic [7:0] port_request,
+  input  logic [7:0] port_soft_reset,
+  input  logic [7:0] port_active,
+  input  logic       packet_pending,
+  input  logic       pkt_reset,
+  input  logic       receive_pending,
+  input  logic       depkt_reset,
+  input  logic       context_pending,
+  input  logic       any_pw_enabled,
+  input  logic [7:0] loop_enable,
+  input  logic       loop_pending,
+  input  logic       loop_reset,
+  input  logic       registers_request,
+  input  logic       bist_request,
+  input  logic       bist_active,
+
+  // gated branches and their enables
+  output logic [7:0] port_clk,
+  output logic       packetizer_clk,
+  output logic       depacketizer_clk,
+  output logic       contexts_clk,
+  output logic       loop_clk,
+  output logic       registers_clk,
+  output logic       bist_clk,
+  output logic [7:0] port_clock_on,
+  output logic       packetizer_clock_on,
+  output logic       depacketizer_clock_on,
+  output logic       contexts_clock_on,
+  output logic       loop_clock_on,
+  output logic       registers_clock_on,
+  output logic       bist_clock_on,
+
+  // MII domains
+  input  logic       mii_tx_clk,
+  input  logic       mii_tx_rst_n,
+  input  logic       mii_tx_busy,
+  input  logic       mii_rx_clk,
+  input  logic       mii_rx_rst_n,
+  input  logic       mii_rx_busy,
+  output logic       mii_tx_gclk,
+  output logic       mii_rx_gclk
+);
+
+  // Sample each branch's requests in the flop that drives its gate. The
+  // gates stand open during reset so that every branch sees clock edges
+  // while its reset is held, as a simulation with a level reset needs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_clock_on         <= '1;
+      packetizer_clock_on   <= 1'b1;
+      depacketizer_clock_on <= 1'b1;
+      contexts_clock_on     <= 1'b1;
+      loop_clock_on         <= 1'b1;
+      registers_clock_on    <= 1'b1;
+      bist_clock_on         <= 1'b1;
+    end else begin
+      port_clock_on         <= port_request | port_soft_reset | {8{bist_active}};
+      packetizer_clock_on   <= |port_active || packet_pending || pkt_reset || bist_active;
+      depacketizer_clock_on <= receive_pending || depkt_reset;
+      contexts_clock_on     <= |port_active || any_pw_enabled || context_pending || bist_active
+                            || |port_soft_reset || pkt_reset;
+      loop_clock_on         <= |loop_enable || loop_pending || loop_reset || bist_active
+                            || |port_soft_reset;
+      registers_clock_on    <= registers_request;
+      bist_clock_on         <= bist_request || bist_active;
+    end
+  end
+
+  // Root gates
+  for (genvar port = 0; port < 8; port++) begin : port_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (port_clock_on[port]),
+      .test_enable (test_mode),
+      .gclk        (port_clk[port])
+    );
+  end
+
+  clock_gate u_packetizer_gate (
+    .clk         (clk),
+    .enable      (packetizer_clock_on),
+    .test_enable (test_mode),
+    .gclk        (packetizer_clk)
+  );
+
+  clock_gate u_depacketizer_gate (
+    .clk         (clk),
+    .enable      (depacketizer_clock_on),
+    .test_enable (test_mode),
+    .gclk        (depacketizer_clk)
+  );
+
+  clock_gate u_contexts_gate (
+    .clk         (clk),
+    .enable      (contexts_clock_on),
+    .test_enable (test_mode),
+    .gclk        (contexts_clk)
+  );
+
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (loop_clock_on),
+    .test_enable (test_mode),
+    .gclk        (loop_clk)
+  );
+
+  clock_gate u_registers_gate (
+    .clk         (clk),
+    .enable      (registers_clock_on),
+    .test_enable (test_mode),
+    .gclk        (registers_clk)
+  );
+
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_clock_on),
+    .test_enable (test_mode),
+    .gclk        (bist_clk)
+  );
+
+  // Ask for the MII clocks while any pseudowire is enabled or an engine
+  // reset needs the far side
+  logic mii_tx_request;
+  logic mii_rx_request;
+  logic mii_tx_request_sync;
+  logic mii_rx_request_sync;
+  logic mii_tx_clock_on;
+  logic mii_rx_clock_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mii_tx_request <= 1'b0;
+      mii_rx_request <= 1'b0;
+    end else begin
+      mii_tx_request <= any_pw_enabled || pkt_reset;
+      mii_rx_request <= any_pw_enabled || depkt_reset;
+    end
+  end
+
+  sync_2ff u_mii_tx_request_sync (
+    .clk   (mii_tx_clk),
+    .rst_n (mii_tx_rst_n),
+    .d     (mii_tx_request),
+    .q     (mii_tx_request_sync)
+  );
+
+  sync_2ff u_mii_rx_request_sync (
+    .clk   (mii_rx_clk),
+    .rst_n (mii_rx_rst_n),
+    .d     (mii_rx_request),
+    .q     (mii_rx_request_sync)
+  );
+
+  // Keep each MII clock until the frame on the wire has ended
+  always_ff @(posedge mii_tx_clk or negedge mii_tx_rst_n) begin
+    if (!mii_tx_rst_n) begin
+      mii_tx_clock_on <= 1'b1;
+    end else begin
+      mii_tx_clock_on <= mii_tx_request_sync || mii_tx_busy;
+    end
+  end
+
+  always_ff @(posedge mii_rx_clk or negedge mii_rx_rst_n) begin
+    if (!mii_rx_rst_n) begin
+      mii_rx_clock_on <= 1'b1;
+    end else begin
+      mii_rx_clock_on <= mii_rx_request_sync || mii_rx_busy;
+    end
+  end
+
+  clock_gate u_mii_tx_gate (
+    .clk         (mii_tx_clk),
+    .enable      (mii_tx_clock_on),
+    .test_enable (test_mode),
+    .gclk        (mii_tx_gclk)
+  );
+
+  clock_gate u_mii_rx_gate (
+    .clk         (mii_rx_clk),
+    .enable      (mii_rx_clock_on),
+    .test_enable (test_mode),
+    .gclk        (mii_rx_gclk)
+  );
+
+endmodule
