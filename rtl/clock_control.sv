@@ -30,13 +30,8 @@ module clock_control (
   output logic       loop_clk,
   output logic       registers_clk,
   output logic       bist_clk,
-  output logic [7:0] port_clock_on,
-  output logic       packetizer_clock_on,
   output logic       depacketizer_clock_on,
-  output logic       contexts_clock_on,
-  output logic       loop_clock_on,
   output logic       registers_clock_on,
-  output logic       bist_clock_on,
 
   // MII domains
   input  logic       mii_tx_clk,
@@ -48,6 +43,12 @@ module clock_control (
   output logic       mii_tx_gclk,
   output logic       mii_rx_gclk
 );
+
+  logic [7:0] port_clock_on;
+  logic       packetizer_clock_on;
+  logic       contexts_clock_on;
+  logic       loop_clock_on;
+  logic       bist_clock_on;
 
   // Sample each branch's requests in the flop that drives its gate. The
   // gates stand open during reset so that every branch sees clock edges
