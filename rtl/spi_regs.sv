@@ -192,12 +192,66 @@ module spi_regs #(
   // Registers on the gated branch
   // ---------------------------------------------------------------
 
-  logic       register_bist_request;
-  logic [4:0] reset_count;
-  logic       reset_running;
-  logic [3:0] global_write;
+  logic                   register_bist_request;
+  logic [4:0]             reset_count;
+  logic                   reset_running;
+  logic [5:0]             global_strobe;
+  logic [7:0][3:0]        port_strobe;
+  logic [NUM_PW-1:0][3:0] pw_strobe;
+  logic                   strobe_pending;
+  logic [7:0]             port_ctrl_write;
+  logic [3:0]             global_write;
 
-  assign global_write = write_valid && global_block && address[7:0] == 8'h01 ? shifter[3:0] : 4'b0;
+  // Decode a waiting write into one strobe per register. The registers then
+  // load a cycle later with a flop as their only enable, which keeps the
+  // wide address decode off their enable paths.
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      global_strobe <= '0;
+      port_strobe   <= '0;
+      pw_strobe     <= '0;
+    end else begin
+      global_strobe <= '0;
+      port_strobe   <= '0;
+      pw_strobe     <= '0;
+      if (write_valid && global_block) begin
+        case (address[7:0])
+          8'h01: global_strobe[0] <= 1'b1;
+          8'h04: global_strobe[1] <= 1'b1;
+          8'h05: global_strobe[2] <= 1'b1;
+          8'h06: global_strobe[3] <= 1'b1;
+          8'h07: global_strobe[4] <= 1'b1;
+          8'h08: global_strobe[5] <= 1'b1;
+          default: begin
+          end
+        endcase
+      end
+      if (write_valid && port_block) begin
+        case (offset)
+          4'h0: port_strobe[port_index][0] <= 1'b1;
+          4'h2: port_strobe[port_index][1] <= 1'b1;
+          4'h4: port_strobe[port_index][2] <= 1'b1;
+          4'h5: port_strobe[port_index][3] <= 1'b1;
+          default: begin
+          end
+        endcase
+      end
+      for (int pw = 0; pw < NUM_PW; pw++) begin
+        if (write_valid && pw_block && pw_index == 4'(pw) && offset < 4'h4) begin
+          pw_strobe[pw][offset[1:0]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign strobe_pending = |global_strobe || |port_strobe || |pw_strobe;
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      port_ctrl_write[port] = port_strobe[port][0];
+    end
+  end
+  assign global_write   = global_strobe[0] ? shifter[3:0] : 4'b0;
 
   // Global configuration
   always_ff @(posedge reg_clk or negedge rst_n) begin
@@ -206,19 +260,23 @@ module spi_regs #(
       peer_mac      <= '0;
       tunnel_label  <= '0;
       tunnel_enable <= 1'b0;
-    end else if (write_valid && global_block) begin
-      case (address[7:0])
-        8'h04: local_mac[47:32] <= shifter[15:0];
-        8'h05: local_mac[31:0]  <= shifter;
-        8'h06: peer_mac[47:32]  <= shifter[15:0];
-        8'h07: peer_mac[31:0]   <= shifter;
-        8'h08: begin
-          tunnel_label  <= shifter[19:0];
-          tunnel_enable <= shifter[31];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      if (global_strobe[1]) begin
+        local_mac[47:32] <= shifter[15:0];
+      end
+      if (global_strobe[2]) begin
+        local_mac[31:0] <= shifter;
+      end
+      if (global_strobe[3]) begin
+        peer_mac[47:32] <= shifter[15:0];
+      end
+      if (global_strobe[4]) begin
+        peer_mac[31:0] <= shifter;
+      end
+      if (global_strobe[5]) begin
+        tunnel_label  <= shifter[19:0];
+        tunnel_enable <= shifter[31];
+      end
     end
   end
 
@@ -236,30 +294,30 @@ module spi_regs #(
       loop_history_len  <= '0;
       loop_kp           <= '0;
       loop_ki           <= '0;
-    end else if (write_valid && port_block) begin
-      case (offset)
-        4'h0: begin
-          port_provision[port_index]    <= shifter[0];
-          loop_enable[port_index]       <= shifter[3];
-          port_idle_pattern[port_index] <= shifter[15:8];
-          if (port_state[port_index] == 2'd0) begin
-            port_t1_mode[port_index] <= shifter[1];
-          end
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        if (port_strobe[port][0]) begin
+          port_provision[port]    <= shifter[0];
+          loop_enable[port]       <= shifter[3];
+          port_idle_pattern[port] <= shifter[15:8];
         end
-        4'h2: nco_nominal[port_index] <= shifter;
-        4'h4: begin
-          loop_source_pw[port_index]    <= shifter[3:0];
-          loop_source_valid[port_index] <= shifter[4];
-          loop_window[port_index]       <= shifter[10:8];
-          loop_history_len[port_index]  <= shifter[20:16];
+        if (port_strobe[port][0] && port_state[port] == 2'd0) begin
+          port_t1_mode[port] <= shifter[1];
         end
-        4'h5: begin
-          loop_kp[port_index] <= shifter[15:0];
-          loop_ki[port_index] <= shifter[31:16];
+        if (port_strobe[port][1]) begin
+          nco_nominal[port] <= shifter;
         end
-        default: begin
+        if (port_strobe[port][2]) begin
+          loop_source_pw[port]    <= shifter[3:0];
+          loop_source_valid[port] <= shifter[4];
+          loop_window[port]       <= shifter[10:8];
+          loop_history_len[port]  <= shifter[20:16];
         end
-      endcase
+        if (port_strobe[port][3]) begin
+          loop_kp[port] <= shifter[15:0];
+          loop_ki[port] <= shifter[31:16];
+        end
+      end
     end
   end
 
@@ -273,23 +331,25 @@ module spi_regs #(
       pw_ts_mask  <= '0;
       pw_tx_label <= '0;
       pw_rx_label <= '0;
-    end else if (write_valid && pw_block) begin
-      if (offset == 4'h0) begin
-        pw_enable[pw_index] <= shifter[0];
-      end
-      if (!pw_enable[pw_index]) begin
-        case (offset)
-          4'h0: begin
-            pw_port[pw_index]   <= shifter[6:4];
-            pw_fpp_m1[pw_index] <= shifter[10:8];
-            pw_depth[pw_index]  <= shifter[22:16];
-          end
-          4'h1: pw_ts_mask[pw_index]  <= {shifter[31:1], 1'b0};
-          4'h2: pw_tx_label[pw_index] <= shifter[19:0];
-          4'h3: pw_rx_label[pw_index] <= shifter[19:0];
-          default: begin
-          end
-        endcase
+    end else begin
+      for (int pw = 0; pw < NUM_PW; pw++) begin
+        if (pw_strobe[pw][0]) begin
+          pw_enable[pw] <= shifter[0];
+        end
+        if (pw_strobe[pw][0] && !pw_enable[pw]) begin
+          pw_port[pw]   <= shifter[6:4];
+          pw_fpp_m1[pw] <= shifter[10:8];
+          pw_depth[pw]  <= shifter[22:16];
+        end
+        if (pw_strobe[pw][1] && !pw_enable[pw]) begin
+          pw_ts_mask[pw] <= {shifter[31:1], 1'b0};
+        end
+        if (pw_strobe[pw][2] && !pw_enable[pw]) begin
+          pw_tx_label[pw] <= shifter[19:0];
+        end
+        if (pw_strobe[pw][3] && !pw_enable[pw]) begin
+          pw_rx_label[pw] <= shifter[19:0];
+        end
       end
     end
   end
@@ -303,9 +363,9 @@ module spi_regs #(
       loop_soft_reset <= 1'b0;
       reset_count     <= '0;
     end else begin
-      if (write_valid && port_block && offset == 4'h0 && shifter[2]) begin
-        port_soft_reset[port_index] <= 1'b1;
-        reset_count                 <= '0;
+      if (|port_ctrl_write && shifter[2]) begin
+        port_soft_reset <= port_soft_reset | port_ctrl_write;
+        reset_count     <= '0;
       end else if (global_write[3]) begin
         loop_soft_reset <= 1'b1;
         reset_count     <= '0;
@@ -347,7 +407,7 @@ module spi_regs #(
   end
 
   assign bist_request  = register_bist_request || pin_bist_request;
-  assign clock_request = !spi_cs_n || write_valid || reset_running
+  assign clock_request = !spi_cs_n || write_valid || strobe_pending || reset_running
                       || pkt_reset_request || depkt_reset_request || register_bist_request;
 
   // ---------------------------------------------------------------
@@ -406,22 +466,27 @@ module spi_regs #(
     endcase
   end
 
+  // Select by loop so that no read passes the last pseudowire
   always_comb begin
     pw_value = '0;
-    case (offset)
-      4'h0: pw_value[22:0]  = {pw_depth[pw_index], 5'b0, pw_fpp_m1[pw_index], 1'b0,
-                               pw_port[pw_index], 3'b0, pw_enable[pw_index]};
-      4'h1: pw_value        = pw_ts_mask[pw_index];
-      4'h2: pw_value[19:0]  = pw_tx_label[pw_index];
-      4'h3: pw_value[19:0]  = pw_rx_label[pw_index];
-      4'h4: pw_value[15:0]  = pw_tx_packets[pw_index];
-      4'h5: pw_value[15:0]  = pw_rx_packets[pw_index];
-      4'h6: pw_value[15:0]  = pw_rx_late[pw_index];
-      4'h7: pw_value[15:0]  = pw_rx_duplicates[pw_index];
-      4'h8: pw_value[1:0]   = {pw_r_bit[pw_index], pw_locked[pw_index]};
-      default: begin
+    for (int pw = 0; pw < NUM_PW; pw++) begin
+      if (pw_index == 4'(pw)) begin
+        case (offset)
+          4'h0: pw_value[22:0] = {pw_depth[pw], 5'b0, pw_fpp_m1[pw], 1'b0, pw_port[pw], 3'b0,
+                                  pw_enable[pw]};
+          4'h1: pw_value       = pw_ts_mask[pw];
+          4'h2: pw_value[19:0] = pw_tx_label[pw];
+          4'h3: pw_value[19:0] = pw_rx_label[pw];
+          4'h4: pw_value[15:0] = pw_tx_packets[pw];
+          4'h5: pw_value[15:0] = pw_rx_packets[pw];
+          4'h6: pw_value[15:0] = pw_rx_late[pw];
+          4'h7: pw_value[15:0] = pw_rx_duplicates[pw];
+          4'h8: pw_value[1:0]  = {pw_r_bit[pw], pw_locked[pw]};
+          default: begin
+          end
+        endcase
       end
-    endcase
+    end
   end
 
   always_comb begin
