@@ -20,6 +20,7 @@ module line_monitor #(
   realtime half_bit_ns = 244.0;
   int bit_index = 0;
   int frames_seen = 0;
+  int epoch = 0;
   int framing_errors = 0;
   logic [7:0] bytes[32];
 
@@ -40,7 +41,8 @@ module line_monitor #(
     int good;
 
     // start afresh whenever the bench enables the port
-    if (mon_enable[PORT] && !enabled) begin
+    if (mon_enable[PORT] && (!enabled || epoch != mon_epoch[PORT])) begin
+      epoch = mon_epoch[PORT];
       in_frame = 0;
       bit_index = 0;
       t1_mode = mon_t1[PORT];
@@ -65,6 +67,9 @@ module line_monitor #(
           framing_errors++;
           ref_model.error($sformatf("port %0d: sync after %0d bits of a frame", PORT, bit_index));
         end
+        // the take of the first frame seen came eight bits before its sync
+        if (!in_frame)
+          ref_model.take(PORT, frame + 1, $realtime - half_bit_ns * 17.0);
         in_frame = 1;
         bit_index = 0;
         frame++;

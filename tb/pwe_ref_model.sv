@@ -32,8 +32,9 @@ package pwe_ref_pkg;
   localparam int EV_BIST_END = 5;
 
   // Events are taken this long after they happen at the pins, so that every
-  // take near a header or commit is known when that is judged.
-  localparam realtime GUARD_NS = 3000.0;
+  // take near a header or commit is known when that is judged. It covers
+  // the eight bits by which the monitor posts the first take of a port late.
+  localparam realtime GUARD_NS = 8000.0;
 
   // An internal event can lie this far from its pin time, either way.
   localparam realtime NEAR_BEFORE_NS = 600.0;
@@ -65,7 +66,7 @@ package pwe_ref_pkg;
     int seq_ref;
     int mark[128];
     logic [7:0] data[128][32];
-    bit last_idle;
+    int last_idle;
 
     function new();
       alive = 1;
@@ -88,6 +89,61 @@ package pwe_ref_pkg;
       other.data = data;
       other.last_idle = last_idle;
       return other;
+    endfunction
+  endclass
+
+  // Time windows, such as the disturbances of one port
+  class time_windows;
+    realtime from_time[$];
+    realtime to_time[$];
+
+    function void add(realtime first, realtime last);
+      from_time.push_back(first);
+      to_time.push_back(last);
+    endfunction
+
+    function bit holds(realtime t);
+      foreach (from_time[i])
+        if (t >= from_time[i] && t <= to_time[i])
+          return 1;
+      return 0;
+    endfunction
+
+    // End the most recent window now
+    function void close(realtime t);
+      if (to_time.size() > 0)
+        to_time[to_time.size() - 1] = t;
+    endfunction
+  endclass
+
+  // Values a bit has taken, with the time of each change; 2 is unknown
+  class bit_history;
+    realtime change_time[$];
+    int value[$];
+
+    function new(int first);
+      change_time.push_back(0);
+      value.push_back(first);
+    endfunction
+
+    function void set(int new_value, realtime t);
+      if (value[value.size() - 1] != new_value) begin
+        change_time.push_back(t);
+        value.push_back(new_value);
+      end
+    endfunction
+
+    // Whether the bit held this value at some time in [first, last]
+    function bit held(bit wanted, realtime first, realtime last);
+      int current;
+      current = 0;
+      for (int i = 0; i < change_time.size(); i++) begin
+        if (change_time[i] <= first)
+          current = i;
+        else if (change_time[i] <= last && (value[i] == int'(wanted) || value[i] == 2))
+          return 1;
+      end
+      return value[current] == int'(wanted) || value[current] == 2;
     endfunction
   endclass
 
@@ -165,16 +221,12 @@ package pwe_ref_pkg;
     int tx_packets_total;
     realtime line_frame_time[int];
     int line_frame_last[1:8];
-    realtime r_bit_change[NUM_PW][$];
-    bit r_bit_value[NUM_PW][$];
+    bit_history r_bit[NUM_PW];
 
     // disturbance windows, in which data checks are skipped
-    realtime loose_from[1:8][$];
-    realtime loose_to[1:8][$];
-    realtime line_bad_from[1:8][$];
-    realtime line_bad_to[1:8][$];
-    realtime rx_void_from[$];
-    realtime rx_void_to[$];
+    time_windows loose_windows[1:8];
+    time_windows line_windows[1:8];
+    time_windows rx_void;
     bit cut_frames_allowed;
 
     // throughput windows
@@ -190,6 +242,11 @@ package pwe_ref_pkg;
     int verbose;
 
     function new();
+      for (int port = 1; port <= 8; port++) begin
+        loose_windows[port] = new();
+        line_windows[port] = new();
+      end
+      rx_void = new();
       errors = 0;
       verbose = 0;
       window_start = 0;
@@ -238,10 +295,7 @@ package pwe_ref_pkg;
         tx_first[pw] = 1;
         tx_seq_next[pw] = 0;
         tx_frame_next[pw] = 0;
-        r_bit_change[pw].delete();
-        r_bit_value[pw].delete();
-        r_bit_change[pw].push_back(0);
-        r_bit_value[pw].push_back(1);
+        r_bit[pw] = new(1);
       end
       clear_counters();
       pending.delete();
@@ -442,26 +496,16 @@ package pwe_ref_pkg;
       return 0;
     endfunction
 
-    function bit in_windows(realtime t, ref realtime from_list[$], ref realtime to_list[$]);
-      foreach (from_list[i])
-        if (t >= from_list[i] && t <= to_list[i])
-          return 1;
-      return 0;
-    endfunction
-
     function void add_loose(int port, realtime from_time, realtime to_time);
-      loose_from[port].push_back(from_time);
-      loose_to[port].push_back(to_time);
+      loose_windows[port].add(from_time, to_time);
     endfunction
 
     function void add_line_bad(int port, realtime from_time, realtime to_time);
-      line_bad_from[port].push_back(from_time);
-      line_bad_to[port].push_back(to_time);
+      line_windows[port].add(from_time, to_time);
     endfunction
 
     function void add_rx_void(realtime from_time, realtime to_time);
-      rx_void_from.push_back(from_time);
-      rx_void_to.push_back(to_time);
+      rx_void.add(from_time, to_time);
     endfunction
 
     // ---------------------------------------------------------------
@@ -490,11 +534,8 @@ package pwe_ref_pkg;
       return -1;
     endfunction
 
-    function void set_r_bit(int pw, bit value, realtime t);
-      if (r_bit_value[pw][$] != value) begin
-        r_bit_change[pw].push_back(t);
-        r_bit_value[pw].push_back(value);
-      end
+    function void set_r_bit(int pw, int value, realtime t);
+      r_bit[pw].set(value, t);
     endfunction
 
     function void do_take(int port, int frame, realtime t);
@@ -509,7 +550,7 @@ package pwe_ref_pkg;
       play_started[port] = 1;
       last_take_time[port] = t;
       slot = frame & 127;
-      loose = in_windows(t, loose_from[port], loose_to[port]);
+      loose = loose_windows[port].holds(t);
       changed = (t - port_change_time[port]) < 2000.0 && (t - port_change_time[port]) > -2000.0;
 
       // expectation per timeslot
@@ -555,11 +596,19 @@ package pwe_ref_pkg;
           g = guess[pw][h];
           if (!g.alive)
             continue;
-          g.last_idle = !(pw_enabled[pw] && g.mark[slot] == MARK_YES);
+          if (!pw_enabled[pw] || g.mark[slot] == MARK_NO)
+            g.last_idle = 1;
+          else if (g.mark[slot] == MARK_YES)
+            g.last_idle = 0;
+          else
+            g.last_idle = 2;
           g.mark[slot] = MARK_NO;
         end
         if (pw_enabled[pw] && owns_any(pw))
-          set_r_bit(pw, guess[pw][0].alive ? guess[pw][0].last_idle : guess[pw][1].last_idle, t);
+          if (guess[pw][0].alive && guess[pw][1].alive && guess[pw][0].last_idle != guess[pw][1].last_idle)
+            set_r_bit(pw, 2, t);
+          else
+            set_r_bit(pw, guess[pw][0].alive ? guess[pw][0].last_idle : guess[pw][1].last_idle, t);
       end
     endfunction
 
@@ -786,18 +835,6 @@ package pwe_ref_pkg;
       post(ev);
     endfunction
 
-    function bit r_bit_allowed(int pw, bit value, realtime from_time, realtime to_time);
-      int last;
-      last = 0;
-      for (int i = 0; i < r_bit_change[pw].size(); i++) begin
-        if (r_bit_change[pw][i] <= from_time)
-          last = i;
-        else if (r_bit_change[pw][i] <= to_time && r_bit_value[pw][i] == value)
-          return 1;
-      end
-      return r_bit_value[pw][last] == value;
-    endfunction
-
     function void do_tx(int id, realtime t_end);
       rx_packet record;
       byte_queue_t bytes;
@@ -860,16 +897,25 @@ package pwe_ref_pkg;
       seq = int'(word[15:0]);
       length = int'(word[21:16]);
       payload = pw_fpp(pw) * pw_timeslots(pw);
-      loose = in_windows(record.t_start, loose_from[port], loose_to[port]);
-      line_bad = in_windows(record.t_start, line_bad_from[port], line_bad_to[port])
-              || in_windows(record.t_start - FRAME_NS * pw_fpp(pw) - 2000.0, line_bad_from[port], line_bad_to[port]);
+      loose = loose_windows[port].holds(record.t_start);
+      line_bad = line_windows[port].holds(record.t_start)
+              || line_windows[port].holds(record.t_start - FRAME_NS * pw_fpp(pw) - 2000.0);
 
+      // first line frame, from the first payload byte
+      first = -1;
+      for (int ts = 1; ts < 32; ts++)
+        if (pw_usable(pw)[ts]) begin
+          first = pattern_frame(port - 1, ts, bytes[at]);
+          break;
+        end
       if (word[31:28] != 0 || word[25:22] != 0)
         error($sformatf("pw %0d seq %0d: control word %08h has reserved bits set", pw, seq, word));
       if (word[27] && !line_bad && !loose)
         error($sformatf("pw %0d seq %0d: L bit set on a clean line", pw, seq));
-      if (!loose && !r_bit_allowed(pw, word[26], record.t_start - 4000.0, record.t_start + 4000.0))
-        error($sformatf("pw %0d seq %0d: R bit %0d", pw, seq, word[26]));
+
+      // the R bit may be taken anywhere from the frame end to the header
+      if (!loose && !r_bit[pw].held(word[26], ready_time(port, first + pw_fpp(pw), record.t_start) - 2000.0, record.t_start + 4000.0))
+        error($sformatf("pw %0d seq %0d: R bit %0d, frame ready at %0t", pw, seq, word[26], ready_time(port, first + pw_fpp(pw), record.t_start)));
       if (length != ((4 + payload < 64) ? 4 + payload : 0))
         error($sformatf("pw %0d seq %0d: length field %0d for %0d payload bytes", pw, seq, length, payload));
       if (bytes.size() != ((at + payload < 60) ? 64 : at + payload + 4))
@@ -880,13 +926,6 @@ package pwe_ref_pkg;
           break;
         end
 
-      // sequence number and first frame
-      first = -1;
-      for (int ts = 1; ts < 32; ts++)
-        if (pw_usable(pw)[ts]) begin
-          first = pattern_frame(port - 1, ts, bytes[at]);
-          break;
-        end
       if (tx_first[pw]) begin
         expect_first = first_frame_after(port, tx_enable_time[pw]);
         if (!loose && seq != 0)
@@ -927,6 +966,19 @@ package pwe_ref_pkg;
         tx_window_bytes += payload;
     endfunction
 
+    // Start of the line frame with this number modulo 256, at or before t
+    function realtime ready_time(int port, int frame_mod, realtime t);
+      int key;
+      for (int frame = line_frame_last[port]; frame >= 0 && frame > line_frame_last[port] - 300; frame--) begin
+        key = port * (1 << 20) + frame;
+        if (!line_frame_time.exists(key))
+          break;
+        if ((frame & 255) == (frame_mod & 255) && line_frame_time[key] <= t)
+          return line_frame_time[key];
+      end
+      return t - FRAME_NS;
+    endfunction
+
     // First line frame of a port that starts after time t
     function int first_frame_after(int port, realtime t);
       int best;
@@ -959,7 +1011,7 @@ package pwe_ref_pkg;
       record.pw = -1;
       record.outcomes = 0;
       record.hdr_outcomes = 0;
-      record.void_packet = in_windows(t_start, rx_void_from, rx_void_to);
+      record.void_packet = rx_void.holds(t_start);
       for (int h = 0; h < 2; h++) begin
         record.accepted[h] = 0;
         record.accept_maybe[h] = 0;
@@ -1046,13 +1098,6 @@ package pwe_ref_pkg;
         record.pw = -1;
     endfunction
 
-    function void count(ref int lo, ref int hi, input bit must, input bit may);
-      if (must)
-        lo++;
-      if (may)
-        hi++;
-    endfunction
-
     // Header check at time t for one guess and one playout frame
     function int header_outcome(rx_guess g, rx_packet record, int playout, int pw, output int first);
       int d;
@@ -1093,9 +1138,13 @@ package pwe_ref_pkg;
       record = packets[id];
       parse_rx(record);
       pw = record.pw;
-      if (pw < 0 || record.void_packet)
+      if (pw < 0)
         return;
       port = record.port;
+
+      // a packet near a disturbance may or may not be taken, and never locks
+      if (record.void_packet && !guess[pw][0].locked)
+        return;
       if (!play_started[port]) begin
         record.void_packet = 1;
         return;
@@ -1131,7 +1180,7 @@ package pwe_ref_pkg;
         record.hdr_outcomes |= out_a | out_b;
         record.first_frame[h] = first_a;
         record.accepted[h] = ((out_a | out_b) & OUT_COMMIT) != 0;
-        record.accept_maybe[h] = (out_a != out_b) || (out_a != OUT_COMMIT && (out_a & OUT_COMMIT) != 0);
+        record.accept_maybe[h] = (out_a != out_b) || (out_a != OUT_COMMIT && (out_a & OUT_COMMIT) != 0) || record.void_packet;
         if (record.accepted[h] && first_b != first_a)
           record.accept_maybe[h] = 1;
         if (record.accepted[h]) begin
@@ -1185,7 +1234,8 @@ package pwe_ref_pkg;
           pw_dup_hi[pw]++;
           rx_packets_hi++;
         end
-        return;
+        if (pw < 0 || fcs_bad)
+          return;
       end
       if (fcs_bad) begin
         rx_fcs_lo++;
@@ -1250,10 +1300,22 @@ package pwe_ref_pkg;
         pw_dup_hi[pw] += ((outcomes & OUT_DUPLICATE) != 0) ? 1 : 0;
         return;
       end
-      count(rx_packets_lo, rx_packets_hi, outcomes == OUT_COMMIT, (outcomes & OUT_COMMIT) != 0);
-      count(pw_rx_packets_lo[pw], pw_rx_packets_hi[pw], outcomes == OUT_COMMIT, (outcomes & OUT_COMMIT) != 0);
-      count(pw_late_lo[pw], pw_late_hi[pw], outcomes == OUT_LATE || outcomes == OUT_EARLY, (outcomes & (OUT_LATE | OUT_EARLY)) != 0);
-      count(pw_dup_lo[pw], pw_dup_hi[pw], outcomes == OUT_DUPLICATE, (outcomes & OUT_DUPLICATE) != 0);
+      if (outcomes == OUT_COMMIT) begin
+        rx_packets_lo++;
+        pw_rx_packets_lo[pw]++;
+      end
+      if ((outcomes & OUT_COMMIT) != 0) begin
+        rx_packets_hi++;
+        pw_rx_packets_hi[pw]++;
+      end
+      if (outcomes == OUT_LATE || outcomes == OUT_EARLY)
+        pw_late_lo[pw]++;
+      if ((outcomes & (OUT_LATE | OUT_EARLY)) != 0)
+        pw_late_hi[pw]++;
+      if (outcomes == OUT_DUPLICATE)
+        pw_dup_lo[pw]++;
+      if ((outcomes & OUT_DUPLICATE) != 0)
+        pw_dup_hi[pw]++;
       note($sformatf("frame %0d pw %0d seq %0d outcomes %0h", id, pw, record.seq, outcomes));
     endfunction
 
@@ -1278,6 +1340,11 @@ package pwe_ref_pkg;
         tx_first[pw] = 1;
         tx_enable_time[pw] = t;
       end
+    endfunction
+
+    // The monitor of a port starts afresh
+    function void port_restart(int port);
+      last_ts0[port] = -1;
     endfunction
 
     // Forget a pseudowire's receive state after a disturbance

@@ -217,6 +217,8 @@ module pwe_tb;
     line_t1[port] = t1;
     mon_t1[port] = t1;
     reg_write(port_reg(port, PORT_CTRL), port_ctrl_value(1, t1, loop_enable, 8'hFF));
+    ref_model.port_restart(port);
+    mon_epoch[port]++;
     mon_enable[port] = 1;
   endtask
 
@@ -411,7 +413,7 @@ module pwe_tb;
       ;
 
     // a random start runs with reset released
-    rst_n = (test_name == "reset_start") ? 1'b1 : 1'b0;
+    rst_n = (test_name == "reset_start" || test_name == "reset_together") ? 1'b1 : 1'b0;
     if ($value$plusargs("seed=%d", seed))
       ;
     void'($urandom(seed));
@@ -432,6 +434,7 @@ module pwe_tb;
       "recovery": test_recovery();
       "resets": test_resets();
       "reset_start": test_reset_start();
+      "reset_together": test_reset_together();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

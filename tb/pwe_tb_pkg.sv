@@ -86,6 +86,7 @@ package pwe_tb_pkg;
 
   // line monitor controls and results, per port
   bit mon_enable[1:8] = '{default: 1'b0};
+  int mon_epoch[1:8] = '{default: 0};
   bit mon_t1[1:8] = '{default: 1'b0};
   int mon_frame[1:8] = '{default: 0};
   realtime mon_last_take[1:8] = '{default: 0.0};

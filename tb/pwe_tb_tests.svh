@@ -394,8 +394,8 @@
     // reprovision; the first packet is checked like any other
     progress("reprovisioning port 2");
     provision_port(2, 0, 0);
+    ref_model.loose_windows[2].close($realtime);
     ref_model.add_loose(2, $realtime - FRAME_NS, $realtime + 2.0 * FRAME_NS);
-    ref_model.loose_to[2][0] = $realtime;
     pw_enable(1);
     wait_frames(7.0);
     expect_data_flowing(1, 3);
@@ -538,8 +538,8 @@
     base_config(0);
     provision_port(1, 0, 1);
     provision_port(2, 0, 0);
-    pw_setup(0, 1, 32'hFFFF_FFFE, 1, 4);
-    pw_setup(1, 2, 32'hFFFF_FFFE, 1, 4);
+    pw_setup(0, 1, 32'hFFFF_FFFE, 1, 3);
+    pw_setup(1, 2, 32'hFFFF_FFFE, 1, 3);
     loop_setup(1, 0, loop_window, 1, 256, 16);
   endtask
 
@@ -628,20 +628,15 @@
   // ---------------------------------------------------------------
   // resets at their minimum length from a random start
 
-  task automatic test_reset_start();
+  // Run from the random state, then the shortest chip reset, with an
+  // SPI read starting in the cycle rst_n rises
+  task automatic reset_from_random_start();
     logic [31:0] data;
-    realtime offset;
-    realtime predicted;
-    realtime last_start;
-    int frames;
-
-    // run from the random state, then the shortest chip reset
     u_phy.tolerate_cut = 1;
     u_phy.check_enable = 0;
     #(1000.0 + real'($urandom_range(1000, 0)));
     progress("minimum chip reset from a random start");
     u_phy.rx_queue.delete();
-    ref_model.reset_all();
     chip_reset(200.0);
     reg_read(REG_ID, data);
     if (data !== CHIP_ID)
@@ -651,8 +646,52 @@
     u_phy.check_enable = 1;
     outputs_checked = 1;
     two_port_traffic(0);
-    wait_frames(6.0);
+    wait_frames(5.0);
     expect_data_flowing(1, 2);
+  endtask
+
+  task automatic test_reset_start();
+    realtime offset;
+    realtime predicted;
+    realtime effect;
+    int frames;
+    reset_from_random_start();
+
+    // depacketizer reset at each offset into an arriving frame
+    progress("depacketizer resets across an arriving frame");
+    for (int i = 0; i < 12; i++) begin
+      offset = -400.0 + 150.0 * i + real'($urandom_range(40, 0));
+      ref_model.add_rx_void($realtime - 10000.0, $realtime + 30000.0);
+      effect = $realtime + 60.0 + 48.0 * u_spi.period_ns;
+      u_phy.queue_frame(far_end_packet(0, 40000 + i, 0), effect + offset - 8.0 * 2.0 * u_phy.rx_period_ns, 1, 0);
+      reg_write(REG_GLOBAL_CTRL, 32'h4);
+      poll_reg(REG_GLOBAL_CTRL, 32'h4, 32'h0, 30000.0, "GLOBAL_CTRL depkt_reset");
+    end
+    wait_frames(3.0);
+    expect_data_flowing(1, 2);
+
+    // packetizer reset at offsets into a frame on its way out
+    progress("packetizer resets across a departing frame");
+    for (int i = 0; i < 3; i++) begin
+      for (int k = 1; k <= 2; k++)
+        ref_model.add_loose(k, $realtime - FRAME_NS, $realtime + 3.0 * FRAME_NS);
+      frames = u_phy.tx_frames;
+      while (u_phy.tx_frames == frames)
+        #(100.0);
+      predicted = u_phy.last_tx_end + FRAME_NS - 6000.0 + 2000.0 * i + real'($urandom_range(2000, 0));
+      #(predicted - $realtime - 60.0 - 48.0 * u_spi.period_ns);
+      reg_write(REG_GLOBAL_CTRL, 32'h2);
+      poll_reg(REG_GLOBAL_CTRL, 32'h2, 32'h0, 50000.0, "GLOBAL_CTRL pkt_reset");
+      for (int pw = 0; pw < 2; pw++)
+        ref_model.resync_tx(pw, $realtime);
+    end
+    relock_all();
+    wait_frames(5.0);
+    expect_data_flowing(1, 2);
+  endtask
+
+  task automatic test_reset_together();
+    reset_from_random_start();
 
     // every soft reset at once, and the chip reset over them
     progress("all soft resets together, chip reset while they run");
@@ -661,53 +700,20 @@
     chip_reset_with_access(200.0);
     expect_reg(REG_GLOBAL_CTRL, 32'h0, 32'hF, "GLOBAL_CTRL after reset");
     two_port_traffic(0);
-    wait_frames(6.0);
+    wait_frames(5.0);
     expect_data_flowing(1, 2);
 
-    // depacketizer reset at each offset into an arriving frame
-    progress("depacketizer resets across an arriving frame");
-    for (int i = 0; i < 12; i++) begin
-      realtime effect;
-      offset = -400.0 + 150.0 * i + real'($urandom_range(40, 0));
-      ref_model.add_rx_void($realtime - 10000.0, $realtime + 30000.0);
-      effect = $realtime + 60.0 + 48.0 * u_spi.period_ns;
-      u_phy.queue_frame(far_end_packet(0, 40000 + i, 0), effect + offset - 8.0 * 2.0 * u_phy.rx_period_ns, 1, 0);
-      reg_write(REG_GLOBAL_CTRL, 32'h4);
-      poll_reg(REG_GLOBAL_CTRL, 32'h4, 32'h0, 30000.0, "GLOBAL_CTRL depkt_reset");
-    end
-    wait_frames(6.0);
-    expect_data_flowing(1, 2);
-
-    // packetizer reset at offsets into a frame on its way out
-    progress("packetizer resets across a departing frame");
-    for (int i = 0; i < 4; i++) begin
-      for (int k = 1; k <= 2; k++)
-        ref_model.add_loose(k, $realtime - FRAME_NS, $realtime + 3.0 * FRAME_NS);
+    // shortest chip reset at an offset into a departing frame
+    progress("chip reset across a departing frame");
+    begin
+      int frames;
       frames = u_phy.tx_frames;
       while (u_phy.tx_frames == frames)
         #(100.0);
-      last_start = u_phy.last_tx_end;
-      predicted = last_start + FRAME_NS - 3000.0 + 1500.0 * i + real'($urandom_range(100, 0));
-      #(predicted - $realtime - 60.0 - 48.0 * u_spi.period_ns);
-      reg_write(REG_GLOBAL_CTRL, 32'h2);
-      poll_reg(REG_GLOBAL_CTRL, 32'h2, 32'h0, 50000.0, "GLOBAL_CTRL pkt_reset");
-      for (int pw = 0; pw < 2; pw++)
-        ref_model.resync_tx(pw, $realtime);
-    end
-    relock_all();
-    wait_frames(7.0);
-    expect_data_flowing(1, 2);
-
-    // shortest chip reset at offsets into a departing frame
-    progress("chip resets across a departing frame");
-    for (int i = 0; i < 2; i++) begin
-      frames = u_phy.tx_frames;
-      while (u_phy.tx_frames == frames)
-        #(100.0);
-      #(FRAME_NS - 6000.0 + 2500.0 * i + real'($urandom_range(100, 0)));
+      #(FRAME_NS - 6000.0 + real'($urandom_range(6000, 0)));
       chip_reset_with_access(200.0);
       two_port_traffic(0);
-      wait_frames(6.0);
+      wait_frames(5.0);
       expect_data_flowing(1, 2);
     end
   endtask
