@@ -542,6 +542,7 @@ module pwe_core #(
   logic       mii_rxf_last;
   logic       mii_rxf_error;
   logic       mii_rxf_overflow;
+  logic       mii_rx_idle;
   logic       rxf_valid;
   logic       rxf_ready;
   logic       rxf_pop_ready;
@@ -575,12 +576,13 @@ module pwe_core #(
     .mii_rxd      (mii_rxd),
     .mii_rx_dv    (mii_rx_dv),
     .mii_rx_er    (mii_rx_er),
-    .rxf_valid    (mii_rxf_valid),
-    .rxf_ready    (mii_rxf_ready),
-    .rxf_data     (mii_rxf_data),
-    .rxf_last     (mii_rxf_last),
-    .rxf_error    (mii_rxf_error),
-    .rxf_overflow (mii_rxf_overflow)
+    .wr_valid     (mii_rxf_valid),
+    .wr_ready     (mii_rxf_ready),
+    .wr_data      (mii_rxf_data),
+    .wr_last      (mii_rxf_last),
+    .wr_error     (mii_rxf_error),
+    .wr_overflow  (mii_rxf_overflow),
+    .idle         (mii_rx_idle)
   );
 
   // The read side runs on the root clock so that a waiting entry can wake
@@ -855,7 +857,7 @@ module pwe_core #(
     .mii_tx_busy           (mii_tx_en),
     .mii_rx_clk            (mii_rx_root_clk),
     .mii_rx_rst_n          (mii_rx_rst_n),
-    .mii_rx_busy           (mii_rx_dv),
+    .mii_rx_busy           (!mii_rx_idle),
     .mii_tx_gclk           (mii_tx_gclk),
     .mii_rx_gclk           (mii_rx_gclk)
   );
