@@ -103,10 +103,9 @@ module pw_contexts_tb;
     hdr_valid = 1'b1;
     hdr_pw    = 4'(pw);
     hdr_seq   = 16'(seq);
-    #0.1;
+    @(negedge clk);
     while (!hdr_ready) begin
-      @(posedge clk);
-      #1;
+      @(negedge clk);
     end
     @(posedge clk);
     #1;
@@ -124,10 +123,9 @@ module pw_contexts_tb;
     cmt_pw    = 4'(pw);
     cmt_frame = frame;
     cmt_abort = abort;
-    #0.1;
+    @(negedge clk);
     while (!cmt_ready) begin
-      @(posedge clk);
-      #1;
+      @(negedge clk);
     end
     @(posedge clk);
     #1;
@@ -143,10 +141,9 @@ module pw_contexts_tb;
     take_valid[port] = 1'b1;
     take_frame[port] = 16'(frame);
     play_frame[port] = 16'(frame - 1);
-    #0.1;
+    @(negedge clk);
     while (!take_ready[port]) begin
-      @(posedge clk);
-      #1;
+      @(negedge clk);
     end
     @(posedge clk);
     #1;
@@ -157,6 +154,9 @@ module pw_contexts_tb;
     end
     mask = take_mask[port];
   endtask
+
+  // Requests are driven just after the rising edge and their ready is sampled
+  // at the falling edge, so parallel requests settle before either is judged.
 
   // Accept a packet at the header and commit it
   task automatic deliver(input int pw, input int seq, input logic [1:0] want_status,
