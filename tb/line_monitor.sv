@@ -69,7 +69,7 @@ module line_monitor #(
         end
         // the take of the first frame seen came eight bits before its sync
         if (!in_frame)
-          ref_model.take(PORT, frame + 1, $realtime - half_bit_ns * 17.0);
+          ref_model.take(PORT, frame + 1, $realtime - half_bit_ns * 17.0, 1);
         in_frame = 1;
         bit_index = 0;
         frame++;

@@ -468,7 +468,7 @@ package pwe_ref_pkg;
         ev = pending.pop_front();
         case (ev.kind)
           EV_CFG: apply_write(ev.value, ev.data, ev.t);
-          EV_TAKE: do_take(ev.port, ev.value, ev.t);
+          EV_TAKE: do_take(ev.port, ev.value, ev.t, ev.data[0]);
           EV_HDR: do_header(ev.value, ev.t);
           EV_CMT: do_commit(ev.value, ev.t);
           EV_TX: do_tx(ev.value, ev.t);
@@ -516,14 +516,16 @@ package pwe_ref_pkg;
       line_frame_last[port] = frame;
     endfunction
 
-    // The monitor saw the last timeslot of frame-1 start at t
-    function void take(int port, int frame, realtime t);
+    // The monitor saw the last timeslot of frame-1 start at t. The take of
+    // the first frame after provisioning only gives the playout position,
+    // since the chip may have started that frame part-way.
+    function void take(int port, int frame, realtime t, bit first = 0);
       model_event_t ev;
       ev.t = t;
       ev.kind = EV_TAKE;
       ev.port = port;
       ev.value = frame;
-      ev.data = '0;
+      ev.data = {31'd0, first};
       post(ev);
     endfunction
 
@@ -538,7 +540,7 @@ package pwe_ref_pkg;
       r_bit[pw].set(value, t);
     endfunction
 
-    function void do_take(int port, int frame, realtime t);
+    function void do_take(int port, int frame, realtime t, bit first);
       int slot;
       int owner;
       bit loose;
@@ -550,7 +552,7 @@ package pwe_ref_pkg;
       play_started[port] = 1;
       last_take_time[port] = t;
       slot = frame & 127;
-      loose = loose_windows[port].holds(t);
+      loose = loose_windows[port].holds(t) || first;
       changed = (t - port_change_time[port]) < 2000.0 && (t - port_change_time[port]) > -2000.0;
 
       // expectation per timeslot
@@ -629,19 +631,19 @@ package pwe_ref_pkg;
       bit ts0_ok;
       frame_expect fe;
       good = 0;
-      if (!port_t1(port)) begin
-        ts0_ok = (bytes[0] == 8'h1B) || (bytes[0] == 8'h40);
-        if (!ts0_ok)
-          error($sformatf("port %0d frame %0d: timeslot 0 is %02h", port, frame, bytes[0]));
-        else if (last_ts0[port] >= 0 && int'(bytes[0]) == last_ts0[port])
-          error($sformatf("port %0d frame %0d: timeslot 0 did not alternate", port, frame));
-        last_ts0[port] = int'(bytes[0]);
-      end
       if (!expected_frames.exists(port * (1 << 20) + frame)) begin
         note($sformatf("port %0d frame %0d not taken in the model", port, frame));
         return 0;
       end
       fe = expected_frames[port * (1 << 20) + frame];
+      if (!port_t1(port) && !fe.loose) begin
+        ts0_ok = (bytes[0] == 8'h1B) || (bytes[0] == 8'h40);
+        if (!ts0_ok)
+          error($sformatf("port %0d frame %0d: timeslot 0 is %02h", port, frame, bytes[0]));
+        else if (last_ts0[port] >= 0 && int'(bytes[0]) == last_ts0[port])
+          error($sformatf("port %0d frame %0d: timeslot 0 did not alternate", port, frame));
+      end
+      last_ts0[port] = int'(bytes[0]);
       checked_frames++;
 
       // unowned timeslots play idle

@@ -440,6 +440,8 @@ module pwe_tb;
     endcase
 
     ref_model.flush();
+    if (unknown_outputs > 0)
+      $display("[%0t] %s: control outputs unknown in %0d cycles", $realtime, test_name, unknown_outputs);
     $display("[%0t] %s: %0d frames and %0d packets checked, %0d errors", $realtime, test_name,
              ref_model.checked_frames, ref_model.checked_packets, total_errors());
     finished = 1;

@@ -4,14 +4,17 @@
   // output checks after reset
 
   bit outputs_checked = 0;
+  int unknown_outputs = 0;
 
   always @(posedge clk) begin
     if (outputs_checked && rst_n === 1'b1) begin
-      if ($isunknown({mii_tx_en, line_tx_clk, line_tx_sync, spi_miso, bist_done, bist_fail}))
-        fail($sformatf("control output unknown: tx_en %b tx_clk %b tx_sync %b miso %b bist %b%b",
-                       mii_tx_en, line_tx_clk, line_tx_sync, spi_miso, bist_done, bist_fail));
-      if (mii_tx_en === 1'b1 && $isunknown(mii_txd))
-        fail($sformatf("mii_txd is %b while mii_tx_en is high", mii_txd));
+      if ($isunknown({mii_tx_en, line_tx_clk, line_tx_sync, spi_miso, bist_done, bist_fail})
+          || (mii_tx_en === 1'b1 && $isunknown(mii_txd))) begin
+        unknown_outputs++;
+        if (unknown_outputs <= 5)
+          fail($sformatf("control output unknown: tx_en %b txd %b tx_clk %b tx_sync %b miso %b bist %b%b",
+                         mii_tx_en, mii_txd, line_tx_clk, line_tx_sync, spi_miso, bist_done, bist_fail));
+      end
     end
   end
 
