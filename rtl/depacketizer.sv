@@ -404,6 +404,9 @@ module depacketizer #(
             if (address_bad || ethertype_bad || stack_bad || control_bad || !pw_found || !length_good) begin
               discarded <= 1'b1;
               phase     <= PHASE_SKIP;
+            end else if (!port_accepting[packet_port] || bist_active) begin
+              // nothing of it could be written, so it is not offered to the contexts
+              phase <= PHASE_SKIP;
             end else begin
               hdr_valid <= 1'b1;
               hdr_pw    <= pw_index;

@@ -691,7 +691,8 @@ module pw_contexts #(
             // recheck lateness against the last take
             5'd3: begin
               commit_pass <= context_current && locked[op_pw] && pw_enable[op_pw]
-                             && !clear_mask[op_pw] && ($signed(distance) >= 16'sd1);
+                             && !clear_mask[op_pw] && !clear_request[op_pw] && !port_down_pw[op_pw]
+                             && ($signed(distance) >= 16'sd1);
               late_event  <= context_current && locked[op_pw] && pw_enable[op_pw]
                              && ($signed(distance) < 16'sd1);
               event_pw    <= op_pw;

@@ -528,12 +528,24 @@ module depacketizer_tb;
 
     // --------------------------------------------------------------
     $display("depacketizer: port or pseudowire gone during the payload");
+    before_headers = headers;
+    before_commits = commits;
     port_accepting[2] = 1'b0;
     send_frame(default_frame(20'h12345, 16'd12, 31));
     wait_idle();
     port_accepting[2] = 1'b1;
-    check(writes.size() == 0 && last_abort, "writes to a port that does not accept");
+    check(writes.size() == 0 && headers == before_headers && commits == before_commits,
+          "packet for a port that does not accept reached the contexts");
     writes.delete();
+
+    // the other ports go on meanwhile
+    port_accepting[2] = 1'b0;
+    f = default_frame(20'h00777, 16'd12, 60);
+    send_frame(f);
+    wait_idle();
+    port_accepting[2] = 1'b1;
+    check_writes(1, 16'd1048, 60, "other port while port 3 is down");
+    check(!last_abort, "other port committed while port 3 is down");
 
     send_frame(default_frame(20'h12345, 16'd13, 31));
     while (writes.size() < 10) @(posedge clk);
@@ -604,6 +616,7 @@ module depacketizer_tb;
 
     // --------------------------------------------------------------
     $display("depacketizer: throughput from a full FIFO");
+    before_packets = rx_packets;
     for (int n = 0; n < 4; n++) begin
       send_frame(default_frame(20'h12345, 16'(20 + n), 31));
     end
@@ -612,7 +625,7 @@ module depacketizer_tb;
     payload_cycles = ($time - start_cycle) / 8;
     writes.delete();
     $display("depacketizer: 4 frames of 64 bytes in %0d cycles", payload_cycles);
-    check(rx_packets == 16'(before_packets + 5), "throughput frames committed");
+    check(rx_packets == 16'(before_packets + 4), "throughput frames committed");
 
     $display("depacketizer: random gaps and random packets");
     gap_percent = 60;

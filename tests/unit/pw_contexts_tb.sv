@@ -437,11 +437,33 @@ module pw_contexts_tb;
     take(1, 156, mask);
     check(mask == 32'd0, "port reset cleared the bits");
 
+    // a port reset starting in the cycle that judges the commit wins over it
+    pw_enable[1] = 1'b0;
+    cycles(1);
+    pw_enable[1] = 1'b1;
+    cycles(200);
+    header(1, 1, status, frame);
+    check(status == ACCEPT && frame == 16'd160, $sformatf("header before a port reset: %0d %0d", status, frame));
+    fork
+      commit(1, frame, 1'b0, ok);
+      begin
+        while (!(dut.operation == dut.OP_COMMIT && dut.step == 5'd3)) begin
+          @(posedge clk);
+          #1;
+        end
+        port_reset[1] = 1'b1;
+        cycles(32);
+        port_reset[1] = 1'b0;
+      end
+    join
+    check(!ok, "commit in the first cycle of a port reset refused");
+    cycles(200);
+
     // ------------------------------------------------------------------
     $display("pw_contexts: operations meeting");
     rx_before = pw_rx_packets[2];
     fork
-      deliver(2, 40, ACCEPT, 16'd162, 1'b1);
+      deliver(2, 40, ACCEPT, 16'd161, 1'b1);
       begin
         logic [31:0] other_mask;
         cycles(3);
@@ -449,6 +471,82 @@ module pw_contexts_tb;
       end
     join
     check(pw_rx_packets[2] == 16'(rx_before + 1), "header and take in parallel");
+
+    // ------------------------------------------------------------------
+    $display("pw_contexts: a disabled pseudowire owns nothing");
+    pw_enable[1] = 1'b0;
+    pw_enable[3] = 1'b1;
+    cycles(200);
+    deliver(3, 0, ACCEPT, 16'd160, 1'b1);
+    for (int f = 158; f <= 160; f++) begin
+      take(1, f, mask);
+    end
+    check(mask == 32'h0000_FC00, $sformatf("disabled lower pseudowire kept timeslots, mask %08h", mask));
+    check(owned_mask[1] == 32'hFFFF_FC00, $sformatf("owned mask with a disabled pseudowire %08h", owned_mask[1]));
+    pw_enable[3] = 1'b0;
+    pw_enable[1] = 1'b1;
+
+    $display("pw_contexts: a header waits for the clear of its own pseudowire");
+    pw_enable[2] = 1'b0;
+    cycles(1);
+    pw_enable[2] = 1'b1;
+    deliver(2, 0, ACCEPT, 16'd166, 1'b1);
+    for (int f = 161; f <= 166; f++) begin
+      take(1, f, mask);
+    end
+    check(mask == 32'hFFFF_0000, $sformatf("commit during the clear was lost, mask %08h", mask));
+
+    // ------------------------------------------------------------------
+    $display("pw_contexts: random packets and takes while clears sweep");
+    begin
+      bit          committed_a [int];
+      bit          committed_b [int];
+      int          frame_a;
+      int          seq_a;
+      int          frame_b;
+      int          seq_b;
+      int          target;
+      int          seq;
+      logic [31:0] want;
+      pw_port[4]    = 3'd1;
+      pw_ts_mask[4] = 32'd0;
+      cycles(200);
+      header(1, 100, status, frame);
+      commit(1, frame, 1'b0, ok);
+      check(status == ACCEPT && ok && frame == 16'd170, "random run lock");
+      frame_a = 170;
+      seq_a   = 100;
+      committed_a[170] = 1'b1;
+      frame_b = 166;
+      seq_b   = 0;
+      committed_b[166] = 1'b1;
+      committed_b[167] = 1'b1;
+      for (int f = 167; f < 167 + 500; f++) begin
+        pw_enable[4] = 1'b1;
+        cycles($urandom_range(1, 3));
+        pw_enable[4] = 1'b0;
+        cycles($urandom_range(0, 20));
+        if ($urandom_range(0, 99) < 70) begin
+          target = f + 2 + $urandom_range(0, 6);
+          seq = seq_a + (target - frame_a);
+          deliver(1, seq, committed_a.exists(target) ? DUPLICATE : ACCEPT, 16'(target), 1'b1);
+          committed_a[target] = 1'b1;
+        end
+        if ($urandom_range(0, 99) < 50) begin
+          seq = seq_b + (f + 3 + $urandom_range(0, 6) - frame_b) / 2;
+          target = frame_b + 2 * (seq - seq_b);
+          deliver(2, seq, (committed_b.exists(target) || committed_b.exists(target + 1)) ? DUPLICATE : ACCEPT,
+                  16'(target), 1'b1);
+          committed_b[target] = 1'b1;
+          committed_b[target + 1] = 1'b1;
+        end
+        take(1, f, mask);
+        want = (committed_a.exists(f) ? 32'h0000_FFFE : 32'd0) | (committed_b.exists(f) ? 32'hFFFF_0000 : 32'd0);
+        check(mask == want, $sformatf("random take of frame %0d: mask %08h, expected %08h", f, mask, want));
+        committed_a.delete(f);
+        committed_b.delete(f);
+      end
+    end
 
     cycles(20);
     $display("pw_contexts: %0d arrival events", arrivals);
