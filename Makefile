@@ -24,6 +24,11 @@ all: ci-flow
 ci-flow: place timing equiv early check-floorplan check-floorplan-fails
 
 # ---------------------------------------------------------------------------
+# Simulation
+
+include tools/sim.mk
+
+# ---------------------------------------------------------------------------
 # Stage keys
 
 # A stage reruns when the contents of its inputs change, not their dates. Its
