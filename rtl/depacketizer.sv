@@ -141,10 +141,30 @@ module depacketizer #(
 
   assign take_byte = rxf_valid && rxf_ready;
 
+  // Widen the per-pseudowire arrays to 16 entries, so a four-bit index never
+  // reads past the end when NUM_PW is below 16
+  logic [15:0]       enable_wide;
+  logic [15:0][2:0]  port_wide;
+  logic [15:0][2:0]  fpp_m1_wide;
+  logic [15:0][31:0] mask_wide;
+
+  always_comb begin
+    enable_wide = '0;
+    port_wide   = '0;
+    fpp_m1_wide = '0;
+    mask_wide   = '0;
+    for (int i = 0; i < NUM_PW; i++) begin
+      enable_wide[i] = pw_enable[i];
+      port_wide[i]   = pw_port[i];
+      fpp_m1_wide[i] = pw_fpp_m1[i];
+      mask_wide[i]   = pw_ts_mask[i];
+    end
+  end
+
   // A write goes ahead only while its port and pseudowire still take it. Once
   // one write of a packet is lost the packet cannot commit, so the rest of it
   // is dropped too.
-  assign write_allowed = port_accepting[packet_port] && pw_enable[pw_index] && !bist_active
+  assign write_allowed = port_accepting[packet_port] && enable_wide[pw_index] && !bist_active
                          && !bist_seen && !write_dropped;
   assign write_taken   = write_waiting && wr_ready[packet_port];
 
@@ -176,7 +196,7 @@ module depacketizer #(
   logic [4:0]  lowest_bit;
   logic [31:0] lookup_mask;
 
-  assign lookup_mask = pw_ts_mask[pw_index] & (port_t1_mode[pw_port[pw_index]] ? 32'h01FF_FFFE : 32'hFFFF_FFFE);
+  assign lookup_mask = mask_wide[pw_index] & (port_t1_mode[port_wide[pw_index]] ? 32'h01FF_FFFE : 32'hFFFF_FFFE);
 
   always_comb begin
     logic [3:0][3:0] byte_count;
@@ -380,8 +400,8 @@ module depacketizer #(
               end
             end
             3'd2: begin
-              packet_port   <= pw_port[pw_index];
-              packet_fpp_m1 <= pw_fpp_m1[pw_index];
+              packet_port   <= port_wide[pw_index];
+              packet_fpp_m1 <= fpp_m1_wide[pw_index];
               packet_mask   <= lookup_mask;
             end
             3'd3: begin

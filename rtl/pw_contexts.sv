@@ -349,6 +349,59 @@ module pw_contexts #(
 
   assign pw_locked = locked;
 
+  // Widen the per-pseudowire arrays to 16 entries, so a four-bit index never
+  // reads past the end when NUM_PW is below 16
+  logic [15:0]       enable_wide;
+  logic [15:0]       locked_wide;
+  logic [15:0]       clear_mask_wide;
+  logic [15:0]       clear_request_wide;
+  logic [15:0]       port_down_wide;
+  logic [15:0]       row_q_wide;
+  logic [15:0][15:0] seq_ref_wide;
+  logic [15:0][15:0] frame_ref_wide;
+  logic [15:0][2:0]  fpp_m1_wide;
+  logic [15:0][2:0]  port_wide;
+  logic [15:0][6:0]  depth_wide;
+  logic [15:0][15:0] tx_packets_wide;
+  logic [15:0][15:0] rx_packets_wide;
+  logic [15:0][15:0] late_wide;
+  logic [15:0][15:0] duplicates_wide;
+
+  always_comb begin
+    enable_wide        = '0;
+    locked_wide        = '0;
+    clear_mask_wide    = '0;
+    clear_request_wide = '0;
+    port_down_wide     = '0;
+    row_q_wide         = '0;
+    seq_ref_wide       = '0;
+    frame_ref_wide     = '0;
+    fpp_m1_wide        = '0;
+    port_wide          = '0;
+    depth_wide         = '0;
+    tx_packets_wide    = '0;
+    rx_packets_wide    = '0;
+    late_wide          = '0;
+    duplicates_wide    = '0;
+    for (int i = 0; i < NUM_PW; i++) begin
+      enable_wide[i]        = pw_enable[i];
+      locked_wide[i]        = locked[i];
+      clear_mask_wide[i]    = clear_mask[i];
+      clear_request_wide[i] = clear_request[i];
+      port_down_wide[i]     = port_down_pw[i];
+      row_q_wide[i]         = row_q[i];
+      seq_ref_wide[i]       = seq_ref[i];
+      frame_ref_wide[i]     = frame_ref[i];
+      fpp_m1_wide[i]        = pw_fpp_m1[i];
+      port_wide[i]          = pw_port[i];
+      depth_wide[i]         = pw_depth[i];
+      tx_packets_wide[i]    = pw_tx_packets[i];
+      rx_packets_wide[i]    = pw_rx_packets[i];
+      late_wide[i]          = pw_rx_late[i];
+      duplicates_wide[i]    = pw_rx_duplicates[i];
+    end
+  end
+
   // ---------------------------------------------------------------------
   // Operations, one at a time
   // ---------------------------------------------------------------------
@@ -413,7 +466,7 @@ module pw_contexts #(
     grant_port   = '0;
     take_grant   = '0;
     if (running && operation == OP_IDLE) begin
-      if (hdr_valid && !clear_mask[hdr_pw]) begin
+      if (hdr_valid && !clear_mask_wide[hdr_pw]) begin
         grant_header = 1'b1;
       end else if (cmt_valid) begin
         grant_commit = 1'b1;
@@ -589,12 +642,12 @@ module pw_contexts #(
           case (step)
             // fetch the context
             5'd0: begin
-              context_locked    <= locked[op_pw];
-              context_seq_ref   <= seq_ref[op_pw];
-              context_frame_ref <= frame_ref[op_pw];
-              context_fpp_m1    <= pw_fpp_m1[op_pw];
-              op_port           <= pw_port[op_pw];
-              context_depth     <= pw_depth[op_pw];
+              context_locked    <= locked_wide[op_pw];
+              context_seq_ref   <= seq_ref_wide[op_pw];
+              context_frame_ref <= frame_ref_wide[op_pw];
+              context_fpp_m1    <= fpp_m1_wide[op_pw];
+              op_port           <= port_wide[op_pw];
+              context_depth     <= depth_wide[op_pw];
             end
             // sample the port position
             5'd1: begin
@@ -633,7 +686,7 @@ module pw_contexts #(
               end
               if (stage1_access == ACCESS_READ) begin
                 result_count <= result_count + 5'd1;
-                if (row_q[op_pw]) begin
+                if (row_q_wide[op_pw]) begin
                   duplicate_found <= 1'b1;
                 end
               end
@@ -677,8 +730,8 @@ module pw_contexts #(
           step <= step + 5'd1;
           case (step)
             5'd0: begin
-              context_fpp_m1  <= pw_fpp_m1[op_pw];
-              op_port         <= pw_port[op_pw];
+              context_fpp_m1  <= fpp_m1_wide[op_pw];
+              op_port         <= port_wide[op_pw];
               context_match   <= current_valid && (current_pw == op_pw);
               context_current <= current_valid && (current_pw == op_pw) && !op_abort;
             end
@@ -690,10 +743,10 @@ module pw_contexts #(
             end
             // recheck lateness against the last take
             5'd3: begin
-              commit_pass <= context_current && locked[op_pw] && pw_enable[op_pw]
-                             && !clear_mask[op_pw] && !clear_request[op_pw] && !port_down_pw[op_pw]
+              commit_pass <= context_current && locked_wide[op_pw] && enable_wide[op_pw]
+                             && !clear_mask_wide[op_pw] && !clear_request_wide[op_pw] && !port_down_wide[op_pw]
                              && ($signed(distance) >= 16'sd1);
-              late_event  <= context_current && locked[op_pw] && pw_enable[op_pw]
+              late_event  <= context_current && locked_wide[op_pw] && enable_wide[op_pw]
                              && ($signed(distance) < 16'sd1);
               event_pw    <= op_pw;
               issue_index <= '0;
@@ -787,7 +840,7 @@ module pw_contexts #(
     end else if (cmt_done) begin
       current_next_valid = 1'b0;
     end
-    if (!pw_enable[current_next_pw] || bist_clear || port_down_pw[current_next_pw]) begin
+    if (!enable_wide[current_next_pw] || bist_clear || port_down_wide[current_next_pw]) begin
       current_next_valid = 1'b0;
     end
   end
@@ -839,10 +892,10 @@ module pw_contexts #(
     end
   end
 
-  assign tx_count_next        = pw_tx_packets[tx_event_pw] + 16'd1;
-  assign rx_count_next        = pw_rx_packets[event_pw] + 16'd1;
-  assign late_count_next      = pw_rx_late[event_pw] + 16'd1;
-  assign duplicate_count_next = pw_rx_duplicates[event_pw] + 16'd1;
+  assign tx_count_next        = tx_packets_wide[tx_event_pw] + 16'd1;
+  assign rx_count_next        = rx_packets_wide[event_pw] + 16'd1;
+  assign late_count_next      = late_wide[event_pw] + 16'd1;
+  assign duplicate_count_next = duplicates_wide[event_pw] + 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
