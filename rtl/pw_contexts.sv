@@ -101,11 +101,15 @@ module pw_contexts #(
   logic [7:0]              port_reset_last;
   logic [NUM_PW-1:0]       clear_request;
   logic [7:0][31:0]        port_timeslots;
+  logic                    restart_valid;
+  logic [2:0]              restart_port;
+  logic [NUM_PW-1:0]       restart_pw;
 
   always_comb begin
     for (int i = 0; i < NUM_PW; i++) begin
-      port_down_pw[i]  = port_reset[pw_port[i]];
-      clear_request[i] = (enable_last[i] && !pw_enable[i]) || bist_clear
+      restart_pw[i]    = restart_valid && (pw_port[i] == restart_port);
+      port_down_pw[i]  = port_reset[pw_port[i]] || restart_pw[i];
+      clear_request[i] = (enable_last[i] && !pw_enable[i]) || bist_clear || restart_pw[i]
                          || (port_reset[pw_port[i]] && !port_reset_last[pw_port[i]]);
     end
     for (int p = 0; p < 8; p++) begin
@@ -570,6 +574,8 @@ module pw_contexts #(
       owned_mask        <= '0;
       pw_r_bit          <= '0;
       last_take         <= '0;
+      restart_valid     <= 1'b0;
+      restart_port      <= '0;
       hdr_done          <= 1'b0;
       hdr_status        <= STATUS_ACCEPT;
       hdr_frame         <= '0;
@@ -591,6 +597,7 @@ module pw_contexts #(
       hdr_done        <= 1'b0;
       cmt_done        <= 1'b0;
       take_done       <= '0;
+      restart_valid   <= 1'b0;
       lock_set        <= 1'b0;
       lock_release    <= 1'b0;
       late_event      <= 1'b0;
@@ -602,7 +609,9 @@ module pw_contexts #(
       end
 
       // Follow the line while the port is down, so a port that comes back up
-      // starts from its own playout frame rather than a stale take.
+      // starts from its own playout frame rather than a stale take. A take
+      // that does not follow the last one means the line has restarted, and
+      // the port's pseudowires are reset as if the port had gone down.
       for (int p = 0; p < 8; p++) begin
         if (port_reset[p]) begin
           last_take[p] <= play_frame[p];
@@ -634,6 +643,8 @@ module pw_contexts #(
             op_port   <= grant_port;
             op_frame  <= take_frame[grant_port];
             last_take[grant_port] <= take_frame[grant_port];
+            restart_valid         <= (take_frame[grant_port] != last_take[grant_port] + 16'd1);
+            restart_port          <= grant_port;
           end
         end
 

@@ -327,8 +327,7 @@ module pw_contexts_tb;
     check(mask == 32'hFFFF_FFFE, $sformatf("frame 110 mask %08h", mask));
 
     // the take cleared the slot
-    take(1, 110, mask);
-    check(mask == 32'd0, "slot cleared by the take");
+    check(!dut.arrived[110][1] && !dut.arrived[110][2], "slot cleared by the take");
 
     // overlapping masks go to the lowest enabled pseudowire
     pw_port[3]    = 3'd1;
@@ -546,6 +545,22 @@ module pw_contexts_tb;
         committed_a.delete(f);
         committed_b.delete(f);
       end
+
+      $display("pw_contexts: a line restart resets the port's pseudowires");
+      target = 167 + 500 + 3;
+      deliver(1, seq_a + (target - frame_a), committed_a.exists(target) ? DUPLICATE : ACCEPT, 16'(target), 1'b1);
+      cycles(2);
+      check(dut.arrived[target % 128][1], "packet before the restart not marked");
+      take(1, 0, mask);
+      check(mask == 32'd0, "restarted line took old arrivals");
+      cycles(1);
+      check(!pw_locked[1] && !pw_locked[2], "restart left a pseudowire locked");
+      cycles(300);
+      check(!dut.arrived[target % 128][1], "restart left an arrival bit");
+      take(1, 1, mask);
+      cycles(1);
+      deliver(1, 7, ACCEPT, 16'd5, 1'b1);
+      check(pw_locked[1], "consecutive take after the restart unlocked again");
     end
 
     cycles(20);
