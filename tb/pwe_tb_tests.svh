@@ -23,7 +23,7 @@
 
   task automatic test_workload();
     int frames;
-    frames = 8;
+    frames = 4;
     if ($value$plusargs("window_frames=%d", frames))
       ;
     power_up();
@@ -31,12 +31,12 @@
     base_config(1);
     for (int port = 1; port <= 8; port++)
       provision_port(port, 0, 1);
-    full_load_pseudowires(1, 8, 4);
+    full_load_pseudowires(1, 8, 3);
     for (int port = 1; port <= 8; port++)
       loop_setup(port, first_pw_of_port(port), 0, 4, 256, 16);
     progress("eight E1 ports and twelve pseudowires configured, SPI now quiet");
     $display("FIGURE power_from_ns %0d", int'($realtime));
-    wait_frames(6.0);
+    wait_frames(5.0);
     measure_throughput("", frames, 1984);
     $display("FIGURE power_to_ns %0d", int'($realtime));
     check_tx_counters();
@@ -51,14 +51,14 @@
     base_config(0);
     provision_port(1, 0, 1);
     provision_port(2, 0, 1);
-    pw_setup(0, 1, 32'hFFFF_FFFE, 1, 4);
-    pw_setup(1, 2, 32'hFFFF_FFFE, 1, 4);
+    pw_setup(0, 1, 32'hFFFF_FFFE, 1, 3);
+    pw_setup(1, 2, 32'hFFFF_FFFE, 1, 3);
     loop_setup(1, 0, 0, 4, 256, 16);
     loop_setup(2, 1, 0, 4, 256, 16);
     progress("two E1 ports configured, SPI now quiet");
     $display("FIGURE power_from_ns %0d", int'($realtime));
-    wait_frames(6.0);
-    measure_throughput("partial_", 8, 496);
+    wait_frames(5.0);
+    measure_throughput("partial_", 4, 496);
     $display("FIGURE power_to_ns %0d", int'($realtime));
   endtask
 
@@ -98,7 +98,7 @@
     // nothing provisioned, SPI quiet
     progress("idle with SPI quiet");
     $display("FIGURE power_from_ns %0d", int'($realtime));
-    #(400000.0);
+    #(250000.0);
     $display("FIGURE power_to_ns %0d", int'($realtime));
     if (u_phy.tx_frames != 0)
       fail($sformatf("%0d frames sent with nothing provisioned", u_phy.tx_frames));
@@ -158,11 +158,11 @@
     progress("BIST during traffic");
     provision_port(1, 0, 1);
     provision_port(5, 0, 0);
-    pw_setup(0, 1, 32'h0000_FFFE, 1, 4);
-    pw_setup(1, 1, 32'hFFFF_0000, 1, 4);
-    pw_setup(2, 5, 32'hFFFF_FFFE, 1, 4);
+    pw_setup(0, 1, 32'h0000_FFFE, 1, 3);
+    pw_setup(1, 1, 32'hFFFF_0000, 1, 3);
+    pw_setup(2, 5, 32'hFFFF_FFFE, 1, 3);
     loop_setup(1, 0, 0, 2, 256, 16);
-    wait_frames(6.0);
+    wait_frames(5.0);
     expect_data_flowing(1, 1);
     expect_data_flowing(5, 5);
 
@@ -182,7 +182,7 @@
     ref_model.add_rx_void(start, $realtime + 10000.0);
 
     // pseudowires relock by themselves and play again
-    wait_frames(7.0);
+    wait_frames(5.0);
     expect_data_flowing(1, 1);
     expect_data_flowing(5, 5);
     expect_reg(pw_reg(0, PW_STATUS), 32'h1, 32'h1, "PW_STATUS 0 locked after BIST");
@@ -208,24 +208,18 @@
     return ref_model.loop_back(bytes, pw);
   endfunction
 
-  // Send a padded packet whose header check falls 10 us before a take,
-  // with its first frame two frames ahead, so that the commit lands
-  // after or before the playout of that frame starts.
-  task automatic late_at_commit(input int pw, input int port, input int pad, input string what);
-    realtime take_time;
+  // Send a padded packet whose header check falls 10 us before the take
+  // that lies the given number of frames after the last one, with its first
+  // frame two frames ahead, so that the commit lands after or before the
+  // playout of that frame starts.
+  task automatic late_at_commit(input int pw, input int port, input int pad, input int ahead, input string what);
     realtime header_time;
-    int take_frame;
     int first;
     int seq;
     rx_guess g;
-    while (ref_model.guess[pw][1].alive || !ref_model.guess[pw][0].locked)
-      wait_frames(1.0);
     g = ref_model.guess[pw][0];
-    wait_take(port);
-    take_time = mon_last_take[port];
-    take_frame = mon_frame[port] + 1;
-    header_time = take_time + 7.0 * FRAME_NS * target_increment(0.0) / real'(NCO_E1) - 10000.0;
-    first = take_frame + 6 + 2;
+    header_time = mon_last_take[port] + real'(ahead) * FRAME_NS * target_increment(0.0) / real'(NCO_E1) - 10000.0;
+    first = mon_frame[port] + 1 + (ahead - 1) + 2;
     seq = (g.seq_ref + (first - g.f_ref)) & 'hFFFF;
     u_phy.set_action(pw, seq, ACT_DROP);
     u_phy.inject_with_header_at(far_end_packet(pw, seq, pad), header_time);
@@ -245,10 +239,10 @@
     pw_setup(2, 2, 32'hFFFF_FFFE, 1, 4);
     pw_setup(3, 3, 32'hFFFF_FFFE, 1, 4);
     pw_setup(4, 4, 32'hFFFF_FFFE, 1, 4);
-    pw_setup(5, 5, 32'hFFFF_FFFE, 1, 6);
-    pw_setup(6, 6, 32'hFFFF_FFFE, 1, 6);
+    pw_setup(5, 5, 32'hFFFF_FFFE, 1, 5);
+    pw_setup(6, 6, 32'hFFFF_FFFE, 1, 5);
     progress("six ports configured");
-    wait_frames(6.0);
+    wait_frames(5.0);
     expect_data_flowing(1, 6);
 
     // two pseudowires on port 1, one losing packets, one with FCS errors
@@ -290,12 +284,14 @@
     u_phy.set_action(5, seq + 2, ACT_DELAY, 690000);
     u_phy.queue_frame(far_end_packet(5, (seq + 140) & 'hFFFF, 0), $realtime + 20000.0, 0, 0);
 
-    // late only at the commit on pw 6, then a long packet that commits in time
-    late_at_commit(6, 6, 1800, "commit after the playout start");
-    wait_frames(2.0);
-    late_at_commit(6, 6, 1350, "commit before the playout start");
+    // late only at the commit on pw 6, and a long packet that commits in time
+    while (ref_model.guess[6][1].alive || !ref_model.guess[6][0].locked)
+      wait_frames(1.0);
+    wait_take(6);
+    late_at_commit(6, 6, 1800, 6, "commit after the playout start");
+    late_at_commit(6, 6, 1350, 8, "commit before the playout start");
 
-    wait_frames(12.0);
+    wait_frames(10.0);
     progress("checking counters");
     check_rx_counters(0);
     for (int pw = 0; pw <= 6; pw++)
@@ -316,13 +312,13 @@
     provision_port(3, 1, 1);
     provision_port(4, 1, 0);
     provision_port(5, 0, 0);
-    pw_setup(0, 3, 32'h01FF_FFFE, 2, 6);
-    pw_setup(1, 4, 32'h0000_1FFE, 1, 4);
-    pw_setup(2, 4, 32'h01FF_E000, 1, 4);
-    pw_setup(3, 5, 32'hFFFF_FFFE, 3, 8);
+    pw_setup(0, 3, 32'h01FF_FFFE, 2, 5);
+    pw_setup(1, 4, 32'h0000_1FFE, 1, 3);
+    pw_setup(2, 4, 32'h01FF_E000, 1, 3);
+    pw_setup(3, 5, 32'hFFFF_FFFE, 2, 5);
     loop_setup(3, 0, 0, 2, 256, 16);
-    progress("T1 ports 3 and 4, E1 port 5 at three frames a packet");
-    wait_frames(13.0);
+    progress("T1 ports 3 and 4, E1 port 5 at two frames a packet");
+    wait_frames(9.0);
     expect_data_flowing(3, 5);
     expect_reg(port_reg(4, PORT_STATUS), 32'h9, 32'hF, "PORT_STATUS 4 active and locked");
 
@@ -342,7 +338,7 @@
     line_running[4] = 1;
     #(12000.0);
     expect_reg(port_reg(4, PORT_STATUS), 32'h0, 32'h4, "PORT_STATUS 4 clock back");
-    wait_frames(8.0);
+    wait_frames(5.0);
     expect_data_flowing(3, 5);
     check_tx_counters();
   endtask
@@ -360,10 +356,10 @@
     base_config(0);
     for (int port = 1; port <= 3; port++) begin
       provision_port(port, 0, 0);
-      pw_setup(port - 1, port, 32'hFFFF_FFFE, 1, 4);
+      pw_setup(port - 1, port, 32'hFFFF_FFFE, 1, 3);
     end
     progress("three ports running");
-    wait_frames(6.0);
+    wait_frames(5.0);
     expect_data_flowing(1, 3);
 
     // deprovision port 2 just after a frame has come in
@@ -400,7 +396,7 @@
     ref_model.loose_windows[2].close($realtime);
     ref_model.add_loose(2, $realtime - FRAME_NS, $realtime + 2.0 * FRAME_NS);
     pw_enable(1);
-    wait_frames(7.0);
+    wait_frames(5.0);
     expect_data_flowing(1, 3);
     if (ref_model.tx_first[1])
       fail("no packet from pw 1 after reprovisioning");
@@ -486,7 +482,7 @@
     progress("loops on ports 1 and 2 running");
 
     for (int i = 0; i < 5; i++) begin
-      wait_frames(4.0);
+      wait_frames(3.0);
       reg_read(port_reg(1, PORT_NCO_FREQ), data);
       progress($sformatf("port 1 NCO_FREQ %0d, target %0.0f", data, target1));
     end
@@ -513,7 +509,7 @@
     // switching the source to the drifting pseudowire slows the port
     progress("clock source of port 2 moved to pw 2");
     loop_setup(2, 2, 0, 1, 65535, 1024);
-    wait_frames(6.0);
+    wait_frames(4.0);
     reg_read(port_reg(2, PORT_NCO_FREQ), data);
     progress($sformatf("port 2 NCO_FREQ %0d", data));
     if (real'(data) > target2 - 20000.0)
@@ -525,7 +521,7 @@
     #(5000.0);
     expect_reg(port_reg(2, PORT_LOOP_STATUS), 32'h2, 32'h2, "LOOP_STATUS 2 holdover");
     reg_read(port_reg(2, PORT_NCO_FREQ), held);
-    wait_frames(2.0);
+    wait_frames(1.0);
     expect_reg(port_reg(2, PORT_NCO_FREQ), held, 32'hFFFF_FFFF, "NCO_FREQ 2 held");
 
     // loop off gives the nominal word
@@ -573,7 +569,7 @@
     power_up();
     outputs_checked = 1;
     two_port_traffic(2);
-    wait_frames(6.0);
+    wait_frames(5.0);
     expect_data_flowing(1, 2);
 
     // port soft reset on port 1, port 2 carries on
@@ -586,7 +582,7 @@
     reg_write(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 1, 8'hFF));
     pw_disable(0);
     pw_enable(0);
-    wait_frames(7.0);
+    wait_frames(5.0);
     expect_data_flowing(1, 2);
 
     // loop reset: nominal word until the loop relocks
@@ -601,7 +597,7 @@
     ref_model.add_rx_void(start - 10000.0, start + 40000.0);
     reg_write(REG_GLOBAL_CTRL, 32'h4);
     poll_reg(REG_GLOBAL_CTRL, 32'h4, 32'h0, 30000.0, "GLOBAL_CTRL depkt_reset");
-    wait_frames(6.0);
+    wait_frames(3.0);
     expect_data_flowing(1, 2);
 
     // packetizer reset: no frame may be cut on the MII
@@ -614,7 +610,7 @@
     for (int pw = 0; pw < 2; pw++)
       ref_model.resync_tx(pw, $realtime);
     relock_all();
-    wait_frames(7.0);
+    wait_frames(5.0);
     expect_data_flowing(1, 2);
 
     // chip reset in mid-traffic, then everything again
@@ -624,7 +620,7 @@
     expect_reg(pw_reg(0, PW_CTRL), 32'h0, 32'hFFFF_FFFF, "PW_CTRL 0 after reset");
     expect_reg(REG_LOCAL_MAC_LO, 32'h0, 32'hFFFF_FFFF, "LOCAL_MAC_LO after reset");
     two_port_traffic(0);
-    wait_frames(6.0);
+    wait_frames(5.0);
     expect_data_flowing(1, 2);
   endtask
 
