@@ -28,10 +28,7 @@ module async_fifo #(
 
   logic near_reset;
   logic far_reset;
-  logic far_hold;
-  logic far_stopped;
-  logic wr_blocked;
-  logic rd_blocked;
+  logic far_may_reset;
   logic wr_side_rst_n;
   logic rd_side_rst_n;
 
@@ -48,8 +45,7 @@ module async_fifo #(
       .near_reset (near_reset),
       .far_clk    (rd_clk),
       .far_rst_n  (rd_rst_n),
-      .far_idle   (far_idle),
-      .far_hold   (far_hold),
+      .far_idle   (far_may_reset),
       .far_reset  (far_reset)
     );
 
@@ -57,8 +53,10 @@ module async_fifo #(
     assign rd_side_rst_n = rd_rst_n & (test_mode | !far_reset);
     assign near_rst_n    = wr_side_rst_n;
     assign far_rst_n     = rd_side_rst_n;
-    assign wr_blocked    = 1'b0;
-    assign rd_blocked    = far_stopped;
+
+    // Reset the reader only in a cycle where it sees no entry, so it cannot
+    // start a frame at the edge that resets it
+    assign far_may_reset = far_idle && !rd_valid;
   end else begin : request_read
     // The reader drops whatever it holds, so it may go into reset at once
     soft_reset_handshake #(
@@ -72,8 +70,7 @@ module async_fifo #(
       .near_reset (near_reset),
       .far_clk    (wr_clk),
       .far_rst_n  (wr_rst_n),
-      .far_idle   (far_idle),
-      .far_hold   (far_hold),
+      .far_idle   (far_may_reset),
       .far_reset  (far_reset)
     );
 
@@ -81,11 +78,8 @@ module async_fifo #(
     assign wr_side_rst_n = wr_rst_n & (test_mode | !far_reset);
     assign near_rst_n    = rd_side_rst_n;
     assign far_rst_n     = wr_side_rst_n;
-    assign wr_blocked    = far_stopped;
-    assign rd_blocked    = 1'b0;
+    assign far_may_reset = far_idle;
   end
-
-  assign far_stopped = far_hold && far_idle;
 
   // Storage is written before it is read and needs no reset
   logic [WIDTH-1:0] storage [16];
@@ -122,7 +116,7 @@ module async_fifo #(
   );
 
   assign full           = wr_gray == {~rd_gray_sync[4:3], rd_gray_sync[2:0]};
-  assign wr_ready       = !full && reader_alive_sync && !wr_blocked;
+  assign wr_ready       = !full && reader_alive_sync;
   assign wr_binary_next = wr_binary + 5'd1;
 
   always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
@@ -159,7 +153,7 @@ module async_fifo #(
     end
   end
 
-  assign rd_valid       = rd_gray != wr_gray_sync && !rd_blocked;
+  assign rd_valid       = rd_gray != wr_gray_sync;
   assign rd_data        = storage[rd_binary[3:0]];
   assign rd_binary_next = rd_binary + 5'd1;
 

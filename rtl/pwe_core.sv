@@ -437,6 +437,7 @@ module pwe_core #(
   logic                    packetizer_rst_n;
   logic                    mii_tx_engine_rst_n;
   logic                    pkt_reset_busy;
+  logic                    mii_tx_active;
   logic                    packetizer_hold;
 
   asm_buffer u_asm_buffer (
@@ -486,6 +487,7 @@ module pwe_core #(
     .tunnel_enable      (tunnel_enable),
     .port_l_bit         (port_l_bit),
     .pw_r_bit           (pw_r_bit),
+    .port_t1_mode       (port_t1_mode),
     .asm_rd_valid       (asm_rd_valid),
     .asm_rd_ready       (asm_rd_ready),
     .asm_rd_addr        (asm_rd_addr),
@@ -514,7 +516,7 @@ module pwe_core #(
     .rd_ready      (mii_txf_ready),
     .rd_data       ({mii_txf_last, mii_txf_data}),
     .reset_request (pkt_reset_request),
-    .far_idle      (!mii_tx_en),
+    .far_idle      (!mii_tx_active),
     .reset_busy    (pkt_reset_busy),
     .reset_done    (pkt_reset_done),
     .near_rst_n    (packetizer_rst_n),
@@ -522,14 +524,15 @@ module pwe_core #(
   );
 
   mii_tx u_mii_tx (
-    .clk        (mii_tx_gclk),
-    .rst_n      (mii_tx_engine_rst_n),
-    .txf_valid  (mii_txf_valid),
-    .txf_ready  (mii_txf_ready),
-    .txf_data   (mii_txf_data),
-    .txf_last   (mii_txf_last),
-    .mii_txd    (mii_txd),
-    .mii_tx_en  (mii_tx_en)
+    .clk          (mii_tx_gclk),
+    .rst_n        (mii_tx_engine_rst_n),
+    .txf_valid    (mii_txf_valid),
+    .txf_ready    (mii_txf_ready),
+    .txf_data     (mii_txf_data),
+    .txf_last     (mii_txf_last),
+    .mii_txd      (mii_txd),
+    .mii_tx_en    (mii_tx_en),
+    .frame_active (mii_tx_active)
   );
 
   // ---------------------------------------------------------------
@@ -854,7 +857,7 @@ module pwe_core #(
     .registers_clock_on    (registers_clock_on),
     .mii_tx_clk            (mii_tx_root_clk),
     .mii_tx_rst_n          (mii_tx_rst_n),
-    .mii_tx_busy           (mii_tx_en),
+    .mii_tx_busy           (mii_tx_active),
     .mii_rx_clk            (mii_rx_root_clk),
     .mii_rx_rst_n          (mii_rx_rst_n),
     .mii_rx_busy           (!mii_rx_idle),

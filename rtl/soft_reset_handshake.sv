@@ -13,7 +13,6 @@ module soft_reset_handshake #(
   input  logic far_clk,
   input  logic far_rst_n,
   input  logic far_idle,
-  output logic far_hold,
   output logic far_reset
 );
 
@@ -98,11 +97,7 @@ module soft_reset_handshake #(
     .q     (far_request_sync)
   );
 
-  // Hold the far side from starting anything new once it sees the request,
-  // then enter reset in a cycle where it was idle and held, so nothing can
-  // start at the edge that resets it
-  assign far_hold = far_request_sync;
-
+  // Enter reset only when idle, leave when the request drops
   always_ff @(posedge far_clk or negedge far_rst_n) begin
     if (!far_rst_n) begin
       far_reset <= 1'b0;
