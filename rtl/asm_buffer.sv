@@ -28,12 +28,10 @@ module asm_buffer (
   // Requester 8 is the packetizer read, 0 to 7 the port writes
   logic [8:0] request;
   logic [8:0] grant;
-  logic [8:0] last_grant;
   logic [8:0] after_last;
   logic [8:0] upper_request;
 
   assign request       = bist_active ? 9'd0 : {rd_valid, asm_valid};
-  assign after_last    = ~((last_grant << 1) - 9'd1) & ~last_grant;
   assign upper_request = request & after_last;
 
   // Round robin: the lowest requester above the last grant, else the lowest
@@ -46,11 +44,13 @@ module asm_buffer (
     end
   end
 
+  // Keep the requesters above the last grant as a register, which takes the
+  // subtraction off the path into the macro
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_grant <= 9'h100;
+      after_last <= '0;
     end else if (grant != '0) begin
-      last_grant <= grant;
+      after_last <= ~((grant << 1) - 9'd1) & ~grant;
     end
   end
 
