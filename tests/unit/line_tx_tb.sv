@@ -32,7 +32,7 @@ module line_tx_tb;
 
   int errors = 0;
   int busy_percent = 0;
-  int read_latency = 2;
+  int read_latency = 3;
 
   line_tx dut (.*);
 
@@ -101,6 +101,30 @@ module line_tx_tb;
   initial begin
     for (int stage = 0; stage < 8; stage++) begin
       valid_pipe[stage] = 1'b0;
+    end
+  end
+
+  // Measure tick to port register when no write competes
+  int latency_count = -1;
+  int latency_worst = 0;
+  bit latency_waited;
+  always @(posedge clk) begin
+    #1;
+    if (latency_count >= 0) begin
+      latency_count++;
+      if (jb_valid && !jb_ready) begin
+        latency_waited = 1'b1;
+      end
+      if (dut.port_valid) begin
+        if (!latency_waited && latency_count > latency_worst) begin
+          latency_worst = latency_count;
+        end
+        latency_count = -1;
+      end
+    end
+    if (dut.fetch_event && !dut.read_busy) begin
+      latency_count  = 0;
+      latency_waited = 1'b0;
     end
   end
 
@@ -296,6 +320,12 @@ module line_tx_tb;
       next_cycle;
     end
     repeat (100) next_cycle;
+
+    $display("line_tx: tick to port register at most %0d cycles without a competing write", latency_worst);
+    if (latency_worst > 6) begin
+      errors++;
+      $display("  error: playout latency over 6 cycles");
+    end
 
     if (errors == 0) begin
       $display("line_tx PASS");
