@@ -16,7 +16,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTHESIZE = TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(LEFS)" SYNTH_LIBS="$(SLOW_LIBS)" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" NUM_CORES=$(THREADS) DESIGN_NAME=pwe_chip NUM_PW=$(NUM_PW) \
-  SYNTH_FILES="$(RTL_FILES)" SYNTH_KEEP_MODULES=pwe_core SDC_FILE=$(abspath $(FLOW_SDC)) \
+  SYNTH_FILES="$(RTL_FILES)" SDC_FILE=$(abspath $(FLOW_SDC)) \
   SYNTH_STAGES=$(abspath $(SYNTH_DIR)/stages) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
   SYNTH_REPORTS=$(abspath $(SYNTH_DIR)) \
   gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)

@@ -17,11 +17,6 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Keep the core's ports, so that the scan outputs, which the core ties low until
-# the chains are stitched, still reach the pad-side test muxes. A constant would
-# fold each mux into an AND gate and leave the chains no place to end.
-set_keep_hierarchy -ports $::env(SYNTH_KEEP_MODULES)
-
 read_sdc $::env(SDC_FILE)
 synthesize -stages $::env(SYNTH_STAGES)
 
