@@ -1,7 +1,9 @@
 # Scan chain stitching
 
-# Chain k enters on the core side of the line_rx_data[k] pad and leaves
-# through the test mux in front of the line_tx_data[k] pad. The flops are
+# Chain k enters on the core side of the line_rx_data[k] pad and leaves on the
+# line_tx_data[k] pad, which a test mux hands to the chain while test_mode is
+# high. The RTL's own mux there selects a constant until the chains exist, so
+# synthesis folds it into the data path; the mux is put back here. The flops are
 # shared out by placement: eight sectors around the core centre, in the order
 # of the chains' pads around the ring, and each sector is toured from its
 # scan input to its scan output.
@@ -33,50 +35,15 @@ proc pad_of_port {block port} {
   utl::error FLW 931 "scan stitch: no pad on $port"
 }
 
-proc is_constant_net {net} {
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    return 0
+# Find the core side of an input pad.
+proc pad_output_net {block port} {
+  set pin [[pad_of_port $block $port] findITerm p2c]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${port}_core"]
+    $pin connect $net
   }
-  set master [[$driver getInst] getMaster]
-  if {[string match sg13g2_tie* [$master getName]]} {
-    return 1
-  }
-  if {[string match sg13g2_buf_* [$master getName]]} {
-    return [is_constant_net [[[$driver getInst] findITerm A] getNet]]
-  }
-  return 0
-}
-
-# Find the test mux input that the core ties low for chain k: a constant net
-# in the few gates in front of the transmit data pad.
-proc scan_out_pin {block port} {
-  set pad [pad_of_port $block $port]
-  set frontier [list [[$pad findITerm c2p] getNet]]
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set next {}
-    set found {}
-    foreach net $frontier {
-      set driver [net_driver $net]
-      if {$driver eq ""} continue
-      foreach iterm [[$driver getInst] getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[is_constant_net [$iterm getNet]]} {
-          lappend found $iterm
-        } else {
-          lappend next [$iterm getNet]
-        }
-      }
-    }
-    if {[llength $found] == 1} {
-      return [lindex $found 0]
-    }
-    if {[llength $found] > 1} {
-      utl::error FLW 932 "scan stitch: several constant inputs in front of $port"
-    }
-    set frontier $next
-  }
-  utl::error FLW 933 "scan stitch: no tied scan output in front of $port"
+  return $net
 }
 
 # Name the clock source of a flop: the pad or clock mux its clock comes from.
@@ -200,15 +167,35 @@ proc angle_of {point} {
   expr {$a < 0 ? $a + 2 * $pi : $a}
 }
 
+set test_mode [pad_output_net $block test_mode]
+set mux_master [[ord::get_db] findMaster sg13g2_mux2_1]
 set chains {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set in_pad [pad_of_port $block "line_rx_data\[$k\]"]
-  set out_pin [scan_out_pin $block "line_tx_data\[$k\]"]
-  set scan_in [[$in_pad findITerm p2c] getNet]
+  set out_pad [pad_of_port $block "line_tx_data\[$k\]"]
+  set scan_in [pad_output_net $block "line_rx_data\[$k\]"]
+
+  # Put the test mux between the data and the pad, at the core edge nearest
+  # the pad.
+  set pad_pin [$out_pad findITerm c2p]
+  set data [$pad_pin getNet]
+  set to_pad [odb::dbNet_create $block "scan_mux_$k.to_pad"]
+  set mux [odb::dbInst_create $block $mux_master "scan_mux_$k"]
+  $pad_pin disconnect
+  $pad_pin connect $to_pad
+  [$mux findITerm X] connect $to_pad
+  [$mux findITerm A0] connect $data
+  [$mux findITerm S] connect $test_mode
+  lassign [center_of $out_pad] pad_x pad_y
+  set mux_x [expr {max([$core xMin], min($pad_x, [$core xMax] - [$mux_master getWidth]))}]
+  set mux_y [expr {max([$core yMin], min($pad_y, [$core yMax] - [$mux_master getHeight]))}]
+  $mux setLocation $mux_x $mux_y
+  $mux setPlacementStatus PLACED
+
   set start [center_of $in_pad]
-  set finish [center_of [$out_pin getInst]]
-  lappend chains [dict create index $k scan_in $scan_in out_pin $out_pin start $start finish $finish \
-    angle [angle_of $start]]
+  set finish [list $mux_x $mux_y]
+  lappend chains [dict create index $k scan_in $scan_in out_pin [$mux findITerm A1] start $start \
+    finish $finish angle [angle_of $start]]
 }
 
 # Share the flops out by angle: sort chains and flops around the centre, and
@@ -274,23 +261,7 @@ for {set position 0} {$position < $chain_count} {incr position} {
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
   }
-  set out_pin [dict get $chain out_pin]
-  set tie_net [$out_pin getNet]
-  $out_pin disconnect
-  $out_pin connect $previous
-
-  # remove the tie cells that no longer drive anything
-  while {$tie_net ne "" && [llength [$tie_net getITerms]] == 1} {
-    set driver [net_driver $tie_net]
-    set cell [$driver getInst]
-    set upstream ""
-    if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
-      set upstream [[$cell findITerm A] getNet]
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $tie_net
-    set tie_net $upstream
-  }
+  [dict get $chain out_pin] connect $previous
 
   set wire 0
   set here [dict get $chain start]
@@ -308,3 +279,6 @@ for {set position 0} {$position < $chain_count} {incr position} {
 if {$stitched != $flop_count} {
   utl::error FLW 934 "scan stitch: $stitched of $flop_count flops are on chains"
 }
+
+# Join the new muxes to the supply nets.
+global_connect
