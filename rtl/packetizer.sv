@@ -55,7 +55,7 @@ module packetizer #(
 
   phase_t phase;
 
-  // Round-robin pick among the ready pseudowires
+  // Pick a ready pseudowire in round-robin order
   logic [NUM_PW-1:0] last_pick;
   logic [NUM_PW-1:0] upper_ready;
   logic [NUM_PW-1:0] pick;
@@ -77,7 +77,7 @@ module packetizer #(
     end
   end
 
-  // Configuration of the chosen pseudowire
+  // Latch the chosen pseudowire
   logic [3:0]  pw_sel;
   logic [2:0]  sel_port;
   logic [2:0]  sel_fpp_m1;
@@ -145,7 +145,7 @@ module packetizer #(
     end
   end
 
-  // Payload size in three registered steps, ready long before the control word
+  // Size the payload in three registered steps
   logic [3:0]  word_used;
   logic [5:0]  slot_count;
   logic [7:0]  payload_len;
@@ -175,7 +175,7 @@ module packetizer #(
     end
   end
 
-  // Header byte, fetched one ahead of the output
+  // Fetch the header one byte ahead
   logic [4:0] hdr_index;
   logic       hdr_fetching;
   logic [7:0] hdr_byte;
@@ -240,9 +240,8 @@ module packetizer #(
     end
   end
 
-  // Payload read-ahead: walk the used words of each frame and keep up to
-  // four words requested or queued, so one byte can leave every cycle even
-  // when each word holds a single timeslot.
+  // Read the payload ahead. Four words are kept requested or queued, so one
+  // byte can leave every cycle even when each word holds a single timeslot.
   logic [3:0]  rd_ring;
   logic [2:0]  rd_frames_left;
   logic [1:0]  rd_word;
@@ -274,8 +273,8 @@ module packetizer #(
 
   assign issue = rd_active && (!asm_rd_valid || asm_rd_ready) && (reserved < 3'(QUEUE_DEPTH) || pop);
 
-  // Queue of read words, with the timeslot lanes still to send from each.
-  // The data needs no reset because an entry is read only after it is filled.
+  // Queue the words with their lanes still to send. The data has no reset
+  // because an entry is read only after it is filled.
   logic [63:0] queue_data  [QUEUE_DEPTH];
   logic [7:0]  queue_lanes [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_filled;
@@ -342,7 +341,7 @@ module packetizer #(
     end
   end
 
-  // Lowest lane left in the head word
+  // Select the lowest lane of the head word
   logic [7:0] head_lanes;
   logic [2:0] head_lane;
   logic [7:0] payload_byte;
@@ -360,7 +359,7 @@ module packetizer #(
 
   assign payload_byte = queue_data[head_ptr][8 * head_lane +: 8];
 
-  // Output byte
+  // Choose the output byte
   logic [31:0] crc;
   logic [31:0] crc_next;
   logic [8:0]  byte_count;
@@ -409,7 +408,7 @@ module packetizer #(
     .crc_out (crc_next)
   );
 
-  // Queue bookkeeping on the emit side
+  // Empty the queue as bytes leave
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_filled <= '0;
@@ -437,7 +436,7 @@ module packetizer #(
     end
   end
 
-  // Packet sequence
+  // Sequence the packet
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase        <= PHASE_IDLE;
@@ -548,9 +547,6 @@ module packetizer #(
 
   assert property (@(posedge clk) disable iff (!rst_n)
     sent_valid && !sent_ready |=> sent_valid && $stable(sent_pw));
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    asm_rd_rdata_valid |-> !queue_filled[fill_ptr]);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

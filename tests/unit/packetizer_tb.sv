@@ -41,9 +41,7 @@ module packetizer_tb;
   int asm_busy_percent = 0;
   int fifo_busy_percent = 0;
 
-  packetizer #(
-    .NUM_PW (NUM_PW)
-  ) dut (.*);
+  packetizer dut (.*);
 
   always #4.3475 clk = !clk;
 
