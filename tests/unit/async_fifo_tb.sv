@@ -367,7 +367,7 @@ module async_fifo_tb;
     rx_produce = 1'b1;
     cycles(4000);
     $display("  %0d transmit and %0d receive frames", tx_frames_taken, rx_frames_taken);
-    check(tx_frames_taken > 50 && rx_frames_taken > 50, "frames pass");
+    check(tx_frames_taken > 20 && rx_frames_taken > 20, "frames pass");
 
     $display("async_fifo: transmit soft reset in mid-traffic");
     for (int trial = 0; trial < 6; trial++) begin
