@@ -34,7 +34,7 @@ module asm_buffer (
   assign request       = bist_active ? 9'd0 : {rd_valid, asm_valid};
   assign upper_request = request & after_last;
 
-  // Round robin: the lowest requester above the last grant, else the lowest
+  // Grant in round-robin order
   always_comb begin
     grant = '0;
     if (upper_request != '0) begin
@@ -57,7 +57,7 @@ module asm_buffer (
   assign asm_ready = grant[7:0];
   assign rd_ready  = grant[8];
 
-  // Macro access for the granted requester
+  // Drive the macro for the granted requester
   logic        port_write;
   logic [8:0]  write_addr;
   logic [63:0] write_mask;
@@ -95,7 +95,7 @@ module asm_buffer (
 
   assign bist_rdata = rd_rdata;
 
-  // Read data stands in the wrapper register two cycles after the grant
+  // Flag the read data two cycles after the grant
   logic read_issued;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -48,7 +48,7 @@ module line_rx (
 
   assign line_edge = run && line_clk && !line_clk_last;
 
-  // Loss of clock after 1024 cycles without an edge
+  // Detect loss of clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet_count <= '0;
@@ -63,7 +63,7 @@ module line_rx (
     end
   end
 
-  // Frame position
+  // Track the frame position
   logic [4:0] last_slot;
   logic       frame_start;
   logic       misplaced_sync;
@@ -130,8 +130,8 @@ module line_rx (
     end
   end
 
-  // Assembly-buffer write of each timeslot. A byte that finds the previous
-  // write still waiting (only while BIST holds the buffer) is dropped.
+  // Write each timeslot to the assembly buffer. A byte that finds the previous
+  // write still waiting, which happens only while BIST holds the buffer, is dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       asm_valid <= 1'b0;
@@ -150,7 +150,7 @@ module line_rx (
     end
   end
 
-  // Frame event once the last byte is written
+  // Report the frame after its last write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_due   <= 1'b0;

@@ -58,7 +58,7 @@ module line_tx (
   logic        read_current;
   logic [2:0]  read_lane;
 
-  // Step the NCO. Only the add and its clear sit on this path.
+  // Step the NCO
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
@@ -73,7 +73,7 @@ module line_tx (
 
   assign nco_top = phase[31:24];
 
-  // Frame position
+  // Track the frame position
   logic [4:0]  last_slot;
   logic [31:0] slot_range;
   logic        step;
@@ -110,8 +110,7 @@ module line_tx (
     end
   end
 
-  // Fetch decision. A new slot asks for the byte of the slot after it, and a
-  // request that had to wait is retried from want_slot.
+  // Decide the next fetch. A request that had to wait is retried from want_slot.
   logic        slot_start;
   logic        fetch_event;
   logic        fetch_pending;
@@ -134,7 +133,7 @@ module line_tx (
   assign lane_byte      = jb_rdata[8 * read_lane +: 8];
   assign data_return    = jb_rdata_valid && read_busy;
 
-  // Position, shifter and line outputs
+  // Shift out the line bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running     <= 1'b0;
@@ -192,7 +191,7 @@ module line_tx (
     end
   end
 
-  // Port register and jitter-buffer read
+  // Fill the port register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_byte    <= '0;
@@ -250,7 +249,7 @@ module line_tx (
     end
   end
 
-  // Slot take, one frame ahead
+  // Take the next frame slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take_valid   <= 1'b0;
@@ -283,9 +282,9 @@ module line_tx (
     end
   end
 
-  // Check the playout latency: with no write competing for the jitter
-  // buffer, the byte stands in the port register within 6 cycles of the tick.
-  // It is written with $past because not every simulator takes ranged delays.
+  // Bound the playout latency at 6 cycles from the tick when no write competes
+  // for the jitter buffer. The window is spelled out with $past because ranged
+  // delays are not taken by every simulator.
   logic latency_start;
   logic byte_ready;
   assign latency_start = fetch_event && !read_busy;
@@ -298,7 +297,7 @@ module line_tx (
     $past(latency_start, 6) |-> byte_ready || $past(byte_ready, 1) || $past(byte_ready, 2)
       || $past(byte_ready, 3) || $past(byte_ready, 4) || $past(byte_ready, 5));
 
-  // Check the handshakes hold their requests
+  // Check that requests hold
   assert property (@(posedge clk) disable iff (!rst_n)
     jb_valid && !jb_ready |=> jb_valid && $stable(jb_addr));
 

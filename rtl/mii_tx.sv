@@ -30,7 +30,7 @@ module mii_tx (
   logic [3:0] high_nibble;
   logic       last_byte;
 
-  // Take a byte at each low nibble, and drain the rest of a frame that ran dry
+  // Take a byte at each low nibble
   assign txf_ready = (state == STATE_DATA_LOW) || (state == STATE_DISCARD);
 
   // Keep the FIFO out of its soft reset from the first byte to the end of the gap
@@ -64,8 +64,8 @@ module mii_tx (
           end
         end
 
-        // End the frame early when the FIFO runs dry, so the far end sees a
-        // bad FCS, and drop the rest of it
+        // End the frame early when the FIFO runs dry and drop its rest. The far
+        // end then sees a short frame with a bad FCS.
         STATE_DATA_LOW: begin
           if (txf_valid) begin
             state       <= STATE_DATA_HIGH;

@@ -30,8 +30,8 @@ module port_ctrl (
   assign drain_timeout = drain_count == 15'h7fff;
   assign settled       = settle_count == 4'hf;
 
-  // Drain at the next frame boundary of each direction. The receive side then
-  // settles 16 cycles, so its last assembly-buffer write and frame event leave
+  // Drain each direction at its next frame boundary. The receive side then
+  // waits 16 cycles, so its last assembly-buffer write and frame event leave
   // before the branch clock stops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
