@@ -92,7 +92,7 @@ module line_tx (
   assign slot_end   = bit_in_slot == 3'd7 || (t1_mode && slot == 5'd0);
   assign frame_end  = slot_end && slot == last_slot;
   assign wrap       = step && frame_end;
-  assign start      = run && !running;
+  assign start      = run && !running && !take_valid;
   assign stop       = wrap && !run;
   assign next_slot  = frame_end ? 5'd0 : slot + 5'd1;
   assign next_frame = play_frame + 16'd1;

@@ -57,6 +57,8 @@ module line_tx_tb;
 
   // Contexts answer a take after a few cycles
   int take_wait = 0;
+  bit take_hold = 1'b0;
+  bit hold_last_take = 1'b0;
   logic [15:0] taken_frame;
   initial begin
     take_ready = 1'b0;
@@ -73,7 +75,7 @@ module line_tx_tb;
           take_done = 1'b1;
           take_mask = arrival_mask(int'(taken_frame));
         end
-      end else if (take_valid && ($urandom % 2 == 0)) begin
+      end else if (take_valid && !take_hold && ($urandom % 2 == 0)) begin
         take_ready  = 1'b1;
         taken_frame = take_frame;
         take_wait   = 1 + $urandom % 4;
@@ -223,6 +225,7 @@ module line_tx_tb;
         boundaries++;
       end
     end
+    take_hold = hold_last_take;
     next_cycle;
     run = 1'b0;
     while (!frame_boundary) begin
@@ -294,6 +297,20 @@ module line_tx_tb;
     owned_mask   = 32'h0FFF_FF0E;
     idle_pattern = 8'hD5;
     play("E1 with competing writes", 6);
+
+    // The take of frame 3 arrives whole, so the late answer counts no idle frame
+    owned_mask     = 32'hFFFF_FFFE;
+    idle_pattern   = 8'hFF;
+    hold_last_take = 1'b1;
+    play("E1 stopped with its last take waiting", 3);
+    hold_last_take = 1'b0;
+    fork
+      begin
+        repeat (300) next_cycle;
+        take_hold = 1'b0;
+      end
+    join_none
+    play("E1 restarted once that take is taken", 3);
 
     busy_percent = 10;
     t1_mode      = 1'b1;
