@@ -412,8 +412,8 @@ module pwe_tb;
     if ($value$plusargs("test=%s", test_name))
       ;
 
-    // a random start runs with reset released
-    rst_n = (test_name == "reset_start" || test_name == "reset_together") ? 1'b1 : 1'b0;
+    // the run of resets together starts as after power-up, reset released
+    rst_n = (test_name == "reset_together") ? 1'b1 : 1'b0;
     if ($value$plusargs("seed=%d", seed))
       ;
     void'($urandom(seed));

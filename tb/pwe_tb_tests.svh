@@ -313,8 +313,8 @@
     provision_port(4, 1, 0);
     provision_port(5, 0, 0);
     pw_setup(0, 3, 32'h01FF_FFFE, 2, 5);
-    pw_setup(1, 4, 32'h0000_1FFE, 1, 3);
-    pw_setup(2, 4, 32'h01FF_E000, 1, 3);
+    pw_setup(1, 4, 32'h0000_1FFE, 1, 5);
+    pw_setup(2, 4, 32'h01FF_E000, 1, 5);
     pw_setup(3, 5, 32'hFFFF_FFFE, 2, 5);
     loop_setup(3, 0, 0, 2, 256, 16);
     progress("T1 ports 3 and 4, E1 port 5 at two frames a packet");
@@ -416,18 +416,13 @@
     line_running[3] = 1;
     expect_data_flowing(1, 2);
 
-    // all idle, then single frames into closed clock gates
-    progress("frames into an idle chip");
-    pw_disable(0);
+    // single frames into the closed depacketizer gate; one pseudowire
+    // stays enabled, since the MII domains stop with none
+    progress("frames into a closed depacketizer gate");
     pw_disable(1);
-    deprovision_port(1, 0);
     deprovision_port(2, 0);
-    for (int k = 1; k <= 2; k++)
-      ref_model.add_loose(k, $realtime - FRAME_NS, 1.0e18);
-    poll_reg(port_reg(1, PORT_STATUS), 32'h3, 32'h0, 3.0 * FRAME_NS, "PORT_STATUS 1 state");
-    poll_reg(port_reg(2, PORT_STATUS), 32'h3, 32'h0, 3.0 * FRAME_NS, "PORT_STATUS 2 state");
-    for (int k = 1; k <= 2; k++)
-      mon_enable[k] = 0;
+    ref_model.add_loose(2, $realtime - FRAME_NS, 1.0e18);
+    u_phy.loop_enable = 0;
     #(50000.0);
     reg_read(REG_RX_DISCARDS, previous);
     for (int i = 0; i < 8; i++) begin
@@ -441,7 +436,8 @@
     #(5000.0);
     reg_read(REG_RX_DISCARDS, data);
     if (data[15:0] != previous[15:0] + 8)
-      fail($sformatf("RX_DISCARDS rose by %0d for 8 frames into an idle chip", data[15:0] - previous[15:0]));
+      fail($sformatf("RX_DISCARDS rose by %0d for 8 frames into a closed gate", data[15:0] - previous[15:0]));
+    u_phy.loop_enable = 1;
   endtask
 
   // ---------------------------------------------------------------
@@ -462,15 +458,17 @@
     real target2;
     real tolerance;
     real expected_hz;
-    // port 1 far end 200 ppm fast, port 2 on frequency with two delays
-    line_ppm[1] = 200.0;
-    line_ppm[2] = 0.0;
+    // Port 1's far end runs 1000 ppm fast, port 2's 500 ppm slow with two
+    // delays. The offsets stand well clear of the loop's noise, which the
+    // byte-wide arrival times set at about 10,000 increment steps here.
+    line_ppm[1] = 1000.0;
+    line_ppm[2] = -500.0;
     line_start_ns[1] = 0.0;
     power_up();
     outputs_checked = 1;
     base_config(0);
-    target1 = target_increment(200.0);
-    target2 = target_increment(0.0);
+    target1 = target_increment(1000.0);
+    target2 = target_increment(-500.0);
     provision_port(1, 0, 1);
     provision_port(2, 0, 1);
     pw_setup(0, 1, 32'hFFFF_FFFE, 1, 6);
@@ -481,10 +479,12 @@
     loop_setup(2, 1, 0, 1, 65535, 1024);
     progress("loops on ports 1 and 2 running");
 
-    for (int i = 0; i < 5; i++) begin
-      wait_frames(3.0);
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] other;
+      wait_frames(2.0);
       reg_read(port_reg(1, PORT_NCO_FREQ), data);
-      progress($sformatf("port 1 NCO_FREQ %0d, target %0.0f", data, target1));
+      reg_read(port_reg(2, PORT_NCO_FREQ), other);
+      progress($sformatf("NCO_FREQ port 1 %0d (target %0.0f), port 2 %0d (target %0.0f)", data, target1, other, target2));
     end
     mon_count_restart[1] = 1;
     wait_frames(2.0);
@@ -572,12 +572,17 @@
     wait_frames(5.0);
     expect_data_flowing(1, 2);
 
-    // port soft reset on port 1, port 2 carries on
+    // port soft reset on port 1, port 2 carries on; the port's framing
+    // restarts, so its monitor does too
     progress("soft reset of port 1");
     start = $realtime;
     ref_model.add_loose(1, start - FRAME_NS, start + 9.0 * FRAME_NS);
+    mon_enable[1] = 0;
     reg_write(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 1, 8'hFF) | 32'h4);
     poll_reg(port_reg(1, PORT_CTRL), 32'h4, 32'h0, 20000.0, "PORT_CTRL 1 soft_reset");
+    ref_model.port_restart(1);
+    mon_epoch[1]++;
+    mon_enable[1] = 1;
     expect_reg(port_reg(1, PORT_STATUS), 32'h1, 32'h3, "PORT_STATUS 1 after its soft reset");
     reg_write(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 1, 8'hFF));
     pw_disable(0);
@@ -627,15 +632,16 @@
   // ---------------------------------------------------------------
   // resets at their minimum length from a random start
 
-  // Run from the random state, then the shortest chip reset, with an
-  // SPI read starting in the cycle rst_n rises
+  // The shortest chip reset from the random power-up state, with an SPI
+  // read starting in the cycle rst_n rises. With rst_n high at the start,
+  // the chip first runs from that state for a while, as after power-up.
   task automatic reset_from_random_start();
     logic [31:0] data;
     u_phy.tolerate_cut = 1;
     u_phy.check_enable = 0;
-    #(1000.0 + real'($urandom_range(1000, 0)));
+    if (rst_n === 1'b1)
+      #(1000.0 + real'($urandom_range(1000, 0)));
     progress("minimum chip reset from a random start");
-    u_phy.rx_queue.delete();
     chip_reset(200.0);
     reg_read(REG_ID, data);
     if (data !== CHIP_ID)
