@@ -2,7 +2,7 @@
 
 module pad_out (
   input  logic core,
-  inout  wire  pad
+  output wire  pad
 );
 
   // 16 mA is the weakest driver that meets the line budget into 10 pF

@@ -3,32 +3,32 @@
 module pwe_chip #(
   parameter int NUM_PW = 12
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
+  input  wire        clk,
+  input  wire        rst_n,
 
-  input  logic [7:0] line_rx_clk,
-  input  logic [7:0] line_rx_sync,
-  input  logic [7:0] line_rx_data,
+  input  wire  [7:0] line_rx_clk,
+  input  wire  [7:0] line_rx_sync,
+  input  wire  [7:0] line_rx_data,
   output wire  [7:0] line_tx_clk,
   output wire  [7:0] line_tx_sync,
   output wire  [7:0] line_tx_data,
 
-  input  logic       mii_tx_clk,
+  input  wire        mii_tx_clk,
   output wire  [3:0] mii_txd,
   output wire        mii_tx_en,
-  input  logic       mii_rx_clk,
-  input  logic [3:0] mii_rxd,
-  input  logic       mii_rx_dv,
-  input  logic       mii_rx_er,
+  input  wire        mii_rx_clk,
+  input  wire  [3:0] mii_rxd,
+  input  wire        mii_rx_dv,
+  input  wire        mii_rx_er,
 
-  input  logic       spi_sclk,
-  input  logic       spi_cs_n,
-  input  logic       spi_mosi,
+  input  wire        spi_sclk,
+  input  wire        spi_cs_n,
+  input  wire        spi_mosi,
   output wire        spi_miso,
 
-  input  logic       test_mode,
-  input  logic       scan_en,
-  input  logic       bist_start,
+  input  wire        test_mode,
+  input  wire        scan_en,
+  input  wire        bist_start,
   output wire        bist_done,
   output wire        bist_fail
 );
