@@ -100,7 +100,9 @@ Memory wrappers
      - out
      - DOUT registered with no logic before the register, loaded in the cycle after a read of either port. It is valid one cycle after the read's address cycle and holds until the next read.
 
-``A_DLY`` is tied to 1.
+``A_DLY`` is tied to 1. ``rdata`` loads from DOUT in every cycle, with no enable and no reset, because DOUT itself holds until the next read. Each wrapper asserts that ``bist_en`` changes only with an idle cycle on each side.
+
+The other wrappers have these ports: ``clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gclk``), ``clock_mux`` (``clk0``, ``clk1``, ``select``, ``clk_out``), ``sync_2ff`` (``clk``, ``rst_n``, ``d``, ``q``, with parameters ``WIDTH`` and ``RESET_VALUE``) and ``reset_sync`` (``clk``, ``rst_n``, ``test_mode``, ``sync_rst_n``). In test mode ``reset_sync`` passes the pin reset straight through, so scan controls it.
 
 Line port
 ~~~~~~~~~
@@ -136,7 +138,16 @@ Recovery loop and BIST
 
 ``clock_recovery`` (instance ``u_clock_recovery``, history wrapper ``u_history``): the arrival event above, configuration ``loop_enable``, ``loop_source_pw``, ``loop_source_valid``, ``loop_window``, ``loop_history_len``, ``loop_kp``, ``loop_ki``, ``nco_nominal``, ``port_t1_mode``, ``pw_enable``, ``port_reset[7:0]``. Outputs ``freq_word[7:0][31:0]``, ``loop_locked[7:0]``, ``loop_holdover[7:0]``, ``clock_request``. BIST port of the history as for ``jitter_buffer``.
 
-``mbist``: ``start`` (one-cycle pulse), BIST ports of all ten wrappers, outputs ``active`` (opens every branch with a macro and holds functional requests), ``done``, ``fail``, ``result[9:0]``, and the one-cycle ``clear`` to the contexts.
+``mbist``: ``start`` (a level held until ``active`` rises), BIST ports of all ten wrappers, outputs ``active`` (opens every branch with a macro and holds functional requests), ``done``, ``fail``, ``result[9:0]``, and the one-cycle ``clear`` to the contexts.
+
+The loop serves the ports one at a time. An arrival is accepted only while the engine is idle, so the contexts hold it until then. The delay is a signed 32-bit number, and window minima are taken as signed. For T1 the multiplication by 193 is a constant shift and add. At the end of a window the engine writes the minimum to history address ``{port, index}``, reads back the last ``history length`` minima (fewer if fewer have been written since the last start), and runs the integral and increment steps on the shared multiply-accumulate, in about 50 cycles. The increment uses the integral after this window's update. The first window after a start or relock only takes ``m_ref`` and sets ``locked``.
+
+Holdover starts when the source is invalid or disabled, or 2\ :sup:`22` cycles after the last accepted source arrival. It clears ``locked`` and restarts the window and history count, and holds the increment. The next source arrival ends it, and the loop relocks at the end of that window. A change of source or of its valid bit relocks in the same way and keeps the integral. ``port_reset`` or clearing ``loop_enable`` clears the port's state, so the increment is ``NCO_NOMINAL`` at once. BIST relocks every port, because it overwrites the history.
+
+Soft resets
+~~~~~~~~~~~
+
+A packet engine's soft reset is a level request on the ``clk`` side, held until it is done. On the transmit side the MII half resets only in a cycle in which ``mii_tx`` is between frames and sees no entry, then acknowledges through a synchronizer. The ``clk`` half resets for 32 cycles after the acknowledge. The MII half is released first, and the ``clk`` half after the acknowledge drops. The packetizer is held between packets meanwhile. On the receive side the depacketizer half resets at once and the MII half acknowledges at once, since the packet in progress is dropped anyway. While either half of a FIFO is in reset, the write side accepts nothing, which also covers a chip reset with ``mii_tx_clk`` stopped. Port and loop soft resets share one 32-cycle counter, so a second start restarts it. ``test_mode`` masks every soft reset. A write of 1 to a W1S bit while its action runs is ignored.
 
 Clocks and power
 ----------------
@@ -164,7 +175,7 @@ Clocks and power
    * - BIST
      - BIST runs or a start is waiting
 
-Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk`` and every gate's test enable opens it, so scan has one clock. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end.
+Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk`` and every gate's test enable opens it, so scan has one clock. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end. Every root gate and both MII gates are open while the chip reset is held, so that every flop sees clock edges during a level reset. To keep both ends of every request between branches clocked together, the packetizer and contexts branches also run whenever any port branch runs, and the contexts also wake for an arrival event, a packet sent and any engine or port reset. The depacketizer branch stays on for 63 cycles after the last FIFO entry or contexts request, which covers the longest contexts answer. The receive FIFO's read side runs on the root clock.
 
 Memories
 --------
