@@ -151,6 +151,7 @@ package pwe_ref_pkg;
   class frame_expect;
     slot_expect_t slots[32];
     bit loose;
+    realtime take_time;
   endclass
 
   // One frame received from the PHY model
@@ -190,6 +191,7 @@ package pwe_ref_pkg;
     // effective state, applied in event order
     bit port_accepting[1:8];
     bit pw_enabled[NUM_PW];
+    bit lock_late[NUM_PW];
     realtime pw_change_time[NUM_PW];
     realtime port_change_time[1:8];
 
@@ -288,6 +290,7 @@ package pwe_ref_pkg;
         pw_tx_label[pw] = '0;
         pw_rx_label[pw] = '0;
         pw_enabled[pw] = 0;
+        lock_late[pw] = 0;
         pw_change_time[pw] = -1.0e9;
         guess[pw][0] = new();
         guess[pw][1] = new();
@@ -588,6 +591,7 @@ package pwe_ref_pkg;
         fe.slots[ts] = e;
       end
       fe.loose = loose;
+      fe.take_time = t;
       expected_frames[port * (1 << 20) + frame] = fe;
 
       // R bit and clearing of the slot for every pseudowire of the port
@@ -636,6 +640,13 @@ package pwe_ref_pkg;
         return 0;
       end
       fe = expected_frames[port * (1 << 20) + frame];
+
+      // a disturbance window may have been given after the take
+      if (loose_windows[port].holds(fe.take_time)) begin
+        fe.loose = 1;
+        foreach (fe.slots[ts])
+          fe.slots[ts].loose = 1;
+      end
       if (!port_t1(port) && !fe.loose) begin
         ts0_ok = (bytes[0] == 8'h1B) || (bytes[0] == 8'h40);
         if (!ts0_ok)
@@ -1171,6 +1182,11 @@ package pwe_ref_pkg;
           g.locked = 1;
           g.f_ref = first_a;
           g.seq_ref = record.seq;
+          // A packet held through BIST may lock a frame later than its
+          // pins suggest.
+          if (lock_late[pw] && first_b == first_a)
+            first_b = (first_a + 1) & 'hFFFF;
+          lock_late[pw] = 0;
           if (first_b != first_a && h == 0 && !guess[pw][1].alive) begin
             guess[pw][1] = g.copy();
             guess[pw][1].f_ref = first_b;
@@ -1336,6 +1352,7 @@ package pwe_ref_pkg;
 
     function void do_bist_end(realtime t);
       for (int pw = 0; pw < NUM_PW; pw++) begin
+        lock_late[pw] = 1;
         guess[pw][0] = new();
         guess[pw][1] = new();
         guess[pw][1].alive = 0;

@@ -374,10 +374,10 @@ module pwe_tb;
     longint previous[1:8];
     for (int k = first_port; k <= last_port; k++)
       previous[k] = mon_good_bytes[k];
-    wait_frames(2.0);
+    wait_frames(1.5);
     for (int k = first_port; k <= last_port; k++)
       if (mon_good_bytes[k] == previous[k])
-        fail($sformatf("port %0d played no data in two frames", k));
+        fail($sformatf("port %0d played no data in one and a half frames", k));
   endtask
 
   // ---------------------------------------------------------------

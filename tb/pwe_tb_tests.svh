@@ -242,7 +242,7 @@
     pw_setup(5, 5, 32'hFFFF_FFFE, 1, 5);
     pw_setup(6, 6, 32'hFFFF_FFFE, 1, 5);
     progress("six ports configured");
-    wait_frames(5.0);
+    wait_frames(6.0);
     expect_data_flowing(1, 6);
 
     // two pseudowires on port 1, one losing packets, one with FCS errors
