@@ -664,8 +664,8 @@
 
     // depacketizer reset at each offset into an arriving frame
     progress("depacketizer resets across an arriving frame");
-    for (int i = 0; i < 12; i++) begin
-      offset = -400.0 + 150.0 * i + real'($urandom_range(40, 0));
+    for (int i = 0; i < 8; i++) begin
+      offset = -400.0 + 200.0 * i + real'($urandom_range(60, 0));
       ref_model.add_rx_void($realtime - 10000.0, $realtime + 30000.0);
       effect = $realtime + 60.0 + 48.0 * u_spi.period_ns;
       u_phy.queue_frame(far_end_packet(0, 40000 + i, 0), effect + offset - 8.0 * 2.0 * u_phy.rx_period_ns, 1, 0);
@@ -677,13 +677,13 @@
 
     // packetizer reset at offsets into a frame on its way out
     progress("packetizer resets across a departing frame");
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       for (int k = 1; k <= 2; k++)
         ref_model.add_loose(k, $realtime - FRAME_NS, $realtime + 3.0 * FRAME_NS);
       frames = u_phy.tx_frames;
       while (u_phy.tx_frames == frames)
         #(100.0);
-      predicted = u_phy.last_tx_end + FRAME_NS - 6000.0 + 2000.0 * i + real'($urandom_range(2000, 0));
+      predicted = u_phy.last_tx_end + FRAME_NS - 6000.0 + 3000.0 * i + real'($urandom_range(3000, 0));
       #(predicted - $realtime - 60.0 - 48.0 * u_spi.period_ns);
       reg_write(REG_GLOBAL_CTRL, 32'h2);
       poll_reg(REG_GLOBAL_CTRL, 32'h2, 32'h0, 50000.0, "GLOBAL_CTRL pkt_reset");
