@@ -633,8 +633,10 @@ package pwe_ref_pkg;
       int good;
       int pw_seen[int];
       bit ts0_ok;
+      bit frame_idle;
       frame_expect fe;
       good = 0;
+      frame_idle = 0;
       if (!expected_frames.exists(port * (1 << 20) + frame)) begin
         note($sformatf("port %0d frame %0d not taken in the model", port, frame));
         return 0;
@@ -710,7 +712,7 @@ package pwe_ref_pkg;
           end
         end
         else if (all_idle && idle_allowed) begin
-          idle_frames_seen[port]++;
+          frame_idle = 1;
         end
         else if (!loose) begin
           error($sformatf("port %0d frame %0d pw %0d: %s", port, frame, pw, describe_frame(fe, port, pw, bytes)));
@@ -718,6 +720,8 @@ package pwe_ref_pkg;
         if (all_idle)
           note($sformatf("port %0d frame %0d pw %0d idle", port, frame, pw));
       end
+      if (frame_idle)
+        idle_frames_seen[port]++;
       expected_frames.delete(port * (1 << 20) + frame);
       return good;
     endfunction

@@ -105,6 +105,7 @@ module pwe_tb;
   int bench_errors = 0;
   realtime watchdog_ns = 6.0e6;
   bit finished = 0;
+  bit outputs_checked = 0;
 
   initial begin
     clk = 0;
@@ -156,6 +157,8 @@ module pwe_tb;
   endtask
 
   task automatic reg_read(input int addr, output logic [31:0] data);
+    if (outputs_checked && spi_miso !== 1'b0)
+      fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
     u_spi.read(addr, data);
   endtask
 

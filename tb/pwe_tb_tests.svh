@@ -3,7 +3,6 @@
   // ---------------------------------------------------------------
   // output checks after reset
 
-  bit outputs_checked = 0;
   int unknown_outputs = 0;
 
   always @(posedge clk) begin
@@ -245,6 +244,15 @@
     wait_frames(6.0);
     expect_data_flowing(1, 6);
 
+    // configuration of an enabled pseudowire ignores writes
+    progress("writes to an enabled pseudowire");
+    reg_write(pw_reg(2, PW_TS_MASK), 32'h0000_FFFE);
+    reg_write(pw_reg(2, PW_TX_LABEL), 32'h0000_0777);
+    reg_write(pw_reg(2, PW_CTRL), pw_ctrl_value(1, 7, 3, 9));
+    expect_reg(pw_reg(2, PW_TS_MASK), 32'hFFFF_FFFE, 32'hFFFF_FFFF, "PW_TS_MASK 2 while enabled");
+    expect_reg(pw_reg(2, PW_TX_LABEL), {12'd0, tx_label(2)}, 32'h000F_FFFF, "PW_TX_LABEL 2 while enabled");
+    expect_reg(pw_reg(2, PW_CTRL), pw_ctrl_value(1, 2, 1, 4), 32'h007F_0771, "PW_CTRL 2 while enabled");
+
     // two pseudowires on port 1, one losing packets, one with FCS errors
     progress("loss on pw 0 and FCS errors on pw 1, both on port 1");
     seq = ref_model.tx_seq_next[0];
@@ -294,6 +302,16 @@
     wait_frames(10.0);
     progress("checking counters");
     check_rx_counters(0);
+    for (int port = 1; port <= 6; port++) begin
+      reg_read(port_reg(port, PORT_IDLE_FRAMES), data);
+      ref_model.check_range($sformatf("IDLE_FRAMES %0d", port), int'(data[15:0]),
+                            ref_model.idle_frames_seen[port], ref_model.idle_frames_seen[port], 3);
+    end
+    for (int pw = 0; pw <= 6; pw++) begin
+      reg_read(pw_reg(pw, PW_TX_PACKETS), data);
+      ref_model.check_range($sformatf("PW%0d_TX_PACKETS", pw), int'(data[15:0]),
+                            ref_model.tx_packets[pw], ref_model.tx_packets[pw] + 2, 0);
+    end
     for (int pw = 0; pw <= 6; pw++)
       expect_reg(pw_reg(pw, PW_STATUS), 32'h1, 32'h1, $sformatf("PW_STATUS %0d locked", pw));
     reg_read(REG_RX_OVERFLOWS, data);
@@ -508,12 +526,13 @@
 
     // switching the source to the drifting pseudowire slows the port
     progress("clock source of port 2 moved to pw 2");
+    reg_read(port_reg(2, PORT_NCO_FREQ), held);
     loop_setup(2, 2, 0, 1, 65535, 1024);
     wait_frames(4.0);
     reg_read(port_reg(2, PORT_NCO_FREQ), data);
     progress($sformatf("port 2 NCO_FREQ %0d", data));
-    if (real'(data) > target2 - 20000.0)
-      fail($sformatf("port 2 NCO_FREQ %0d did not follow the slower source", data));
+    if (real'(data) > real'(held) - 20000.0)
+      fail($sformatf("port 2 NCO_FREQ went from %0d to %0d, not following the slower source", held, data));
 
     // holdover when the source is disabled
     progress("source of port 2 disabled");
@@ -700,6 +719,8 @@
 
     // every soft reset at once, and the chip reset over them
     progress("all soft resets together, chip reset while they run");
+    for (int k = 1; k <= 2; k++)
+      mon_enable[k] = 0;
     reg_write(port_reg(2, PORT_CTRL), port_ctrl_value(1, 0, 0, 8'hFF) | 32'h4);
     reg_write(REG_GLOBAL_CTRL, 32'hE);
     chip_reset_with_access(200.0);
