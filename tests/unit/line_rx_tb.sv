@@ -43,9 +43,12 @@ module line_rx_tb;
   int         expected_index;
   logic       last_write_seen;
 
+  // Every write carries a whole byte of the frame on the line or the one before
+  int sending_frame;
   always @(posedge clk) begin
     if (asm_valid && asm_ready) begin
       ring[asm_addr][asm_lane] <= asm_data;
+      check_write(int'({asm_addr[1:0], asm_lane}), asm_data);
     end
     if (frame_boundary) begin
       boundaries++;
@@ -91,6 +94,18 @@ module line_rx_tb;
     end
   endtask
 
+  task automatic check_write(input int timeslot, input logic [7:0] value);
+    if (timeslot == 0 || (t1_mode && timeslot > 24)) begin
+      errors++;
+      $display("  error: write to timeslot %0d", timeslot);
+    end else if (value !== line_byte(sending_frame, timeslot) && value !== line_byte(sending_frame - 1, timeslot)) begin
+      errors++;
+      if (errors < 20) begin
+        $display("  error: timeslot %0d written as %02h in frame %0d", timeslot, value, sending_frame);
+      end
+    end
+  endtask
+
   task automatic send_bit(input logic sync, input logic data);
     line_sync = sync;
     line_data = data;
@@ -106,6 +121,7 @@ module line_rx_tb;
     int bit_number;
     logic [7:0] value;
     total = t1_mode ? 193 : 256;
+    sending_frame = frame;
     for (bit_number = 0; bit_number < total; bit_number++) begin
       if (cut >= 0 && bit_number >= cut) begin
         break;
