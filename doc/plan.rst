@@ -144,6 +144,17 @@ The loop serves the ports one at a time. An arrival is accepted only while the e
 
 Holdover starts when the source is invalid or disabled, or 2\ :sup:`22` cycles after the last accepted source arrival. It clears ``locked`` and restarts the window and history count, and holds the increment. The next source arrival ends it, and the loop relocks at the end of that window. A change of source or of its valid bit relocks in the same way and keeps the integral. ``port_reset`` or clearing ``loop_enable`` clears the port's state, so the increment is ``NCO_NOMINAL`` at once. BIST relocks every port, because it overwrites the history.
 
+Receive path details
+~~~~~~~~~~~~~~~~~~~~
+
+The jitter buffer's grant is registered, so the macro sees an access in the cycle after its transfer. ``wr_ready`` is low only during BIST, and ``rd_ready`` is also low in a cycle with a write request. Read data comes exactly three cycles after the read transfer, so the NCO tick to port register latency is five cycles without a competing write. An access already granted when BIST starts is dropped at the macro, and a dropped read is answered with undefined data.
+
+The port's current playout frame for the header check, the lock and the commit recheck is the port's last taken frame. The lock is taken at the header and released again if the locking packet does not commit. Header checks, commits and takes run one at a time, in that order of priority, with takes from the lowest port first. A take answers in about 16 cycles when nothing waits and within about 200 cycles at worst, against 449 cycles before the first fetch of an E1 frame. Clearing a pseudowire's arrival bits (on disable, after BIST, on a port reset or a line restart) takes effect at once through a mask, and the rows are then swept in free cycles. A header for a pseudowire whose clear is still pending waits for the sweep, at most about 130 cycles. A take whose frame is not the last taken frame plus one means that the line restarted, so the port's pseudowires are unlocked and cleared and the packet in flight is spoiled. A commit judged in the first cycle of a disable or port reset is refused. ``owned_mask`` is rebuilt at each take, so it follows a configuration change one frame later and always matches that frame's take mask.
+
+Timeslot masks are limited to timeslots 1 to 31 for E1 and 1 to 24 for T1 on both sides. The lowest-numbered enabled pseudowire wins a duplicate label. A frame is counted once, by the first of overflow, FCS or receive error, and discard. A packet for a port that is not accepting, or one arriving during BIST, is dropped before the header check and not counted. After one discarded write, the rest of that packet writes nothing. Every accepted header gets its commit or abort before the next frame is read. ``mii_rx`` skips a frame that was already under way at reset or that has a broken preamble, and marks a dribble nibble as an error on the last entry.
+
+On the transmit side, gathering starts at the second frame boundary after the pseudowire is enabled, so the first packet holds whole frames. If a packet is still pending when the next one completes, the sequence number still advances and the pending packet's frames are replaced, so the far end sees one packet lost. A packetizer soft reset drops pending packets and restarts gathering, and keeps the sequence numbers running.
+
 Soft resets
 ~~~~~~~~~~~
 
