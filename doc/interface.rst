@@ -114,7 +114,7 @@ The chip also has four soft resets, each started by writing 1 to its bit. The bi
      - The port's receive and transmit logic, its jitter-buffer arbiter, the arrival bits of its pseudowires and its recovery-loop state. Configuration registers keep their values.
      - 32 ``clk`` cycles.
    * - ``GLOBAL_CTRL.pkt_reset``
-     - The packetizer, every pseudowire's transmit state, and both sides of the transmit FIFO. A frame on the MII is first completed.
+     - The packetizer, every pseudowire's pending packet and frame gathering, and both sides of the transmit FIFO. Sequence numbers keep running, so the far end sees lost packets rather than a jump. A frame on the MII is first completed.
      - 32 ``clk`` cycles after the MII transmit side has acknowledged, which takes at most one frame time plus 8 MII clock periods.
    * - ``GLOBAL_CTRL.depkt_reset``
      - The depacketizer and both sides of the receive FIFO. The packet in progress is dropped and never committed.
