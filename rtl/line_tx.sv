@@ -283,11 +283,11 @@ module line_tx (
   end
 
   // Bound the playout latency at 6 cycles from the tick when no write competes
-  // for the jitter buffer. The window is spelled out with $past because ranged
-  // delays are not taken by every simulator.
+  // for the jitter buffer and the take has been answered. The window is spelled
+  // out with $past because ranged delays are not taken by every simulator.
   logic latency_start;
   logic byte_ready;
-  assign latency_start = fetch_event && !read_busy;
+  assign latency_start = fetch_event && !read_busy && mask_valid;
   assign byte_ready    = port_valid || (jb_valid && !jb_ready);
 
   // The reset in disable iff is not a synchronous use, so the lint warning is

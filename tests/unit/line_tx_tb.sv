@@ -58,6 +58,8 @@ module line_tx_tb;
   // Contexts answer a take after a few cycles
   int take_wait = 0;
   bit take_hold = 1'b0;
+  int take_delay = 1;
+  int take_spread = 4;
   bit hold_last_take = 1'b0;
   logic [15:0] taken_frame;
   initial begin
@@ -78,7 +80,7 @@ module line_tx_tb;
       end else if (take_valid && !take_hold && ($urandom % 2 == 0)) begin
         take_ready  = 1'b1;
         taken_frame = take_frame;
-        take_wait   = 1 + $urandom % 4;
+        take_wait   = take_delay + $urandom % take_spread;
       end
     end
   end
@@ -106,7 +108,7 @@ module line_tx_tb;
     end
   end
 
-  // Measure tick to port register when no write competes
+  // Measure tick to port register when no write competes and the take is in
   int latency_count = -1;
   int latency_worst = 0;
   bit latency_waited;
@@ -124,7 +126,7 @@ module line_tx_tb;
         latency_count = -1;
       end
     end
-    if (dut.fetch_event && !dut.read_busy) begin
+    if (dut.fetch_event && !dut.read_busy && dut.mask_valid) begin
       latency_count  = 0;
       latency_waited = 1'b0;
     end
@@ -177,7 +179,22 @@ module line_tx_tb;
     checked_frames++;
   endtask
 
+  bit first_edge_due;
+
   always @(posedge tx_clk) begin
+    if (first_edge_due && !tx_sync) begin
+      errors++;
+      $display("  error: line clock rose before the first bit of frame 0");
+    end
+    first_edge_due = 1'b0;
+    if (receiving || tx_sync) begin
+      if (dut.bit_index != 8'(tx_sync ? 0 : bit_count) || dut.play_frame != 16'(frame_count)) begin
+        errors++;
+        if (errors < 20) begin
+          $display("  error: position frame %0d bit %0d, line at frame %0d bit %0d", dut.play_frame, dut.bit_index, frame_count, bit_count);
+        end
+      end
+    end
     if (tx_sync) begin
       if (receiving && bit_count != 0) begin
         errors++;
@@ -217,6 +234,7 @@ module line_tx_tb;
     receiving       = 1'b0;
     idle_before     = int'(idle_frames);
     $display("line_tx: %s, %0d frames", name, frames);
+    first_edge_due = 1'b1;
     run = 1'b1;
     boundaries = 0;
     while (boundaries < frames) begin
@@ -288,6 +306,10 @@ module line_tx_tb;
       $display("line_tx: jitter-buffer read latency %0d cycles", read_latency);
     end
     repeat (3) @(posedge clk);
+    if (tx_clk !== 1'b0 || tx_sync !== 1'b0 || tx_data !== 1'b0 || take_valid !== 1'b0 || jb_valid !== 1'b0) begin
+      errors++;
+      $display("  error: outputs not low in reset");
+    end
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
 
@@ -311,6 +333,15 @@ module line_tx_tb;
       end
     join_none
     play("E1 restarted once that take is taken", 3);
+
+    // Answer each take just after the fetch of timeslot 1 is due, so that
+    // fetch has to wait for the new mask
+    take_delay  = 450;
+    take_spread = 40;
+    play("E1 with late take answers", 4);
+    play("E1 restarted with late take answers", 4);
+    take_delay  = 1;
+    take_spread = 4;
 
     busy_percent = 10;
     t1_mode      = 1'b1;
