@@ -39,6 +39,17 @@
     measure_throughput("", frames, 1984);
     $display("FIGURE power_to_ns %0d", int'($realtime));
     check_tx_counters();
+
+    // every loop locked and near its nominal word at these small gains
+    for (int port = 1; port <= 8; port++) begin
+      logic [31:0] data;
+      expect_reg(port_reg(port, PORT_LOOP_STATUS), 32'h1, 32'h3, $sformatf("LOOP_STATUS %0d", port));
+      reg_read(port_reg(port, PORT_NCO_FREQ), data);
+      if (real'(data) > real'(NCO_E1) * 1.0002 || real'(data) < real'(NCO_E1) * 0.9998)
+        fail($sformatf("port %0d NCO_FREQ %0d is more than 200 ppm from nominal", port, data));
+    end
+    progress("checking counters");
+    check_rx_counters(0);
   endtask
 
   // ---------------------------------------------------------------
@@ -125,6 +136,7 @@
   task automatic test_bist();
     logic [31:0] data;
     realtime start;
+    realtime duration;
     int frames_before;
     power_up();
     outputs_checked = 1;
@@ -133,6 +145,7 @@
     // by pin at idle
     progress("BIST by pin at idle");
     $display("FIGURE power_from_ns %0d", int'($realtime));
+    start = $realtime;
     bist_start = 1;
     #(100.0);
     bist_start = 0;
@@ -140,17 +153,25 @@
     if (data[0] !== 1'b1)
       fail($sformatf("GLOBAL_STATUS %08h does not show BIST running", data));
     wait_bist_done(70000.0, "by pin");
+    duration = $realtime - start;
     $display("FIGURE power_to_ns %0d", int'($realtime));
     expect_reg(REG_GLOBAL_STATUS, 32'h2, 32'h7, "GLOBAL_STATUS after BIST");
     expect_reg(REG_BIST_RESULT, 32'h0, 32'h3FF, "BIST_RESULT");
 
     // by register at idle
+    // by register at idle, with a pin start while it runs that must be ignored
     progress("BIST by register at idle");
     reg_write(REG_GLOBAL_CTRL, 32'h1);
+    start = $realtime;
     if (bist_done !== 1'b0)
       fail("bist_done still high after a new start");
     expect_reg(REG_GLOBAL_CTRL, 32'h1, 32'h1, "GLOBAL_CTRL bist_start while running");
+    bist_start = 1;
+    #(100.0);
+    bist_start = 0;
     wait_bist_done(70000.0, "by register");
+    if ($realtime - start > duration + 2000.0)
+      fail($sformatf("BIST took %0.1f us with a second start while it ran", ($realtime - start) / 1000.0));
     expect_reg(REG_GLOBAL_CTRL, 32'h0, 32'h1, "GLOBAL_CTRL bist_start after BIST");
 
     // during traffic, and traffic after it
@@ -185,6 +206,14 @@
     expect_data_flowing(1, 1);
     expect_data_flowing(5, 5);
     expect_reg(pw_reg(0, PW_STATUS), 32'h1, 32'h1, "PW_STATUS 0 locked after BIST");
+
+    // a chip reset ends the done state
+    u_phy.tolerate_cut = 1;
+    chip_reset(200.0);
+    #(1000.0);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b and bist_fail %b after a chip reset", bist_done, bist_fail));
+    expect_reg(REG_GLOBAL_STATUS, 32'h0, 32'h7, "GLOBAL_STATUS after a chip reset");
   endtask
 
   // ---------------------------------------------------------------
@@ -433,6 +462,16 @@
     mon_enable[3] = 0;
     line_running[3] = 1;
     expect_data_flowing(1, 2);
+
+    // port 3 comes back once its line runs again
+    progress("reprovisioning port 3");
+    provision_port(3, 0, 0);
+    ref_model.loose_windows[3].close($realtime);
+    ref_model.line_windows[3].close($realtime);
+    ref_model.add_loose(3, $realtime - FRAME_NS, $realtime + 2.0 * FRAME_NS);
+    pw_enable(2);
+    wait_frames(5.0);
+    expect_data_flowing(1, 3);
 
     // single frames into the closed depacketizer gate; one pseudowire
     // stays enabled, since the MII domains stop with none
