@@ -84,6 +84,9 @@ Memory wrappers
    * - ``clk``
      - in
      - Drives both A_CLK and A_BIST_CLK.
+   * - ``rst_n``
+     - in
+     - Qualifies the wrapper's assertion only. Nothing in the wrapper is reset.
    * - ``read``, ``write``
      - in
      - One functional access this cycle. A_MEN is asserted only when one of them is.

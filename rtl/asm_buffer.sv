@@ -80,6 +80,7 @@ module asm_buffer (
 
   sram_512x64 u_sram (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read       (grant[8]),
     .write      (port_write),
     .addr       (grant[8] ? rd_addr : write_addr),

@@ -310,6 +310,7 @@ module clock_recovery #(
 
   sram_256x32 u_history (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read       (history_read),
     .write      (history_write),
     .addr       (history_addr),

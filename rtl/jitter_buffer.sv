@@ -70,6 +70,7 @@ module jitter_buffer (
   // whatever the macro holds, because BIST leaves the contents undefined anyway.
   sram_512x64 u_sram (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read       (access_read && !bist_active),
     .write      (access_write && !bist_active),
     .addr       (access_addr),

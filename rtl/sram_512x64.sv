@@ -2,6 +2,7 @@
 
 module sram_512x64 (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        read,
   input  logic        write,
@@ -48,8 +49,9 @@ module sram_512x64 (
     rdata <= macro_dout;
   end
 
-  // Check the idle cycle on each side of a bist_en change
-  assert property (@(posedge clk)
+  // Check the idle cycle on each side of a bist_en change. The reset only
+  // qualifies the check, since nothing in the wrapper is reset.
+  assert property (@(posedge clk) disable iff (!rst_n)
     (bist_en ^ $past(bist_en)) |-> !(read | write | bist_read | bist_write) && !$past(read | write | bist_read | bist_write));
 
 endmodule
