@@ -31,6 +31,7 @@ module mbist_tb;
   for (genvar port = 0; port < 8; port++) begin : jb
     sram_512x64 u_sram (
       .clk        (clk),
+      .rst_n      (rst_n),
       .read       (1'b0),
       .write      (1'b0),
       .addr       (9'd0),
@@ -47,6 +48,7 @@ module mbist_tb;
 
   sram_512x64 u_asm (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read       (1'b0),
     .write      (1'b0),
     .addr       (9'd0),
@@ -62,6 +64,7 @@ module mbist_tb;
 
   sram_256x32 u_history (
     .clk        (clk),
+    .rst_n      (rst_n),
     .read       (1'b0),
     .write      (1'b0),
     .addr       (8'd0),
