@@ -61,7 +61,9 @@ if [ "$expect" = pass ]; then
   exit 1
 fi
 
-if [ "$status" -ne 0 ] && grep -A 2 "error trace for the error" "$build/$name.log" | grep -qF "$expect"; then
+found=$(grep -A 2 "error trace for the error" "$build/$name.log" || true
+  grep "liveness property .* violated" "$build/$name.log" || true)
+if [ "$status" -ne 0 ] && echo "$found" | grep -qF "$expect"; then
   echo "$name: PASS, found \"$expect\", $states, $seconds s"
   exit 0
 fi

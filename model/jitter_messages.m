@@ -15,6 +15,9 @@ const
   PW_CHANGES: false;
   PORT_CHANGES: false;
 
+  -- A write request at a port that is down is an error, or else it waits
+  DOWN_PORT_REFUSES_WRITES: true;
+
   -- Rule changes
   LOCK_AT_COMMIT: true;
   DISABLE_MARKS_PACKET: true;
@@ -391,7 +394,7 @@ begin
 end;
 
 rule "jitter buffer takes a write"
-  !isundefined(request.slot)
+  !isundefined(request.slot) & (DOWN_PORT_REFUSES_WRITES | port_state != DOWN)
 ==>
 begin
   switch port_state
