@@ -6,7 +6,7 @@ The rules by which the depacketizer fills a port's jitter buffer and ``line_tx``
 Running the models
 ------------------
 
-You need the Debian package ``rumur`` and a C compiler. From the top of the repository run ``make model``, or ``make -C model`` directly. Each run copies its model into ``build/model/``, sets the run's constants, generates the verifier with ``rumur``, compiles it with ``cc -O2 -mcx16`` and runs it with four threads and a limit of 300 s. A run fails when the verifier finds an error it should not, finds no error where a counterexample is expected, prints no summary, or runs out of time. The target ``runs`` checks the rules as changed, and ``counterexamples`` undoes one change at a time and requires the recorded error. ``THREADS`` and ``LIMIT`` can be set on the make command line. The whole target took about 6 minutes, and each counterexample run finds its error in under a second.
+You need the Debian package ``rumur`` and a C compiler. From the top of the repository run ``make model``, or ``make -C model`` directly. Each run copies its model into ``build/model/``, sets the run's constants, generates the verifier with ``rumur``, compiles it with ``cc -O2 -mcx16`` and runs it with four threads and a limit of 300 s. A run fails when the verifier finds an error it should not, finds no error where a counterexample is expected, prints no summary, or runs out of time. The target ``runs`` checks the rules as changed, and ``counterexamples`` undoes one change at a time and requires the recorded error. A counterexample run uses one thread, so that the verifier finds the shortest trace first and its message does not depend on thread timing. The one liveness counterexample explores every state and keeps four threads. ``THREADS`` and ``LIMIT`` can be set on the make command line. The traces are left in ``build/model/NAME.log``. The whole of ``make -C model`` took 7.5 minutes, of which the liveness counterexample took 103 s (3,009,252 states) and every other counterexample under 3 s.
 
 .. list-table:: Runs of the rules as changed, four threads, on a shared machine
    :header-rows: 1
@@ -19,23 +19,23 @@ You need the Debian package ``rumur`` and a C compiler. From the top of the repo
    * - ``messages_network``
      - Loss, reordering, duplication and corruption of packets
      - 1,169,362
-     - 25 s
+     - 22 s
    * - ``messages_pw_changes``
      - Loss, reordering, duplication, enable and disable of each pseudowire
      - 1,273,396
-     - 32 s
+     - 30 s
    * - ``messages_port_changes``
      - Loss, reordering, duplication, enable and disable, port deprovisioning, soft reset and reprovisioning
      - 4,584,708
-     - 140 s
+     - 134 s
    * - ``pipeline_pw_changes``
      - Any byte timing, takes, enable and disable, header contents
      - 441,307
-     - 26 s
+     - 29 s
    * - ``pipeline_port_changes``
      - As above, and port deprovisioning, soft reset and reprovisioning
      - 1,101,511
-     - 88 s
+     - 90 s
 
 Sizes
 -----
@@ -129,7 +129,7 @@ Message model
 
 The far end of each pseudowire numbers its packets in sequence. The network holds every packet of the last two sequence numbers of each pseudowire and delivers any of them, any number of times and in any order, which covers loss, reordering and duplication. An older packet is taken as lost. On its way into the depacketizer a packet can be corrupted in its payload only, in its label (which then names the other pseudowire) or in its sequence number (to any other value), and its FCS then fails.
 
-The depacketizer takes one packet at a time. Its header step does the label lookup, the lock and the header check against the current ``play_frame`` in one step. Each payload byte is a write request to the jitter buffer, which answers when it takes the write. The jitter buffer takes writes while its port is active or draining, and a write request in any other port state is an unexpected message. The commit step checks the FCS and the commit rule and sets the arrival bits. The line's take and its reads of the taken frame are separate steps, so writes can fall between them. Enable and disable of each pseudowire, deprovisioning (draining until a frame boundary), soft reset and provisioning of the port can happen between any two steps. Deprovisioning chooses whether the port stays down for good, so that the liveness check also covers a port that never returns.
+The depacketizer takes one packet at a time. Its header step does the label lookup, the lock and the header check against the current ``play_frame`` in one step. Each payload byte is a write request to the jitter buffer, which answers when it takes the write. The jitter buffer takes writes while its port is active or draining, and a write request in any other port state is an unexpected message. With ``DOWN_PORT_REFUSES_WRITES`` cleared, such a request waits for the port instead, and the liveness check must then find the hang. The commit step checks the FCS and the commit rule and sets the arrival bits. The line's take and its reads of the taken frame are separate steps, so writes can fall between them. Enable and disable of each pseudowire, deprovisioning (draining until a frame boundary), soft reset and provisioning of the port can happen between any two steps. Deprovisioning chooses whether the port stays down for good, so that the liveness check also covers a port that never returns.
 
 Pipeline model
 --------------
@@ -150,7 +150,7 @@ The rules left these points open, and the models settle them as follows. The spe
 * ``play_frame`` is the number of the frame last taken. The take increments it and then reads and clears slot ``play_frame mod 128``, and ``d`` is measured from it. A frame is played from its take until the next take, and its reads finish before the next take, since a frame period is about 14,000 cycles.
 * The lock of an unlocked pseudowire sets ``frame_ref = play_frame + D`` at the header check, but the reference is kept only if that packet commits (see L1).
 * No more than two takes fall within one packet. A packet of 8 frames lasts 20.2 us at the MII rate against a frame period of 125 us. With the two-frame margin, a packet can be late at its commit only if more than one frame period passes between its header check and its commit, which takes a frame of more than about 1,560 bytes (bytes between the payload and the FCS are ignored). The receiver's longest frame therefore decides whether the commit's lateness check can ever fire on the chip, and the models keep it as a backstop.
-* The network delays a packet by no more than two sequence numbers of its own pseudowire. A packet delayed by more than half the sequence space, times ``fpp`` frames, aliases onto a newer one, as it would on the chip.
+* The network delays a packet by no more than two sequence numbers of its own pseudowire. A packet delayed until its sequence number maps onto the frames of a newer one would alias onto them, as it would on the chip.
 * When a port comes up again, its frame count restarts from any value.
 * The FCS check finds every corruption.
 * The target depth lies between the margin and ``128 - fpp``, or the locking packet itself is dropped. The specification's range of 2 to 120 meets this for every ``fpp``.
@@ -158,7 +158,7 @@ The rules left these points open, and the models settle them as follows. The spe
 Findings
 --------
 
-Each rule change below is a constant of the model. The target ``counterexamples`` sets each one back to the rule as first stated, and the verifier must then print the counterexample's message. Each case file in ``tests/cases/`` gives the same sequence at the chip's sizes.
+Each rule change below is a constant of the model. The target ``counterexamples`` sets each one back to the rule as first stated, and the verifier must then print the counterexample's message. Each run is named after its case file. Each case file in ``tests/cases/`` gives the same sequence at the chip's sizes.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,7 @@ Each rule change below is a constant of the model. The target ``counterexamples`
      - The header check drops a packet whose port is not active (``HEADER_NEEDS_PORT``).
      - ``ordering_header_port_down.txt``
    * - P4
-     - (Rule 3 confirmed.) Without the check before each write, the depacketizer presents a write to a port that is down and waits for it forever.
+     - (Rule 3 confirmed.) Without the check before each write, the depacketizer presents a write to a port that is down (run ``ordering_write_port_down``), and with a port that never returns it waits forever (run ``ordering_write_port_down_waits``, liveness).
      - None. The check stays as stated (``CHECK_BEFORE_WRITE``).
      - ``ordering_write_port_down.txt``
    * - C1
