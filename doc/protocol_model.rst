@@ -218,4 +218,6 @@ What the models leave out
 * The pipeline model has no FCS failures, changes only the first pseudowire's enable, and takes the header as one byte. The message model has no cycle timing.
 * Configuration other than ``enable`` does not change, since the interface ignores such writes while the pseudowire is enabled.
 * BIST, the depacketizer's soft reset, the receive FIFO, the recovery loop and the counters are left out. The interface has BIST clear every arrival bit and unlock every pseudowire, and drops the packet in progress at a depacketizer reset, which matches rule changes 1 to 3.
-* Sequence numbers that jump by more than half the sequence space are not checked for aliasing beyond the two-packet delay of the network.
+* A packet delayed by more than two sequence numbers is not modelled, so a very late packet aliasing onto a newer one's frames is not checked.
+* The target depth is fixed at the margin of 2 frames, and no more than two takes fall within a packet.
+* The unlock of rule change 3 rests on the argument under P1, since the safety properties hold without it.
