@@ -425,8 +425,9 @@ module depacketizer #(
               discarded <= 1'b1;
               phase     <= PHASE_SKIP;
             end else if (!port_accepting[packet_port] || bist_active) begin
-              // nothing of it could be written, so it is not offered to the contexts
-              phase <= PHASE_SKIP;
+              // Count it as a discard without asking the contexts, because none of it could be written
+              discarded <= 1'b1;
+              phase     <= PHASE_SKIP;
             end else begin
               hdr_valid <= 1'b1;
               hdr_pw    <= pw_index;
