@@ -381,11 +381,13 @@ Reception
 
 A frame is dropped and counted in ``RX_DISCARDS`` when its destination is not ``LOCAL_MAC``, its EtherType is not 0x8847, its label stack is not one label with S 1 or two labels with S 0 and 1, no enabled pseudowire has its bottom label as ``PW_RX_LABEL``, its control word's top four bits are not zero, its length field is neither 0 nor 4 plus the payload size, or it is too short for its payload. The payload size is ``fpp`` times the number of selected timeslots. Bytes between the payload and the FCS are ignored. A frame with ``mii_rx_er`` or a bad FCS is counted in ``RX_FCS_ERRORS`` and never committed.
 
-The first accepted packet after a pseudowire is enabled locks it: frame number ``f_ref`` is the port's current playout frame plus the target depth, and ``seq_ref`` is its sequence number. A later packet with sequence number ``s`` carries frames ``f_ref + ((s - seq_ref) mod 65536) x fpp`` onwards, modulo 65536. Frame ``f`` is stored in slot ``f mod 128`` of the port's jitter buffer, which holds 16 ms of E1.
+The first packet that commits after a pseudowire is enabled locks it: frame number ``f_ref`` is the port's current playout frame at its header check plus the target depth, and ``seq_ref`` is its sequence number. While a pseudowire is unlocked, every header check places the packet that way, and a packet that does not commit leaves the pseudowire unlocked, so a corrupted first packet cannot set a false reference. A later packet with sequence number ``s`` carries frames ``f_ref + ((s - seq_ref) mod 65536) x fpp`` onwards, modulo 65536. Frame ``f`` is stored in slot ``f mod 128`` of the port's jitter buffer, which holds 16 ms of E1.
 
-At the header, with ``d`` the packet's first frame less the port's current playout frame as a signed 16-bit number, the packet is dropped as late when ``d < 2``, as too early when ``d + fpp > 128``, and as a duplicate when any of its slots has already arrived for this pseudowire. A dropped packet writes nothing. Otherwise its payload is written into the jitter buffer as it arrives, before its FCS is known. After a good FCS the packet commits, which marks its frames as arrived for this pseudowire, unless its first frame's playout has started by then (it is counted late), or the pseudowire was disabled, or a write was discarded. Sequence numbers wrap, and loss, misorder and duplicates are repaired by the sequence number. A frame that has not arrived when its playout starts plays ``idle_pattern`` in that pseudowire's timeslots only.
+At the header, with ``d`` the packet's first frame less the port's current playout frame as a signed 16-bit number, the packet is dropped as late when ``d < 2``, as too early when ``d + fpp > 128``, and as a duplicate when any of its slots has already arrived for this pseudowire. A dropped packet writes nothing. Otherwise its payload is written into the jitter buffer as it arrives, before its FCS is known. After a good FCS the packet commits, which marks its frames as arrived for this pseudowire, unless its first frame's playout has started by then (it is counted late), or the pseudowire was disabled at any time since its header, or its port went down, or a write was discarded. A frame whose port is not active is dropped before the header check and counted in ``RX_DISCARDS``. A header check or commit sees a change of ``enable`` or of the port's state that takes effect in the same cycle. Sequence numbers wrap, and loss, misorder and duplicates are repaired by the sequence number. A frame that has not arrived when its playout starts plays ``idle_pattern`` in that pseudowire's timeslots only.
 
-Playout of a frame starts when the port takes its slot, at the start of the last timeslot of the frame before it. The take reads and clears every arrival mark of the slot at once.
+Playout of a frame starts when the port takes its slot, at the start of the last timeslot of the frame before it. The take reads and clears every arrival mark of the slot at once. The port's current playout frame is its last taken frame. When a port comes up again after a soft reset or draining, its frame count restarts, so every pseudowire of the port loses its arrival marks and its lock, and a packet in flight for it does not commit. The target depth must lie between 2 and 128 - ``fpp``.
+
+With the two-frame margin, a packet can be late only at its commit if more than one frame period passes between its header and its commit, which needs a frame longer than about 1,560 bytes at 100 Mb/s. The check stays, because a far end may send such frames, but ordinary traffic never reaches it.
 
 Clock recovery
 --------------
