@@ -243,6 +243,14 @@ module mii_phy (
         out[label_at] = 8'hFF;
         ref_model.renew_fcs(out);
       end
+      ACT_SHORT: begin
+        // end the frame one byte before its payload does
+        while (out.size() > label_at + 8 + ref_model.pw_fpp(rx_pw) * ref_model.pw_timeslots(rx_pw) - 1)
+          void'(out.pop_back());
+        for (int i = 0; i < 4; i++)
+          out.push_back(8'h00);
+        ref_model.renew_fcs(out);
+      end
       default: ;
     endcase
     queue_frame(out, $realtime + delay, 0, code == ACT_RX_ER);

@@ -519,9 +519,9 @@ package pwe_ref_pkg;
       line_frame_last[port] = frame;
     endfunction
 
-    // The monitor saw the last timeslot of frame-1 start at t. The take of
-    // the first frame after provisioning only gives the playout position,
-    // since the chip may have started that frame part-way.
+    // The monitor saw the last timeslot of frame-1 start at t. For the
+    // first frame after provisioning the monitor gives the time of a take
+    // that the chip may not make; nothing can have arrived for it anyway.
     function void take(int port, int frame, realtime t, bit first = 0);
       model_event_t ev;
       ev.t = t;
@@ -555,7 +555,7 @@ package pwe_ref_pkg;
       play_started[port] = 1;
       last_take_time[port] = t;
       slot = frame & 127;
-      loose = loose_windows[port].holds(t) || first;
+      loose = loose_windows[port].holds(t);
       changed = (t - port_change_time[port]) < 2000.0 && (t - port_change_time[port]) > -2000.0;
 
       // expectation per timeslot

@@ -76,6 +76,7 @@ package pwe_tb_pkg;
   localparam int ACT_BAD_CW = 11;
   localparam int ACT_BAD_LENGTH = 12;
   localparam int ACT_UNKNOWN_LABEL = 13;
+  localparam int ACT_SHORT = 14;
 
   // line driver controls, per port
   real line_ppm[1:8] = '{default: 0.0};

@@ -314,6 +314,7 @@
     u_phy.set_action(4, seq + 5, ACT_BAD_CW);
     u_phy.set_action(4, seq + 6, ACT_BAD_LENGTH);
     u_phy.set_action(4, seq + 7, ACT_UNKNOWN_LABEL);
+    u_phy.set_action(4, seq + 8, ACT_SHORT);
 
     // late at the header and too early on pw 5
     progress("late at header and too early on pw 5");
@@ -630,23 +631,24 @@
     wait_frames(5.0);
     expect_data_flowing(1, 2);
 
-    // port soft reset on port 1, port 2 carries on; the port's framing
-    // restarts, so its monitor does too
-    progress("soft reset of port 1");
-    start = $realtime;
-    ref_model.add_loose(1, start - FRAME_NS, start + 9.0 * FRAME_NS);
-    mon_enable[1] = 0;
-    reg_write(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 1, 8'hFF) | 32'h4);
-    poll_reg(port_reg(1, PORT_CTRL), 32'h4, 32'h0, 20000.0, "PORT_CTRL 1 soft_reset");
-    ref_model.port_restart(1);
-    mon_epoch[1]++;
-    mon_enable[1] = 1;
-    expect_reg(port_reg(1, PORT_STATUS), 32'h1, 32'h3, "PORT_STATUS 1 after its soft reset");
-    reg_write(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 1, 8'hFF));
-    pw_disable(0);
-    pw_enable(0);
-    wait_frames(5.0);
-    expect_data_flowing(1, 2);
+    // soft reset of each port while the other carries on; the port's
+    // framing restarts, so its monitor does too
+    for (int k = 1; k <= 2; k++) begin
+      progress($sformatf("soft reset of port %0d", k));
+      start = $realtime;
+      ref_model.add_loose(k, start - FRAME_NS, start + 9.0 * FRAME_NS);
+      mon_enable[k] = 0;
+      reg_write(port_reg(k, PORT_CTRL), port_ctrl_value(1, 0, k == 1, 8'hFF) | 32'h4);
+      poll_reg(port_reg(k, PORT_CTRL), 32'h4, 32'h0, 20000.0, $sformatf("PORT_CTRL %0d soft_reset", k));
+      ref_model.port_restart(k);
+      mon_epoch[k]++;
+      mon_enable[k] = 1;
+      expect_reg(port_reg(k, PORT_STATUS), 32'h1, 32'h3, $sformatf("PORT_STATUS %0d after its soft reset", k));
+      pw_disable(k - 1);
+      pw_enable(k - 1);
+      wait_frames(5.0);
+      expect_data_flowing(1, 2);
+    end
 
     // loop reset: nominal word until the loop relocks
     progress("soft reset of the recovery loop");
