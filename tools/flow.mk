@@ -21,6 +21,9 @@ SYNTHESIZE = TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(LEFS)" SYNTH_LIBS="$(SLOW_LIBS)"
   SYNTH_REPORTS=$(abspath $(SYNTH_DIR)) \
   gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 
+# what a change of synthesis depends on, beside its script and sources
+SYNTH_SETTINGS = $(SLOW_LIBS) $(LEFS) $(SYNTH_DONT_USE)
+
 # cells without buffers, and all cells, from the synthesis report
 COUNT_CELLS = awk '$$3 ~ /^sg13g2_/ && $$3 !~ /IOPad/ { all += $$1; area += $$2; if ($$3 !~ /^sg13g2_buf_/) logic += $$1 } \
   END { printf "standard cells %d, without buffers %d, area %.0f um2\n", all, logic, area }' $(SYNTH_DIR)/synth_stat.txt
@@ -37,7 +40,8 @@ LAYOUT_SCRIPT = /usr/local/bin/laypnr -exit -threads $(THREADS)
 
 # Equivalence of the placed netlist with the RTL. The pads are modeled as
 # wires, and the supply pads, which hold no logic, are left out of the copy of
-# the netlist. Both test pins are held low: line_tx_data carries the scan
+# the netlist; the stages of synthesis, which only guide the search, get the
+# same treatment. Both test pins are held low: line_tx_data carries the scan
 # outputs too, and taking it out of the comparison would leave the transmit
 # path unproved. The checker refuses paths through links, so it runs in the
 # build folder's real path.
@@ -52,6 +56,9 @@ define EQUIV
 	  || (tail -20 $(EQUIV_DIR)/ref.log; false)
 	sed -e '/^ *sg13g2_IOPad\(Vdd\|Vss\|IOVdd\|IOVss\) .*();$$/d' $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	for stage in $(EQUIV_DIR)/in/stages/*.v; do \
+	  sed -i -e '/^ *sg13g2_IOPad\(Vdd\|Vss\|IOVdd\|IOVss\) .*();$$/d' $$stage && cat $(EQUIV_DIR)/in/pads.v >> $$stage; \
+	done
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']"; \
@@ -64,6 +71,8 @@ define EQUIV
 	  echo "clock: ['clk', 'mii_tx_clk', 'mii_rx_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "threads: $(THREADS)"; \
