@@ -17,7 +17,7 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(RTL_EXTRA)
 
 include tools/flow.mk
 
-.PHONY: all ci-flow synth floorplan place timing equiv early check-floorplan check-floorplan-fails picture clean-flow FORCE
+.PHONY: all ci-flow synth floorplan place timing equiv early check-floorplan check-floorplan-fails picture congestion clean-flow FORCE
 all: ci-flow
 
 # The flow that CI runs, through global placement, and its checks.
@@ -44,8 +44,8 @@ endef
 # ---------------------------------------------------------------------------
 # Synthesis
 
-SYNTH_INPUTS = $(RTL_FILES) constraints/flow.sdc constraints/functional.sdc tools/synth.tcl tools/flow.mk
-$(eval $(call stage_key,synth,$(SYNTH_INPUTS),NUM_PW=$(NUM_PW)))
+SYNTH_INPUTS = $(RTL_FILES) constraints/flow.sdc constraints/functional.sdc tools/synth.tcl
+$(eval $(call stage_key,synth,$(SYNTH_INPUTS),NUM_PW=$(NUM_PW) $(SYNTH_SETTINGS)))
 
 synth: $(SYNTH_NETLIST)
 
@@ -85,9 +85,10 @@ floorplan: $(LAYOUT_RESULTS)/2_4_floorplan_pdn.odb
 
 $(eval $(call layout_step,3_2_place_iop,2_4_floorplan_pdn,,do-3_1_place_gp_skip_io do-3_2_place_iop))
 $(eval $(call layout_step,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl,do-3_3_place_gp))
-$(eval $(call layout_step,3_5_place_dp,3_3_place_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call layout_step,3_5_place_dp,3_3_place_gp,flow/place_repair.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 PLACED_DEF := $(FLOW_BUILD)/pwe_chip_placed.def
+PLACED_ODB := $(LAYOUT_RESULTS)/3_place.odb
 PLACED_NETLIST := $(FLOW_BUILD)/pwe_chip_placed.v
 
 place: $(PLACED_DEF)
@@ -122,6 +123,15 @@ $(REPORTS)/timing_summary.txt: $(PLACED_DEF) flow/report_timing.tcl $(foreach m,
 	done
 	@cat $@
 
+# global route estimate of congestion on the placed design
+congestion: $(REPORTS)/congestion.log
+$(REPORTS)/congestion.log: $(PLACED_DEF) flow/route_estimate.tcl flow/fastroute.tcl
+	PLACED_ODB=$(PLACED_ODB) FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  CONGESTION_REPORT=$(REPORTS)/congestion.rpt $(LAYOUT_SCRIPT) flow/route_estimate.tcl > $@.new 2>&1 \
+	  || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -A12 'Final congestion report' $@ | head -14
+
 # ---------------------------------------------------------------------------
 # Checks on the placed design
 
@@ -136,7 +146,6 @@ early: $(PLACED_DEF)
 	signoff run signoff/pwe_chip.toml --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early -j $(THREADS)
 
 # floorplan and scan targets, on the placed design and the layout settings
-PLACED_ODB := $(LAYOUT_RESULTS)/3_place.odb
 check-floorplan: $(PLACED_DEF)
 	PLACED_ODB=$(PLACED_ODB) LAYOUT_CONFIG=flow/config.mk $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl \
 	  2>&1 | grep -v '^read \|generated-by\|ORD-0030' | tee $(REPORTS)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0

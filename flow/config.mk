@@ -22,8 +22,10 @@ export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/gds/$(m).gds)
 export CORNERS = slow fast
 
 # floorplan: die, core and pad ring
-export DIE_AREA = 0 0 2800 2560
-export CORE_AREA = 370.08 370.44 2429.76 2188.62
+# The first synthesis gave 1.07 mm2 of cells, so the core holds them and the
+# 1.40 mm2 of macros at 52%.
+export DIE_AREA = 0 0 3058 2790
+export CORE_AREA = 370.08 370.44 2687.04 2419.20
 export FOOTPRINT_TCL = $(FLOW_DIR)pad_ring.tcl
 export DONT_BUFFER_PORTS = 1
 export MAKE_TRACKS = $(FLOW_DIR)make_tracks.tcl
@@ -38,10 +40,11 @@ export TAPCELL_TCL = $(FLOW_DIR)rows.tcl
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = Metal2

@@ -3,14 +3,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
+set core_height [expr {[[$block getCoreArea] dy] / double($dbu)}]
 set row_height 3.78
 
-# Port logic runs in a band between the pads and the macros; each pin edge
-# faces a channel of its own, except the one that the assembly buffer and
-# the minima macro share above the top jitter buffers.
+# Port logic runs in a band between the pads and the macros, and the MII
+# logic in a band above the assembly buffer.
 set band 120.0
-set channel 130.0
-set shared_channel 160.0
+set north_band 180.0
 set minima_gap 60.0
 
 # find the memories by master and role
@@ -57,6 +56,15 @@ set jb_width [expr {[$jb_master getWidth] / double($dbu)}]
 set jb_height [expr {[$jb_master getHeight] / double($dbu)}]
 set west_x $band
 set east_x [expr {$core_width - $band - $jb_width}]
+
+# Each pin edge faces a channel of its own, except the one that the assembly
+# buffer and the minima macro share with the top jitter buffers, which gets
+# half as much again. The channels share the height that the macros and bands
+# leave.
+set free [expr {$core_height - 5 * $jb_height - $band - $north_band}]
+set channel [expr {floor($free / 4.5)}]
+set shared_channel [expr {1.5 * $channel}]
+puts [format "macro channels %.0f um, shared channel %.0f um" $channel $shared_channel]
 
 # Stand jitter buffers 7 and 8 above the south band with their pins up (MX),
 # then stack 3, 2, 1 in the west and 6, 5, 4 in the east, pins up as well,

@@ -5,8 +5,8 @@
 # edges, macro orientation and channels, scan chains and routing layers.
 # A check that cannot be made fails.
 
-set die_width 2800.0
-set die_height 2560.0
+set die_width 3058.0
+set die_height 2790.0
 set core_inset 370.0
 set utilization_range {0.45 0.62}
 set keep_out 10.0
@@ -266,9 +266,14 @@ report "keep-outs" [expr {[llength $intruders] == 0}] \
   [expr {[llength $intruders] ? "[llength $intruders] cells inside a halo, such as [lindex $intruders 0]" : "no cell within $keep_out um of a macro"}]
 
 # Scan chains: from the core side of line_rx_data[k] through scan inputs to
-# the test mux in front of line_tx_data[k], through buffers only.
+# the test mux in front of line_tx_data[k], through buffers and inverters
+# only. Repair may split a net with inverter pairs, so the parity of each load
+# is followed.
 proc is_buffer {inst} {
-  regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]
+  regexp {^sg13g2_(buf_|dlygate|inv_)} [[$inst getMaster] getName]
+}
+proc inverts {inst} {
+  string match sg13g2_inv_* [[$inst getMaster] getName]
 }
 proc is_scan_flop {inst} {
   string match sg13g2_sdf* [[$inst getMaster] getName]
@@ -281,8 +286,8 @@ proc net_driver {net} {
   }
   return ""
 }
-# Loads of a net, looking through buffers.
-proc loads_of {net} {
+# Loads of a net, looking through buffers and inverters, each with its parity.
+proc loads_of {net {parity 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -290,11 +295,11 @@ proc loads_of {net} {
     if {[is_buffer $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[loads_of [$output getNet]]
+          lappend found {*}[loads_of [$output getNet] [expr {$parity ^ [inverts $inst]}]]
         }
       }
     } else {
-      lappend found $iterm
+      lappend found [list $iterm $parity]
     }
   }
   return $found
@@ -341,7 +346,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
   while {$net ne "NULL" && $length <= [dict size $all_flops]} {
     set next {}
     set ends {}
-    foreach load [loads_of $net] {
+    foreach entry [loads_of $net] {
+      set load [lindex $entry 0]
       set inst [$load getInst]
       if {[is_scan_flop $inst] && [[$load getMTerm] getName] eq "SCD"} {
         lappend next $inst
@@ -397,25 +403,27 @@ if {[llength $lengths] == $chain_count} {
 }
 report "scan chains" $chain_ok [expr {$chain_ok ? "$chain_count chains of $lengths flops, [dict size $all_flops] in all" : [join $chain_text {; }]}]
 
-# scan_en: a buffer tree from its pad to every scan enable
+# scan_en: a buffer tree from its pad to every scan enable, none inverted
 set scan_en_pad [port_pad $block scan_en]
 set tree_ok 0
 set tree_text "no pad on scan_en"
 if {$scan_en_pad ne ""} {
   set enables 0
-  foreach load [loads_of [[$scan_en_pad findITerm p2c] getNet]] {
+  set inverted 0
+  foreach entry [loads_of [[$scan_en_pad findITerm p2c] getNet]] {
+    lassign $entry load parity
     if {[is_scan_flop [$load getInst]] && [[$load getMTerm] getName] eq "SCE"} {
       incr enables
+      incr inverted $parity
     }
   }
   set widest 0
-  set frontier [list [[$scan_en_pad findITerm p2c] getNet]]
   set buffers 0
+  set frontier [list [[$scan_en_pad findITerm p2c] getNet]]
   while {[llength $frontier] > 0} {
     set net [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
-    set fanout [expr {[llength [$net getITerms]] - 1}]
-    set widest [expr {max($widest, $fanout)}]
+    set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
         incr buffers
@@ -427,8 +435,8 @@ if {$scan_en_pad ne ""} {
       }
     }
   }
-  set tree_ok [expr {$enables == [dict size $all_flops] && $widest <= 32}]
-  set tree_text "$enables of [dict size $all_flops] scan enables through $buffers buffers, widest fanout $widest"
+  set tree_ok [expr {$enables == [dict size $all_flops] && $inverted == 0 && $widest <= 32}]
+  set tree_text "$enables of [dict size $all_flops] scan enables, $inverted inverted, through $buffers buffers and inverters, widest fanout $widest"
 }
 report "scan enable" $tree_ok $tree_text
 
