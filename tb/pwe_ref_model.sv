@@ -1280,6 +1280,10 @@ package pwe_ref_pkg;
         rx_discard_lo += fcs_bad ? 0 : 1;
         rx_discard_hi++;
       end
+
+      // a packet for a port that is not active may be counted as a discard
+      else if (!port_accepting[port] || !pw_enabled[pw])
+        rx_discard_hi++;
       take_close = take_near(port, t);
       outcomes = 0;
       for (int h = 0; h < 2; h++) begin

@@ -415,8 +415,11 @@ module pwe_tb;
     if ($value$plusargs("test=%s", test_name))
       ;
 
-    // the run of resets together starts as after power-up, reset released
-    rst_n = (test_name == "reset_together") ? 1'b1 : 1'b0;
+    // Drive a falling edge of rst_n at power-up, so that every flop with an
+    // asynchronous reset leaves its random start before the first clk edge.
+    rst_n = 1;
+    #(0.001);
+    rst_n = 0;
     if ($value$plusargs("seed=%d", seed))
       ;
     void'($urandom(seed));

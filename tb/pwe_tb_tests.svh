@@ -662,6 +662,16 @@
     ref_model.add_rx_void(start - 10000.0, start + 40000.0);
     reg_write(REG_GLOBAL_CTRL, 32'h4);
     poll_reg(REG_GLOBAL_CTRL, 32'h4, 32'h0, 30000.0, "GLOBAL_CTRL depkt_reset");
+
+    // with the receive clock stopped the MII side never acknowledges
+    progress("soft reset of the depacketizer with mii_rx_clk stopped");
+    u_phy.rx_clock_run = 0;
+    ref_model.add_rx_void($realtime - 10000.0, $realtime + 60000.0);
+    reg_write(REG_GLOBAL_CTRL, 32'h4);
+    #(5000.0);
+    expect_reg(REG_GLOBAL_CTRL, 32'h4, 32'h4, "GLOBAL_CTRL depkt_reset with mii_rx_clk stopped");
+    u_phy.rx_clock_run = 1;
+    poll_reg(REG_GLOBAL_CTRL, 32'h4, 32'h0, 30000.0, "GLOBAL_CTRL depkt_reset");
     wait_frames(3.0);
     expect_data_flowing(1, 2);
 
@@ -671,6 +681,15 @@
     for (int k = 1; k <= 2; k++)
       ref_model.add_loose(k, start - FRAME_NS, start + 10.0 * FRAME_NS);
     reg_write(REG_GLOBAL_CTRL, 32'h2);
+    poll_reg(REG_GLOBAL_CTRL, 32'h2, 32'h0, 50000.0, "GLOBAL_CTRL pkt_reset");
+
+    // and with the transmit clock stopped it waits for it
+    progress("soft reset of the packetizer with mii_tx_clk stopped");
+    u_phy.tx_clock_run = 0;
+    reg_write(REG_GLOBAL_CTRL, 32'h2);
+    #(5000.0);
+    expect_reg(REG_GLOBAL_CTRL, 32'h2, 32'h2, "GLOBAL_CTRL pkt_reset with mii_tx_clk stopped");
+    u_phy.tx_clock_run = 1;
     poll_reg(REG_GLOBAL_CTRL, 32'h2, 32'h0, 50000.0, "GLOBAL_CTRL pkt_reset");
     for (int pw = 0; pw < 2; pw++)
       ref_model.resync_tx(pw, $realtime);
@@ -693,14 +712,11 @@
   // resets at their minimum length from a random start
 
   // The shortest chip reset from the random power-up state, with an SPI
-  // read starting in the cycle rst_n rises. With rst_n high at the start,
-  // the chip first runs from that state for a while, as after power-up.
+  // read starting in the cycle rst_n rises
   task automatic reset_from_random_start();
     logic [31:0] data;
     u_phy.tolerate_cut = 1;
     u_phy.check_enable = 0;
-    if (rst_n === 1'b1)
-      #(1000.0 + real'($urandom_range(1000, 0)));
     progress("minimum chip reset from a random start");
     chip_reset(200.0);
     reg_read(REG_ID, data);
