@@ -17,6 +17,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# turn register enables into gates of the kit's scan-ready clock gate, which
+# its Liberty bars from use by default
+unset_dont_use sg13g2_slgcp_1
+set_clock_gating -cells sg13g2_slgcp_1
+
 read_sdc $::env(SDC_FILE)
 synthesize -stages $::env(SYNTH_STAGES)
 
