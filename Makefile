@@ -1,7 +1,7 @@
 # Petropolis-PWE build
 
 SHELL := /bin/bash
-NUM_PW ?= 12
+NUM_PW ?= 8
 BUILD := build
 FLOW_BUILD := $(BUILD)/flow
 SIGNOFF_BUILD := $(BUILD)/signoff
@@ -66,11 +66,11 @@ $(LAYOUT_RESULTS)/$(1).odb: $(KEYS)/$(1).key $(LAYOUT_RESULTS)/$(2).odb
 endef
 
 # The netlist enters the flow as its first database.
-$(eval $(call stage_key,1_synth,$(KEYS)/synth.key,))
+$(eval $(call stage_key,1_synth,$(KEYS)/synth.key constraints/asynchronous.sdc,))
 $(LAYOUT_RESULTS)/1_synth.odb: $(KEYS)/1_synth.key $(SYNTH_NETLIST)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	cp $(FLOW_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cat $(FLOW_SDC) constraints/asynchronous.sdc > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT) do-1_synth
 
 $(eval $(call layout_step,2_1_floorplan,1_synth,flow/config.mk flow/pad_ring.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl,do-2_1_floorplan))
@@ -96,7 +96,7 @@ place: $(PLACED_DEF)
 # Check the placed design as CI requires, then write its DEF and netlist.
 $(PLACED_DEF): $(LAYOUT_RESULTS)/3_5_place_dp.odb flow/check_placed.tcl
 	@mkdir -p $(REPORTS)
-	PLACED_ODB=$(LAYOUT_RESULTS)/3_place.odb SDC_FILES="constraints/flow.sdc constraints/functional.sdc" \
+	PLACED_ODB=$(LAYOUT_RESULTS)/3_place.odb SDC_FILES="constraints/flow.sdc constraints/functional.sdc constraints/asynchronous.sdc" \
 	  LIBS="$(SLOW_LIBS)" PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) \
 	  $(LAYOUT_SCRIPT) flow/check_placed.tcl 2>&1 | tee $(REPORTS)/check_placed.log; \
 	  test $${PIPESTATUS[0]} -eq 0
@@ -105,8 +105,8 @@ $(PLACED_DEF): $(LAYOUT_RESULTS)/3_5_place_dp.odb flow/check_placed.tcl
 # Placed timing in every mode, at the slow corner
 
 MODES := func bist shift
-MODE_SDC_func := constraints/func.sdc constraints/functional.sdc
-MODE_SDC_bist := constraints/bist.sdc constraints/functional.sdc
+MODE_SDC_func := constraints/func.sdc constraints/functional.sdc constraints/asynchronous.sdc
+MODE_SDC_bist := constraints/bist.sdc constraints/functional.sdc constraints/asynchronous.sdc
 MODE_SDC_shift := constraints/shift.sdc
 
 timing: $(REPORTS)/timing_summary.txt

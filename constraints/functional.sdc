@@ -30,12 +30,9 @@ set clocked_outputs [get_ports {line_tx_clk[*] line_tx_sync[*] line_tx_data[*] s
 
 # These inputs have no relation to any clock and enter through two-flop
 # synchronizers (rst_n through the reset synchronizers). They count from the
-# clk edge only so that the timer sees their paths; the bound that holds is a
-# delay of one clk period to the first stage, so that every bit of a port lands
-# in the same cycle or the next. Hold has no meaning for them.
+# clk edge only so that the timer sees their paths. Their bound stands in
+# asynchronous.sdc.
 set_input_delay 0.0 -clock clk $asynchronous_inputs
-set_max_delay 8.695 -ignore_clock_latency -from $asynchronous_inputs
-set_false_path -hold -from $asynchronous_inputs
 
 set_output_delay -max -3.305 -clock clk $clocked_outputs
 set_output_delay -min -3.305 -clock clk $clocked_outputs

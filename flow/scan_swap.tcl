@@ -72,3 +72,39 @@ puts "scan swap: $swapped flops take scan inputs, scan_en on [$scan_en_net getNa
 if {[llength $kept_plain] > 0} {
   utl::error FLW 922 "scan swap: [llength $kept_plain] sequential cells have no scan twin, such as [lindex $kept_plain 0]"
 }
+
+# Open the inferred clock gates in test mode. Synthesis ties their test
+# enable low, which would stop the flops behind them from shifting.
+set test_mode_net ""
+foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
+  set pad [$iterm getInst]
+  if {[[$pad getMaster] isPad]} {
+    set test_mode_net [[$pad findITerm p2c] getNet]
+  }
+}
+if {$test_mode_net eq "" || $test_mode_net eq "NULL"} {
+  utl::error FLW 923 "scan swap: no pad on test_mode"
+}
+
+set opened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq $test_mode_net} continue
+  if {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [[[$pin getInst] getMaster] getName]
+      }
+    }
+    if {![string match sg13g2_tielo* $driver]} {
+      utl::error FLW 924 "scan swap: clock gate [$inst getName] has a test enable driven by $driver"
+    }
+    $test_enable disconnect
+  }
+  $test_enable connect $test_mode_net
+  incr opened
+}
+puts "scan swap: $opened inferred clock gates open on [$test_mode_net getName]"

@@ -14,11 +14,11 @@ gds = "build/flow/pwe_chip.gds"
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "constraints/functional.sdc"]
+sdc = ["constraints/func.sdc", "constraints/functional.sdc", "constraints/asynchronous.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc", "constraints/functional.sdc"]
+sdc = ["constraints/bist.sdc", "constraints/functional.sdc", "constraints/asynchronous.sdc"]
 
 [[mode]]
 name = "shift"
