@@ -22,18 +22,36 @@
 
   task automatic test_workload();
     int frames;
+    int contexts;
+    logic [31:0] data;
     frames = 4;
     if ($value$plusargs("window_frames=%d", frames))
       ;
     power_up();
     outputs_checked = 1;
+
+    // A netlist may hold fewer pseudowire contexts than the interface's 12;
+    // the registers of a missing one read 0. With 8, each port carries one
+    // bundle, which moves the same payload.
+    reg_write(pw_reg(11, PW_TX_LABEL), 32'h0005_A5A5);
+    reg_read(pw_reg(11, PW_TX_LABEL), data);
+    reg_write(pw_reg(11, PW_TX_LABEL), 32'h0);
+    contexts = (data[19:0] == 20'h5_A5A5) ? 12 : 8;
     base_config(1);
     for (int port = 1; port <= 8; port++)
       provision_port(port, 0, 1);
-    full_load_pseudowires(1, 8, 3);
-    for (int port = 1; port <= 8; port++)
-      loop_setup(port, first_pw_of_port(port), 0, 4, 256, 16);
-    progress("eight E1 ports and twelve pseudowires configured, SPI now quiet");
+    if (contexts == 12) begin
+      full_load_pseudowires(1, 8, 3);
+      for (int port = 1; port <= 8; port++)
+        loop_setup(port, first_pw_of_port(port), 0, 4, 256, 16);
+    end
+    else begin
+      for (int port = 1; port <= 8; port++) begin
+        pw_setup(port - 1, port, 32'hFFFF_FFFE, 1, 3);
+        loop_setup(port, port - 1, 0, 4, 256, 16);
+      end
+    end
+    progress($sformatf("eight E1 ports and %0d pseudowires configured, SPI now quiet", contexts));
     $display("FIGURE power_from_ns %0d", int'($realtime));
     wait_frames(5.0);
     measure_throughput("", frames, 1984);
@@ -42,7 +60,6 @@
 
     // every loop locked and near its nominal word at these small gains
     for (int port = 1; port <= 8; port++) begin
-      logic [31:0] data;
       expect_reg(port_reg(port, PORT_LOOP_STATUS), 32'h1, 32'h3, $sformatf("LOOP_STATUS %0d", port));
       reg_read(port_reg(port, PORT_NCO_FREQ), data);
       if (real'(data) > real'(NCO_E1) * 1.0002 || real'(data) < real'(NCO_E1) * 0.9998)
