@@ -46,6 +46,7 @@ models="$kit/sg13g2_io/verilog/sg13g2_io.v
 mkdir -p "$build"
 echo "building the bench in $build"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+     --x-initial unique --x-assign unique --timescale 1ns/1ps \
      -DFUNCTIONAL --top-module pwe_tb -Itb ${SIM_VFLAGS:-} --Mdir "$build" \
      $models $rtl_files $bench_files > "$build/build.log" 2>&1; then
   grep -E '^%Error' "$build/build.log" | head -20
@@ -63,7 +64,7 @@ for entry in "${runs[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   log="$build/$(echo "$name" | tr '=,+' '_._').log"
   start=$(date +%s.%N)
-  timeout "${SIM_TIMEOUT:-300}" "$build/Vpwe_tb" $entry +period_ns=$period > "$log" 2>&1
+  timeout "${SIM_TIMEOUT:-300}" "$build/Vpwe_tb" +verilator+seed+1 $entry +period_ns=$period > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
