@@ -43,6 +43,7 @@ export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
 

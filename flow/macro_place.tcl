@@ -9,7 +9,7 @@ set row_height 3.78
 # Port logic runs in a band between the pads and the macros, and the MII
 # logic in a band above the assembly buffer.
 set band 120.0
-set north_band 180.0
+set north_band 120.0
 set minima_gap 60.0
 
 # find the memories by master and role

@@ -15,13 +15,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. The five VDD and five VSS pads feed a TopMetal ring in the 50 um
-# between the pad row and the core; TopMetal1 and TopMetal2 straps cross the
+# between the pad row and the core; TopMetal2 and TopMetal1 straps cross the
 # core and reach the cell rails on Metal1.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 3.0 \
   -core_offsets 8.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 60.0 -offset 20.0 \
+# TopMetal1 reaches the rails through via stacks that close the signal layers
+# below it, so its straps are narrow and close rather than wide and sparse.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 40.0 -offset 20.0 \
   -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0 \
   -extend_to_core_ring

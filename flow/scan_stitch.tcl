@@ -79,16 +79,35 @@ proc clock_source {inst} {
   return [$net getName]
 }
 
-# A chain must not end on a synchronizer's first stage, whose data come
-# straight from a pad or from another flop, or are a constant (a reset
-# synchronizer).
+# A chain must not end on a synchronizer's first stage: a flop whose data
+# come, through buffers at most, from a pad, a constant (a reset synchronizer)
+# or a flop on another clock branch.
+proc data_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {![regexp {^sg13g2_(buf_|inv_|dlygate)} [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
 proc may_end_chain {inst} {
-  set driver [net_driver [[$inst findITerm D] getNet]]
-  if {$driver eq ""} {
+  set source [data_source $inst]
+  if {$source eq ""} {
     return 0
   }
-  set master [[$driver getInst] getMaster]
-  if {[$master isPad] || [$master isSequential] || [regexp {^sg13g2_(buf|tie)} [$master getName]]} {
+  set master [$source getMaster]
+  if {[$master isPad] || [string match sg13g2_tie* [$master getName]]} {
+    return 0
+  }
+  if {[$master isSequential] && [$source findITerm CLK] ne "NULL"
+      && [clock_source $source] ne [clock_source $inst]} {
     return 0
   }
   return 1

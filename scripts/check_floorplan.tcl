@@ -321,6 +321,50 @@ proc front_cells {net depth} {
   return $cells
 }
 
+# A synchronizer's first stage takes its data, through buffers at most, from
+# a pad, a constant or a flop on another clock branch. A branch is named by
+# the pad or clock mux at its root.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[[$cell getMaster] isPad] || [string match sg13g2_mux* $master]} {
+      return [$cell getName]
+    }
+    set pin [expr {[string match *gcp* $master] ? "CLK" : "A"}]
+    if {[$cell findITerm $pin] eq "NULL"} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm $pin] getNet]
+  }
+  return [$net getName]
+}
+proc is_first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 1
+    }
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    if {![is_buffer $cell]} {
+      if {[$master isPad] || [string match sg13g2_tie* [$master getName]]} {
+        return 1
+      }
+      return [expr {[$master isSequential] && [$cell findITerm CLK] ne "NULL"
+                    && [clock_root $cell] ne [clock_root $inst]}]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 1
+}
+
 set all_flops [dict create]
 foreach inst $std_cells {
   if {[is_scan_flop $inst]} {
@@ -376,13 +420,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
   }
   if {$ended} {
     lappend lengths $length
-    set driver [net_driver [[$last findITerm D] getNet]]
-    if {$driver ne ""} {
-      set master [[$driver getInst] getMaster]
-      if {[$master isPad] || [$master isSequential] || [string match sg13g2_tie* [$master getName]]} {
-        set chain_ok 0
-        lappend chain_text "chain $k ends on a synchronizer's first stage, [$last getName]"
-      }
+    if {[is_first_stage $last]} {
+      set chain_ok 0
+      lappend chain_text "chain $k ends on a synchronizer's first stage, [$last getName]"
     }
   } elseif {$chain_ok} {
     set chain_ok 0
