@@ -9,6 +9,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # and the clock gates on their enables, as in the func and bist modes.
 set_case_analysis 0 [get_ports test_mode]
 
+# Give test_mode an input delay too. Synthesis infers no register-bank clock
+# gate while an input that reaches the gates' test enables is untimed.
+set_input_delay 0.0 -clock clk [get_ports test_mode]
+
 # Leave scan_en free and time it from the clock edge, so that its buffer tree
 # is built and sized for scan shift. It is static in every mode, which holds
 # it by case analysis.
