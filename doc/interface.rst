@@ -6,7 +6,7 @@ Petropolis-PWE carries eight E1 or T1 lines as structured CESoPSN pseudowires ov
 Conventions
 -----------
 
-A port number ``k`` runs from 1 to 8 and is bit ``k-1`` of every ``line_`` bus. A pseudowire number ``i`` runs from 0 to ``NUM_PW-1`` (``NUM_PW`` is 12). Registers are 32 bits wide and are addressed by word. Reserved bits read 0 and ignore writes. Every time is given at the pins.
+A port number ``k`` runs from 1 to 8 and is bit ``k-1`` of every ``line_`` bus. A pseudowire number ``i`` runs from 0 to ``NUM_PW-1`` (``NUM_PW`` is 8). Registers are 32 bits wide and are addressed by word. Reserved bits read 0 and ignore writes. Every time is given at the pins.
 
 Pins
 ----

@@ -191,6 +191,33 @@ Clocks and power
 
 Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk`` and every gate's test enable opens it, so scan has one clock. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end. Every root gate and both MII gates are open while the chip reset is held, so that every flop sees clock edges during a level reset. To keep both ends of every request between branches clocked together, the packetizer and contexts branches also run whenever any port branch runs, and the contexts also wake for an arrival event, a packet sent and any engine or port reset. The depacketizer branch stays on for 63 cycles after the last FIFO entry or contexts request, which covers the longest contexts answer. The receive FIFO's read side runs on the root clock.
 
+Size
+----
+
+``NUM_PW`` is 8, the low end of the accepted range of 8 to 16, because trial synthesis put the chip well above the planned 31,000 cells. Synthesis at the slow corner with register-bank clock gates gave these counts (standard cells only, pads and macros apart):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - ``NUM_PW``
+     - Cells
+     - Without buffers
+     - Flops
+     - Area (mm2)
+   * - 8
+     - 39,871
+     - 38,643
+     - 10,817
+     - 0.85
+   * - 12
+     - 44,869
+     -
+     - 12,189
+     - 0.95
+
+Throughput does not depend on ``NUM_PW``: eight bundles of 31 timeslots at one frame per packet carry 1,984 payload bytes per millisecond each way, as twelve do. Most of the flops are per-pseudowire and per-port state that the function needs: the arrival bits (128 per pseudowire), the per-pseudowire counters and configuration, and the recovery loop's per-port state. No logic was added to reach a size, and no function was cut, so the chip stays about 29% above the planned count. The core grows to match, as the floorplan section derives.
+
 Memories
 --------
 

@@ -1,7 +1,7 @@
 // Petropolis-PWE chip top
 
 module pwe_chip #(
-  parameter int NUM_PW = 12
+  parameter int NUM_PW = 8
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -1,7 +1,7 @@
 // Petropolis-PWE core
 
 module pwe_core #(
-  parameter int NUM_PW = 12
+  parameter int NUM_PW = 8
 ) (
   input  logic       clk,
   input  logic       rst_n,
