@@ -28,8 +28,9 @@ module mii_phy (
   bit rx_clock_run = 1;
 
   // far end behaviour
+  // nothing is judged until the bench has reset the chip
   bit loop_enable = 1;
-  bit check_enable = 1;
+  bit check_enable = 0;
   bit tolerate_cut = 0;
   real loop_delay_ns = 500.0;
   int route[NUM_PW];
@@ -99,7 +100,7 @@ module mii_phy (
   always @(negedge tx_clk) begin
     if (tx_en === 1'b1) begin
       if (!in_frame) begin
-        if (idle_nibbles < 24 && !tolerate_cut) begin
+        if (idle_nibbles < 24 && check_enable && !tolerate_cut) begin
           ifg_errors++;
           ref_model.error($sformatf("MII gap of %0d nibbles before a frame", idle_nibbles));
         end
@@ -129,6 +130,8 @@ module mii_phy (
     byte_queue_t frame;
     logic [31:0] fcs;
     bit preamble_ok;
+    if (!check_enable)
+      return;
     preamble_ok = capture.size() >= 8 && !odd;
     for (int i = 0; i < 7 && preamble_ok; i++)
       preamble_ok = capture[i] == 8'h55;

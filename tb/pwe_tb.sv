@@ -391,6 +391,7 @@ module pwe_tb;
     #(300.0);
     rst_n = 1;
     #(200.0);
+    u_phy.check_enable = 1;
     expect_reg(REG_ID, CHIP_ID, 32'hFFFF_FFFF, "ID");
   endtask
 

@@ -120,6 +120,7 @@ module pwe_tb_selftest;
     logic [31:0] unused;
     mii_tx_en = 0;
     mii_txd = '0;
+    u_phy.check_enable = 1;
     ref_model = new();
     $timeformat(-6, 3, " us", 12);
 
