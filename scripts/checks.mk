@@ -60,3 +60,94 @@ check-insertion-fails:
 	  test $$status -ne 0 && grep -q 'FAIL: cannot run' $(CHECKS)/insertion_noclock.log \
 	  || { echo "insertion check ran without its clock"; exit 1; }
 	@echo "insertion check: both bad inputs failed"
+
+# ---------------------------------------------------------------------------
+# Simulations on the final netlist, the placed one until it exists
+
+ifneq ($(wildcard $(FLOW_BUILD)/pwe_chip_final.v),)
+CHECK_NETLIST ?= $(FLOW_BUILD)/pwe_chip_final.v
+POWER_DATABASE ?= $(LAYOUT_RESULTS)/6_final.odb
+POWER_SPEF ?= $(wildcard $(LAYOUT_RESULTS)/6_final.spef)
+else
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+POWER_DATABASE ?= $(PLACED_ODB)
+POWER_SPEF ?=
+endif
+SIMULATE := tools/sim/run_netlist.sh
+
+.PHONY: check-power check-ir check-ir-fails check-scan check-scan-fails check-bist check-bist-fails
+
+# ---------------------------------------------------------------------------
+# Standard-cell power at idle and partial load against full load
+
+POWER_ENV = LIBS="$(CHECK_LIBS)" DATABASE=$(POWER_DATABASE) SPEF="$(POWER_SPEF)" \
+  SDC_FILES="$(CHECK_SDC_func)" RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl
+
+check-power:
+	@mkdir -p $(CHECKS)/power
+	$(POWER_ENV) python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --simulate $(SIMULATE) \
+	  --layout "$(LAYOUT_SCRIPT)" --out $(CHECKS)/power
+
+# ---------------------------------------------------------------------------
+# Static IR drop at 1.25 times the power of full load and of parallel BIST,
+# from the activity that check-power writes
+
+IR_RUNS := workload bist
+IR = $(POWER_ENV) SCOPE=pwe_tb/dut POWER_SCALE=1.25 LIMIT_PCT=2.0 SUPPLY_V=1.08 \
+  $(LAYOUT_SCRIPT) scripts/ir_drop.tcl
+
+check-ir:
+	@mkdir -p $(CHECKS)/ir
+	@status=0; for run in $(IR_RUNS); do \
+	  RUN=$$run SAIF=$(CHECKS)/power/$${run}_window.saif OUT_DIR=$(CHECKS)/ir $(IR) 2>&1 | grep -v '^read \|generated-by\|INFO\|STA-0310' \
+	    | tee $(CHECKS)/ir/$$run.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
+
+# Twenty times the full-load power must break the limit on a rail that is
+# solved, and a missing activity file must stop the check.
+check-ir-fails:
+	@mkdir -p $(CHECKS)/ir_bad
+	@RUN=workload SAIF=$(CHECKS)/power/workload_window.saif DAMAGE=tests/cases/ir_heavy_load.tcl \
+	  OUT_DIR=$(CHECKS)/ir_bad $(IR) > $(CHECKS)/ir_bad/heavy.log 2>&1; \
+	  status=$$?; grep 'worst drop\|FAIL' $(CHECKS)/ir_bad/heavy.log | cut -c1-200; \
+	  test $$status -ne 0 && grep -q 'FAIL: .*\(VDD\|VSS\) [0-9.]*%' $(CHECKS)/ir_bad/heavy.log \
+	  || { echo "IR check did not solve and fail the heavy load"; exit 1; }
+	@RUN=workload SAIF=tests/cases/no_such_activity.saif \
+	  OUT_DIR=$(CHECKS)/ir_bad $(IR) > $(CHECKS)/ir_bad/missing.log 2>&1; \
+	  status=$$?; grep 'FAIL' $(CHECKS)/ir_bad/missing.log; \
+	  test $$status -ne 0 && grep -q 'FAIL: cannot run' $(CHECKS)/ir_bad/missing.log \
+	  || { echo "IR check ran without activity"; exit 1; }
+	@echo "IR check: both bad inputs failed"
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain
+
+SCAN = python3 scripts/check_scan.py $(addprefix --lib ,$(CHECK_LIBS)) --sdc constraints/shift.sdc --simulate $(SIMULATE)
+
+check-scan:
+	$(SCAN) --out $(CHECKS)/scan $(CHECK_NETLIST)
+
+# a netlist whose first scan flop has its scan input tied low must fail
+check-scan-fails:
+	@mkdir -p $(CHECKS)/scan_bad
+	@sed -f tests/cases/scan_broken_chain.sed $(CHECK_NETLIST) > $(CHECKS)/scan_bad/broken.v
+	@$(SCAN) --out $(CHECKS)/scan_bad $(CHECKS)/scan_bad/broken.v > $(CHECKS)/scan_bad/check.log 2>&1; \
+	  status=$$?; grep 'broken\|FAIL' $(CHECKS)/scan_bad/check.log | cut -c1-200; \
+	  test $$status -eq 1 || { echo "scan check passed a broken chain"; exit 1; }
+	@echo "scan check: the broken chain failed"
+
+# ---------------------------------------------------------------------------
+# BIST of every macro
+
+check-bist:
+	python3 scripts/check_bist.py --simulate $(SIMULATE) --out $(CHECKS)/bist $(CHECK_NETLIST)
+
+# a netlist with one BIST data bit held low must fail
+check-bist-fails:
+	@mkdir -p $(CHECKS)/bist_bad
+	@sed -f tests/cases/bist_stuck_din.sed $(CHECK_NETLIST) > $(CHECKS)/bist_bad/stuck.v
+	@python3 scripts/check_bist.py --simulate $(SIMULATE) --out $(CHECKS)/bist_bad $(CHECKS)/bist_bad/stuck.v \
+	  > $(CHECKS)/bist_bad/check.log 2>&1; \
+	  status=$$?; grep 'ERROR\|FAIL' $(CHECKS)/bist_bad/check.log | head -4; \
+	  test $$status -eq 1 || { echo "BIST check passed a stuck data bit"; exit 1; }
+	@echo "BIST check: the stuck data bit failed"

@@ -72,6 +72,18 @@ foreach pin $candidates {
 puts "sinks on $clock_name: [llength $sinks]"
 if {[llength $sinks] == 0} { fail "cannot run: no register reached by $clock_name" }
 
+# take the clock pin's own arrival off, which is the board driver's delay
+# that the SDC models in front of the pin
+set pin_arrival ""
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $clock_name]] -filter "direction == input"] {
+  if {[llength [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]} {
+    set pin_arrival [get_property $pin arrival_max_rise]
+    set pad_pin [get_full_name $pin]
+  }
+}
+if {![string is double -strict $pin_arrival]} { fail "cannot run: no input pad on $clock_name" }
+puts [format "board driver to the pad pin %s: %.3f ns, not counted" $pad_pin $pin_arrival]
+
 # measure the late arrival of the rising edge at each sink
 set arrivals [list]
 set macro_count 0
@@ -80,7 +92,7 @@ foreach pin $sinks {
   if {![string is double -strict $arrival] || $arrival > 1e20} {
     fail "cannot run: no arrival at [get_full_name $pin]"
   }
-  lappend arrivals [list $arrival [get_full_name $pin]]
+  lappend arrivals [list [expr {$arrival - $pin_arrival}] [get_full_name $pin]]
   if {[regexp {/A_(BIST_)?CLK$} [get_full_name $pin]]} { incr macro_count }
 }
 set sorted [lsort -real -decreasing -index 0 $arrivals]
@@ -101,7 +113,7 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $clock_name]]
 
 # write the report
 set lines [list]
-lappend lines "CLK insertion delay, slow corner, 5% OCV, wires $wires"
+lappend lines "CLK insertion delay from the $clock_name pad pin, slow corner, 5% OCV, wires $wires"
 lappend lines [format "sinks %d (%d macro clock pins), pad cell drives %d pins" [llength $sinks] $macro_count $fanout]
 lappend lines [format "max %.3f ns, mean %.3f ns, min %.3f ns, limit %.3f ns" $maximum $mean $minimum $limit]
 lappend lines "worst sinks:"

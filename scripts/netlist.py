@@ -21,6 +21,7 @@ class Cell:
         self.is_latch = False
         self.is_gate = False
         self.gate_pins = {}
+        self.next_state = None
 
 
 def read_liberty(path, cells):
@@ -30,11 +31,17 @@ def read_liberty(path, cells):
     depth = 0
     cell_depth = pin_depth = group_depth = -1
     group = None
+    skip_depth = -1
     with open(path) as handle:
         for line in handle:
             text = line.strip()
             match = re.match(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', text)
-            if match:
+            if skip_depth >= 0:
+                pass
+            elif match and match.group(1) == "test_cell":
+                # the scan view repeats the pins and holds a plain flop
+                skip_depth = depth
+            elif match:
                 kind, name = match.groups()
                 if kind == "cell":
                     cell = Cell(name)
@@ -72,7 +79,13 @@ def read_liberty(path, cells):
                             cell.gate_pins[key] = pin
                     elif group == "ff" and key == "clocked_on":
                         cell.clock_pin = value.strip("!() '")
+                    elif group == "ff" and key == "next_state":
+                        cell.next_state = value
             depth += text.count("{") - text.count("}")
+            if skip_depth >= 0:
+                if depth <= skip_depth:
+                    skip_depth = -1
+                continue
             if group is not None and depth <= group_depth:
                 group = None
             if pin is not None and depth <= pin_depth:

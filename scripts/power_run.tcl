@@ -1,0 +1,32 @@
+# Power of one testbench run at the slow corner
+
+set check_name POWER
+source [file join [file dirname [info script]] power_common.tcl]
+
+load_design
+set run [need RUN]
+lassign [apply_activity [need SAIF] [need SCOPE]] duration_ns share
+if {$share < 95.0} {
+  fail [format "activity reaches only %.1f%% of the pins" $share]
+}
+
+# split the power by group, in milliwatts
+set values [sta::design_power [sta::cmd_corner]]
+if {[llength $values] != 24} { fail "cannot run: unexpected power groups: $values" }
+set groups {total sequential combinational clock macro pad}
+set report [open [need REPORT] w]
+puts $report "run $run"
+puts $report "wires $::wires"
+puts $report [format "window_ns %.0f" $duration_ns]
+puts $report [format "annotated_pct %.1f" $share]
+foreach group $groups index {0 1 2 3 4 5} {
+  set total [lindex $values [expr {$index * 4 + 3}]]
+  set power($group) [expr {$total * 1000.0}]
+  puts $report [format "%s_mw %.4f" $group $power($group)]
+}
+set cells [expr {$power(sequential) + $power(combinational) + $power(clock)}]
+puts $report [format "standard_cell_mw %.4f" $cells]
+close $report
+puts [format "%s: standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW, pads %.3f mW" \
+  $run $cells $power(sequential) $power(combinational) $power(clock) $power(macro) $power(pad)]
+exit 0
