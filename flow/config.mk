@@ -22,8 +22,10 @@ export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/gds/$(m).gds)
 export CORNERS = slow fast
 
 # floorplan: die, core and pad ring
-# The first synthesis gave 1.07 mm2 of cells, so the core holds them and the
-# 1.40 mm2 of macros at 52%.
+# The first synthesis of the whole core gave 1.07 mm2 of cells, and the core
+# was sized to hold them and the 1.40 mm2 of macros at 52%. Clock gating and
+# NUM_PW 8 later brought the cells to 0.85 mm2, which with scan flops and
+# repair fill the core to about 52% once placed.
 export DIE_AREA = 0 0 3058 2790
 export CORE_AREA = 370.08 370.44 2687.04 2419.20
 export FOOTPRINT_TCL = $(FLOW_DIR)pad_ring.tcl

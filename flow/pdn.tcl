@@ -22,8 +22,8 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 15.0 -spacing
   -core_offsets 8.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # TopMetal1 reaches the rails through via stacks that close the signal layers
-# below it, so its straps are narrow and close rather than wide and sparse.
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 40.0 -offset 20.0 \
+# below it, so its straps are narrow.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 60.0 -offset 20.0 \
   -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0 \
   -extend_to_core_ring
