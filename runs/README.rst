@@ -47,5 +47,23 @@ Every figure is taken at the slow corner (slow_1p08V_125C) on the placed design,
      - 2
      - not routed
      - 3.058 x 2.790 mm, 53.9%
+   * - `r05 <r03_gated_netlist.rst>`_
+     - placed
+     - 1.135 / 1.135 / 20.234
+     - 0
+     - -0.641
+     - 208
+     - not routed
+     - 3.058 x 2.790 mm, 52.4%
+   * - `r06 <r03_gated_netlist.rst>`_
+     - placed
+     - 1.149 / 1.149 / 20.292
+     - 0
+     - -0.568
+     - 9
+     - not routed
+     - 3.058 x 2.790 mm, 52.4%
+
+Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.
 
 Hold is repaired after the clock tree, so the hold column shows what that step starts from. The worst of it is the memories' 0.88 ns input hold time at the slow corner.
