@@ -45,7 +45,7 @@ LAYOUT_SCRIPT = /usr/local/bin/laypnr -exit -threads $(THREADS)
 # outputs too, and taking it out of the comparison would leave the transmit
 # path unproved. The checker refuses paths through links, so it runs in the
 # build folder's real path.
-EQUIV_DIR = $(realpath $(BUILD))/flow/equiv
+EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/flow/equiv
 EQUIV_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
 define EQUIV
