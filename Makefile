@@ -17,8 +17,12 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(RTL_EXTRA)
 
 include tools/flow.mk
 
-.PHONY: all ci-flow synth floorplan place timing equiv early check-floorplan check-floorplan-fails picture congestion clean-flow FORCE
+.PHONY: all ci ci-flow synth floorplan place timing equiv early check-floorplan check-floorplan-fails picture congestion clean-flow FORCE
 all: ci-flow
+
+# CI runs the flow through global placement and its checks; other parts of
+# the build add their own prerequisites to ci.
+ci: ci-flow
 
 # The flow that CI runs, through global placement, and its checks.
 ci-flow: place timing equiv early check-floorplan check-floorplan-fails
