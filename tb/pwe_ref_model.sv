@@ -171,6 +171,10 @@ package pwe_ref_pkg;
     int outcomes;
     int hdr_outcomes;
     realtime t_start;
+    realtime t_header;
+    bit port_down;
+    bit locks;
+    int lock_first[2];
   endclass
 
   class pwe_ref_model;
@@ -216,6 +220,7 @@ package pwe_ref_pkg;
 
     // transmit side
     bit tx_first[NUM_PW];
+    bit tx_frame_skip[NUM_PW];
     realtime tx_enable_time[NUM_PW];
     int tx_seq_next[NUM_PW];
     int tx_frame_next[NUM_PW];
@@ -296,6 +301,7 @@ package pwe_ref_pkg;
         guess[pw][1] = new();
         guess[pw][1].alive = 0;
         tx_first[pw] = 1;
+        tx_frame_skip[pw] = 0;
         tx_seq_next[pw] = 0;
         tx_frame_next[pw] = 0;
         r_bit[pw] = new(1);
@@ -399,6 +405,15 @@ package pwe_ref_pkg;
             if (data[0] != port_ctrl[port][0]) begin
               port_change_time[port] = t;
               port_accepting[port] = data[0];
+            end
+
+            // a port that comes up again restarts its frame count, so its
+            // pseudowires lose their marks and locks
+            if ((data[0] && !port_ctrl[port][0]) || (data[0] && data[2])) begin
+              port_change_time[port] = t;
+              for (int i = 0; i < NUM_PW; i++)
+                if (pw_port(i) == port)
+                  relock(i);
             end
             port_ctrl[port] = data & 32'h0000_FF0B;
           end
@@ -951,12 +966,16 @@ package pwe_ref_pkg;
           error($sformatf("pw %0d: first packet starts at line frame %0d, expected %0d", pw, first, expect_first & 255));
         tx_first[pw] = 0;
       end
-      else if (!loose) begin
+      else begin
+        // sequence numbers run on through every soft reset and BIST
         if (seq != tx_seq_next[pw])
           error($sformatf("pw %0d: sequence number %0d, expected %0d", pw, seq, tx_seq_next[pw]));
-        if (!line_bad && first != (tx_frame_next[pw] & 255))
+        if (!tx_frame_skip[pw] && !line_bad && !loose && first != (tx_frame_next[pw] & 255))
           error($sformatf("pw %0d seq %0d: starts at line frame %0d, expected %0d", pw, seq, first, tx_frame_next[pw] & 255));
       end
+
+      // after dropped frames or an unchecked payload the frame count restarts
+      tx_frame_skip[pw] = loose;
       tx_seq_next[pw] = (seq + 1) & 'hFFFF;
       tx_frame_next[pw] = first + pw_fpp(pw);
       tx_packets[pw]++;
@@ -1028,6 +1047,9 @@ package pwe_ref_pkg;
       record.pw = -1;
       record.outcomes = 0;
       record.hdr_outcomes = 0;
+      record.port_down = 0;
+      record.locks = 0;
+      record.t_header = t_start;
       record.void_packet = rx_void.holds(t_start);
       for (int h = 0; h < 2; h++) begin
         record.accepted[h] = 0;
@@ -1155,9 +1177,16 @@ package pwe_ref_pkg;
       record = packets[id];
       parse_rx(record);
       pw = record.pw;
+      record.t_header = t;
       if (pw < 0)
         return;
       port = record.port;
+
+      // a frame for a port that is not active goes no further than this
+      if (!port_accepting[port]) begin
+        record.port_down = 1;
+        return;
+      end
 
       // a packet near a disturbance may or may not be taken, and never locks
       if (record.void_packet && !guess[pw][0].locked)
@@ -1182,20 +1211,15 @@ package pwe_ref_pkg;
           else
             out_b = header_outcome(g, record, play_frame[port] + 1, pw, first_b);
         end
+        // An unlocked pseudowire places every packet at its depth, and
+        // locks only when that packet commits. A packet held through BIST
+        // may land a frame later than its pins suggest.
         if (!g.locked) begin
-          g.locked = 1;
-          g.f_ref = first_a;
-          g.seq_ref = record.seq;
-          // A packet held through BIST may lock a frame later than its
-          // pins suggest.
           if (lock_late[pw] && first_b == first_a)
             first_b = (first_a + 1) & 'hFFFF;
-          lock_late[pw] = 0;
-          if (first_b != first_a && h == 0 && !guess[pw][1].alive) begin
-            guess[pw][1] = g.copy();
-            guess[pw][1].f_ref = first_b;
-            note($sformatf("pw %0d: lock frame is %0d or %0d", pw, first_a, first_b));
-          end
+          record.locks = 1;
+          record.lock_first[0] = first_a;
+          record.lock_first[1] = first_b;
           out_b = out_a;
           first_b = first_a;
         end
@@ -1274,16 +1298,23 @@ package pwe_ref_pkg;
         return;
       end
       port = record.port;
+      if (record.port_down) begin
+        if (fcs_bad)
+          rx_discard_hi++;
+        else begin
+          rx_discard_lo++;
+          rx_discard_hi++;
+        end
+        return;
+      end
       too_short = record.bytes.size() < record.payload_offset + record.payload_size + 4;
-      discard = too_short || !pw_enabled[pw] || !port_accepting[port];
+      discard = too_short || !pw_enabled[pw] || !port_accepting[port]
+             || pw_change_time[pw] > record.t_header || port_change_time[port] > record.t_header;
       if (too_short) begin
         rx_discard_lo += fcs_bad ? 0 : 1;
         rx_discard_hi++;
       end
 
-      // a packet for a port that is not active may be counted as a discard
-      else if (!port_accepting[port] || !pw_enabled[pw])
-        rx_discard_hi++;
       take_close = take_near(port, t);
       outcomes = 0;
       for (int h = 0; h < 2; h++) begin
@@ -1306,6 +1337,8 @@ package pwe_ref_pkg;
           maybe = record.accept_maybe[h] || (commit_now != commit_alt);
           if (commit_now || commit_alt) begin
             outcomes |= OUT_COMMIT;
+            if (record.locks && h == 0)
+              lock_at_commit(record, pw, maybe);
             for (int j = 0; j < pw_fpp(pw); j++)
               if (g.mark[(record.first_frame[h] + j) & 127] != MARK_YES)
                 g.mark[(record.first_frame[h] + j) & 127] = maybe ? MARK_MAYBE : MARK_YES;
@@ -1345,6 +1378,41 @@ package pwe_ref_pkg;
       note($sformatf("frame %0d pw %0d seq %0d outcomes %0h", id, pw, record.seq, outcomes));
     endfunction
 
+    // Lock a pseudowire on its first committed packet; where the header
+    // lay near a take, keep the other lock frame as a second guess.
+    function void lock_at_commit(rx_packet record, int pw, bit maybe);
+      rx_guess g;
+      rx_guess other;
+      g = guess[pw][0];
+      g.locked = 1;
+      g.f_ref = record.lock_first[0];
+      g.seq_ref = record.seq;
+      lock_late[pw] = 0;
+      if (record.lock_first[1] != record.lock_first[0] && !guess[pw][1].alive) begin
+        other = g.copy();
+        other.f_ref = record.lock_first[1];
+        write_payload(other, record, pw, record.lock_first[1]);
+        for (int j = 0; j < pw_fpp(pw); j++)
+          other.mark[(record.lock_first[1] + j) & 127] = maybe ? MARK_MAYBE : MARK_YES;
+        guess[pw][1] = other;
+        note($sformatf("pw %0d: lock frame is %0d or %0d", pw, record.lock_first[0], record.lock_first[1]));
+      end
+    endfunction
+
+    function void write_payload(rx_guess g, rx_packet record, int pw, int first);
+      int at;
+      for (int j = 0; j < pw_fpp(pw); j++) begin
+        at = record.payload_offset + j * pw_timeslots(pw);
+        for (int ts = 1; ts < 32; ts++) begin
+          if (!pw_usable(pw)[ts])
+            continue;
+          if (at < record.bytes.size())
+            g.data[(first + j) & 127][ts] = record.bytes[at];
+          at++;
+        end
+      end
+    endfunction
+
     // ---------------------------------------------------------------
     // BIST
 
@@ -1364,8 +1432,7 @@ package pwe_ref_pkg;
         guess[pw][0] = new();
         guess[pw][1] = new();
         guess[pw][1].alive = 0;
-        tx_first[pw] = 1;
-        tx_enable_time[pw] = t;
+        tx_frame_skip[pw] = 1;
       end
     endfunction
 
@@ -1381,9 +1448,9 @@ package pwe_ref_pkg;
       guess[pw][1].alive = 0;
     endfunction
 
-    function void resync_tx(int pw, realtime t);
-      tx_first[pw] = 1;
-      tx_enable_time[pw] = t;
+    // Frames gathered are dropped, so the next packet may start later
+    function void skip_frames(int pw);
+      tx_frame_skip[pw] = 1;
     endfunction
 
     // ---------------------------------------------------------------

@@ -414,6 +414,7 @@
   task automatic test_provision();
     logic [31:0] data;
     logic [31:0] previous;
+    logic [31:0] discards;
     realtime start;
     int frame;
     power_up();
@@ -445,6 +446,7 @@
     progress("packets for an idle port");
     pw_enable(1);
     reg_read(pw_reg(1, PW_RX_PACKETS), previous);
+    reg_read(REG_RX_DISCARDS, discards);
     for (int i = 0; i < 4; i++)
       u_phy.queue_frame(far_end_packet(1, i, 0), $realtime + 1000.0 + 30000.0 * i, 0, 0);
     wait_frames(1.5);
@@ -453,6 +455,9 @@
     reg_read(pw_reg(1, PW_RX_PACKETS), data);
     if (data[15:0] != previous[15:0])
       fail($sformatf("%0d packets committed for an idle port", data[15:0] - previous[15:0]));
+    reg_read(REG_RX_DISCARDS, data);
+    if (data[15:0] != discards[15:0] + 4)
+      fail($sformatf("RX_DISCARDS rose by %0d for 4 frames for an idle port", data[15:0] - discards[15:0]));
     pw_disable(1);
 
     // reprovision; the first packet is checked like any other
@@ -649,7 +654,8 @@
     expect_data_flowing(1, 2);
 
     // soft reset of each port while the other carries on; the port's
-    // framing restarts, so its monitor does too
+    // framing restarts, so its monitor does too, and its pseudowire relocks
+    // by itself
     for (int k = 1; k <= 2; k++) begin
       progress($sformatf("soft reset of port %0d", k));
       start = $realtime;
@@ -661,8 +667,7 @@
       mon_epoch[k]++;
       mon_enable[k] = 1;
       expect_reg(port_reg(k, PORT_STATUS), 32'h1, 32'h3, $sformatf("PORT_STATUS %0d after its soft reset", k));
-      pw_disable(k - 1);
-      pw_enable(k - 1);
+      ref_model.skip_frames(k - 1);
       wait_frames(5.0);
       expect_data_flowing(1, 2);
     end
@@ -709,7 +714,7 @@
     u_phy.tx_clock_run = 1;
     poll_reg(REG_GLOBAL_CTRL, 32'h2, 32'h0, 50000.0, "GLOBAL_CTRL pkt_reset");
     for (int pw = 0; pw < 2; pw++)
-      ref_model.resync_tx(pw, $realtime);
+      ref_model.skip_frames(pw);
     relock_all();
     wait_frames(5.0);
     expect_data_flowing(1, 2);
@@ -781,7 +786,7 @@
       reg_write(REG_GLOBAL_CTRL, 32'h2);
       poll_reg(REG_GLOBAL_CTRL, 32'h2, 32'h0, 50000.0, "GLOBAL_CTRL pkt_reset");
       for (int pw = 0; pw < 2; pw++)
-        ref_model.resync_tx(pw, $realtime);
+        ref_model.skip_frames(pw);
     end
     relock_all();
     wait_frames(5.0);
