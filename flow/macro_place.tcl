@@ -58,12 +58,12 @@ set west_x $band
 set east_x [expr {$core_width - $band - $jb_width}]
 
 # Each pin edge faces a channel of its own, except the one that the assembly
-# buffer and the minima macro share with the top jitter buffers, which gets
-# half as much again. The channels share the height that the macros and bands
+# buffer and the minima macro share with the top jitter buffers, which is
+# twice as high. The channels share the height that the macros and bands
 # leave.
 set free [expr {$core_height - 5 * $jb_height - $band - $north_band}]
-set channel [expr {floor($free / 4.5)}]
-set shared_channel [expr {1.5 * $channel}]
+set channel [expr {floor($free / 5.0)}]
+set shared_channel [expr {2.0 * $channel}]
 puts [format "macro channels %.0f um, shared channel %.0f um" $channel $shared_channel]
 
 # Stand jitter buffers 7 and 8 above the south band with their pins up (MX),
