@@ -63,6 +63,14 @@ Every figure is taken at the slow corner (slow_1p08V_125C) on the placed design,
      - 9
      - not routed
      - 3.058 x 2.790 mm, 52.4%
+   * - `r07 <r03_gated_netlist.rst>`_
+     - placed
+     - 1.094 / 1.094 / 20.703
+     - 0
+     - -0.633
+     - 0
+     - not routed
+     - 3.058 x 2.790 mm, 52.4%
 
 Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.
 

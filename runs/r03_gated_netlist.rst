@@ -1,5 +1,5 @@
-r05 and r06: the gated netlist
-==============================
+r05 to r07: the gated netlist
+=============================
 
 Synthesis now turns register enables into clock gates, since test_mode is timed in the layout constraints, and NUM_PW is 8. The netlist has 39,908 standard cells (38,710 without buffers), 0.85 mm2, with 10,817 flops and 1,965 clock gates. Placed with the settings of r04 (r05), the core came to 52.4%, and setup held, but the global route estimate rose from 2 to 208, now as vertical overflow at the inner top corners of the jitter-buffer stacks:
 
@@ -24,9 +24,15 @@ Synthesis now turns register enables into clock gates, since test_mode is timed 
      - 55
    * - Metal2 and Metal3 adjustment 0.4 and 0.3 in place of 0.5 and 0.35 (r06)
      - 9
+   * - Shared channel under the assembly buffer twice as high as the others, 340 um against 170 um (r07)
+     - 0
 
-A routability target of 0.65 (89), a Metal2 adjustment of 0.35 (38) and a north band of 80 um (320) were worse. The flow gives the same result for the same inputs, but small changes of the netlist move the overflow by tens to hundreds, so 9 is no margin. The last gcells over capacity sit beside the inner edges of the top jitter buffers, where the wires to the assembly buffer and the MII logic pass the stacks.
+A routability target of 0.65 (89), a Metal2 adjustment of 0.35 (38) and a north band of 80 um (320) were worse. The flow gives the same result for the same inputs, and a fresh checkout reproduced r06 exactly, but small changes of the netlist have moved the overflow by tens to hundreds. In r06 the last gcells over capacity sat beside the inner top corners of the stacks, where the wires to the assembly buffer and the MII logic pass. r07 gives the channel that the top jitter buffers share with the assembly buffer twice the height of the others, and the estimate then has no overflow:
 
-In r06 the worst setup path in func and bist is the assembly buffer's read into its output register (slack 1.149 ns); shift has 20.29 ns. TNS is 0 in every mode. The placed netlist is proved equal to the RTL with scan_en and test_mode low, the early sign-off checks pass in every mode and corner, and the floorplan check passes all 15 of its checks.
+::
+
+   Total          4562247        557762           12.23%             0 /  0 /  0
+
+In r07 the worst setup path in func and bist is the assembly buffer's read into its output register (slack 1.094 ns), then the asynchronous bound from rst_n (1.347 ns); shift has 20.70 ns. TNS is 0 in every mode. The placed netlist is proved equal to the RTL with scan_en and test_mode low, the early sign-off checks pass in every mode and corner, and the floorplan check passes all 15 of its checks.
 
 Not checked yet: detailed routing, the clock tree and hold repair, and the IR drop of the narrower TopMetal1 straps.
