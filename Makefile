@@ -17,7 +17,7 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(RTL_EXTRA)
 
 include tools/flow.mk
 
-.PHONY: all ci ci-flow synth floorplan place timing equiv early check-floorplan check-floorplan-fails picture congestion clean-flow FORCE
+.PHONY: all ci ci-flow synth floorplan place check-placed-fails timing equiv early check-floorplan check-floorplan-fails picture congestion clean-flow FORCE
 all: ci-flow
 
 # CI runs the flow through global placement and its checks; other parts of
@@ -25,7 +25,7 @@ all: ci-flow
 ci: ci-flow
 
 # The flow that CI runs, through global placement, and its checks.
-ci-flow: place timing equiv early check-floorplan check-floorplan-fails
+ci-flow: place check-placed-fails timing equiv early check-floorplan check-floorplan-fails
 
 # ---------------------------------------------------------------------------
 # Simulation
@@ -104,6 +104,19 @@ $(PLACED_DEF): $(LAYOUT_RESULTS)/3_5_place_dp.odb flow/check_placed.tcl
 	  LIBS="$(SLOW_LIBS)" PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) \
 	  $(LAYOUT_SCRIPT) flow/check_placed.tcl 2>&1 | tee $(REPORTS)/check_placed.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+# The same check with a constraint that matches nothing, and with an output
+# left unconstrained, must fail on each.
+check-placed-fails: $(PLACED_DEF)
+	@for fault in unmatched:constraints unconstrained:'timing setup'; do \
+	  case=$${fault%%:*}; item=$${fault#*:}; \
+	  PLACED_ODB=$(PLACED_ODB) LIBS="$(SLOW_LIBS)" PLACED_DEF=$(REPORTS)/bad.def PLACED_NETLIST=$(REPORTS)/bad.v \
+	    SDC_FILES="constraints/flow.sdc constraints/functional.sdc constraints/asynchronous.sdc tests/cases/placed_$$case.sdc" \
+	    $(LAYOUT_SCRIPT) flow/check_placed.tcl > $(REPORTS)/check_placed_$$case.log 2>&1 \
+	    && { echo "placed-design check passed tests/cases/placed_$$case.sdc"; exit 1; }; \
+	  grep -q "^FAIL: $$item" $(REPORTS)/check_placed_$$case.log || { echo "missed fault: $$case"; exit 1; }; \
+	  grep -m1 "^FAIL" $(REPORTS)/check_placed_$$case.log; \
+	done; echo "placed-design check: 2 planted faults caught"
 
 # ---------------------------------------------------------------------------
 # Placed timing in every mode, at the slow corner
