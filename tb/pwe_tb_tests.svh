@@ -286,9 +286,15 @@
     pw_setup(4, 4, 32'hFFFF_FFFE, 1, 4);
     pw_setup(5, 5, 32'hFFFF_FFFE, 1, 5);
     pw_setup(6, 6, 32'hFFFF_FFFE, 1, 5);
-    progress("six ports configured");
-    wait_frames(6.0);
-    expect_data_flowing(1, 6);
+
+    // the first packet of pw 7 arrives with a far-off sequence number under
+    // a bad FCS, and must not set its reference
+    provision_port(7, 0, 0);
+    u_phy.set_action(7, 0, ACT_SEQ_FCS, -1000);
+    pw_setup(7, 7, 32'hFFFF_FFFE, 1, 4);
+    progress("seven ports configured");
+    wait_frames(7.0);
+    expect_data_flowing(1, 7);
 
     // configuration of an enabled pseudowire ignores writes
     progress("writes to an enabled pseudowire");
@@ -349,17 +355,17 @@
     wait_frames(10.0);
     progress("checking counters");
     check_rx_counters(0);
-    for (int port = 1; port <= 6; port++) begin
+    for (int port = 1; port <= 7; port++) begin
       reg_read(port_reg(port, PORT_IDLE_FRAMES), data);
       ref_model.check_range($sformatf("IDLE_FRAMES %0d", port), int'(data[15:0]),
                             ref_model.idle_frames_seen[port], ref_model.idle_frames_seen[port], 3);
     end
-    for (int pw = 0; pw <= 6; pw++) begin
+    for (int pw = 0; pw <= 7; pw++) begin
       reg_read(pw_reg(pw, PW_TX_PACKETS), data);
       ref_model.check_range($sformatf("PW%0d_TX_PACKETS", pw), int'(data[15:0]),
                             ref_model.tx_packets[pw], ref_model.tx_packets[pw] + 2, 0);
     end
-    for (int pw = 0; pw <= 6; pw++)
+    for (int pw = 0; pw <= 7; pw++)
       expect_reg(pw_reg(pw, PW_STATUS), 32'h1, 32'h1, $sformatf("PW_STATUS %0d locked", pw));
     reg_read(REG_RX_OVERFLOWS, data);
     if (data[15:0] != 0)
