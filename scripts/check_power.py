@@ -50,6 +50,12 @@ def read_report(path):
         for line in handle:
             key, _, value = line.strip().partition(" ")
             values[key] = value
+    values["units"] = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("unit "):
+                _, unit, power = line.split()
+                values["units"].append((unit, float(power)))
     for key in ("standard_cell_mw", "macro_mw", "pad_mw", "total_mw", "annotated_pct"):
         if key not in values:
             raise CheckError(f"{path} gives no {key}")
@@ -145,6 +151,10 @@ def main():
         cells = float(values["standard_cell_mw"])
         lines.append(f"{name:10s} {cells:9.3f} {100 * cells / full:6.1f}% {float(values['macro_mw']):10.3f} "
                      f"{float(values['pad_mw']):8.3f} {float(values['total_mw']):9.3f}  {ACTIVITY[name]}")
+    lines.append("")
+    lines.append("largest units, standard cells in mW:")
+    for name in runs:
+        lines.append(f"  {name:9s} " + ", ".join(f"{unit} {power:.2f}" for unit, power in results[name]["units"][:5]))
     idle = 100 * float(results["idle"]["standard_cell_mw"]) / full
     partial = 100 * float(results["partial"]["standard_cell_mw"]) / full
     lines.append("")

@@ -1,6 +1,7 @@
 # Own checks of the targets that sign-off does not measure
 
 CHECKS := $(BUILD)/checks
+CHECK_TIMEOUT := timeout 1800
 CHECK_LIBS = $(SLOW_LIBS)
 CHECK_SDC_func = $(MODE_SDC_func)
 
@@ -39,7 +40,7 @@ check-gating-fails:
 INSERTION_LIMIT_NS := 3.5
 INSERTION = LIBS="$(CHECK_LIBS)" DATABASE=$(CHECK_DATABASE) SPEF="$(CHECK_SPEF)" \
   SDC_FILES="$(CHECK_SDC_func)" RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl LIMIT_NS=$(INSERTION_LIMIT_NS) \
-  $(LAYOUT_SCRIPT) scripts/clock_insertion.tcl
+  $(CHECK_TIMEOUT) $(LAYOUT_SCRIPT) scripts/clock_insertion.tcl
 
 check-insertion:
 	@mkdir -p $(CHECKS)
@@ -75,7 +76,7 @@ POWER_SPEF ?=
 endif
 SIMULATE := tools/sim/run_netlist.sh
 
-.PHONY: check-power check-ir check-ir-fails check-scan check-scan-fails check-bist check-bist-fails
+.PHONY: check-power check-power-fails check-ir check-ir-fails check-scan check-scan-fails check-bist check-bist-fails
 
 # ---------------------------------------------------------------------------
 # Standard-cell power at idle and partial load against full load
@@ -88,13 +89,26 @@ check-power:
 	$(POWER_ENV) python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --simulate $(SIMULATE) \
 	  --layout "$(LAYOUT_SCRIPT)" --out $(CHECKS)/power
 
+# A netlist whose port root gates are held open must miss the idle ratio.
+check-power-fails:
+	@mkdir -p $(CHECKS)/power_bad
+	@sed -f tests/cases/power_gates_open.sed $(CHECK_NETLIST) > $(CHECKS)/power_bad/open.v
+	@grep -q "GATE(1'b1)" $(CHECKS)/power_bad/open.v || { echo "the port root gates were not found in $(CHECK_NETLIST)"; exit 1; }
+	@$(POWER_ENV) python3 scripts/check_power.py --netlist $(CHECKS)/power_bad/open.v --simulate $(SIMULATE) \
+	  --layout "$(LAYOUT_SCRIPT)" --out $(CHECKS)/power_bad --runs "workload partial idle" \
+	  > $(CHECKS)/power_bad/check.log 2>&1; \
+	  status=$$?; grep '^idle \|^partial \|FAIL' $(CHECKS)/power_bad/check.log; \
+	  test $$status -eq 1 && grep -q '^idle .*MISSED' $(CHECKS)/power_bad/check.log \
+	  || { echo "power check did not miss the idle ratio with the port gates open"; exit 1; }
+	@echo "power check: open port gates missed the idle ratio"
+
 # ---------------------------------------------------------------------------
 # Static IR drop at 1.25 times the power of full load and of parallel BIST,
 # from the activity that check-power writes
 
 IR_RUNS := workload bist
 IR = $(POWER_ENV) SCOPE=pwe_tb/dut POWER_SCALE=1.25 LIMIT_PCT=2.0 SUPPLY_V=1.08 \
-  $(LAYOUT_SCRIPT) scripts/ir_drop.tcl
+  $(CHECK_TIMEOUT) $(LAYOUT_SCRIPT) scripts/ir_drop.tcl
 
 check-ir:
 	@mkdir -p $(CHECKS)/ir
@@ -151,3 +165,11 @@ check-bist-fails:
 	  status=$$?; grep 'ERROR\|FAIL' $(CHECKS)/bist_bad/check.log | head -4; \
 	  test $$status -eq 1 || { echo "BIST check passed a stuck data bit"; exit 1; }
 	@echo "BIST check: the stuck data bit failed"
+
+# ---------------------------------------------------------------------------
+# All own checks, and each one failing on its bad input. check-ir reads the
+# activity that check-power writes, so it comes after it.
+
+.PHONY: checks checks-fail
+checks: check-gating check-insertion check-scan check-bist check-power check-ir
+checks-fail: check-gating-fails check-insertion-fails check-scan-fails check-bist-fails check-power-fails check-ir-fails
