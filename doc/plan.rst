@@ -282,7 +282,9 @@ Timing budgets
 Floorplan
 ---------
 
-Each pad cell is 80 by 180 um, with its 70 um bond pad outside it and the seal ring outside that, so the pad row starts 140 um inside the die edge. The south edge holds 25 pads and needs 25 x 80 + 2 x 180 + 2 x 140 = 2,640 um. West and east hold 22 pads each and need 2,400 um. The die is therefore 2,800 by 2,560 um. The core sits 370 um inside the die edge (140 um of seal ring and bond pad, 180 um of pad cell and 50 um for the core ring), so it is 2,060 by 1,820 um, or 3.75 mm2.
+Each pad cell is 80 by 180 um, with its 70 um bond pad outside it and the seal ring outside that, so the pad row starts 140 um inside the die edge. The core sits 370 um inside the die edge (140 um of seal ring and bond pad, 180 um of pad cell and 50 um for the core ring). The pad count alone needs an edge of 25 x 80 + 2 x 180 + 2 x 140 = 2,640 um on the south, so the core area, not the pads, sets the die.
+
+The die was sized from the first synthesis so that cells and macros fill 52% of the core: 1.07 mm2 of cells and 1.40 mm2 of macros need a core of 4.75 mm2. The die is therefore 3,058 by 2,790 um and the core 2,316.96 by 2,048.76 um. Register-bank clock gates and ``NUM_PW`` 8 then brought the cells down to 0.85 mm2, and scan flops and placement repair brought them back up, so the placed utilization is 52.4%.
 
 .. list-table::
    :header-rows: 1
@@ -293,15 +295,18 @@ Each pad cell is 80 by 180 um, with its 70 um bond pad outside it and the seal r
      - Share of core
    * - Nine 512x64 macros at 784.48 by 191.34 um
      - 1.351
-     - 36.0%
+     - 28.5%
    * - One 256x32 macro at 416.64 by 118.78 um
      - 0.049
-     - 1.3%
-   * - Standard cells (planned)
-     - 0.55
-     - 14.7%
-   * - Total
-     - 1.95
-     - 52%
+     - 1.0%
+   * - Standard cells after synthesis
+     - 0.85
+     - 17.9%
+   * - Standard cells placed, with scan flops and repair
+     - 1.09
+     - 22.9%
+   * - Placed total
+     - 2.49
+     - 52.4%
 
 Jitter buffers 1 to 3 stand in a stack about 120 um in from the west core edge, and 4 to 6 in one from the east. Their pin edges face logic channels of at least 60 um. Each port's ``line_rx`` and ``line_tx`` sit in the band between its pads and its jitter buffer. Jitter buffers 7 and 8 sit near the south edge with their pins up, above the band for ports 7 and 8. The assembly buffer sits near the north edge with its pins down, below the band for the MII logic, and the minima macro sits beside it. The packet engines, the contexts and the loop fill the centre. Macros are not rotated. Signals use Metal1 to Metal5. The grid uses Metal5, TopMetal1 and TopMetal2, fed from the five VDD and five VSS pads, with Metal5 straps crossing the macros' Metal4 supply pins.
