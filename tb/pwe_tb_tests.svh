@@ -678,6 +678,15 @@
       expect_data_flowing(1, 2);
     end
 
+    // a soft reset of an unprovisioned port must still finish
+    progress("soft reset of the unprovisioned ports 3 to 8");
+    for (int k = 3; k <= 8; k++)
+      reg_write(port_reg(k, PORT_CTRL), port_ctrl_value(0, 0, 0, 8'hFF) | 32'h4);
+    for (int k = 3; k <= 8; k++) begin
+      poll_reg(port_reg(k, PORT_CTRL), 32'h4, 32'h0, 20000.0, $sformatf("PORT_CTRL %0d soft_reset", k));
+      expect_reg(port_reg(k, PORT_STATUS), 32'h0, 32'h3, $sformatf("PORT_STATUS %0d after its soft reset", k));
+    end
+
     // loop reset: nominal word until the loop relocks
     progress("soft reset of the recovery loop");
     reg_write(REG_GLOBAL_CTRL, 32'h8);
