@@ -320,7 +320,10 @@ module pwe_tb;
     for (int k = 1; k <= 8; k++)
       mon_window_bytes[k] = 0;
     progress($sformatf("counting payload over %0d frames", frames));
-    wait_frames(frames + 1.5);
+    $display("FIGURE power_from_ns %0d", int'(start));
+    wait_frames(frames);
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+    wait_frames(1.5);
     ref_model.advance($realtime);
     wait_frames(0.1);
     rx_bytes = 0;

@@ -52,10 +52,8 @@
       end
     end
     progress($sformatf("eight E1 ports and %0d pseudowires configured, SPI now quiet", contexts));
-    $display("FIGURE power_from_ns %0d", int'($realtime));
     wait_frames(5.0);
     measure_throughput("", frames, 1984);
-    $display("FIGURE power_to_ns %0d", int'($realtime));
     check_tx_counters();
 
     // every loop locked and near its nominal word at these small gains
@@ -83,10 +81,8 @@
     loop_setup(1, 0, 0, 4, 256, 16);
     loop_setup(2, 1, 0, 4, 256, 16);
     progress("two E1 ports configured, SPI now quiet");
-    $display("FIGURE power_from_ns %0d", int'($realtime));
     wait_frames(5.0);
     measure_throughput("partial_", 4, 496);
-    $display("FIGURE power_to_ns %0d", int'($realtime));
   endtask
 
   // ---------------------------------------------------------------
