@@ -187,7 +187,7 @@ module pwe_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // set-up helpers
+  // set-up tasks
 
   logic [47:0] local_mac = 48'h02_50_57_45_00_01;
   logic [47:0] peer_mac = 48'h02_50_57_45_00_02;
