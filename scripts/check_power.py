@@ -45,17 +45,15 @@ def figures(log):
 
 
 def read_report(path):
-    values = {}
+    values = {"units": []}
     with open(path) as handle:
         for line in handle:
             key, _, value = line.strip().partition(" ")
-            values[key] = value
-    values["units"] = []
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("unit "):
-                _, unit, power = line.split()
+            if key == "unit":
+                unit, power = value.rsplit(" ", 1)
                 values["units"].append((unit, float(power)))
+            else:
+                values[key] = value
     for key in ("standard_cell_mw", "macro_mw", "pad_mw", "total_mw", "annotated_pct"):
         if key not in values:
             raise CheckError(f"{path} gives no {key}")

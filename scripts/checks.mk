@@ -12,10 +12,25 @@ LAYOUT_STAGES := 3_place 4_cts 5_route 6_final
 CHECK_DATABASE ?= $(lastword $(wildcard $(foreach s,$(LAYOUT_STAGES),$(LAYOUT_RESULTS)/$(s).odb)))
 CHECK_SPEF ?= $(wildcard $(LAYOUT_RESULTS)/6_final.spef)
 
-# ---------------------------------------------------------------------------
-# Gated-flop share, on the synthesized netlist until a final one exists
-
+# The simulations and the power figures take the final netlist with its own
+# database, and the placed pair until the final one exists. The gating check
+# reads the synthesized netlist until then.
+ifneq ($(wildcard $(FLOW_BUILD)/pwe_chip_final.v),)
+CHECK_NETLIST ?= $(FLOW_BUILD)/pwe_chip_final.v
+POWER_DATABASE ?= $(LAYOUT_RESULTS)/6_final.odb
+POWER_SPEF ?= $(wildcard $(LAYOUT_RESULTS)/6_final.spef)
+GATING_NETLIST ?= $(CHECK_NETLIST)
+else
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+POWER_DATABASE ?= $(PLACED_ODB)
+POWER_SPEF ?=
 GATING_NETLIST ?= $(SYNTH_NETLIST)
+endif
+SIMULATE := tools/sim/run_netlist.sh
+
+# ---------------------------------------------------------------------------
+# Gated-flop share
+
 GATING = python3 scripts/check_gating.py $(addprefix --lib ,$(CHECK_LIBS))
 
 check-gating:
@@ -62,20 +77,6 @@ check-insertion-fails:
 	  || { echo "insertion check ran without its clock"; exit 1; }
 	@echo "insertion check: both bad inputs failed"
 
-# ---------------------------------------------------------------------------
-# Simulations on the final netlist, the placed one until it exists
-
-ifneq ($(wildcard $(FLOW_BUILD)/pwe_chip_final.v),)
-CHECK_NETLIST ?= $(FLOW_BUILD)/pwe_chip_final.v
-POWER_DATABASE ?= $(LAYOUT_RESULTS)/6_final.odb
-POWER_SPEF ?= $(wildcard $(LAYOUT_RESULTS)/6_final.spef)
-else
-CHECK_NETLIST ?= $(PLACED_NETLIST)
-POWER_DATABASE ?= $(PLACED_ODB)
-POWER_SPEF ?=
-endif
-SIMULATE := tools/sim/run_netlist.sh
-
 .PHONY: check-power check-power-fails check-ir check-ir-fails check-scan check-scan-fails check-bist check-bist-fails
 
 # ---------------------------------------------------------------------------
@@ -118,7 +119,8 @@ check-ir:
 	done; exit $$status
 
 # Twenty times the full-load power must break the limit on a rail that is
-# solved, and a missing activity file must stop the check.
+# solved, and a missing activity file must stop the check. The first case
+# reads the full-load activity of check-power.
 check-ir-fails:
 	@mkdir -p $(CHECKS)/ir_bad
 	@RUN=workload SAIF=$(CHECKS)/power/workload_window.saif DAMAGE=tests/cases/ir_heavy_load.tcl \
