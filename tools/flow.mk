@@ -8,6 +8,13 @@ MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
              $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+# The memories have no -40 C view; their fast corner is characterized at -55 C.
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+             $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+            $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
         $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lef/$(m).lef)
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
