@@ -60,10 +60,7 @@ module jitter_buffer (
   end
 
   // Expand the lane into a bit mask
-  always_comb begin
-    lane_mask = '0;
-    lane_mask[8*access_lane +: 8] = 8'hFF;
-  end
+  assign lane_mask = 64'hFF << {access_lane, 3'b000};
 
   // An access already granted when BIST starts is dropped at the macro, so the
   // cycle before bist_en changes stays idle. The read is still answered, with
