@@ -374,12 +374,12 @@ Every packet is an Ethernet frame, sent and expected in this byte order.
      - 4
      - IEEE 802.3 CRC-32 over the destination address to the pad, complemented, least significant byte first.
 
-The length field is the control word plus the payload in bytes when that is less than 64, and 0 otherwise. Each byte goes out on the MII low nibble first, with ``mii_tx_en`` high from the first preamble nibble to the last FCS nibble. At least 12 byte times of idle separate frames. The sequence number starts at 0 when the pseudowire is enabled and adds 1 for every packet. A packet is ready when the pseudowire has gathered ``fpp`` whole frames from its port, starting at the first frame boundary after it was enabled.
+The length field is the control word plus the payload in bytes when that is less than 64, and 0 otherwise. Each byte goes out on the MII low nibble first, with ``mii_tx_en`` high from the first preamble nibble to the last FCS nibble. At least 12 byte times of idle separate frames. The sequence number starts at 0 when the pseudowire is enabled and adds 1 for every packet. A packet is ready when the pseudowire has gathered ``fpp`` whole frames from its port, starting at the first frame boundary after it was enabled. A receive frame lost to a misplaced sync, a stopped line clock or a packetizer soft reset is not sent, and the sequence numbers that follow are not shifted, so the far end's frames then arrive one frame later against its playout. Give such a far end a target depth of at least 5 frames.
 
 Reception
 ~~~~~~~~~
 
-A frame is dropped and counted in ``RX_DISCARDS`` when its destination is not ``LOCAL_MAC``, its EtherType is not 0x8847, its label stack is not one label with S 1 or two labels with S 0 and 1, no enabled pseudowire has its bottom label as ``PW_RX_LABEL``, its control word's top four bits are not zero, its length field is neither 0 nor 4 plus the payload size, or it is too short for its payload. The payload size is ``fpp`` times the number of selected timeslots. Bytes between the payload and the FCS are ignored. A frame with ``mii_rx_er`` or a bad FCS is counted in ``RX_FCS_ERRORS`` and never committed.
+A frame is dropped and counted in ``RX_DISCARDS`` when its destination is not ``LOCAL_MAC``, its EtherType is not 0x8847, its label stack is not one label with S 1 or two labels with S 0 and 1, no enabled pseudowire has its bottom label as ``PW_RX_LABEL``, its control word's top four bits are not zero, its length field is neither 0 nor 4 plus the payload size, or it is too short for its payload. The payload size is ``fpp`` times the number of selected timeslots. Bytes between the payload and the FCS are ignored, and no maximum frame length is enforced. While no pseudowire is enabled, the MII receive logic is not clocked and frames are ignored without being counted. A packet dropped at its header is counted there even if its FCS fails later. A frame with ``mii_rx_er`` or a bad FCS is counted in ``RX_FCS_ERRORS`` and never committed.
 
 The first packet that commits after a pseudowire is enabled locks it: frame number ``f_ref`` is the port's current playout frame at its header check plus the target depth, and ``seq_ref`` is its sequence number. While a pseudowire is unlocked, every header check places the packet that way, and a packet that does not commit leaves the pseudowire unlocked, so a corrupted first packet cannot set a false reference. A later packet with sequence number ``s`` carries frames ``f_ref + ((s - seq_ref) mod 65536) x fpp`` onwards, modulo 65536. Frame ``f`` is stored in slot ``f mod 128`` of the port's jitter buffer, which holds 16 ms of E1.
 
@@ -396,7 +396,7 @@ Each port with ``loop_enable`` set and a valid clock-source pseudowire steers it
 
     ``delay = ((p - f) x B + b) x 256 + n``
 
-where ``p`` is the port's playout frame, ``b`` the bit within it and ``n`` the NCO accumulator's top eight bits at the header check, ``f`` the packet's first frame, and ``B`` 256 for E1 or 193 for T1, modulo 2\ :sup:`32`. Each window of 2\ :sup:`window` arrivals keeps its minimum delay and writes it to the port's next entry of the minima history, which holds 32 windows. At the end of a window the loop reads the last ``history length`` minima and takes their minimum ``m``. The first ``m`` after the loop locks becomes the reference ``m_ref``. After that, with ``e = m - m_ref`` limited to -32768 to 32767,
+where ``p`` is the frame on the port's transmit line, ``b`` the bit of it being sent and ``n`` the NCO accumulator's top eight bits at the header check, ``f`` the packet's first frame, and ``B`` 256 for E1 or 193 for T1, modulo 2\ :sup:`32`. Each window of 2\ :sup:`window` arrivals keeps its minimum delay and writes it to the port's next entry of the minima history, which holds 32 windows. At the end of a window the loop reads the last ``history length`` minima and takes their minimum ``m``. The first ``m`` after the loop locks becomes the reference ``m_ref``. After that, with ``e = m - m_ref`` limited to -32768 to 32767,
 
     ``integral = integral + (ki x e) / 256``, limited to -2\ :sup:`24` to 2\ :sup:`24`
 
@@ -407,7 +407,7 @@ where each division rounds towards minus infinity. A late arrival gives a larger
 Memory BIST
 -----------
 
-A rising edge on ``bist_start``, or a write of 1 to ``GLOBAL_CTRL.bist_start``, runs a March C- test on all ten memories in parallel at full speed. It finishes within 6,000 cycles. While BIST runs, every functional request to a memory is refused and held, packets are neither sent nor committed, and ``GLOBAL_STATUS[0]`` reads 1. At the end ``bist_done`` rises and stays high until the next start or reset, and ``bist_fail`` and ``BIST_RESULT`` show the result. BIST leaves the memories' contents undefined, so it clears every arrival mark and unlocks every pseudowire. A start while BIST runs is ignored.
+A rising edge on ``bist_start``, or a write of 1 to ``GLOBAL_CTRL.bist_start``, runs a March C- test on all ten memories in parallel at full speed. It finishes within 6,000 cycles. While BIST runs, every functional request to a memory is refused and held, packets are neither sent nor committed, and ``GLOBAL_STATUS[0]`` reads 1. At the end ``bist_done`` rises and stays high until the next start or reset, and ``bist_fail`` and ``BIST_RESULT`` show the result. BIST leaves the memories' contents undefined, so it clears every arrival mark and unlocks every pseudowire. The first packets built after BIST may carry undefined payload, until the assembly buffer has been refilled from the lines. A start while BIST runs is ignored.
 
 Scan
 ----
