@@ -17,7 +17,7 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(RTL_EXTRA)
 
 include tools/flow.mk
 
-.PHONY: all ci ci-flow synth floorplan place check-placed-fails timing equiv early check-floorplan check-floorplan-fails picture congestion clean-flow FORCE
+.PHONY: all ci ci-flow synth floorplan place cts grt route final gds check-placed-fails timing equiv early check-floorplan check-floorplan-fails picture congestion clean-flow FORCE
 all: ci-flow
 
 # CI runs the flow through global placement and its checks; other parts of
@@ -91,6 +91,73 @@ $(eval $(call layout_step,3_2_place_iop,2_4_floorplan_pdn,,do-3_1_place_gp_skip_
 $(eval $(call layout_step,3_3_place_gp,3_2_place_iop,flow/scan_stitch.tcl,do-3_3_place_gp))
 $(eval $(call layout_step,3_5_place_dp,3_3_place_gp,flow/place_repair.tcl,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
+# ---------------------------------------------------------------------------
+# Clock tree: root gates at the core centre, tree, setup and hold repair
+
+$(eval $(call layout_step,4_cts,3_5_place_dp,flow/cts_roots.tcl flow/cts_repair.tcl constraints/flow.sdc,do-4_1_cts do-4_cts))
+
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+# ---------------------------------------------------------------------------
+# Routing: global route with repair and antenna diodes, fill cells, detailed
+# route, final database and parasitics
+
+$(eval $(call layout_step,5_1_grt,4_cts,flow/grt_layers.tcl flow/grt_final.tcl,do-5_1_grt))
+$(eval $(call layout_step,5_2_route,5_1_grt,flow/route_fill.tcl,do-5_2_route))
+$(eval $(call layout_step,5_route,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call layout_step,6_final,5_route,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+# The router writes the final DEF and netlist with the database; sign-off
+# and the own checks read these copies.
+FINAL_ODB := $(LAYOUT_RESULTS)/6_final.odb
+FINAL_DEF := $(FLOW_BUILD)/pwe_chip_final.def
+FINAL_NETLIST := $(FLOW_BUILD)/pwe_chip_final.v
+FINAL_SPEF := $(LAYOUT_RESULTS)/6_final.spef
+
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+route: $(LAYOUT_RESULTS)/5_route.odb
+final: $(FINAL_DEF) $(FINAL_NETLIST)
+
+$(FINAL_DEF): $(FINAL_ODB)
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+$(FINAL_NETLIST): $(FINAL_ODB)
+	cp $(LAYOUT_RESULTS)/6_final.v $@
+
+# ---------------------------------------------------------------------------
+# GDS: cells and macros merged from the final database, then the seal ring
+# and metal fill
+
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+GDS_DIR := $(FLOW_BUILD)/gds
+FINAL_GDS := $(FLOW_BUILD)/pwe_chip.gds
+KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) QT_QPA_PLATFORM=offscreen klayout -n sg13g2 -zz
+DIE_WIDTH = $(word 3,$(shell grep '^export DIE_AREA' flow/config.mk | cut -d= -f2))
+DIE_HEIGHT = $(word 4,$(shell grep '^export DIE_AREA' flow/config.mk | cut -d= -f2))
+
+gds: $(FINAL_GDS)
+
+$(LAYOUT_RESULTS)/6_final.gds: $(FINAL_ODB)
+	$(LAYOUT) do-gds
+
+# Metal fill comes from the kit's filler, without its Activ and poly step,
+# which had not ended after half an hour on a die of this size. It fills only
+# inside a seal ring, so the ring goes in first. The kit's seal ring script
+# hands its width to the ring's vertical size, so the die's height goes in
+# as the width; gds_seal.py checks the ring against the die.
+$(FINAL_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/gds_seal.py
+	@mkdir -p $(GDS_DIR)
+	@rm -f $(GDS_DIR)/*.gds
+	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) \
+	  -rd output=$(abspath $(GDS_DIR))/sealring.gds > $(GDS_DIR)/sealring.log 2>&1 || { tail $(GDS_DIR)/sealring.log; exit 1; }
+	$(KIT_KLAYOUT_RUN) -r flow/gds_seal.py -rd design=$(LAYOUT_RESULTS)/6_final.gds -rd seal=$(GDS_DIR)/sealring.gds \
+	  -rd top_name=pwe_chip -rd die_width=$(DIE_WIDTH) -rd die_height=$(DIE_HEIGHT) -rd output=$(GDS_DIR)/sealed.gds \
+	  2>&1 | tee $(GDS_DIR)/seal.log; test $${PIPESTATUS[0]} -eq 0
+	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $(GDS_DIR))/filled.gds -rd no_activ \
+	  $(abspath $(GDS_DIR))/sealed.gds > $(GDS_DIR)/filler.log 2>&1 || { tail $(GDS_DIR)/filler.log; exit 1; }
+	mv $(GDS_DIR)/filled.gds $@
+
 PLACED_DEF := $(FLOW_BUILD)/pwe_chip_placed.def
 PLACED_ODB := $(LAYOUT_RESULTS)/3_place.odb
 PLACED_NETLIST := $(FLOW_BUILD)/pwe_chip_placed.v
@@ -119,25 +186,50 @@ check-placed-fails: $(PLACED_DEF)
 	done; echo "placed-design check: 2 planted faults caught"
 
 # ---------------------------------------------------------------------------
-# Placed timing in every mode, at the slow corner
+# Timing in every mode, at the slow and fast corners, of a saved stage
 
 MODES := func bist shift
+CORNERS := slow fast
 MODE_SDC_func := constraints/func.sdc constraints/functional.sdc constraints/asynchronous.sdc
 MODE_SDC_bist := constraints/bist.sdc constraints/functional.sdc constraints/asynchronous.sdc
 MODE_SDC_shift := constraints/shift.sdc
+CORNER_LIBS_slow = $(SLOW_LIBS)
+CORNER_LIBS_fast = $(FAST_LIBS)
+CORNER_NAME_slow := slow_1p08V_125C
+CORNER_NAME_fast := fast_1p32V_m40C
 
+# stage name, database and parasitics of each report
+TIMING_STAGES := placed cts grt final
+TIMING_DB_placed = $(PLACED_ODB)
+TIMING_DB_cts = $(LAYOUT_RESULTS)/4_cts.odb
+TIMING_DB_grt = $(LAYOUT_RESULTS)/5_1_grt.odb
+TIMING_DB_final = $(LAYOUT_RESULTS)/6_final.odb
+TIMING_SPEF_final = $(LAYOUT_RESULTS)/6_final.spef
+
+# The placed report is the one that CI runs; it keeps its old name.
 timing: $(REPORTS)/timing_summary.txt
+$(REPORTS)/timing_summary.txt: $(REPORTS)/timing_placed.txt
+	cp $< $@
 
-$(REPORTS)/timing_summary.txt: $(PLACED_DEF) flow/report_timing.tcl $(foreach m,$(MODES),$(MODE_SDC_$(m)))
+$(foreach stage,$(TIMING_STAGES),$(eval timing-$(stage): $(REPORTS)/timing_$(stage).txt))
+.PHONY: $(addprefix timing-,$(TIMING_STAGES))
+
+$(REPORTS)/timing_placed.txt: $(PLACED_DEF)
+$(REPORTS)/timing_cts.txt: $(LAYOUT_RESULTS)/4_cts.odb
+$(REPORTS)/timing_grt.txt: $(LAYOUT_RESULTS)/5_1_grt.odb
+$(REPORTS)/timing_final.txt: $(LAYOUT_RESULTS)/6_final.odb
+$(REPORTS)/timing_%.txt: flow/report_timing.tcl $(foreach m,$(MODES),$(MODE_SDC_$(m)))
 	@mkdir -p $(REPORTS)
 	@rm -f $@
-	@set -e; for mode in $(MODES); do \
+	@set -e; for mode in $(MODES); do for corner in $(CORNERS); do \
 	  case $$mode in func) sdc="$(MODE_SDC_func)";; bist) sdc="$(MODE_SDC_bist)";; shift) sdc="$(MODE_SDC_shift)";; esac; \
-	  PLACED_ODB=$(LAYOUT_RESULTS)/3_place.odb MODE=$$mode SDC_FILES="$$sdc" LIBS="$(SLOW_LIBS)" \
-	    REPORT=$(REPORTS)/timing_$$mode.txt SUMMARY=$@ \
-	    $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(REPORTS)/timing_$$mode.log 2>&1 \
-	    || { tail -20 $(REPORTS)/timing_$$mode.log; exit 1; }; \
-	done
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)"; name=$(CORNER_NAME_slow);; fast) libs="$(CORNER_LIBS_fast)"; name=$(CORNER_NAME_fast);; esac; \
+	  echo "timing $* $$mode $$name"; \
+	  DATABASE=$(TIMING_DB_$*) SPEF="$(TIMING_SPEF_$*)" STAGE=$* MODE=$$mode CORNER=$$name SDC_FILES="$$sdc" LIBS="$$libs" \
+	    REPORT=$(REPORTS)/timing_$*_$${mode}_$$corner.txt SUMMARY=$@ \
+	    $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(REPORTS)/timing_$*_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(REPORTS)/timing_$*_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	@cat $@
 
 # global route estimate of congestion on the placed design

@@ -49,9 +49,45 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
 
+# clock tree
+# The root gates stand at the core centre before the tree is built. The
+# kit's fanout limit of 8 binds clock nets too, so leaf clusters hold eight
+# sinks at most. The tree builder takes CTS_ARGS in place of the single
+# settings, so they are repeated there with the skew bound, without which it
+# spends skew on data paths. Buffers 600 um apart on the trunk gave 2.86 ns
+# of latest arrival at placement, where 100 um gave 4.50 ns and 300 um 3.20.
+export PRE_CTS_TCL = $(FLOW_DIR)cts_roots.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 600
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.35
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)cts_repair.tcl
+export LAYOUT_SDC_FILES = $(foreach f,flow functional asynchronous,$(abspath $(FLOW_DIR)../constraints/$(f).sdc))
+
+# timing repair, from the tree on
+# The memories' inputs need 0.88 ns of hold at the slow corner, and a hold
+# margin of 0.1 ns keeps them met once wires are extracted.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
 # routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# fill without decaps, which break rule M1.b
+# global route, with its own layer adjustments, antennas repaired after the
+# route, and a full route once more at its end
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_final.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route, with fill cells placed first; fill without decaps, which
+# break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)route_fill.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# final report: static IR drop is judged by sign-off from the pads, so the
+# flow's own analysis, fed over the whole top grid, is left out
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
