@@ -40,6 +40,8 @@ foreach inst [get_cells *] {
   if {$unit ne ""} {
   } elseif {[string match {clockgate$*} $name]} {
     set unit "(inferred clock gates)"
+  } elseif {[string match clkbuf_* $name] || [string match clkload* $name]} {
+    set unit "(clock tree)"
   } else {
     set unit "(logic without a unit name)"
   }
