@@ -3,11 +3,12 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 import time
 
-sys.path.insert(0, __import__("os").path.dirname(__file__))
+sys.path.insert(0, os.path.dirname(__file__))
 from netlist import (CheckError, connectivity, follows, pin_value, propagate_constants,
                      read_liberty, read_sdc, read_verilog)
 
