@@ -73,6 +73,7 @@
   ],
   "data": [],
   "seconds": 40,
+  "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
    "+test=partial",

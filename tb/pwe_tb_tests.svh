@@ -546,6 +546,11 @@
     line_ppm[1] = 1000.0;
     line_ppm[2] = -500.0;
     line_start_ns[1] = 0.0;
+
+    // Start port 2's line half a frame after port 1's. In phase, port 2's
+    // packets wait behind port 1's on the shared MII, and that wait shrinks
+    // at the lines' relative rate, so port 2's loop would follow port 1.
+    line_start_ns[2] = 0.5 * FRAME_NS;
     power_up();
     outputs_checked = 1;
     base_config(0);
