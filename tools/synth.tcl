@@ -11,11 +11,6 @@ set_thread_count $::env(NUM_CORES)
 # keep pads, scan flops and hold cells for the layout steps
 set_dont_use $::env(SYNTH_DONT_USE)
 
-# Keep the reset synchronizer whole. Flattened, gatesyn merged the raw
-# rst_n pin into the logic behind its test-mode mux, so the pin reached
-# register data and clock-gate enables without a synchronizer in func mode.
-set_keep_hierarchy reset_sync
-
 # read the design
 read_rtl -top $::env(DESIGN_NAME) -parameter NUM_PW=$::env(NUM_PW) {*}$::env(SYNTH_FILES)
 set_register_policy keep
