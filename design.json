@@ -83,6 +83,7 @@
    "+test=t1",
    "+test=provision",
    "+test=recovery",
+   "+test=ordering",
    "+test=resets",
    "+test=reset_start +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
    "+test=reset_together +seed=2 +verilator+rand+reset+2 +verilator+seed+2"

@@ -233,6 +233,7 @@ package pwe_ref_pkg;
     // disturbance windows, in which data checks are skipped
     time_windows loose_windows[1:8];
     time_windows line_windows[1:8];
+    time_windows port_down_windows[1:8];
     time_windows rx_void;
     bit cut_frames_allowed;
 
@@ -252,6 +253,7 @@ package pwe_ref_pkg;
       for (int port = 1; port <= 8; port++) begin
         loose_windows[port] = new();
         line_windows[port] = new();
+        port_down_windows[port] = new();
       end
       rx_void = new();
       errors = 0;
@@ -516,6 +518,11 @@ package pwe_ref_pkg;
 
     function void add_loose(int port, realtime from_time, realtime to_time);
       loose_windows[port].add(from_time, to_time);
+    endfunction
+
+    // A port soft reset, as header checks at the pins see it
+    function void add_port_down(int port, realtime from_time, realtime to_time);
+      port_down_windows[port].add(from_time, to_time);
     endfunction
 
     function void add_line_bad(int port, realtime from_time, realtime to_time);
@@ -1183,7 +1190,7 @@ package pwe_ref_pkg;
       port = record.port;
 
       // a frame for a port that is not active goes no further than this
-      if (!port_accepting[port]) begin
+      if (!port_accepting[port] || port_down_windows[port].holds(t)) begin
         record.port_down = 1;
         return;
       end

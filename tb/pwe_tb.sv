@@ -169,6 +169,27 @@ module pwe_tb;
       fail($sformatf("%s reads %08h, expected %08h under mask %08h", name, data, value, mask));
   endtask
 
+  // Read a register twice, an odd number of clk cycles apart, and expect
+  // the same value, for a counter that nothing should move
+  longint clk_cycles = 0;
+
+  always @(posedge clk)
+    clk_cycles++;
+
+  task automatic read_held(input int addr, output logic [31:0] data, input string name);
+    logic [31:0] again;
+    longint first_cycle;
+    @(posedge clk);
+    first_cycle = clk_cycles;
+    reg_read(addr, data);
+    @(posedge clk);
+    if ((clk_cycles - first_cycle) % 2 == 0)
+      @(posedge clk);
+    reg_read(addr, again);
+    if (again !== data)
+      fail($sformatf("%s read %0d and then %0d with nothing arriving", name, data, again));
+  endtask
+
   // Poll a register until the masked bits read the value
   task automatic poll_reg(input int addr, input logic [31:0] mask, input logic [31:0] value,
                           input realtime limit_ns, input string name);
@@ -347,20 +368,20 @@ module pwe_tb;
       #(1000.0);
     #(20000.0);
     ref_model.flush();
-    reg_read(REG_RX_PACKETS, data);
+    read_held(REG_RX_PACKETS, data, "RX_PACKETS");
     ref_model.check_range("RX_PACKETS", int'(data[15:0]), ref_model.rx_packets_lo, ref_model.rx_packets_hi, slack);
-    reg_read(REG_RX_FCS_ERRORS, data);
+    read_held(REG_RX_FCS_ERRORS, data, "RX_FCS_ERRORS");
     ref_model.check_range("RX_FCS_ERRORS", int'(data[15:0]), ref_model.rx_fcs_lo, ref_model.rx_fcs_hi, slack);
-    reg_read(REG_RX_DISCARDS, data);
+    read_held(REG_RX_DISCARDS, data, "RX_DISCARDS");
     ref_model.check_range("RX_DISCARDS", int'(data[15:0]), ref_model.rx_discard_lo, ref_model.rx_discard_hi, slack);
     for (int pw = 0; pw < NUM_PW; pw++) begin
       if (!ref_model.pw_enabled[pw])
         continue;
-      reg_read(pw_reg(pw, PW_RX_PACKETS), data);
+      read_held(pw_reg(pw, PW_RX_PACKETS), data, $sformatf("PW%0d_RX_PACKETS", pw));
       ref_model.check_range($sformatf("PW%0d_RX_PACKETS", pw), int'(data[15:0]), ref_model.pw_rx_packets_lo[pw], ref_model.pw_rx_packets_hi[pw], slack);
-      reg_read(pw_reg(pw, PW_RX_LATE), data);
+      read_held(pw_reg(pw, PW_RX_LATE), data, $sformatf("PW%0d_RX_LATE", pw));
       ref_model.check_range($sformatf("PW%0d_RX_LATE", pw), int'(data[15:0]), ref_model.pw_late_lo[pw], ref_model.pw_late_hi[pw], slack);
-      reg_read(pw_reg(pw, PW_RX_DUPLICATES), data);
+      read_held(pw_reg(pw, PW_RX_DUPLICATES), data, $sformatf("PW%0d_RX_DUPLICATES", pw));
       ref_model.check_range($sformatf("PW%0d_RX_DUPLICATES", pw), int'(data[15:0]), ref_model.pw_dup_lo[pw], ref_model.pw_dup_hi[pw], slack);
     end
     u_phy.loop_enable = 1;
@@ -442,6 +463,7 @@ module pwe_tb;
       "t1": test_t1();
       "provision": test_provision();
       "recovery": test_recovery();
+      "ordering": test_ordering();
       "resets": test_resets();
       "reset_start": test_reset_start();
       "reset_together": test_reset_together();

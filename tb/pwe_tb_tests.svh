@@ -128,6 +128,37 @@
     reg_read(REG_GLOBAL_STATUS, data);
     if (data[23:8] != 0)
       fail($sformatf("GLOBAL_STATUS shows active ports at idle: %08h", data));
+    test_mode_mii_clock();
+  endtask
+
+  // In test mode both MII domains run on clk. With mii_tx_clk stopped, a
+  // packet must still leave on mii_tx_en. Ports are set up without their
+  // monitors, since line_tx_data carries the scan outputs then.
+  task automatic test_mode_mii_clock();
+    int enabled_cycles;
+    progress("test mode with mii_tx_clk stopped");
+    u_phy.tx_clock_run = 0;
+    u_phy.tolerate_cut = 1;
+    test_mode = 1;
+    reg_write(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 0, 8'hFF));
+    pw_setup(0, 1, 32'hFFFF_FFFE, 1, 3);
+    enabled_cycles = 0;
+    for (int i = 0; i < 3 * 14400 && enabled_cycles < 100; i++) begin
+      @(posedge clk);
+      if (mii_tx_en === 1'b1)
+        enabled_cycles++;
+    end
+    if (enabled_cycles < 100)
+      fail($sformatf("mii_tx_en high in %0d clk cycles in test mode with mii_tx_clk stopped", enabled_cycles));
+    else
+      progress("a packet left on clk in test mode");
+
+    // leave test mode through a chip reset
+    test_mode = 0;
+    u_phy.tx_clock_run = 1;
+    u_phy.check_enable = 0;
+    chip_reset(200.0);
+    #(10000.0);
   endtask
 
   // ---------------------------------------------------------------
@@ -837,6 +868,141 @@
       wait_frames(5.0);
       expect_data_flowing(1, 2);
     end
+  endtask
+
+  // ---------------------------------------------------------------
+  // ordering cases of the jitter-buffer models
+
+  // Time from a header or commit at the pins to the cycle in which the
+  // chip checks it, as seen in simulation; the sweeps below cover the
+  // spread around these values
+  localparam realtime HEADER_LAG_NS = 230.0;
+  localparam realtime COMMIT_LAG_NS = 220.0;
+
+  // Sequence number that maps a locked pseudowire's packet onto a frame
+  function automatic int seq_for_frame(int pw, int first);
+    rx_guess g;
+    g = ref_model.guess[pw][0];
+    return (g.seq_ref + (first - g.f_ref) / ref_model.pw_fpp(pw)) & 'hFFFF;
+  endfunction
+
+  // Start an SPI write so that it takes effect at the given time
+  task automatic write_at(input int addr, input logic [31:0] data, input realtime effect);
+    #(effect - 60.0 - 47.5 * u_spi.period_ns - $realtime);
+    reg_write(addr, data);
+  endtask
+
+  // Soft-reset a port and restart its monitor, keeping its data checked
+  // from the second frame after the reset on
+  task automatic port_soft_reset(input int port, input realtime effect);
+    ref_model.add_loose(port, effect - FRAME_NS, effect + 2.0 * FRAME_NS);
+    ref_model.add_port_down(port, effect - HEADER_LAG_NS, effect - HEADER_LAG_NS + 32.0 * clk_period_ns);
+    mon_enable[port] = 0;
+    write_at(port_reg(port, PORT_CTRL), port_ctrl_value(1, 0, 0, 8'hFF) | 32'h4, effect);
+    poll_reg(port_reg(port, PORT_CTRL), 32'h4, 32'h0, 20000.0, $sformatf("PORT_CTRL %0d soft_reset", port));
+    ref_model.port_restart(port);
+    mon_epoch[port]++;
+    mon_enable[port] = 1;
+  endtask
+
+  task automatic test_ordering();
+    realtime header_time;
+    realtime commit_time;
+    int seq;
+    int first;
+    longint played;
+    power_up();
+    outputs_checked = 1;
+    base_config(0);
+    provision_port(1, 0, 0);
+    provision_port(3, 0, 0);
+    pw_setup(0, 1, 32'h0000_FFFE, 1, 4);
+    pw_setup(1, 1, 32'hFFFF_0000, 2, 4);
+    pw_setup(2, 3, 32'hFFFF_FFFE, 1, 4);
+    progress("pw 0 and pw 1 on port 1, pw 2 on port 3");
+    wait_frames(6.0);
+    expect_data_flowing(1, 1);
+    expect_data_flowing(3, 3);
+
+    // disable and enable between the last write and the commit
+    progress("pw 0 disabled and enabled again inside a long packet");
+    header_time = $realtime + 20000.0;
+    seq = seq_for_frame(0, mon_frame[1] + 6);
+    u_phy.inject_with_header_at(far_end_packet(0, seq, 1200), header_time);
+    #(header_time + 3000.0 - $realtime);
+    pw_disable(0);
+    pw_enable(0);
+    expect_reg(pw_reg(0, PW_STATUS), 32'h0, 32'h1, "PW_STATUS 0 after the disable inside a packet");
+    #(header_time + u_phy.frame_ns(1264) - $realtime);
+
+    // A disable that takes effect in the cycle of a commit, swept over 16
+    // cycles. Pw 0 gets no other packets, so it is unlocked at every header
+    // and its timeslots must play idle throughout. Each packet may or may
+    // not commit, so the model counts it either way.
+    progress("pw 0 disabled in the cycles around a commit");
+    u_phy.route[0] = -1;
+    wait_frames(0.2);
+    pw_disable(0);
+    pw_enable(0);
+    for (int i = 0; i < 16; i++) begin
+      header_time = $realtime + 8000.0;
+      commit_time = header_time + u_phy.frame_ns(64) - real'(8 + 22) * 2.0 * u_phy.rx_period_ns;
+      u_phy.inject_with_header_at(far_end_packet(0, 500 + i, 0), header_time);
+      ref_model.add_rx_void(commit_time - u_phy.frame_ns(64) - u_phy.rx_period_ns,
+                            commit_time - u_phy.frame_ns(64) + u_phy.rx_period_ns);
+      write_at(pw_reg(0, PW_CTRL), pw_ctrl_value(0, 1, 1, 4),
+               commit_time + COMMIT_LAG_NS + real'(i - 8) * clk_period_ns);
+      pw_enable(0);
+    end
+    expect_reg(pw_reg(0, PW_STATUS), 32'h0, 32'h1, "PW_STATUS 0 after the disables at commits");
+    u_phy.route[0] = 0;
+
+    // port soft reset between the last write and the commit
+    progress("port 3 soft reset inside a long packet");
+    header_time = $realtime + 20000.0;
+    seq = seq_for_frame(2, mon_frame[3] + 6);
+    u_phy.inject_with_header_at(far_end_packet(2, seq, 1200), header_time);
+    port_soft_reset(3, header_time + 5000.0);
+
+    // header check while the port is in soft reset, in the middle of its
+    // 32 cycles, once the long packet has gone by
+    progress("header of pw 2 while port 3 is in soft reset");
+    header_time += u_phy.frame_ns(1264) + 10000.0;
+    u_phy.inject_with_header_at(far_end_packet(2, ref_model.tx_seq_next[2], 0), header_time);
+    port_soft_reset(3, header_time + HEADER_LAG_NS - 16.0 * clk_period_ns);
+
+    // Port soft reset with frames committed ahead of playout, and no
+    // packets after it. The frame count restarted at the last reset, so
+    // those frames sit in the slots that the next count reaches first.
+    wait_frames(2.0);
+    progress("port 3 soft reset with frames waiting, then no packets");
+    u_phy.route[2] = -1;
+    port_soft_reset(3, $realtime + 6000.0);
+    wait_frames(2.0);
+    played = mon_good_bytes[3];
+    wait_frames(5.0);
+    if (mon_good_bytes[3] != played)
+      fail($sformatf("port 3 played %0d data bytes after its reset with no packets", mon_good_bytes[3] - played));
+    expect_reg(pw_reg(2, PW_STATUS), 32'h0, 32'h1, "PW_STATUS 2 after the reset without packets");
+    u_phy.route[2] = 2;
+
+    // deprovisioning during a payload, with pw 2's packet right behind it
+    progress("port 1 deprovisioned during a payload of pw 1");
+    header_time = $realtime + 20000.0;
+    first = mon_frame[1] + 6;
+    first += (first - ref_model.guess[1][0].f_ref) & 1;
+    u_phy.inject_with_header_at(far_end_packet(1, seq_for_frame(1, first), 0), header_time);
+    u_phy.inject_with_header_at(far_end_packet(2, ref_model.tx_seq_next[2], 0),
+                                header_time + u_phy.frame_ns(64) + 24.0 * u_phy.rx_period_ns);
+    ref_model.add_loose(1, header_time - FRAME_NS, 1.0e18);
+    write_at(port_reg(1, PORT_CTRL), port_ctrl_value(0, 0, 0, 8'hFF), header_time + HEADER_LAG_NS + 1200.0);
+    poll_reg(port_reg(1, PORT_STATUS), 32'h3, 32'h0, 2.0 * FRAME_NS + 300000.0, "PORT_STATUS 1 state");
+    mon_enable[1] = 0;
+    wait_frames(3.0);
+    expect_data_flowing(3, 3);
+
+    progress("checking counters");
+    check_rx_counters(0);
   endtask
 
   // ---------------------------------------------------------------
