@@ -22,7 +22,9 @@ module asm_buffer (
   input  logic            bist_write,
   input  logic [8:0]      bist_addr,
   input  logic [63:0]     bist_wdata,
-  output logic [63:0]     bist_rdata
+  output logic [63:0]     bist_rdata,
+
+  output logic            busy
 );
 
   // Requester 8 is the packetizer read, 0 to 7 the port writes
@@ -108,5 +110,8 @@ module asm_buffer (
       rd_rdata_valid <= read_issued;
     end
   end
+
+  // Ask for the clock until the read data is flagged
+  assign busy = read_issued || rd_rdata_valid;
 
 endmodule

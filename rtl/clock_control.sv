@@ -8,19 +8,22 @@ module clock_control (
   // branch requests
   input  logic [7:0] port_request,
   input  logic [7:0] port_soft_reset,
-  input  logic [7:0] port_active,
-  input  logic       packet_pending,
+  input  logic       packetizer_request,
   input  logic       pkt_reset,
   input  logic       receive_pending,
   input  logic       depkt_reset,
-  input  logic       context_pending,
+  input  logic       context_request,
   input  logic       any_pw_enabled,
   input  logic [7:0] loop_enable,
-  input  logic       loop_pending,
+  input  logic       loop_request,
   input  logic       loop_reset,
   input  logic       registers_request,
   input  logic       bist_request,
   input  logic       bist_active,
+
+  // holdover tick to the loop
+  output logic       tick_valid,
+  input  logic       tick_ready,
 
   // gated branches and their enables
   output logic [7:0] port_clk,
@@ -30,7 +33,10 @@ module clock_control (
   output logic       loop_clk,
   output logic       registers_clk,
   output logic       bist_clk,
+  output logic       packetizer_clock_on,
   output logic       depacketizer_clock_on,
+  output logic       contexts_clock_on,
+  output logic       loop_clock_on,
   output logic       registers_clock_on,
 
   // MII domains
@@ -45,9 +51,6 @@ module clock_control (
 );
 
   logic [7:0] port_clock_on;
-  logic       packetizer_clock_on;
-  logic       contexts_clock_on;
-  logic       loop_clock_on;
   logic       bist_clock_on;
 
   // Sample each branch's requests in the flop that drives its gate. The
@@ -64,14 +67,34 @@ module clock_control (
       bist_clock_on         <= 1'b1;
     end else begin
       port_clock_on         <= port_request | port_soft_reset | {8{bist_active}};
-      packetizer_clock_on   <= |port_active || packet_pending || pkt_reset || bist_active;
+      packetizer_clock_on   <= packetizer_request || pkt_reset || bist_active;
       depacketizer_clock_on <= receive_pending || depkt_reset;
-      contexts_clock_on     <= |port_active || any_pw_enabled || context_pending || bist_active
-                            || |port_soft_reset || pkt_reset;
-      loop_clock_on         <= |loop_enable || loop_pending || loop_reset || bist_active
+      contexts_clock_on     <= context_request || bist_active || |port_soft_reset || pkt_reset;
+      loop_clock_on         <= loop_request || tick_valid || loop_reset || bist_active
                             || |port_soft_reset;
       registers_clock_on    <= registers_request;
       bist_clock_on         <= bist_request || bist_active;
+    end
+  end
+
+  // Raise a holdover tick every 65,536 cycles while any loop is enabled, and
+  // hold it until the loop takes it in a clocked cycle
+  logic [15:0] tick_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+      tick_valid <= 1'b0;
+    end else if (loop_enable == '0) begin
+      tick_count <= '0;
+      tick_valid <= 1'b0;
+    end else begin
+      tick_count <= tick_count + 16'd1;
+      if (tick_count == 16'hFFFF) begin
+        tick_valid <= 1'b1;
+      end else if (tick_ready && loop_clock_on) begin
+        tick_valid <= 1'b0;
+      end
     end
   end
 

@@ -29,6 +29,10 @@ module clock_recovery #(
   input  logic [7:0]              port_reset,
   input  logic                    bist_active,
 
+  // Holdover tick, one every 65,536 cycles
+  input  logic                    tick_valid,
+  output logic                    tick_ready,
+
   // Frequency words and status
   output logic [7:0][31:0]        freq_word,
   output logic [7:0]              loop_locked,
@@ -48,6 +52,9 @@ module clock_recovery #(
 
   // Read data stands in the wrapper register two cycles after the address
   localparam int READ_LATENCY = 2;
+
+  // A port enters holdover at this many ticks without a source arrival
+  localparam int SILENCE_TICKS = 64;
 
   localparam logic signed [26:0] INTEGRAL_MAX = 27'sd16777216;
   localparam logic signed [26:0] INTEGRAL_MIN = -27'sd16777216;
@@ -80,7 +87,8 @@ module clock_recovery #(
   // Per-port state
   logic [7:0]                  engaged;
   logic [7:0][4:0]             source_seen;
-  logic [7:0][21:0]            heard_time;
+  logic [7:0]                  source_ok_seen;
+  logic [7:0][5:0]             silence_ticks;
   logic [7:0]                  holdover;
   logic [7:0]                  locked;
   logic [7:0]                  steering;
@@ -125,16 +133,11 @@ module clock_recovery #(
   logic [31:0]                 addend;
   logic [25:0]                 integral_new;
 
-  // Shared time base for the holdover timers
-  logic [21:0] timebase;
+  // Take a tick whenever the loop is clocked
+  logic tick;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      timebase <= '0;
-    end else begin
-      timebase <= timebase + 22'd1;
-    end
-  end
+  assign tick_ready = running;
+  assign tick       = tick_valid & running;
 
   // Decode the port conditions
   logic [15:0] pw_enable_all;
@@ -158,7 +161,8 @@ module clock_recovery #(
       clear[index]     = port_reset[index] | ~loop_enable[index];
       changed[index]   = source_seen[index] != {loop_source_valid[index], loop_source_pw[index]};
       heard[index]     = event_match & job_select[index];
-      silent[index]    = engaged[index] & ~holdover[index] & ~heard[index] & (timebase == heard_time[index]);
+      silent[index]    = engaged[index] & ~holdover[index] & ~heard[index] & tick
+                       & (silence_ticks[index] == 6'(SILENCE_TICKS - 1));
       restart[index]   = clear[index] | changed[index] | ~source_ok[index] | silent[index] | bist_active;
     end
   end
@@ -455,8 +459,9 @@ module clock_recovery #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engaged       <= '0;
-      source_seen   <= '0;
-      heard_time    <= '0;
+      source_seen    <= '0;
+      source_ok_seen <= '0;
+      silence_ticks  <= '0;
       holdover      <= '0;
       locked        <= '0;
       steering      <= '0;
@@ -470,11 +475,14 @@ module clock_recovery #(
     end else begin
       for (int index = 0; index < 8; index++) begin
         engaged[index]     <= loop_enable[index];
-        source_seen[index] <= {loop_source_valid[index], loop_source_pw[index]};
+        source_seen[index]    <= {loop_source_valid[index], loop_source_pw[index]};
+        source_ok_seen[index] <= source_ok[index];
 
-        // Holdover timer and status
+        // Count ticks of silence and set the status
         if (clear[index] || changed[index] || heard[index]) begin
-          heard_time[index] <= timebase;
+          silence_ticks[index] <= '0;
+        end else if (tick && silence_ticks[index] != 6'(SILENCE_TICKS - 1)) begin
+          silence_ticks[index] <= silence_ticks[index] + 6'd1;
         end
         if (clear[index]) begin
           holdover[index] <= 1'b0;
@@ -538,7 +546,8 @@ module clock_recovery #(
     end
     loop_locked   = locked;
     loop_holdover = holdover;
-    clock_request = (|loop_enable) | (|engaged) | ~engine_idle;
+    clock_request = ~running | ~engine_idle | (engaged != loop_enable) | (|changed)
+                  | (source_ok != source_ok_seen);
   end
 
   // Checks

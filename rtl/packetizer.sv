@@ -37,7 +37,9 @@ module packetizer #(
   output logic [7:0]              txf_data,
   output logic                    txf_last,
 
-  output logic [15:0]             tx_packets
+  output logic [15:0]             tx_packets,
+
+  output logic                    busy
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -535,6 +537,9 @@ module packetizer #(
       endcase
     end
   end
+
+  // Ask for the clock from the pick to the last handshake of a packet
+  assign busy = phase != PHASE_IDLE || txf_valid || sent_valid || asm_rd_valid;
 
   // The reset in disable iff is not a synchronous use, so the lint warning is
   // waived for the assertions.

@@ -68,7 +68,9 @@ module pw_contexts #(
   output logic [NUM_PW-1:0][15:0] pw_rx_duplicates,
 
   input  logic                    bist_clear,
-  input  logic [7:0]              port_reset
+  input  logic [7:0]              port_reset,
+
+  output logic                    busy
 );
 
   localparam int SLOTS = 128;
@@ -931,6 +933,19 @@ module pw_contexts #(
       end
     end
   end
+
+  // ---------------------------------------------------------------------
+  // Clock request
+  // ---------------------------------------------------------------------
+
+  // Ask for the clock while any flop here would change at the next edge. The
+  // answer and event pulses are listed too, because each must be cleared by
+  // an edge of its own before the branch stops.
+  assign busy = !running || operation != OP_IDLE || sweep_active || clear_waiting != '0
+             || stage0_access != ACCESS_NONE || stage1_access != ACCESS_NONE
+             || arr_valid || hdr_done || cmt_done || take_done != '0 || restart_valid
+             || lock_set || lock_release || late_event || duplicate_event || commit_event || tx_event
+             || pw_enable != enable_last || port_reset != port_reset_last;
 
   // ---------------------------------------------------------------------
   // Checks

@@ -96,7 +96,10 @@ module pwe_core #(
   logic       bist_clk;
   logic       mii_tx_gclk;
   logic       mii_rx_gclk;
+  logic       packetizer_clock_on;
   logic       depacketizer_clock_on;
+  logic       contexts_clock_on;
+  logic       loop_clock_on;
   logic       registers_clock_on;
 
   // ---------------------------------------------------------------
@@ -439,13 +442,16 @@ module pwe_core #(
   logic                    pkt_reset_busy;
   logic                    mii_tx_active;
   logic                    packetizer_hold;
+  logic [7:0]              asm_buffer_ready;
+  logic                    asm_buffer_busy;
+  logic                    packetizer_busy;
 
   asm_buffer u_asm_buffer (
     .clk            (packetizer_clk),
     .rst_n          (core_rst_n),
     .bist_active    (bist_active),
     .asm_valid      (asm_valid),
-    .asm_ready      (asm_ready),
+    .asm_ready      (asm_buffer_ready),
     .asm_addr       (asm_addr),
     .asm_lane       (asm_lane),
     .asm_data       (asm_data),
@@ -459,8 +465,12 @@ module pwe_core #(
     .bist_write     (bist_write),
     .bist_addr      (bist_addr),
     .bist_wdata     (bist_wdata),
-    .bist_rdata     (asm_bist_rdata)
+    .bist_rdata     (asm_bist_rdata),
+    .busy           (asm_buffer_busy)
   );
+
+  // Count a port write only while the buffer is clocked
+  assign asm_ready = asm_buffer_ready & {8{packetizer_clock_on}};
 
   // Hold the packetizer between packets while BIST runs or its reset waits
   assign packetizer_hold = bist_active || pkt_reset_busy;
@@ -497,7 +507,8 @@ module pwe_core #(
     .txf_ready          (txf_ready),
     .txf_data           (txf_data),
     .txf_last           (txf_last),
-    .tx_packets         (tx_packets)
+    .tx_packets         (tx_packets),
+    .busy               (packetizer_busy)
   );
 
   async_fifo #(
@@ -662,7 +673,9 @@ module pwe_core #(
 
   // Keep the depacketizer clocked through a frame and its closing answers.
   // Its requests hold their valid, but the answers are single-cycle pulses,
-  // so the branch stays open for a fixed time after the last sign of work.
+  // so the branch stays open for a fixed time after the last sign of work,
+  // and while the contexts are busy, because a header can wait there on the
+  // loop for longer than that time.
   localparam int RECEIVE_LINGER = 63;
 
   logic [5:0] receive_linger;
@@ -678,7 +691,7 @@ module pwe_core #(
     end
   end
 
-  assign receive_pending = rxf_valid || hdr_valid || cmt_valid || receive_linger != '0;
+  assign receive_pending = rxf_valid || hdr_valid || cmt_valid || receive_linger != '0 || contexts_busy;
 
   // ---------------------------------------------------------------
   // Pseudowire contexts and the recovery loop
@@ -692,6 +705,15 @@ module pwe_core #(
   logic [7:0]  arr_bit;
   logic [7:0]  arr_nco;
   logic        loop_rst_n;
+  logic        loop_arr_ready;
+  logic        tick_valid;
+  logic        tick_ready;
+  logic        contexts_busy;
+  logic [7:0]  contexts_frame_ready;
+  logic        contexts_sent_ready;
+  logic [7:0]  contexts_take_ready;
+  logic        contexts_hdr_ready;
+  logic        contexts_cmt_ready;
 
   pw_contexts #(
     .NUM_PW (NUM_PW)
@@ -705,29 +727,29 @@ module pwe_core #(
     .pw_ts_mask       (pw_ts_mask),
     .port_t1_mode     (port_t1_mode),
     .frame_valid      (frame_valid),
-    .frame_ready      (frame_ready),
+    .frame_ready      (contexts_frame_ready),
     .frame_index      (frame_index),
     .tx_ready         (tx_ready),
     .tx_first_frame   (tx_first_frame),
     .tx_seq           (tx_seq),
     .sent_valid       (sent_valid),
-    .sent_ready       (sent_ready),
+    .sent_ready       (contexts_sent_ready),
     .sent_pw          (sent_pw),
     .tx_reset         (!packetizer_rst_n),
     .take_valid       (take_valid),
-    .take_ready       (take_ready),
+    .take_ready       (contexts_take_ready),
     .take_frame       (take_frame),
     .take_done        (take_done),
     .take_mask        (take_mask),
     .hdr_valid        (hdr_valid),
-    .hdr_ready        (hdr_ready),
+    .hdr_ready        (contexts_hdr_ready),
     .hdr_pw           (hdr_pw),
     .hdr_seq          (hdr_seq),
     .hdr_done         (hdr_done),
     .hdr_status       (hdr_status),
     .hdr_frame        (hdr_frame),
     .cmt_valid        (cmt_valid),
-    .cmt_ready        (cmt_ready),
+    .cmt_ready        (contexts_cmt_ready),
     .cmt_pw           (cmt_pw),
     .cmt_frame        (cmt_frame),
     .cmt_abort        (cmt_abort),
@@ -751,8 +773,19 @@ module pwe_core #(
     .pw_rx_late       (pw_rx_late),
     .pw_rx_duplicates (pw_rx_duplicates),
     .bist_clear       (bist_clear),
-    .port_reset       (port_soft_reset)
+    .port_reset       (port_soft_reset),
+    .busy             (contexts_busy)
   );
+
+  // Count a transfer into the contexts or the loop only in a cycle whose
+  // edge reaches that branch, because a ready from a stopped branch would
+  // drop the request
+  assign frame_ready = contexts_frame_ready & {8{contexts_clock_on}};
+  assign sent_ready  = contexts_sent_ready & contexts_clock_on;
+  assign take_ready  = contexts_take_ready & {8{contexts_clock_on}};
+  assign hdr_ready   = contexts_hdr_ready & contexts_clock_on;
+  assign cmt_ready   = contexts_cmt_ready & contexts_clock_on;
+  assign arr_ready   = loop_arr_ready & loop_clock_on;
 
   assign loop_rst_n = core_rst_n & (test_mode | !loop_soft_reset);
 
@@ -762,7 +795,7 @@ module pwe_core #(
     .clk               (loop_clk),
     .rst_n             (loop_rst_n),
     .arr_valid         (arr_valid),
-    .arr_ready         (arr_ready),
+    .arr_ready         (loop_arr_ready),
     .arr_port          (arr_port),
     .arr_pw            (arr_pw),
     .arr_frame_diff    (arr_frame_diff),
@@ -780,6 +813,8 @@ module pwe_core #(
     .pw_enable         (pw_enable),
     .port_reset        (port_soft_reset),
     .bist_active       (bist_active),
+    .tick_valid        (tick_valid),
+    .tick_ready        (tick_ready),
     .freq_word         (freq_word),
     .loop_locked       (loop_locked),
     .loop_holdover     (loop_holdover),
@@ -817,15 +852,18 @@ module pwe_core #(
     .history_rdata (history_bist_rdata)
   );
 
-  // Keep the packetizer and contexts clocked whenever a port branch is, and
-  // both ends of every other request clocked together, because a ready seen
-  // by a clocked unit from a stopped one would drop the transfer
-  logic [7:0] port_running;
-  logic       context_pending;
+  // Wake each shared branch for the requests waiting at it and while it is
+  // busy. The contexts also see the clears that they detect by edge, and
+  // the packetizer owns the write side of the transmit FIFO.
+  logic packetizer_request;
+  logic context_request;
+  logic loop_request;
 
-  assign port_running    = port_clock_request | port_soft_reset;
-  assign context_pending = |frame_valid || |take_valid || hdr_valid || cmt_valid || sent_valid
-                        || arr_valid || bist_clear;
+  assign packetizer_request = |asm_valid || |tx_ready || packetizer_busy || asm_buffer_busy
+                           || txf_valid || sent_valid;
+  assign context_request    = |frame_valid || |take_valid || hdr_valid || cmt_valid || sent_valid
+                           || bist_clear || !packetizer_rst_n || contexts_busy;
+  assign loop_request       = arr_valid || loop_clock_request;
 
   clock_control u_clock_control (
     .clk                   (clk),
@@ -833,19 +871,20 @@ module pwe_core #(
     .test_mode             (test_mode),
     .port_request          (port_clock_request),
     .port_soft_reset       (port_soft_reset),
-    .port_active           (port_running),
-    .packet_pending        (txf_valid || sent_valid || |tx_ready),
+    .packetizer_request    (packetizer_request),
     .pkt_reset             (pkt_reset_request || pkt_reset_busy),
     .receive_pending       (receive_pending),
     .depkt_reset           (depkt_reset_request || depkt_reset_busy),
-    .context_pending       (context_pending),
+    .context_request       (context_request),
     .any_pw_enabled        (|pw_enable),
     .loop_enable           (loop_enable),
-    .loop_pending          (loop_clock_request || arr_valid),
+    .loop_request          (loop_request),
     .loop_reset            (loop_soft_reset),
     .registers_request     (registers_request),
     .bist_request          (bist_request),
     .bist_active           (bist_active),
+    .tick_valid            (tick_valid),
+    .tick_ready            (tick_ready),
     .port_clk              (port_clk),
     .packetizer_clk        (packetizer_clk),
     .depacketizer_clk      (depacketizer_clk),
@@ -853,7 +892,10 @@ module pwe_core #(
     .loop_clk              (loop_clk),
     .registers_clk         (registers_clk),
     .bist_clk              (bist_clk),
+    .packetizer_clock_on   (packetizer_clock_on),
     .depacketizer_clock_on (depacketizer_clock_on),
+    .contexts_clock_on     (contexts_clock_on),
+    .loop_clock_on         (loop_clock_on),
     .registers_clock_on    (registers_clock_on),
     .mii_tx_clk            (mii_tx_root_clk),
     .mii_tx_rst_n          (mii_tx_rst_n),

@@ -23,6 +23,7 @@ module asm_buffer_tb;
   logic [8:0]      bist_addr = '0;
   logic [63:0]     bist_wdata = '0;
   logic [63:0]     bist_rdata;
+  logic            busy;
 
   int errors = 0;
   int request_percent = 20;
@@ -175,6 +176,10 @@ module asm_buffer_tb;
     if (read_expect.size() != 0) begin
       errors++;
       $display("  error: %0d reads never answered", read_expect.size());
+    end
+    if (busy) begin
+      errors++;
+      $display("  error: busy with no read in flight");
     end
     $display("asm_buffer: %0d writes, %0d reads checked after BIST", writes_done, reads_done);
 

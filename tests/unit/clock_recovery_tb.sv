@@ -8,7 +8,8 @@ module clock_recovery_tb;
   localparam int unsigned E1_NOMINAL = 32'h048F1C55;
   localparam int unsigned T1_NOMINAL = 32'h036FE45C;
   localparam longint INTEGRAL_LIMIT = 64'sd16777216;
-  localparam int HOLDOVER_CYCLES = 1 << 22;
+  localparam int TICK_CYCLES = 1 << 16;
+  localparam int SILENCE_TICKS = 64;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -36,6 +37,8 @@ module clock_recovery_tb;
   logic [NUM_PW-1:0] pw_enable = '0;
   logic [7:0]        port_reset = '0;
   logic              bist_active = 1'b0;
+  logic              tick_valid = 1'b0;
+  logic              tick_ready;
 
   logic [7:0][31:0]  freq_word;
   logic [7:0]        loop_locked;
@@ -71,6 +74,8 @@ module clock_recovery_tb;
     .pw_enable         (pw_enable),
     .port_reset        (port_reset),
     .bist_active       (bist_active),
+    .tick_valid        (tick_valid),
+    .tick_ready        (tick_ready),
     .freq_word         (freq_word),
     .loop_locked       (loop_locked),
     .loop_holdover     (loop_holdover),
@@ -250,6 +255,30 @@ module clock_recovery_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
+
+  // Raise a tick every 65,536 cycles and hold it until taken, noting when
+  // each is taken in the same count as accepted_cycle
+  longint tick_taken [$];
+
+  always @(posedge clk) begin
+    if (tick_valid && tick_ready) begin
+      tick_taken.push_back(cycle + 1);
+    end
+    if (cycle % TICK_CYCLES == TICK_CYCLES - 1) begin
+      tick_valid <= 1'b1;
+    end else if (tick_ready) begin
+      tick_valid <= 1'b0;
+    end
+  end
+
+  // Find the last tick of a silence. The loop hears an arrival one cycle
+  // after taking it, and a tick in that cycle is not counted.
+  function automatic longint silence_end(longint arrival);
+    longint heard = arrival + 1;
+    longint first = (heard / TICK_CYCLES + 1) * TICK_CYCLES + 1;
+    if (first - TICK_CYCLES > heard) first -= TICK_CYCLES;
+    return first + longint'(SILENCE_TICKS - 1) * TICK_CYCLES;
+  endfunction
 
   // Sample the unit at the falling edge, where its outputs are settled
   task automatic wait_idle();
@@ -489,13 +518,14 @@ module clock_recovery_tb;
       check_ports($sformatf("zero crossing packet %0d", packet));
     end
 
-    // Silence: holdover after 2^22 cycles without a source packet.
-    // Port 2 gets one packet in the very cycle its timer runs out, which must win.
-    $display("clock_recovery_tb: silence for 2^22 cycles");
+    // Silence: holdover at the 64th tick without a source packet.
+    // Port 2 gets one packet in the very cycle of its last tick, which must win.
+    $display("clock_recovery_tb: silence for 64 ticks");
     begin
       int unsigned held [8];
       longint last;
       longint target;
+      longint expected;
       longint entered [8];
       send_delay(0, 0, drifting_delay(0, 35.0, -12 * 65536, 500));
       wait_idle();
@@ -505,19 +535,23 @@ module clock_recovery_tb;
         entered[port] = -1;
       end
       last = accepted_cycle[0];
-      target = accepted_cycle[1] + longint'(HOLDOVER_CYCLES);
+      expected = silence_end(last);
+      target = silence_end(accepted_cycle[1]) - 1;
       while (cycle < target - 2) @(negedge clk);
       send_delay(1, 2, drifting_delay(1, -45.0, -25 * 49408, 2000));
-      if (accepted_cycle[1] != target) fail($sformatf("timed packet taken %0d cycles late", accepted_cycle[1] - target));
+      if (accepted_cycle[1] != target) fail($sformatf("timed packet taken %0d cycles off its tick", accepted_cycle[1] - target));
       held[1] = freq_word[1];
-      while (cycle < last + longint'(HOLDOVER_CYCLES) + 8) begin
+      while (cycle < expected + 8) begin
         @(negedge clk);
         for (int port = 0; port < 4; port++) begin
           if (loop_holdover[port] && entered[port] < 0) entered[port] = cycle;
         end
       end
-      if (entered[0] < last + longint'(HOLDOVER_CYCLES) - 2 || entered[0] > last + longint'(HOLDOVER_CYCLES) + 4) begin
-        fail($sformatf("port 1 holdover %0d cycles after its last arrival", entered[0] - last));
+      if (tick_taken.size() == 0 || tick_taken[$] < expected) fail("ticks not taken");
+      if (entered[0] != expected
+          || entered[0] - last <= longint'((SILENCE_TICKS - 1) * TICK_CYCLES)
+          || entered[0] - last > longint'(SILENCE_TICKS * TICK_CYCLES)) begin
+        fail($sformatf("port 1 holdover %0d cycles after its last arrival, expected %0d", entered[0] - last, expected - last));
       end else begin
         $display("clock_recovery_tb: port 1 holdover %0d cycles after its last arrival", entered[0] - last);
       end
@@ -660,18 +694,25 @@ module clock_recovery_tb;
       if (worst > 1.5) fail("closed loop did not converge to within 1.5 ppm");
     end
 
-    // Clock request: held while a loop runs or an event is in work, dropped after
+    // Clock request: held while a change is unseen or an event is in work
     $display("clock_recovery_tb: clock request");
     wait_idle();
-    if (clock_request !== 1'b1) fail("no clock request while loops are enabled");
+    if (clock_request !== 1'b0) fail("clock request held by an idle loop");
     loop_enable = '0;
     for (int port = 0; port < 8; port++) model_clear(port);
     #1;
-    if (clock_request !== 1'b1) fail("clock request dropped before the disabled ports were cleared");
+    if (clock_request !== 1'b1) fail("no clock request for a change of loop_enable");
     @(negedge clk);
-    if (clock_request !== 1'b0) fail("clock request held with every loop disabled");
+    if (clock_request !== 1'b0) fail("clock request held after the change was seen");
     if (dut.steering !== '0 || dut.locked !== '0 || dut.holdover !== '0) fail("disabled ports not cleared");
     check_ports("every loop disabled");
+    pw_enable[4] = 1'b0;
+    loop_source_valid[5] = 1'b1;
+    loop_source_pw[5] = 4'd4;
+    #1;
+    if (clock_request !== 1'b1) fail("no clock request for a change of source");
+    @(negedge clk);
+    if (clock_request !== 1'b0) fail("clock request held after the source change was seen");
     send_event(5, 5, 16'hFFF0, 8'd0, 8'd0);
     if (clock_request !== 1'b1) fail("no clock request while an event is in work");
     wait_idle();

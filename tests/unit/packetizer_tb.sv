@@ -36,12 +36,25 @@ module packetizer_tb;
   logic [7:0]              txf_data;
   logic                    txf_last;
   logic [15:0]             tx_packets;
+  logic                    busy;
 
   int errors = 0;
   int asm_busy_percent = 0;
   int fifo_busy_percent = 0;
 
   packetizer dut (.*);
+
+  // Check that the unit stays still whenever it is not busy and has no
+  // packet offered, as a stopped clock would keep it
+  logic idle_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (idle_before && (busy || txf_valid || sent_valid || asm_rd_valid)) begin
+      errors++;
+      $display("  error: packetizer moved with no request and no busy");
+    end
+    idle_before <= rst_n && !busy && tx_ready == '0;
+  end
 
   always #4.3475 clk = !clk;
 
@@ -303,6 +316,11 @@ module packetizer_tb;
     if (tx_packets != 16'(1 + 12 + 4 + 1 + 1)) begin
       errors++;
       $display("  error: packet counter %0d", tx_packets);
+    end
+    repeat (4) @(posedge clk);
+    if (busy) begin
+      errors++;
+      $display("  error: busy after the last packet");
     end
     $display("packetizer: %0d frames checked", frames_received);
 

@@ -65,15 +65,76 @@ module pw_contexts_tb;
   logic [NUM_PW-1:0][15:0] pw_rx_duplicates;
   logic                    bist_clear;
   logic [7:0]              port_reset;
+  logic                    busy;
 
   int errors;
   int arrivals;
   int arrival_hold;
 
-  pw_contexts dut (.*);
+  // Run the unit behind its own clock gate, woken by its requests and its
+  // busy output as in the core, with every ready counted only while clocked
+  logic       clock_on;
+  logic       unit_clk;
+  logic       request;
+  logic [7:0] unit_frame_ready;
+  logic       unit_sent_ready;
+  logic [7:0] unit_take_ready;
+  logic       unit_hdr_ready;
+  logic       unit_cmt_ready;
+  int         gated_cycles;
+
+  pw_contexts dut (
+    .clk         (unit_clk),
+    .frame_ready (unit_frame_ready),
+    .sent_ready  (unit_sent_ready),
+    .take_ready  (unit_take_ready),
+    .hdr_ready   (unit_hdr_ready),
+    .cmt_ready   (unit_cmt_ready),
+    .*
+  );
 
   initial clk = 1'b0;
   always #4 clk = !clk;
+
+  assign request = |frame_valid || |take_valid || hdr_valid || cmt_valid || sent_valid || tx_reset
+                || bist_clear || |port_reset || busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_on <= 1'b1;
+    end else begin
+      clock_on <= request;
+    end
+  end
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_on),
+    .test_enable (1'b0),
+    .gclk        (unit_clk)
+  );
+
+  assign frame_ready = unit_frame_ready & {8{clock_on}};
+  assign sent_ready  = unit_sent_ready & clock_on;
+  assign take_ready  = unit_take_ready & {8{clock_on}};
+  assign hdr_ready   = unit_hdr_ready & clock_on;
+  assign cmt_ready   = unit_cmt_ready & clock_on;
+
+  // Count the cycles with the gate closed, and check that every answer is
+  // one cycle long and that the event to the loop is held while it waits
+  always @(posedge clk) begin
+    if (rst_n && !clock_on) begin
+      gated_cycles <= gated_cycles + 1;
+    end
+    if (rst_n && (hdr_done || cmt_done || take_done != '0) && !clock_on) begin
+      $display("pw_contexts: FAILED answer pulse while the gate is closed");
+      errors++;
+    end
+    if (rst_n && arr_valid && !clock_on) begin
+      $display("pw_contexts: FAILED arrival event held with the gate closed");
+      errors++;
+    end
+  end
 
   // Take arrivals after a few cycles, as a waking loop would
   always @(posedge clk) begin
@@ -176,6 +237,10 @@ module pw_contexts_tb;
   task automatic frame_done(input int port, input int index);
     frame_valid[port] = 1'b1;
     frame_index[port] = 4'(index);
+    @(negedge clk);
+    while (!frame_ready[port]) begin
+      @(negedge clk);
+    end
     @(posedge clk);
     #1;
     frame_valid[port] = 1'b0;
@@ -185,6 +250,10 @@ module pw_contexts_tb;
   task automatic send(input int pw);
     sent_valid = 1'b1;
     sent_pw    = 4'(pw);
+    @(negedge clk);
+    while (!sent_ready) begin
+      @(negedge clk);
+    end
     @(posedge clk);
     #1;
     sent_valid = 1'b0;
@@ -200,6 +269,7 @@ module pw_contexts_tb;
     int          rx_before;
 
     errors = 0;
+    gated_cycles = 0;
     arrivals = 0;
     arrival_hold = 0;
     rst_n = 1'b0;
@@ -256,7 +326,7 @@ module pw_contexts_tb;
     check(tx_ready[0] && tx_first_frame[0] == 4'd10 && tx_seq[0] == 16'd2,
           $sformatf("overrun skips a number: first %0d seq %0d", tx_first_frame[0], tx_seq[0]));
     tx_reset = 1'b1;
-    cycles(1);
+    cycles(3);
     tx_reset = 1'b0;
     check(!tx_ready[0] && tx_seq[0] == 16'd2, "transmit reset drops the packet and keeps the number");
     frame_done(0, 12);
@@ -563,8 +633,23 @@ module pw_contexts_tb;
       check(pw_locked[1], "consecutive take after the restart unlocked again");
     end
 
+    // ------------------------------------------------------------------
+    $display("pw_contexts: the gate closes when idle and wakes for a header");
+    cycles(200);
+    check(!clock_on && !busy, "gate open with nothing to do");
+    @(negedge clk);
+    rx_before = pw_rx_packets[1];
+    header(1, 8, status, frame);
+    check(status == ACCEPT, $sformatf("header in the first closed cycle: status %0d", status));
+    commit(1, frame, 1'b0, ok);
+    cycles(1);
+    check(ok && pw_rx_packets[1] == 16'(rx_before + 1),
+          $sformatf("commit after a wake: frame %0d ok %0b count %0d", frame, ok, pw_rx_packets[1] - rx_before));
     cycles(20);
-    $display("pw_contexts: %0d arrival events", arrivals);
+    check(!clock_on, "gate open after the packet");
+
+    cycles(20);
+    $display("pw_contexts: %0d arrival events, gate closed %0d cycles", arrivals, gated_cycles);
     if (errors == 0) begin
       $display("pw_contexts PASS");
     end else begin

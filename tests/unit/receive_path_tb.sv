@@ -213,7 +213,8 @@ module receive_path_tb;
     .pw_rx_late       (),
     .pw_rx_duplicates (),
     .bist_clear       (1'b0),
-    .port_reset       (8'h00)
+    .port_reset       (8'h00),
+    .busy             ()
   );
 
   logic        rd_valid;
