@@ -70,6 +70,7 @@ module pw_contexts_tb;
   int errors;
   int arrivals;
   int arrival_hold;
+  int arrival_wait = 2;
 
   // Run the unit behind its own clock gate, woken by its requests and its
   // busy output as in the core, with every ready counted only while clocked
@@ -136,7 +137,8 @@ module pw_contexts_tb;
     end
   end
 
-  // Take arrivals after a few cycles, as a waking loop would
+  // Take arrivals after 2 to 60 cycles, as a waking loop would that may
+  // still be busy with the end of a window
   always @(posedge clk) begin
     if (arr_valid && !arr_ready) begin
       arrival_hold <= arrival_hold + 1;
@@ -144,9 +146,10 @@ module pw_contexts_tb;
     if (arr_valid && arr_ready) begin
       arrivals <= arrivals + 1;
       arrival_hold <= 0;
+      arrival_wait <= $urandom_range(2, 60);
     end
   end
-  assign arr_ready = arr_valid && (arrival_hold >= 2);
+  assign arr_ready = arr_valid && (arrival_hold >= arrival_wait);
 
   task automatic check(input bit condition, input string message);
     if (!condition) begin
