@@ -78,16 +78,22 @@ module clock_control (
   end
 
   // Raise a holdover tick every 65,536 cycles while any loop is enabled, and
-  // hold it until the loop takes it in a clocked cycle
+  // hold it until the loop takes it in a clocked cycle. The prescaler holds
+  // once it is cleared, so its register bank can be gated at idle.
   logic [15:0] tick_count;
+  logic        tick_clear;
+
+  assign tick_clear = loop_enable == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_count <= '0;
       tick_valid <= 1'b0;
-    end else if (loop_enable == '0) begin
-      tick_count <= '0;
-      tick_valid <= 1'b0;
+    end else if (tick_clear) begin
+      if (tick_count != '0 || tick_valid) begin
+        tick_count <= '0;
+        tick_valid <= 1'b0;
+      end
     end else begin
       tick_count <= tick_count + 16'd1;
       if (tick_count == 16'hFFFF) begin
