@@ -145,7 +145,7 @@ Recovery loop and BIST
 
 The loop serves the ports one at a time. An arrival is accepted only while the engine is idle, so the contexts hold it until then. The delay is a signed 32-bit number, and window minima are taken as signed. For T1 the multiplication by 193 is a constant shift and add. At the end of a window the engine writes the minimum to history address ``{port, index}``, reads back the last ``history length`` minima (fewer if fewer have been written since the last start), and runs the integral and increment steps on the shared multiply-accumulate, in about 50 cycles. The increment uses the integral after this window's update. The first window after a start or relock only takes ``m_ref`` and sets ``locked``.
 
-Holdover starts when the source is invalid or disabled, or 2\ :sup:`22` cycles after the last accepted source arrival. It clears ``locked`` and restarts the window and history count, and holds the increment. The next source arrival ends it, and the loop relocks at the end of that window. A change of source or of its valid bit relocks in the same way and keeps the integral. ``port_reset`` or clearing ``loop_enable`` clears the port's state, so the increment is ``NCO_NOMINAL`` at once. BIST relocks every port, because it overwrites the history.
+Holdover starts when the source is invalid or disabled, or at the 64th tick of silence. A 16-bit prescaler in ``clock_control``, running only while some ``loop_enable`` is set, raises a tick every 65,536 cycles and holds it until the loop takes it, so the loop needs no clock between ticks. It clears ``locked`` and restarts the window and history count, and holds the increment. The next source arrival ends it, and the loop relocks at the end of that window. A change of source or of its valid bit relocks in the same way and keeps the integral. ``port_reset`` or clearing ``loop_enable`` clears the port's state, so the increment is ``NCO_NOMINAL`` at once. BIST relocks every port, because it overwrites the history.
 
 Receive path details
 ~~~~~~~~~~~~~~~~~~~~
@@ -177,19 +177,19 @@ Clocks and power
    * - port ``k``
      - provisioned, draining, in soft reset, or BIST runs
    * - packetizer
-     - any port is active, a packet is in progress, its soft reset runs, or BIST runs
+     - an assembly-buffer write or a ready packet is waiting, the packetizer or assembly buffer reports ``busy``, its soft reset runs, or BIST runs
    * - depacketizer
      - the receive FIFO is not empty, a frame is in progress, or its soft reset runs
    * - contexts
-     - any port is active, any pseudowire is enabled, a request is waiting, or BIST runs
+     - a request is waiting (frame event, take, header, commit, packet sent, clear), the unit reports ``busy``, or BIST runs
    * - recovery loop
-     - any port's loop is enabled, an arrival event is waiting, its soft reset runs, or BIST runs
+     - an arrival event or a prescaler tick is waiting, the unit reports busy, a loop or port reset runs, or BIST runs
    * - SPI registers
      - an SPI transaction is in progress or a write is waiting
    * - BIST
      - BIST runs or a start is waiting
 
-Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk`` and every gate's test enable opens it, so scan has one clock. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end. Every root gate and both MII gates are open while the chip reset is held, so that every flop sees clock edges during a level reset. To keep both ends of every request between branches clocked together, the packetizer and contexts branches also run whenever any port branch runs, and the contexts also wake for an arrival event, a packet sent and any engine or port reset. The depacketizer branch stays on for 63 cycles after the last FIFO entry or contexts request, which covers the longest contexts answer. The receive FIFO's read side runs on the root clock.
+Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk`` and every gate's test enable opens it, so scan has one clock. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end. Every root gate and both MII gates are open while the chip reset is held, so that every flop sees clock edges during a level reset. The shared engines run only while they have work, which is what keeps partial load within its budget. Each exports a ``busy`` output computed from its own flops (an operation in progress, a held event, a one-cycle answer still to be given, a configuration change not yet seen), and every ready out of a gated branch is qualified by that branch's enable flop, so no request is taken by a stopped unit. A configuration or reset level must be held for at least three cycles to be seen, which SPI writes and soft resets always are. The depacketizer branch stays on for 63 cycles after the last FIFO entry or contexts request, and while the contexts are busy, so that it is clocked for every answer. The receive FIFO's read side runs on the root clock.
 
 Size
 ----
