@@ -17,12 +17,15 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(RTL_EXTRA)
 
 include tools/flow.mk
 
-.PHONY: all ci ci-flow synth floorplan place cts grt route final gds check-placed-fails timing equiv early check-floorplan check-floorplan-fails picture congestion clean-flow FORCE
+.PHONY: all ci ci-signoff ci-flow signoff views model synth floorplan place cts grt route eco final gds check-placed-fails timing equiv early check-floorplan check-floorplan-fails picture congestion clean-flow FORCE
 all: ci-flow
 
-# CI runs the flow through global placement and its checks; other parts of
-# the build add their own prerequisites to ci.
-ci: ci-flow
+# CI: sign-off's lock, design and bench checks, then the flow through global
+# placement and its checks.
+ci: ci-signoff ci-flow
+
+ci-signoff:
+	signoff run signoff/pwe_chip.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/ci -j $(THREADS)
 
 # The flow that CI runs, through global placement, and its checks.
 ci-flow: place check-placed-fails timing equiv early check-floorplan check-floorplan-fails
@@ -107,22 +110,51 @@ $(eval $(call layout_step,5_2_route,5_1_grt,flow/route_fill.tcl,do-5_2_route))
 $(eval $(call layout_step,5_route,5_2_route,,do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call layout_step,6_final,5_route,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
-# The router writes the final DEF and netlist with the database; sign-off
-# and the own checks read these copies.
-FINAL_ODB := $(LAYOUT_RESULTS)/6_final.odb
-FINAL_DEF := $(FLOW_BUILD)/pwe_chip_final.def
-FINAL_NETLIST := $(FLOW_BUILD)/pwe_chip_final.v
-FINAL_SPEF := $(LAYOUT_RESULTS)/6_final.spef
-
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
+
+# ---------------------------------------------------------------------------
+# ECO on the routed database: hold in scan shift, which the flow does not
+# time. The result is the fill stage of the flow variant eco, whose final
+# report and GDS steps then run as in the base flow.
+
+ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/pwe_chip/eco
+ECO_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/pwe_chip/eco
+ECO_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/pwe_chip/eco
+ECO_HOLD_MARGIN := 0.1
+
+$(eval $(call stage_key,eco,$(KEYS)/6_final.key flow/eco_shift_hold.tcl constraints/shift.sdc,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key $(LAYOUT_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ROUTED_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_SDC_FILES="$(MODE_SDC_shift)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  FILL_CELLS="$(shell grep '^export FILL_CELLS' flow/config.mk | cut -d= -f2)" \
+	  ECO_REPORTS=$(ECO_REPORTS) ECO_ODB=$@.new \
+	  $(LAYOUT_SCRIPT) flow/eco_shift_hold.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	mv $@.new $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(LAYOUT) FLOW_VARIANT=eco do-6_report
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+# The router writes the final DEF and netlist with the database; sign-off
+# and the own checks read these copies.
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_DEF := $(FLOW_BUILD)/pwe_chip_final.def
+FINAL_NETLIST := $(FLOW_BUILD)/pwe_chip_final.v
+FINAL_SPEF := $(ECO_RESULTS)/6_final.spef
+
 final: $(FINAL_DEF) $(FINAL_NETLIST)
 
 $(FINAL_DEF): $(FINAL_ODB)
-	cp $(LAYOUT_RESULTS)/6_final.def $@
+	cp $(ECO_RESULTS)/6_final.def $@
 
 $(FINAL_NETLIST): $(FINAL_ODB)
-	cp $(LAYOUT_RESULTS)/6_final.v $@
+	cp $(ECO_RESULTS)/6_final.v $@
 
 # ---------------------------------------------------------------------------
 # GDS: cells and macros merged from the final database, then the seal ring
@@ -136,22 +168,22 @@ KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) QT_QPA_PLATFORM=off
 DIE_WIDTH = $(word 3,$(shell grep '^export DIE_AREA' flow/config.mk | cut -d= -f2))
 DIE_HEIGHT = $(word 4,$(shell grep '^export DIE_AREA' flow/config.mk | cut -d= -f2))
 
-gds: $(FINAL_GDS)
+gds: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 
-$(LAYOUT_RESULTS)/6_final.gds: $(FINAL_ODB)
-	$(LAYOUT) do-gds
+$(ECO_RESULTS)/6_final.gds: $(FINAL_ODB)
+	$(LAYOUT) FLOW_VARIANT=eco do-gds
 
 # Metal fill comes from the kit's filler, without its Activ and poly step,
 # which had not ended after half an hour on a die of this size. It fills only
 # inside a seal ring, so the ring goes in first. The kit's seal ring script
 # hands its width to the ring's vertical size, so the die's height goes in
 # as the width; gds_seal.py checks the ring against the die.
-$(FINAL_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/gds_seal.py
+$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/gds_seal.py
 	@mkdir -p $(GDS_DIR)
 	@rm -f $(GDS_DIR)/*.gds
 	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) \
 	  -rd output=$(abspath $(GDS_DIR))/sealring.gds > $(GDS_DIR)/sealring.log 2>&1 || { tail $(GDS_DIR)/sealring.log; exit 1; }
-	$(KIT_KLAYOUT_RUN) -r flow/gds_seal.py -rd design=$(LAYOUT_RESULTS)/6_final.gds -rd seal=$(GDS_DIR)/sealring.gds \
+	$(KIT_KLAYOUT_RUN) -r flow/gds_seal.py -rd design=$(ECO_RESULTS)/6_final.gds -rd seal=$(GDS_DIR)/sealring.gds \
 	  -rd top_name=pwe_chip -rd die_width=$(DIE_WIDTH) -rd die_height=$(DIE_HEIGHT) -rd output=$(GDS_DIR)/sealed.gds \
 	  2>&1 | tee $(GDS_DIR)/seal.log; test $${PIPESTATUS[0]} -eq 0
 	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $(GDS_DIR))/filled.gds -rd no_activ \
@@ -199,12 +231,14 @@ CORNER_NAME_slow := slow_1p08V_125C
 CORNER_NAME_fast := fast_1p32V_m40C
 
 # stage name, database and parasitics of each report
-TIMING_STAGES := placed cts grt final
+TIMING_STAGES := placed cts grt routed final
 TIMING_DB_placed = $(PLACED_ODB)
 TIMING_DB_cts = $(LAYOUT_RESULTS)/4_cts.odb
 TIMING_DB_grt = $(LAYOUT_RESULTS)/5_1_grt.odb
-TIMING_DB_final = $(LAYOUT_RESULTS)/6_final.odb
-TIMING_SPEF_final = $(LAYOUT_RESULTS)/6_final.spef
+TIMING_DB_routed = $(LAYOUT_RESULTS)/6_final.odb
+TIMING_SPEF_routed = $(LAYOUT_RESULTS)/6_final.spef
+TIMING_DB_final = $(ECO_RESULTS)/6_final.odb
+TIMING_SPEF_final = $(ECO_RESULTS)/6_final.spef
 
 # The placed report is the one that CI runs; it keeps its old name.
 timing: $(REPORTS)/timing_summary.txt
@@ -217,7 +251,8 @@ $(foreach stage,$(TIMING_STAGES),$(eval timing-$(stage): $(REPORTS)/timing_$(sta
 $(REPORTS)/timing_placed.txt: $(PLACED_DEF)
 $(REPORTS)/timing_cts.txt: $(LAYOUT_RESULTS)/4_cts.odb
 $(REPORTS)/timing_grt.txt: $(LAYOUT_RESULTS)/5_1_grt.odb
-$(REPORTS)/timing_final.txt: $(LAYOUT_RESULTS)/6_final.odb
+$(REPORTS)/timing_routed.txt: $(LAYOUT_RESULTS)/6_final.odb
+$(REPORTS)/timing_final.txt: $(ECO_RESULTS)/6_final.odb
 $(REPORTS)/timing_%.txt: flow/report_timing.tcl $(foreach m,$(MODES),$(MODE_SDC_$(m)))
 	@mkdir -p $(REPORTS)
 	@rm -f $@
@@ -269,12 +304,90 @@ check-floorplan-fails: $(PLACED_DEF)
 	  done; \
 	  test $$status -eq 1 && echo "floorplan check: 4 planted faults caught"
 
-# picture of the placed design
+# pictures of the placed and the final design; the final one, at 4 um a
+# pixel, is the committed doc/images/pwe_chip.png
 PICTURE_LEFS = $(TECH_LEF) $(LEFS) $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 picture: $(FLOW_BUILD)/pwe_chip_placed.png
 $(FLOW_BUILD)/pwe_chip_placed.png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ \
 	  PICTURE_RESOLUTION=2 openroad -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1
+
+picture-final: doc/images/pwe_chip.png
+doc/images/pwe_chip.png: $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=4 openroad -exit flow/picture.tcl > $(REPORTS)/picture_final.log 2>&1
+	@ls -l $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views of the final layout: GDS, LEF, Liberty at each corner,
+# netlist, parasitics and the constraints of each mode. Each Liberty view is
+# written in a session of its own, since with several corners loaded the
+# fast view took the slow corner's clock-to-output. The models are written
+# from the constraints without the board driver, which write_timing_model
+# would count into every arc.
+
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+CORNER_LIBS_typ = $(TYP_LIBS)
+VIEW_FILES := $(addprefix $(VIEWS)/pwe_chip,.gds .lef .v .spef $(foreach c,$(VIEW_CORNERS),_$(c).lib) $(foreach m,$(MODES),_$(m).sdc))
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(VIEWS)/pwe_chip.gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/pwe_chip.v: $(FINAL_NETLIST)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/pwe_chip.spef: $(FINAL_ODB)
+	@mkdir -p $(VIEWS)
+	cp $(FINAL_SPEF) $@
+
+$(VIEWS)/pwe_chip_%.sdc: $(MODE_SDC_func) $(MODE_SDC_bist) $(MODE_SDC_shift)
+	@mkdir -p $(VIEWS)
+	cat $(MODE_SDC_$*) > $@
+
+$(VIEWS)/pwe_chip.lef: $(FINAL_ODB) flow/write_views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=lef DATABASE=$(FINAL_ODB) LIBS="$(SLOW_LIBS)" OUTPUT=$@ \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEWS)/lef.log 2>&1 || { tail $(VIEWS)/lef.log; exit 1; }
+
+$(VIEWS)/model.sdc: $(MODE_SDC_func)
+	@mkdir -p $(VIEWS)
+	cat $(MODE_SDC_func) | grep -v '^set_driving_cell' > $@
+
+$(VIEWS)/pwe_chip_%.lib: $(FINAL_ODB) $(VIEWS)/model.sdc flow/write_views.tcl
+	VIEW=lib DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) LIBS="$(CORNER_LIBS_$*)" SDC_FILES=$(VIEWS)/model.sdc OUTPUT=$@ \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEWS)/lib_$*.log 2>&1 || { tail $(VIEWS)/lib_$*.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Sign-off: the whole build from a clean checkout to GDS, the sign-off
+# command and the own checks. Both parts run, and either one failing fails
+# the target.
+
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+	@status=0; \
+	signoff run signoff/pwe_chip.toml --out $(SIGNOFF_BUILD)/full -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks checks-fail || status=1; \
+	exit $$status
+
+# the ordering models, outside CI
+model:
+	$(MAKE) -C model
+
+# ---------------------------------------------------------------------------
+# Own checks of the targets that sign-off does not measure, on the final
+# layout and netlist
+
+CHECK_DATABASE := $(FINAL_ODB)
+CHECK_SPEF := $(FINAL_SPEF)
+POWER_DATABASE := $(FINAL_ODB)
+POWER_SPEF := $(FINAL_SPEF)
+include scripts/checks.mk
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(KEYS) $(SYNTH_DIR)

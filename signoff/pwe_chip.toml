@@ -11,6 +11,17 @@ synth = "build/flow/synth/pwe_chip.v"
 def = "build/flow/pwe_chip_final.def"
 gds = "build/flow/pwe_chip.gds"
 
+# The kit's own views, with the pad cells and bond pads that the pad ring
+# places. Sign-off adds these two only to an early run, and the routed DEF
+# does not load without them.
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+
 # modes
 [[mode]]
 name = "func"
@@ -74,3 +85,83 @@ reason = "The 16 mA output pad's Liberty limit of 2.1 pF lies below the board's 
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched after placement; in functional mode scan_en and test_mode are low."
+
+# Power at parallel BIST, which draws more than full load (82.6 mW against
+# 34.2 mW at the slow corner on the placed netlist), over the window that
+# the run prints. The supplies enter at the five VDD and five VSS pads; the
+# points are where each pad's ring wire meets the core grid, as
+# flow/power_sources.tcl prints them from the final database.
+[power]
+workload = "test=bist"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+sources.VDD = [["TopMetal2", 280.00, 1032.33], ["TopMetal2", 2778.00, 1032.33], ["TopMetal2", 413.00, 2460.20], ["TopMetal2", 1653.00, 2460.20], ["TopMetal2", 953.00, 329.44]]
+sources.VSS = [["TopMetal2", 300.00, 1827.00], ["TopMetal2", 2758.00, 1827.00], ["TopMetal1", 1288.98, 2460.20], ["TopMetal1", 2668.98, 2460.20], ["TopMetal1", 2128.98, 329.44]]
+
+# crossings: pins without a clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["line_rx_clk", "line_rx_sync", "line_rx_data"]
+to = ["u_core.port[*].u_line_sync.stage"]
+reason = "Line clock, frame sync and data come from the line interface with no relation to clk; each bit enters its own two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_mosi", "bist_start"]
+to = ["u_core.u_spi_sync.stage"]
+reason = "The SPI pins (mode 0, from the host's own clock) and the BIST start pin are asynchronous to clk and enter one two-flop synchronizer per bit."
+
+# The reset synchronizer's test-mode mux is built with its consensus term
+# (rst_n and the released flop), which synthesis keeps against glitches.
+# Through it the pin's assertion reaches, at once, the clock gates that the
+# reset holds open and the registers that take the reset as data. Release
+# still comes from the synchronizer alone, since the term is low while the
+# released flop is low.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["clockgate$_*.GATE", "u_core.u_pw_contexts.tx_count", "u_core.u_pw_contexts.tx_ready", "u_core.u_pw_contexts.tx_started"]
+modes = ["func", "bist"]
+reason = "Assertion of the chip reset through the consensus term of the reset synchronizer's test-mode mux; release comes from the synchronizer's released flop."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "The chip reset is asserted asynchronously and released through one reset synchronizer in each clock domain."
+
+# crossings between clk and the two PHY clocks
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.u_tx_fifo.wr_gray",
+  "u_core.u_tx_fifo.rd_gray",
+  "u_core.u_rx_fifo.wr_gray",
+  "u_core.u_rx_fifo.rd_gray",
+]
+reason = "Gray-coded FIFO pointers: one bit changes per step, and each side takes the other's pointer through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.u_tx_fifo.request_write.u_handshake.far_request",
+  "u_core.u_tx_fifo.request_write.u_handshake.far_reset",
+  "u_core.u_rx_fifo.request_read.u_handshake.far_request",
+  "u_core.u_rx_fifo.request_read.u_handshake.far_reset",
+]
+reason = "Request and acknowledge of the engine soft-reset handshake, each held until the other side answers through its own synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_control.mii_tx_request", "u_core.u_clock_control.mii_rx_request"]
+reason = "Enables of the MII clock gates, asked for in clk and synchronized into each PHY clock ahead of the gate's enable flop."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_tx_fifo.reader_alive", "u_core.u_rx_fifo.reader_alive"]
+reason = "The read side's alive flag is a level held through its reset; the write side takes it through a two-flop synchronizer with its own reset."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tx_fifo.storage", "u_core.u_rx_fifo.storage"]
+reason = "FIFO words, written one pointer step before the synchronized Gray pointer shows them to the reader, and stable while read."
