@@ -59,7 +59,7 @@ module line_driver #(
       // data and sync change on the falling edge
       line_clk = 0;
       line_sync = (bit_index == 0);
-      line_data = line_bit(frame, bit_index);
+      line_data = line_zero[PORT] ? 1'b0 : line_bit(frame, bit_index);
       if (bit_index == 0 && ref_model != null)
         ref_model.line_frame_start(PORT, frame, $realtime);
       #(half_ns);

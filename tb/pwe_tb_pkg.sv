@@ -84,6 +84,7 @@ package pwe_tb_pkg;
   bit line_t1[1:8] = '{default: 1'b0};
   bit line_running[1:8] = '{default: 1'b1};
   bit line_slip[1:8] = '{default: 1'b0};
+  bit line_zero[1:8] = '{default: 1'b0};
 
   // line monitor controls and results, per port
   bit mon_enable[1:8] = '{default: 1'b0};

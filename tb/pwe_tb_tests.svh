@@ -109,6 +109,11 @@
     reg_write('h0009, 32'h1234_5678);
     expect_reg('h0009, 32'h0, 32'hFFFF_FFFF, "unlisted address 0x0009");
     expect_reg('h0180, 32'h0, 32'hFFFF_FFFF, "unlisted address 0x0180");
+    reg_read(port_reg(8, PORT_STATUS), data);
+    reg_write(port_reg(8, PORT_STATUS), ~data);
+    reg_write(port_reg(8, PORT_NCO_FREQ), 32'h1234_5678);
+    expect_reg(port_reg(8, PORT_STATUS), data, 32'hFFFF_FFFF, "PORT_STATUS 8 after a write");
+    expect_reg(port_reg(8, PORT_NCO_FREQ), NCO_E1, 32'hFFFF_FFFF, "NCO_FREQ 8 after a write");
 
     // a cut transaction has no effect
     begin
@@ -128,19 +133,25 @@
     reg_read(REG_GLOBAL_STATUS, data);
     if (data[23:8] != 0)
       fail($sformatf("GLOBAL_STATUS shows active ports at idle: %08h", data));
-    test_mode_mii_clock();
+    test_mode_checks();
   endtask
 
-  // In test mode both MII domains run on clk. With mii_tx_clk stopped, a
-  // packet must still leave on mii_tx_en. Ports are set up without their
-  // monitors, since line_tx_data carries the scan outputs then.
-  task automatic test_mode_mii_clock();
+  // Shifts that flush every scan chain, over four times the longest
+  localparam int SCAN_FLUSH_CYCLES = 6000;
+
+  // In test mode both MII domains run on clk, and line_tx_data carries the
+  // scan outputs. Ports are set up without their monitors for that reason.
+  task automatic test_mode_checks();
     int enabled_cycles;
+    int ones;
+
+    // a packet leaves on clk with mii_tx_clk stopped
     progress("test mode with mii_tx_clk stopped");
     u_phy.tx_clock_run = 0;
     u_phy.tolerate_cut = 1;
     test_mode = 1;
-    reg_write(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 0, 8'hFF));
+    for (int port = 1; port <= 8; port++)
+      reg_write(port_reg(port, PORT_CTRL), port_ctrl_value(1, 0, 0, 8'hFF));
     pw_setup(0, 1, 32'hFFFF_FFFE, 1, 3);
     enabled_cycles = 0;
     for (int i = 0; i < 3 * 14400 && enabled_cycles < 100; i++) begin
@@ -152,6 +163,27 @@
       fail($sformatf("mii_tx_en high in %0d clk cycles in test mode with mii_tx_clk stopped", enabled_cycles));
     else
       progress("a packet left on clk in test mode");
+
+    // Shift zeros through every chain for longer than the longest one. The
+    // transmit pins must then read 0, although the ports play idle_pattern.
+    progress("scan shift of zeros with every port provisioned");
+    for (int k = 1; k <= 8; k++)
+      line_zero[k] = 1;
+    #(1000.0);
+    scan_en = 1;
+    repeat (SCAN_FLUSH_CYCLES)
+      @(posedge clk);
+    ones = 0;
+    repeat (2000) begin
+      @(negedge clk);
+      if (line_tx_data !== 8'h00)
+        ones++;
+    end
+    if (ones > 0)
+      fail($sformatf("line_tx_data not 0 in %0d of 2000 cycles after shifting zeros", ones));
+    scan_en = 0;
+    for (int k = 1; k <= 8; k++)
+      line_zero[k] = 0;
 
     // leave test mode through a chip reset
     test_mode = 0;
