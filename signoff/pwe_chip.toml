@@ -22,6 +22,11 @@ lef = [
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
 
+# The kit's main rules only: the extra rules run on one core and take over
+# an hour on a die of this size.
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"
