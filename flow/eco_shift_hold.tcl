@@ -84,21 +84,32 @@ proc from_reset_pin {iterm} {
 unset_path_exceptions -hold -from [get_ports rst_n]
 set block [ord::get_db_block]
 set padded 0
-foreach inst [$block getInsts] {
-  set pin [$inst findITerm RESET_B]
-  if {$pin eq "NULL"} continue
-  set name "[$inst getName]/RESET_B"
-  if {[get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN)} continue
-  set cell [expr {[from_reset_pin $pin] ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-  for {set round 0} {$round < 4} {incr round} {
-    if {[get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN)} break
-    incr padded
-    insert_buffer -load_pins [get_pins $name] -buffer_cell $cell \
-      -buffer_name eco_reset_delay_$padded -net_name eco_reset_net_$padded
-    estimate_parasitics -placement
+proc pad_reset_pins {} {
+  upvar #0 block block padded padded
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL"} continue
+    set name "[$inst getName]/RESET_B"
+    if {[get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN)} continue
+    set cell [expr {[from_reset_pin $pin] ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    for {set round 0} {$round < 4} {incr round} {
+      if {[get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN)} break
+      incr padded
+      insert_buffer -load_pins [get_pins $name] -buffer_cell $cell \
+        -buffer_name eco_reset_delay_$padded -net_name eco_reset_net_$padded
+      estimate_parasitics -placement
+    }
+    puts [format "reset pin %s: removal slack %.3f ns" $name [get_property [get_pins $name] slack_min]]
   }
-  puts [format "reset pin %s: removal slack %.3f ns" $name [get_property [get_pins $name] slack_min]]
 }
+
+# Pad twice: legalizing the first cells moves them and their neighbours,
+# which took up to 0.15 ns of removal slack from pins padded just to the
+# margin.
+pad_reset_pins
+detailed_placement
+estimate_parasitics -placement
+pad_reset_pins
 puts "reset pins padded: $padded delay cells"
 detailed_placement
 check_placement -verbose
