@@ -167,6 +167,8 @@
     // Shift zeros through every chain for longer than the longest one. The
     // transmit pins must then read 0, although the ports play idle_pattern.
     progress("scan shift of zeros with every port provisioned");
+    // The control outputs carry what the chains hold until the chip reset.
+    outputs_checked = 0;
     for (int k = 1; k <= 8; k++)
       line_zero[k] = 1;
     #(1000.0);
@@ -191,6 +193,7 @@
     u_phy.check_enable = 0;
     chip_reset(200.0);
     #(10000.0);
+    outputs_checked = 1;
   endtask
 
   // ---------------------------------------------------------------
