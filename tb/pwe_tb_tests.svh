@@ -145,11 +145,16 @@
     int enabled_cycles;
     int ones;
 
-    // a packet leaves on clk with mii_tx_clk stopped
+    // A packet leaves on clk with mii_tx_clk stopped. Enter test mode under
+    // a chip reset, as a tester does, so that no transfer between the MII
+    // clocks is in flight when they switch.
     progress("test mode with mii_tx_clk stopped");
     u_phy.tx_clock_run = 0;
     u_phy.tolerate_cut = 1;
+    u_phy.check_enable = 0;
     test_mode = 1;
+    chip_reset(200.0);
+    #(1000.0);
     for (int port = 1; port <= 8; port++)
       reg_write(port_reg(port, PORT_CTRL), port_ctrl_value(1, 0, 0, 8'hFF));
     pw_setup(0, 1, 32'hFFFF_FFFE, 1, 3);
@@ -190,7 +195,6 @@
     // leave test mode through a chip reset
     test_mode = 0;
     u_phy.tx_clock_run = 1;
-    u_phy.check_enable = 0;
     chip_reset(200.0);
     #(10000.0);
     outputs_checked = 1;
