@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is taken at the slow corner (slow_1p08V_125C) on the placed design, with wires estimated from placement and ideal clocks, by ``make timing`` and ``make congestion``. Overflow is the total of the global route estimate under the layer adjustments of the layout settings. No run has been routed yet, so no run has a DRC count. Area is the die, and utilization is cells and macros over the core.
+Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (``make timing-cts``, ``timing-grt`` and ``timing-routed`` for the later stages) and ``make congestion``: on the placed design with wires estimated from placement and ideal clocks, after the clock tree with propagated clocks, and once routed with the router's own extraction. Rows marked sign-off are sign-off's own figures, with its extraction. Overflow is the total of the global route, the estimate for placed runs. DRC is the router's violation count until r12, which has the kit's deck. Area is the die, and utilization is cells and macros over the core. Hold is the worst of func and bist at both corners; shift hold, which the flow does not repair, is given in the records.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,65 @@ Every figure is taken at the slow corner (slow_1p08V_125C) on the placed design,
      - 0
      - not routed
      - 3.058 x 2.790 mm, 52.4%
+   * - `r08 <r08_clock_tree.rst>`_
+     - clock tree
+     - 0.22 / 0.22 / not run
+     - 0
+     - 0.100
+     - not run
+     - not routed
+     - 3.058 x 2.790 mm, 54.0%
+   * - `r09 <r08_clock_tree.rst>`_
+     - clock tree
+     - 0.285 / 0.285 / 17.346
+     - 0
+     - 0.100
+     - not run
+     - not routed
+     - 3.058 x 2.790 mm, 54.2%
+   * - `r10 <r10_routing.rst>`_
+     - global route
+     - 0.077 / 0.077 / 17.138
+     - 0
+     - 0.100
+     - 0 (4 before)
+     - not routed
+     - 3.058 x 2.790 mm, 54.2%
+   * - `r10 <r10_routing.rst>`_
+     - routed
+     - -1.302 / -1.302 / 16.011
+     - -66.554
+     - 0.057
+     - 0
+     - 0
+     - 3.058 x 2.790 mm, 54.2%
+   * - `r10 <r10_routing.rst>`_
+     - routed, sign-off
+     - 0.185 (all modes)
+     - 0
+     - shift -1.833
+     - 0
+     - 0
+     - 3.058 x 2.790 mm
+   * - `r11 <r11_eco.rst>`_
+     - ECO, sign-off
+     - met (all modes)
+     - 0
+     - met (shift too)
+     - 0
+     - 0
+     - 3.058 x 2.790 mm
+   * - `r12 <r12_signoff.rst>`_
+     - ECO, sign-off
+     - 0.154 / 0.154 / 17.687 (fast removal -0.044 before the second pass)
+     - 0
+     - 0.054 (shift 0.008)
+     - 0
+     - 0 (router); see the record for the kit's deck
+     - 3.058 x 2.790 mm, core 2.317 x 2.049 mm
 
 Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.
 
-Hold is repaired after the clock tree, so the hold column shows what that step starts from. The worst of it is the memories' 0.88 ns input hold time at the slow corner.
+Hold is repaired after the clock tree, so the hold column of the placed runs shows what that step starts from. The worst of it is the memories' 0.88 ns input hold time at the slow corner.
+
+From r09 on the netlist has the jitter buffer's shifted lane mask, and r12 the on-demand clocking of the contexts, the loop and the packetizer.
