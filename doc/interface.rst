@@ -402,7 +402,9 @@ where ``p`` is the frame on the port's transmit line, ``b`` the bit of it being 
 
     ``increment = NCO_NOMINAL - integral - (kp x e) / 256``
 
-where each division rounds towards minus infinity. A late arrival gives a larger delay, and the loop then slows the NCO. The loop goes into holdover, holding its increment, when the source pseudowire is disabled or no packet of it is accepted for 64 ticks of a 65,536-cycle prescaler, which is between 2\ :sup:`22` - 2\ :sup:`16` and 2\ :sup:`22` + 2 ``clk`` cycles (35.9 to 36.5 ms) after the last accepted one. It relocks, taking a new ``m_ref`` and keeping its integral, when packets return or the clock source is changed. With ``loop_enable`` clear the increment is ``NCO_NOMINAL``.
+where each division rounds towards minus infinity. A late arrival gives a larger delay, and the loop then slows the NCO.
+
+The delay includes every wait on the way, and packets leave the MII one at a time. A packet that becomes ready while another port's packet is being sent waits up to one frame time (6.72 us for a 64-byte frame with preamble and gap). While two ports' packets become ready within one frame time of each other, the later port's packets therefore leave at the earlier port's rate, and a far-end loop that steers from them follows the other port. No window or history length removes this while the wait shrinks steadily, because the newest arrival then always has the smallest delay. The loop goes into holdover, holding its increment, when the source pseudowire is disabled or no packet of it is accepted for 64 ticks of a 65,536-cycle prescaler, which is between 2\ :sup:`22` - 2\ :sup:`16` and 2\ :sup:`22` + 2 ``clk`` cycles (35.9 to 36.5 ms) after the last accepted one. It relocks, taking a new ``m_ref`` and keeping its integral, when packets return or the clock source is changed. With ``loop_enable`` clear the increment is ``NCO_NOMINAL``.
 
 Memory BIST
 -----------
