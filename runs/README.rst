@@ -125,7 +125,7 @@ Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (`
      - 0
      - 0.054 (shift 0.008)
      - 0
-     - 0 (router); see the record for the kit's deck
+     - 0 (router); 29 in the kit's deck, all density and fill coverage; LVS clean
      - 3.058 x 2.790 mm, core 2.317 x 2.049 mm
 
 Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.

@@ -123,12 +123,35 @@ LVS passed all 25 items: no open, short, port or device fault, with the SRAMs an
 
 The global metal densities pass (Metal1 39.27%, Metal2 36.32%, Metal3 42.73%, Metal4 43.23%, Metal5 41.88%, TopMetal1 43.56%, TopMetal2 39.25%). The kit's filler ran without its Activ and poly step, which had not ended after half an hour on a die of this size, and the fill cells that fill 45% of the core rows carry no Activ. The windows under 25% are marked at (1200, 1200), (1600, 800) and (1200, 2000) um among others, in the centre of the core and below the assembly buffer. The bond pads' Pad.fR markers against their I/O cells are noted by sign-off and not counted.
 
+The routing check passed 5 of its 6 items and failed the top layer:
+
+::
+
+   fail top_layer: 72 nets above Metal5: bist_done on TopMetal2 at 1913.000 105.000 um, bist_fail on TopMetal2 at 2009.000 105.000 um, ...
+
+Each of these is a chip port, whose pin shape stands on its bond pad's TopMetal2. The final DEF holds 327 port shapes on TopMetal1 and TopMetal2 and no routed signal wire above Metal5, so the row in ``signoff/pending`` is marked as a limit of the check.
+
 Power and IR drop
 -----------------
 
-The power workload is parallel BIST, over the window that the bench prints (25,350 to 70,020 ns). Sign-off's power check passed its 5 items: 73.16 mW at the slow corner, of which 50.41 mW in the macros and 22.73 mW in the standard cells, summed from its ``power/instances.tsv``. The supplies are fed at the five VDD and five VSS pads. The static drop on VDD is 3.63 mV, 0.34% of 1.08 V, against the specification's 1.6% for the workload.
+The power workload is parallel BIST, over the window that the bench prints (25,350 to 70,020 ns). Sign-off's power check passed its 5 items: 73.16 mW at the slow corner, of which 50.41 mW in the macros and 22.73 mW in the standard cells, summed from its ``power/instances.tsv``. The supplies are fed at the five VDD and five VSS pads. Sign-off's ir check passed: the static drop is 3.63 mV (0.34% of 1.08 V) on VDD and 5.07 mV (0.47%) on VSS, against the specification's 1.6% for the workload.
+
+Gate simulation
+---------------
+
+On the final netlist the idle run fails from every start, where the synthesized netlist passes:
+
+::
+
+   [819.194 us] ERROR: mii_tx_en high in 0 clk cycles in test mode with mii_tx_clk stopped
+
+The run provisions a pseudowire with test_mode high and expects a packet on clk. The layout's scan swap (``flow/scan_swap.tcl``) ties the test enable of every inferred bank gate to test_mode, so in test mode those gates stay open and the registers behind them load on every clock, without the enables that synthesis folded into the gates. The synthesized netlist still has those test enables tied low, and the RTL has its enables. Tying the inferred gates' test enables to scan_en instead would keep the enables in test-mode capture and open the gates only for shift; that change to the scan swap, and a full run after it, are open. The testbench lists the miss in its own pending list.
 
 Not run or still open
 ---------------------
 
 The own checks of ``make signoff`` (gating share, insertion delay, power ratios, IR drop of both workloads, scan flush, netlist BIST) were not run on this layout in this round, but for the insertion check given above. The hand-off views were written (``make views``), and the placed flow passed CI from a fresh clone in 3.5 minutes.
+
+The floorplan check (``scripts/check_floorplan.tcl``) passes its die, core, pad, macro, keep-out, scan chain, scan enable and routing-layer items on the final database too (8 chains of 1,336 or 1,337 flops, scan_en through 2,182 buffers with a widest fanout of 8). Its utilization item counts the fill cells there (92.3%), and its signal-wire item stops on a routed database, whose wires the router does not list shape by shape; it was written for the placed design that CI checks.
+
+Still open: the Activ, poly and metal coverage fill that the density rules ask for, the scan swap's test enables, and the reset synchronizer's consensus term, each listed in ``signoff/pending`` or the testbench's own list.
