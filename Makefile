@@ -25,7 +25,7 @@ all: ci-flow
 ci: ci-signoff ci-flow
 
 ci-signoff:
-	signoff run signoff/pwe_chip.toml --only lock,design,bench --out $(SIGNOFF_BUILD)/ci -j $(THREADS)
+	signoff run signoff/pwe_chip.toml --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/ci -j $(THREADS)
 
 # The flow that CI runs, through global placement, and its checks.
 ci-flow: place check-placed-fails timing equiv early check-floorplan check-floorplan-fails
