@@ -147,7 +147,7 @@ On the final netlist the idle run fails from every start, where the synthesized 
 
 The run provisions a pseudowire with test_mode high and expects a packet on clk. The layout's scan swap (``flow/scan_swap.tcl``) ties the test enable of every inferred bank gate to test_mode, so in test mode those gates stay open and the registers behind them load on every clock, without the enables that synthesis folded into the gates. The synthesized netlist still has those test enables tied low, and the RTL has its enables. Tying the inferred gates' test enables to scan_en instead would keep the enables in test-mode capture and open the gates only for shift; that change to the scan swap, and a full run after it, are open. The testbench lists the miss in its own pending list.
 
-When this record was written the other runs on the final netlist that had ended (bist, errors, partial, provision, recovery, t1 and workload, from all four starts) had passed, and every run on the synthesized netlist had passed. The ordering, resets and random-start reset runs on the final netlist, the mutants and the project group (goals, faults, record, levels) were still running, so the run's verdict is not part of this record. Its report stands in ``build/signoff/full/report.json`` once it ends.
+When this record was written the other runs on the final netlist that had ended (bist, errors, partial, provision, recovery, t1 and workload, from all four starts) had passed, and every run on the synthesized netlist had passed. The ordering, resets and random-start reset runs on the final netlist, the mutants and the project group (goals, faults, record, levels) were still running when the run was stopped with the session's other runs, so the run ended with no verdict and wrote no report. The next ``make signoff`` is its first complete run.
 
 Not run or still open
 ---------------------
