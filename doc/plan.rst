@@ -189,7 +189,7 @@ Clocks and power
    * - BIST
      - BIST runs or a start is waiting
 
-Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk`` and every gate's test enable opens it, so scan has one clock. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end. Every root gate and both MII gates are open while the chip reset is held, so that every flop sees clock edges during a level reset. The shared engines run only while they have work, which is what keeps partial load within its budget. Each exports a ``busy`` output computed from its own flops (an operation in progress, a held event, a one-cycle answer still to be given, a configuration change not yet seen), and every ready out of a gated branch is qualified by that branch's enable flop, so no request is taken by a stopped unit. A configuration or reset level must be held for at least three cycles to be seen, which SPI writes and soft resets always are. The depacketizer branch stays on for 63 cycles after the last FIFO entry or contexts request, and while the contexts are busy, so that it is clocked for every answer. The receive FIFO's read side runs on the root clock.
+Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk``, so scan has one clock. The root gates are opened by test_mode. The inferred bank gates are opened by scan_en, because each of them stands for its registers' enable, which capture and every other test-mode run still need. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end. Every root gate and both MII gates are open while the chip reset is held, so that every flop sees clock edges during a level reset. The shared engines run only while they have work, which is what keeps partial load within its budget. Each exports a ``busy`` output computed from its own flops (an operation in progress, a held event, a one-cycle answer still to be given, a configuration change not yet seen), and every ready out of a gated branch is qualified by that branch's enable flop, so no request is taken by a stopped unit. A configuration or reset level must be held for at least three cycles to be seen, which SPI writes and soft resets always are. The depacketizer branch stays on for 63 cycles after the last FIFO entry or contexts request, and while the contexts are busy, so that it is clocked for every answer. The receive FIFO's read side runs on the root clock.
 
 Size
 ----

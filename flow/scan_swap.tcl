@@ -73,8 +73,10 @@ if {[llength $kept_plain] > 0} {
   utl::error FLW 922 "scan swap: [llength $kept_plain] sequential cells have no scan twin, such as [lindex $kept_plain 0]"
 }
 
-# Open the inferred clock gates in test mode. Synthesis ties their test
-# enable low, which would stop the flops behind them from shifting.
+# Open the inferred clock gates in scan shift. Synthesis ties their test
+# enable low, which would stop the flops behind them from shifting. They take
+# scan_en, not test_mode: each stands for its registers' enable, so in capture
+# and in the other test-mode runs it must keep gating as in functional mode.
 set test_mode_net ""
 foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
   set pad [$iterm getInst]
@@ -91,6 +93,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set test_enable [$inst findITerm SCE]
   set net [$test_enable getNet]
+  # the root gates of the RTL keep their own test enable, test_mode
   if {$net eq $test_mode_net} continue
   if {$net ne "NULL"} {
     set driver ""
@@ -104,7 +107,7 @@ foreach inst [$block getInsts] {
     }
     $test_enable disconnect
   }
-  $test_enable connect $test_mode_net
+  $test_enable connect $scan_en_net
   incr opened
 }
-puts "scan swap: $opened inferred clock gates open on [$test_mode_net getName]"
+puts "scan swap: $opened inferred clock gates open on [$scan_en_net getName]"

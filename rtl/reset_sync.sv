@@ -21,7 +21,14 @@ module reset_sync (
     end
   end
 
-  // Pass the pin straight through in test mode so scan controls the reset
-  assign sync_rst_n = test_mode ? rst_n : released;
+  // Pass the pin straight through in test mode so scan controls the reset.
+  // A kit cell keeps the select a plain mux: written as logic, synthesis
+  // adds a term in which rst_n reaches the output without the select.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (released),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule
