@@ -83,7 +83,7 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(KEYS)/1_synth.key $(SYNTH_NETLIST)
 $(eval $(call layout_step,2_1_floorplan,1_synth,flow/config.mk flow/pad_ring.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl,do-2_1_floorplan))
 $(eval $(call layout_step,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl,do-2_2_floorplan_macro))
 $(eval $(call layout_step,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/rows.tcl,do-2_3_floorplan_tapcell))
-$(eval $(call layout_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call layout_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl flow/pad_straps.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 
 floorplan: $(LAYOUT_RESULTS)/2_4_floorplan_pdn.odb
 
@@ -189,6 +189,14 @@ $(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/gds_seal.py
 	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $(GDS_DIR))/filled.gds -rd no_activ \
 	  $(abspath $(GDS_DIR))/sealed.gds > $(GDS_DIR)/filler.log 2>&1 || { tail $(GDS_DIR)/filler.log; exit 1; }
 	mv $(GDS_DIR)/filled.gds $@
+
+# Supply feed points for the power section of the sign-off configuration,
+# printed from the final database.
+.PHONY: power-sources
+power-sources: $(FINAL_ODB) flow/power_sources.tcl
+	@mkdir -p $(REPORTS)
+	DATABASE=$(FINAL_ODB) SOURCES=$(REPORTS)/power_sources.toml $(LAYOUT_SCRIPT) flow/power_sources.tcl \
+	  2>&1 | grep '^power source\|^sources\|ERROR'; test $${PIPESTATUS[0]} -eq 0
 
 PLACED_DEF := $(FLOW_BUILD)/pwe_chip_placed.def
 PLACED_ODB := $(LAYOUT_RESULTS)/3_place.odb

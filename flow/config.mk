@@ -40,6 +40,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_DIR)rows.tcl
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)pad_straps.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
