@@ -8,17 +8,17 @@ CHECK_SDC_func = $(MODE_SDC_func)
 .PHONY: check-gating check-gating-fails check-insertion check-insertion-fails
 
 # the newest database and its parasitics, once they exist
-LAYOUT_STAGES := 3_place 4_cts 5_route 6_final
-CHECK_DATABASE ?= $(lastword $(wildcard $(foreach s,$(LAYOUT_STAGES),$(LAYOUT_RESULTS)/$(s).odb)))
-CHECK_SPEF ?= $(wildcard $(LAYOUT_RESULTS)/6_final.spef)
+LAYOUT_STAGES := $(foreach s,3_place 4_cts 5_route 6_final,$(LAYOUT_RESULTS)/$(s).odb) $(ECO_RESULTS)/6_final.odb
+CHECK_DATABASE ?= $(lastword $(wildcard $(LAYOUT_STAGES)))
+CHECK_SPEF ?= $(patsubst %.odb,%.spef,$(filter %/6_final.odb,$(CHECK_DATABASE)))
 
 # The simulations and the power figures take the final netlist with its own
 # database, and the placed pair until the final one exists. The gating check
 # reads the synthesized netlist until then.
 ifneq ($(wildcard $(FLOW_BUILD)/pwe_chip_final.v),)
 CHECK_NETLIST ?= $(FLOW_BUILD)/pwe_chip_final.v
-POWER_DATABASE ?= $(LAYOUT_RESULTS)/6_final.odb
-POWER_SPEF ?= $(wildcard $(LAYOUT_RESULTS)/6_final.spef)
+POWER_DATABASE ?= $(FINAL_ODB)
+POWER_SPEF ?= $(FINAL_SPEF)
 GATING_NETLIST ?= $(CHECK_NETLIST)
 else
 CHECK_NETLIST ?= $(PLACED_NETLIST)

@@ -37,9 +37,13 @@ foreach inst [get_cells *] {
 }
 puts [format "%s: %d instances at %.2f times their power, %.3f mW in all" $run $count $scale [expr {$cell_power * 1000}]]
 
-# Feed each rail where its supply pads' core pins meet the grid: a wire of the
-# net on the pin's layer, or on the one above it with vias down to the pin. A
-# pad whose pin meets no such wire feeds nothing, and the check fails on it.
+# Feed each rail where the grid joins the pad ring next to each supply pad.
+# The ring's supply rails run through every pad, so the grid's ring wires
+# meet the core pins of whichever pads stand in front of them, on the pin's
+# layer or from the layer above through vias. Each supply
+# pad feeds at the nearest such joint, and one farther than REACH_UM along
+# the ring's rails counts as unconnected, since the rails are not solved.
+set reach_um 200.0
 proc pad_sources {block net_name master pin_name units} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { fail "cannot run: no net $net_name" }
@@ -51,12 +55,12 @@ proc pad_sources {block net_name master pin_name units} {
       }
     }
   }
-  set sources [list]
-  set unfed [list]
+
+  # joints of the grid's wires with the pads' core supply pins
+  set joints [list]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} { continue }
+    if {![[$inst getMaster] isPad]} { continue }
     set transform [$inst getTransform]
-    set best {}
     foreach mterm [[$inst getMaster] getMTerms] {
       if {[$mterm getName] ne $pin_name} { continue }
       foreach mpin [$mterm getMPins] {
@@ -75,18 +79,38 @@ proc pad_sources {block net_name master pin_name units} {
             set right [expr {min($x1, [$rect xMax])}]
             set top [expr {min($y1, [$rect yMax])}]
             if {$left >= $right || $bottom >= $top} { continue }
-            if {$best eq "" || $wire_level > [lindex $best 0]} {
-              set best [list $wire_level $left $bottom $right $top]
-            }
+            lappend joints [list $wire_level $left $bottom $right $top]
           }
         }
       }
     }
-    if {$best eq ""} {
+  }
+
+  # nearest joint to each supply pad, on the highest layer at that distance
+  set sources [list]
+  set unfed [list]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} { continue }
+    set box [$inst getBBox]
+    set pad_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set pad_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set best {}
+    set best_distance Inf
+    foreach joint $joints {
+      lassign $joint level left bottom right top
+      set distance [expr {hypot(($left + $right) / 2.0 - $pad_x, ($bottom + $top) / 2.0 - $pad_y)}]
+      if {$distance < $best_distance - 1 || ($distance < $best_distance + 1 && $level > [lindex $best 0])} {
+        set best $joint
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance / $units > $::reach_um} {
       lappend unfed [$inst getName]
       continue
     }
     lassign $best level left bottom right top
+    puts [format "%s: pad %s feeds at %.1f, %.1f um, %.1f um from its centre" $net_name [$inst getName] \
+      [expr {($left + $right) / 2.0 / $units}] [expr {($bottom + $top) / 2.0 / $units}] [expr {$best_distance / $units}]]
     lappend sources [list [$inst getName] [expr {($left + $right) / 2.0 / $units}] \
       [expr {($bottom + $top) / 2.0 / $units}] [expr {max($right - $left, $top - $bottom) / double($units)}]]
   }
@@ -99,7 +123,7 @@ foreach {net_name master pin_name volts} [list VDD sg13g2_IOPadVdd vdd $supply V
   lassign [pad_sources $block $net_name $master $pin_name $units] sources unfed
   puts "$net_name: [llength $sources] pads feed the grid"
   foreach name $unfed {
-    puts "$net_name: pad $name touches no wire of its net"
+    puts "$net_name: pad $name meets the grid nowhere within $::reach_um um"
     lappend failures "$net_name pad $name unconnected"
   }
   if {[llength $sources] == 0} {
