@@ -93,15 +93,15 @@ reason = "Scan flops are swapped in after the floorplan and stitched after place
 
 # Power at parallel BIST, which draws more than full load (82.6 mW against
 # 34.2 mW at the slow corner on the placed netlist), over the window that
-# the run prints. The supplies enter at the five VDD and five VSS pads; the
-# points are where each pad's ring wire meets the core grid, as
-# flow/power_sources.tcl prints them from the final database.
+# the run prints. The supplies enter at the five VDD and five VSS pads; each
+# point is the grid wire's end nearest the pad, as make power-sources
+# (flow/power_sources.tcl) prints them from the final database.
 [power]
 workload = "test=bist"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 280.00, 1032.33], ["TopMetal2", 2778.00, 1032.33], ["TopMetal2", 413.00, 2460.20], ["TopMetal2", 1653.00, 2460.20], ["TopMetal2", 953.00, 329.44]]
-sources.VSS = [["TopMetal2", 300.00, 1827.00], ["TopMetal2", 2758.00, 1827.00], ["TopMetal1", 1288.98, 2460.20], ["TopMetal1", 2668.98, 2460.20], ["TopMetal1", 2128.98, 329.44]]
+sources.VDD = [["TopMetal2", 280.00, 1032.33], ["TopMetal2", 2778.00, 1032.33], ["TopMetal2", 413.00, 2501.00], ["TopMetal2", 1653.00, 2501.00], ["TopMetal2", 953.00, 289.00]]
+sources.VSS = [["TopMetal2", 300.00, 1827.00], ["TopMetal2", 2758.00, 1827.00], ["TopMetal1", 1281.00, 2490.00], ["TopMetal1", 2645.00, 2490.00], ["TopMetal1", 2105.00, 300.00]]
 
 # crossings: pins without a clock
 [[crossing]]
@@ -115,19 +115,6 @@ scheme = "synchroniser"
 from = ["spi_sclk", "spi_cs_n", "spi_mosi", "bist_start"]
 to = ["u_core.u_spi_sync.stage"]
 reason = "The SPI pins (mode 0, from the host's own clock) and the BIST start pin are asynchronous to clk and enter one two-flop synchronizer per bit."
-
-# The reset synchronizer's test-mode mux is built with its consensus term
-# (rst_n and the released flop), which synthesis keeps against glitches.
-# Through it the pin's assertion reaches, at once, the clock gates that the
-# reset holds open and the registers that take the reset as data. Release
-# still comes from the synchronizer alone, since the term is low while the
-# released flop is low.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["clockgate$_*.GATE", "u_core.u_pw_contexts.tx_count", "u_core.u_pw_contexts.tx_ready", "u_core.u_pw_contexts.tx_started"]
-modes = ["func", "bist"]
-reason = "Assertion of the chip reset through the consensus term of the reset synchronizer's test-mode mux; release comes from the synchronizer's released flop."
 
 [[crossing]]
 scheme = "reset"
