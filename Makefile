@@ -167,6 +167,7 @@ FINAL_GDS := $(FLOW_BUILD)/pwe_chip.gds
 KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) QT_QPA_PLATFORM=offscreen klayout -n sg13g2 -zz
 DIE_WIDTH = $(word 3,$(shell grep '^export DIE_AREA' flow/config.mk | cut -d= -f2))
 DIE_HEIGHT = $(word 4,$(shell grep '^export DIE_AREA' flow/config.mk | cut -d= -f2))
+CORE_AREA = $(strip $(shell grep '^export CORE_AREA' flow/config.mk | cut -d= -f2))
 
 gds: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 
@@ -174,11 +175,13 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_ODB)
 	$(LAYOUT) FLOW_VARIANT=eco do-gds
 
 # Metal fill comes from the kit's filler, without its Activ and poly step,
-# which had not ended after half an hour on a die of this size. It fills only
+# which had not ended after half an hour on a die of this size. gds_fill.py
+# then adds tiled Activ and poly fill and metal fill where a density window
+# stays short. It fills only
 # inside a seal ring, so the ring goes in first. The kit's seal ring script
 # hands its width to the ring's vertical size, so the die's height goes in
 # as the width; gds_seal.py checks the ring against the die.
-$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/gds_seal.py
+$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/gds_seal.py flow/gds_fill.py
 	@mkdir -p $(GDS_DIR)
 	@rm -f $(GDS_DIR)/*.gds
 	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) \
@@ -188,7 +191,9 @@ $(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/gds_seal.py
 	  2>&1 | tee $(GDS_DIR)/seal.log; test $${PIPESTATUS[0]} -eq 0
 	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $(GDS_DIR))/filled.gds -rd no_activ \
 	  $(abspath $(GDS_DIR))/sealed.gds > $(GDS_DIR)/filler.log 2>&1 || { tail $(GDS_DIR)/filler.log; exit 1; }
-	mv $(GDS_DIR)/filled.gds $@
+	$(KIT_KLAYOUT_RUN) -r flow/gds_fill.py -rd design=$(GDS_DIR)/filled.gds -rd top_name=pwe_chip -rd core_area="$(CORE_AREA)" \
+	  -rd output=$(GDS_DIR)/chip.gds 2>&1 | tee $(GDS_DIR)/fill.log; test $${PIPESTATUS[0]} -eq 0
+	mv $(GDS_DIR)/chip.gds $@
 
 # Supply feed points for the power section of the sign-off configuration,
 # printed from the final database.
