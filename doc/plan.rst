@@ -310,3 +310,8 @@ The die was sized from the first synthesis so that cells and macros fill 52% of 
      - 52.4%
 
 Jitter buffers 1 to 3 stand in a stack about 120 um in from the west core edge, and 4 to 6 in one from the east. Their pin edges face logic channels of at least 60 um. Each port's ``line_rx`` and ``line_tx`` sit in the band between its pads and its jitter buffer. Jitter buffers 7 and 8 sit near the south edge with their pins up, above the band for ports 7 and 8. The assembly buffer sits near the north edge with its pins down, below the band for the MII logic, and the minima macro sits beside it. The packet engines, the contexts and the loop fill the centre. Macros are not rotated. Signals use Metal1 to Metal5. The grid uses Metal5, TopMetal1 and TopMetal2, fed from the five VDD and five VSS pads, with Metal5 straps crossing the macros' Metal4 supply pins. The ring's own pad connections reach only the west and east rows, so the supply pads of the north and south rows get straps of their own (``flow/pad_straps.tcl``). The west and east supply pads feed the ring through the pad ring's rails and the connections of the pads beside them, 70 to 86 um away.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit edb0f2b, "Put the reset bypass on a kit mux cell and open the inferred bank gates on scan_en", the last RTL change that the first full layout pass called for (run r13 in ``runs/``). The die and core outline are fixed with it: the die is 3,058 by 2,790 um (8,531,820 um2) and the core 2,316.96 by 2,048.76 um (4,746,895 um2), as sign-off measured them in r13. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and that reason goes into its run record.

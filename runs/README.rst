@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (``make timing-cts``, ``timing-grt`` and ``timing-routed`` for the later stages) and ``make congestion``: on the placed design with wires estimated from placement and ideal clocks, after the clock tree with propagated clocks, and once routed with the router's own extraction. Rows marked sign-off are sign-off's own figures, with its extraction. Overflow is the total of the global route, the estimate for placed runs. DRC is the router's violation count until r12, which has the kit's deck. Area is the die, and utilization is cells and macros over the core. Hold is the worst of func and bist at both corners; shift hold, which the flow does not repair, is given in the records.
+Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (``make timing-cts``, ``timing-grt`` and ``timing-routed`` for the later stages) and ``make congestion``: on the placed design with wires estimated from placement and ideal clocks, after the clock tree with propagated clocks, and once routed with the router's own extraction. Rows marked sign-off are sign-off's own figures, with its extraction. Overflow is the total of the global route, the estimate for placed runs. DRC is the router's violation count until r12, and from r12 on the kit's deck. Area is the die, and utilization is cells and macros over the core. Hold is the worst of func and bist at both corners; shift hold, which the flow does not repair, is given in the records.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,14 @@ Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (`
      - 0
      - 0 (router); 29 in the kit's deck, all density and fill coverage; LVS clean
      - 3.058 x 2.790 mm, core 2.317 x 2.049 mm
+   * - `r13 <r13_full_pass.rst>`_
+     - sign-off
+     - 0.295 / 0.295 / 17.508
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - 3.058 x 2.790 mm, 53.7%
 
 Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.
 
