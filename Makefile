@@ -176,8 +176,8 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_ODB)
 
 # Metal fill comes from the kit's filler, without its Activ and poly step,
 # which had not ended after half an hour on a die of this size. gds_fill.py
-# then adds tiled Activ and poly fill and metal fill where a density window
-# stays short. It fills only
+# then adds tiled Activ and poly fill, and metal fill in every 100 um tile of
+# the core that stays under 30%. It fills only
 # inside a seal ring, so the ring goes in first. The kit's seal ring script
 # hands its width to the ring's vertical size, so the die's height goes in
 # as the width; gds_seal.py checks the ring against the die.
