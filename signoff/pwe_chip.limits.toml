@@ -90,3 +90,8 @@ min = 1984
 [[goal]]
 figure = "bench_rx_payload_bytes_per_ms"
 min = 1984
+
+# outline fixed with the pad ring at RTL freeze: 3,058 x 2,790 um
+[[goal]]
+figure = "die_area_um2"
+max = 8531820
