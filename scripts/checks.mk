@@ -28,6 +28,11 @@ GATING_NETLIST ?= $(SYNTH_NETLIST)
 endif
 SIMULATE := tools/sim/run_netlist.sh
 
+# The gate-level runs take the build's thread count, not the simulator
+# script's default of four.
+SIM_THREADS ?= $(THREADS)
+export SIM_THREADS
+
 # ---------------------------------------------------------------------------
 # Gated-flop share
 
