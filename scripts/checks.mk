@@ -82,6 +82,37 @@ check-insertion-fails:
 	  || { echo "insertion check ran without its clock"; exit 1; }
 	@echo "insertion check: both bad inputs failed"
 
+# ---------------------------------------------------------------------------
+# Signal routing on Metal1 to Metal5, with signal ports above it only on
+# their bond pads
+
+.PHONY: check-top-layer check-top-layer-fails
+
+TOP_LAYER = $(CHECK_TIMEOUT) $(LAYOUT_SCRIPT) scripts/check_top_layer.tcl
+
+check-top-layer:
+	@mkdir -p $(CHECKS)
+	@DATABASE=$(FINAL_ODB) $(TOP_LAYER) 2>&1 | grep -v '^read \|generated-by\|INFO' \
+	  | tee $(CHECKS)/top_layer.log; test $${PIPESTATUS[0]} -eq 0
+
+# A TopMetal2 wire on a signal net and a TopMetal2 port shape off the bond
+# pads must each fail, and a missing database must stop the check.
+check-top-layer-fails:
+	@mkdir -p $(CHECKS)
+	@for fault in signal_wire:'^  net .*: wire TopMetal2' port_shape:'^  port bist_done: TopMetal2 shape'; do \
+	  case=$${fault%%:*}; pattern=$${fault#*:}; \
+	  DATABASE=$(FINAL_ODB) DAMAGE=tests/cases/top_layer_$$case.tcl $(TOP_LAYER) > $(CHECKS)/top_layer_$$case.log 2>&1; \
+	  status=$$?; grep "$$pattern\|FAIL" $(CHECKS)/top_layer_$$case.log; \
+	  test $$status -ne 0 && grep -q "$$pattern" $(CHECKS)/top_layer_$$case.log \
+	    && grep -q '^TOP LAYER FAIL: 1 signal' $(CHECKS)/top_layer_$$case.log \
+	    || { echo "top-layer check did not fail on tests/cases/top_layer_$$case.tcl"; exit 1; }; \
+	done
+	@DATABASE=$(CHECKS)/no_such_database.odb $(TOP_LAYER) > $(CHECKS)/top_layer_missing.log 2>&1; \
+	  status=$$?; grep 'FAIL' $(CHECKS)/top_layer_missing.log; \
+	  test $$status -ne 0 && grep -q 'FAIL: cannot run' $(CHECKS)/top_layer_missing.log \
+	  || { echo "top-layer check ran without a database"; exit 1; }
+	@echo "top-layer check: all three bad inputs failed"
+
 .PHONY: check-power check-power-fails check-ir check-ir-fails check-scan check-scan-fails check-bist check-bist-fails
 
 # ---------------------------------------------------------------------------
@@ -178,5 +209,5 @@ check-bist-fails:
 # activity that check-power writes, so it comes after it.
 
 .PHONY: checks checks-fail
-checks: check-gating check-insertion check-scan check-bist check-power check-ir
-checks-fail: check-gating-fails check-insertion-fails check-scan-fails check-bist-fails check-power-fails check-ir-fails
+checks: check-gating check-insertion check-top-layer check-scan check-bist check-power check-ir
+checks-fail: check-gating-fails check-insertion-fails check-top-layer-fails check-scan-fails check-bist-fails check-power-fails check-ir-fails
