@@ -155,8 +155,9 @@ check-ir:
 	done; exit $$status
 
 # Twenty times the full-load power must break the limit on a rail that is
-# solved, and a missing activity file must stop the check. The first case
-# reads the full-load activity of check-power.
+# solved, a supply pad whose strap is removed must be named, and a missing
+# activity file must stop the check. The first two cases read the full-load
+# activity of check-power.
 check-ir-fails:
 	@mkdir -p $(CHECKS)/ir_bad
 	@RUN=workload SAIF=$(CHECKS)/power/workload_window.saif DAMAGE=tests/cases/ir_heavy_load.tcl \
@@ -164,12 +165,17 @@ check-ir-fails:
 	  status=$$?; grep 'worst drop\|FAIL' $(CHECKS)/ir_bad/heavy.log | cut -c1-200; \
 	  test $$status -ne 0 && grep -q 'FAIL: .*\(VDD\|VSS\) [0-9.]*%' $(CHECKS)/ir_bad/heavy.log \
 	  || { echo "IR check did not solve and fail the heavy load"; exit 1; }
+	@RUN=workload SAIF=$(CHECKS)/power/workload_window.saif DAMAGE=tests/cases/ir_strap_removed.tcl \
+	  OUT_DIR=$(CHECKS)/ir_bad $(IR) > $(CHECKS)/ir_bad/strap.log 2>&1; \
+	  status=$$?; grep 'removed\|FAIL' $(CHECKS)/ir_bad/strap.log | cut -c1-200; \
+	  test $$status -ne 0 && grep -q 'FAIL: .*VDD pad core_supply\\\[2\\\]\.u_vdd\.u_cell without a strap' $(CHECKS)/ir_bad/strap.log \
+	  || { echo "IR check fed a pad whose strap was removed"; exit 1; }
 	@RUN=workload SAIF=tests/cases/no_such_activity.saif \
 	  OUT_DIR=$(CHECKS)/ir_bad $(IR) > $(CHECKS)/ir_bad/missing.log 2>&1; \
 	  status=$$?; grep 'FAIL' $(CHECKS)/ir_bad/missing.log; \
 	  test $$status -ne 0 && grep -q 'FAIL: cannot run' $(CHECKS)/ir_bad/missing.log \
 	  || { echo "IR check ran without activity"; exit 1; }
-	@echo "IR check: both bad inputs failed"
+	@echo "IR check: all three bad inputs failed"
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain

@@ -37,30 +37,50 @@ foreach inst [get_cells *] {
 }
 puts [format "%s: %d instances at %.2f times their power, %.3f mW in all" $run $count $scale [expr {$cell_power * 1000}]]
 
-# Feed each rail where the grid joins the pad ring next to each supply pad.
-# The ring's supply rails run through every pad, so the grid's ring wires
-# meet the core pins of whichever pads stand in front of them, on the pin's
-# layer or from the layer above through vias. Each supply
-# pad feeds at the nearest such joint, and one farther than REACH_UM along
-# the ring's rails counts as unconnected, since the rails are not solved.
-set reach_um 200.0
+# Feed each rail at the supply pads' own straps. A strap is a grid wire of
+# the pad's net that overlaps the pad's own supply pin inside the pad, on the
+# pin's layer or on the layer above with a via of the net between the two.
+# The pad ring's rails are not solved, so a pad without a strap of its own
+# feeds nothing, and a strap of the grid that lands on a neighbouring pad
+# does not count for it.
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set box [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
+  lassign $box x0 y0 x1 y1
+  if {$x0 >= $x1 || $y0 >= $y1} { return {} }
+  return $box
+}
+
 proc pad_sources {block net_name master pin_name units} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { fail "cannot run: no net $net_name" }
   set wires [list]
+  set vias [list]
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
+      set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
       if {![$wire isVia]} {
-        lappend wires [list [[$wire getTechLayer] getRoutingLevel] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        lappend wires [list [[$wire getTechLayer] getRoutingLevel] $box]
+        continue
       }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} { set via [$wire getTechVia] }
+      lappend vias [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel] $box]
     }
   }
 
-  # joints of the grid's wires with the pads' core supply pins
-  set joints [list]
+  # joints of the grid's wires with each supply pad's own pin
+  set sources [list]
+  set unfed [list]
+  set pads 0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isPad]} { continue }
+    if {[[$inst getMaster] getName] ne $master} { continue }
+    incr pads
+    set bbox [$inst getBBox]
+    set pad_box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
     set transform [$inst getTransform]
+    set joints [list]
     foreach mterm [[$inst getMaster] getMTerms] {
       if {[$mterm getName] ne $pin_name} { continue }
       foreach mpin [$mterm getMPins] {
@@ -71,49 +91,48 @@ proc pad_sources {block net_name master pin_name units} {
           set rect [odb::Rect]
           $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
           $transform apply $rect
+          set pin [overlap [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] $pad_box]
+          if {$pin eq ""} { continue }
           foreach wire $wires {
-            lassign $wire wire_level x0 y0 x1 y1
+            lassign $wire wire_level wire_box
             if {$wire_level != $level && $wire_level != $level + 1} { continue }
-            set left [expr {max($x0, [$rect xMin])}]
-            set bottom [expr {max($y0, [$rect yMin])}]
-            set right [expr {min($x1, [$rect xMax])}]
-            set top [expr {min($y1, [$rect yMax])}]
-            if {$left >= $right || $bottom >= $top} { continue }
-            lappend joints [list $wire_level $left $bottom $right $top]
+            set joint [overlap $wire_box $pin]
+            if {$joint eq ""} { continue }
+            set joined [expr {$wire_level == $level}]
+            foreach via $vias {
+              lassign $via bottom top via_box
+              if {$bottom == $level && $top == $wire_level && [overlap $via_box $joint] ne ""} {
+                set joined 1
+                break
+              }
+            }
+            if {$joined} { lappend joints [list $wire_level {*}$joint] }
           }
         }
       }
     }
-  }
 
-  # nearest joint to each supply pad, on the highest layer at that distance
-  set sources [list]
-  set unfed [list]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} { continue }
-    set box [$inst getBBox]
-    set pad_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set pad_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    # largest joint on the highest layer
     set best {}
-    set best_distance Inf
     foreach joint $joints {
       lassign $joint level left bottom right top
-      set distance [expr {hypot(($left + $right) / 2.0 - $pad_x, ($bottom + $top) / 2.0 - $pad_y)}]
-      if {$distance < $best_distance - 1 || ($distance < $best_distance + 1 && $level > [lindex $best 0])} {
-        set best $joint
-        set best_distance $distance
+      set area [expr {double($right - $left) * ($top - $bottom)}]
+      if {$best eq "" || $level > [lindex $best 0] || ($level == [lindex $best 0] && $area > [lindex $best 5])} {
+        set best [list {*}$joint $area]
       }
     }
-    if {$best eq "" || $best_distance / $units > $::reach_um} {
+    if {$best eq ""} {
       lappend unfed [$inst getName]
       continue
     }
     lassign $best level left bottom right top
-    puts [format "%s: pad %s feeds at %.1f, %.1f um, %.1f um from its centre" $net_name [$inst getName] \
-      [expr {($left + $right) / 2.0 / $units}] [expr {($bottom + $top) / 2.0 / $units}] [expr {$best_distance / $units}]]
-    lappend sources [list [$inst getName] [expr {($left + $right) / 2.0 / $units}] \
-      [expr {($bottom + $top) / 2.0 / $units}] [expr {max($right - $left, $top - $bottom) / double($units)}]]
+    set x [expr {($left + $right) / 2.0 / $units}]
+    set y [expr {($bottom + $top) / 2.0 / $units}]
+    puts [format "%s: pad %s feeds at its own strap, %.1f, %.1f um, routing level %d, %d joints" \
+      $net_name [$inst getName] $x $y $level [llength $joints]]
+    lappend sources [list [$inst getName] $x $y [expr {max($right - $left, $top - $bottom) / double($units)}]]
   }
+  if {$pads == 0} { fail "cannot run: no $master pad in the database" }
   return [list $sources $unfed]
 }
 
@@ -123,13 +142,14 @@ foreach {net_name master pin_name volts} [list VDD sg13g2_IOPadVdd vdd $supply V
   lassign [pad_sources $block $net_name $master $pin_name $units] sources unfed
   puts "$net_name: [llength $sources] pads feed the grid"
   foreach name $unfed {
-    puts "$net_name: pad $name meets the grid nowhere within $::reach_um um"
-    lappend failures "$net_name pad $name unconnected"
+    puts "$net_name: pad $name has no strap of its own onto the grid"
+    lappend failures "$net_name pad $name without a strap"
+    lappend lines "$run $net_name: pad $name has no strap of its own and feeds nothing"
   }
   if {[llength $sources] == 0} {
     puts "$net_name: no pad feeds the rail, so it is not solved"
     lappend failures "$net_name not fed"
-    lappend lines "$run $net_name: not solved, no supply pad meets the grid"
+    lappend lines "$run $net_name: not solved, no supply pad has a strap of its own"
     continue
   }
   set source_file [file join $out ${run}_${net_name}.vsrc]
@@ -180,7 +200,7 @@ foreach {net_name master pin_name volts} [list VDD sg13g2_IOPadVdd vdd $supply V
 }
 
 set handle [open [file join $out ${run}_ir.txt] w]
-puts $handle "IR drop of $run at $scale times its power, slow corner, $::wires, fed from the supply pads"
+puts $handle "IR drop of $run at $scale times its power, slow corner, $::wires, fed at the supply pads' own straps"
 puts $handle [join $lines "\n"]
 close $handle
 if {[llength $failures]} { fail "$run: [join $failures {, }]" }
