@@ -217,3 +217,14 @@ check-bist-fails:
 .PHONY: checks checks-fail
 checks: check-gating check-insertion check-top-layer check-scan check-bist check-power check-ir
 checks-fail: check-gating-fails check-insertion-fails check-top-layer-fails check-scan-fails check-bist-fails check-power-fails check-ir-fails
+
+# ---------------------------------------------------------------------------
+# Synthesized size by unit, written as a page of the documents. SIZE_RUN
+# names the run whose synthesis results are read.
+
+.PHONY: size-table
+SIZE_RUN ?= r13
+
+size-table:
+	python3 scripts/size_by_unit.py --synth $(SYNTH_DIR) $(addprefix --lib ,$(SLOW_LIBS)) --rtl rtl \
+	  --run $(SIZE_RUN) --out doc/size_by_unit.rst
