@@ -1,5 +1,95 @@
 # Hand-off views of the final layout
 
+source scripts/compare_views.tcl
+
+# The writer's timing model leaves out the derates, and it keeps the clock
+# latency inside the asynchronous inputs' arcs, which their maximum delay
+# ignores. Each arc of the first model is therefore moved by the difference
+# between the port's worst slack on the layout and in the model, both timed
+# in the writing session's constraints.
+if {$::env(VIEW) eq "align"} {
+  read_liberty $::env(MODEL)
+  link_view $::env(WRAPPER)
+  read_mode $::env(SDC_FILES) 0 [file rootname $::env(WRAPPER)].sdc
+
+  # read the layout's slacks
+  set layout {}
+  set in [open $::env(PORTS)]
+  while {[gets $in line] >= 0} {
+    lassign [split $line "\t"] - limit check - slack end start clock
+    if {[string match "output *" $check]} {
+      dict set layout [list $end $limit output $clock] $slack
+    } else {
+      dict set layout [list $start $limit input $clock] $slack
+    }
+  }
+  close $in
+
+  # shift of each port, side and clock
+  set shifts {}
+  set model [port_slacks]
+  foreach key [lsort -unique [concat [dict keys $model] [dict keys $layout]]] {
+    if {![dict exists $model $key] || ![dict exists $layout $key]} {
+      puts "FAIL: $key is timed in only one of the model and the layout"
+      exit 1
+    }
+    lassign $key name limit direction clock
+    set shift [expr {[lindex [dict get $model $key] 0] - [dict get $layout $key]}]
+    if {$direction eq "output" && $limit eq "min"} {
+      set shift [expr {-$shift}]
+    }
+    dict set shifts [list $name $clock $limit] $shift
+    puts [format "shift %-16s %-10s %s %7.3f ns" $name $clock $limit $shift]
+  }
+
+  # Move the delay and constraint tables of each arc. An output's early arc
+  # is the group with an sdf_cond.
+  set in [open $::env(MODEL)]
+  set out [open $::env(OUTPUT).new w]
+  set pin ""
+  set shift ""
+  set moved 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set related ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+      set early 0
+    } elseif {[regexp {^\s*related_pin : "([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*sdf_cond } $line]} {
+      set early 1
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line]} {
+      switch $type {
+        setup_rising { set limit max }
+        hold_rising { set limit min }
+        rising_edge { set limit [expr {$early ? "min" : "max"}] }
+        default { set limit "" }
+      }
+      set shift ""
+      if {$limit ne ""} {
+        if {![dict exists $shifts [list $pin $related $limit]]} {
+          puts "FAIL: $pin has a $type arc from $related that the layout does not time"
+          exit 1
+        }
+        set shift [dict get $shifts [list $pin $related $limit]]
+        incr moved
+      }
+    } elseif {[regexp {^\s*\}} $line]} {
+      set shift ""
+    } elseif {$shift ne "" && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+      set line "$head[join [lmap value [split $numbers ,] { format %.5f [expr {$value + $shift}] }] ,]$tail"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  file rename -force $::env(OUTPUT).new $::env(OUTPUT)
+  puts "moved $moved tables of $::env(MODEL) into $::env(OUTPUT)"
+  exit
+}
+
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -12,10 +102,32 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # timing model of one corner, from the extracted wires and the built tree
-foreach sdc $::env(SDC_FILES) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+read_mode $::env(SDC_FILES) 1 $::env(OUTPUT).sdc
 read_spef $::env(SPEF)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(OUTPUT)
+
+# Write the layout's port slacks as sign-off writes its slack rows, with the
+# clock added.
+proc write_ports {file} {
+  set out [open $file w]
+  dict for {key value} [port_slacks] {
+    lassign $key name limit direction clock
+    set slack [format %.6f [lindex $value 0]]
+    if {$direction eq "input"} {
+      set row [list slack $limit [expr {$limit eq "max" ? "setup" : "hold"}] 0 $slack - $name $clock]
+    } else {
+      set row [list slack $limit [expr {$limit eq "max" ? "output setup" : "output hold"}] 1 $slack $name - $clock]
+    }
+    puts $out [join $row "\t"]
+  }
+  close $out
+}
+write_ports $::env(PORTS)
+
+# Time the layout again with the board drivers, for the comparison. The
+# parasitics are read again, since the timer keeps each net's reduced model
+# from before the drivers.
+read_sdc $::env(DRIVER_SDC)
+read_spef $::env(SPEF)
+write_ports $::env(LAYOUT_PORTS)

@@ -5,11 +5,14 @@
 # written in a session of its own, since with several corners loaded the
 # fast view took the slow corner's clock-to-output. The models are written
 # from the constraints without the board driver, which write_timing_model
-# would count into every arc.
+# would count into every arc. The parasitics are read through FINAL_SPEF
+# alone.
 
 VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/viewswork
 VIEW_CORNERS := slow typ fast
 CORNER_LIBS_typ = $(TYP_LIBS)
+CORNER_NAME_typ := typ_1p20V_25C
 VIEW_FILES := $(addprefix $(VIEWS)/pwe_chip,.gds .lef .v .spef $(foreach c,$(VIEW_CORNERS),_$(c).lib) $(foreach m,$(MODES),_$(m).sdc))
 
 views: $(VIEW_FILES)
@@ -23,7 +26,7 @@ $(VIEWS)/pwe_chip.v: $(FINAL_NETLIST)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/pwe_chip.spef: $(FINAL_ODB)
+$(VIEWS)/pwe_chip.spef: $(FINAL_ODB) $(FINAL_SPEF)
 	@mkdir -p $(VIEWS)
 	cp $(FINAL_SPEF) $@
 
@@ -40,6 +43,63 @@ $(VIEWS)/model.sdc: $(MODE_SDC_func)
 	@mkdir -p $(VIEWS)
 	cat $(MODE_SDC_func) | grep -v '^set_driving_cell' > $@
 
-$(VIEWS)/pwe_chip_%.lib: $(FINAL_ODB) $(VIEWS)/model.sdc flow/write_views.tcl
-	VIEW=lib DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) LIBS="$(CORNER_LIBS_$*)" SDC_FILES=$(VIEWS)/model.sdc OUTPUT=$@ \
-	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEWS)/lib_$*.log 2>&1 || { tail $(VIEWS)/lib_$*.log; exit 1; }
+# Write the writer's model and the layout's port slacks, then move each arc
+# of the model onto the layout's figures (flow/write_views.tcl gives why).
+$(VIEWS_WORK)/drivers.sdc: $(MODE_SDC_func)
+	@mkdir -p $(VIEWS_WORK)
+	grep -h '^set_driving_cell' $(MODE_SDC_func) > $@
+
+$(VIEWS_WORK)/model_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)/model.sdc $(VIEWS_WORK)/drivers.sdc flow/write_views.tcl scripts/compare_views.tcl
+	@mkdir -p $(VIEWS_WORK)
+	VIEW=lib DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) LIBS="$(CORNER_LIBS_$*)" SDC_FILES=$(VIEWS)/model.sdc \
+	  OUTPUT=$@ PORTS=$(VIEWS_WORK)/ports_$*.tsv DRIVER_SDC=$(VIEWS_WORK)/drivers.sdc LAYOUT_PORTS=$(VIEWS_WORK)/layout_$*.tsv \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 || { tail $(VIEWS_WORK)/model_$*.log; exit 1; }
+
+.SECONDARY: $(foreach c,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(c).lib)
+
+$(VIEWS)/pwe_chip_%.lib: $(VIEWS_WORK)/model_%.lib
+	VIEW=align MODEL=$< PORTS=$(VIEWS_WORK)/ports_$*.tsv SDC_FILES=$(VIEWS)/model.sdc WRAPPER=$(VIEWS_WORK)/align_$*.v OUTPUT=$@ \
+	  sta -no_splash -no_init -threads 1 -exit flow/write_views.tcl > $(VIEWS)/lib_$*.log 2>&1 || { tail $(VIEWS)/lib_$*.log; exit 1; }
+	@tail -1 $(VIEWS)/lib_$*.log
+
+# Each Liberty view against sign-off's worst port slacks of the functional
+# mode at its corner, from the last whole sign-off run, and against the
+# layout's own timing with FINAL_SPEF and the board drivers, which tells a
+# fault of the view from one of the parasitics.
+VIEWS_REFERENCE ?= $(SIGNOFF_BUILD)/full/timing/func
+VIEWS_TOLERANCE := 0.01
+
+.PHONY: views-compare views-compare-fails
+views-compare: $(foreach c,$(VIEW_CORNERS),$(VIEWS)/pwe_chip_$(c).lib)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) name=$(CORNER_NAME_slow); lib="$(firstword $(CORNER_LIBS_slow))";; \
+	    typ) name=$(CORNER_NAME_typ); lib="$(firstword $(CORNER_LIBS_typ))";; \
+	    fast) name=$(CORNER_NAME_fast); lib="$(firstword $(CORNER_LIBS_fast))";; esac; \
+	  for against in signoff layout; do \
+	    if [ $$against = signoff ]; then reference=$(VIEWS_REFERENCE)/$$name/sta.tsv; else reference=$(VIEWS_WORK)/layout_$$corner.tsv; fi; \
+	    echo "$$corner view against $$reference"; \
+	    VIEW_LIB=$(VIEWS)/pwe_chip_$$corner.lib DRIVER_LIBS=$$lib SDC_FILES="$(MODE_SDC_func)" \
+	      REFERENCE=$$reference WRAPPER=$(VIEWS_WORK)/board_$$corner.v \
+	      TOLERANCE=$(VIEWS_TOLERANCE) CORNER=$$name \
+	      sta -no_splash -no_init -threads 1 -exit scripts/compare_views.tcl > $(VIEWS_WORK)/compare_$${corner}_$$against.log 2>&1 || status=1; \
+	    grep '^Error\|^views-compare' $(VIEWS_WORK)/compare_$${corner}_$$against.log || { echo "  no result"; status=1; }; \
+	  done; \
+	done; exit $$status
+
+# The comparison must fail on a slow view with one clock-to-output arc 5%
+# longer. It runs against the layout's own timing with the board drivers,
+# which the good view meets, so that the planted change shows alone.
+views-compare-fails: $(VIEWS)/pwe_chip_slow.lib tests/cases/views_arc_5pct.tcl
+	@for view in good bad; do \
+	  if [ $$view = good ]; then cp $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_good.lib; \
+	  else tclsh tests/cases/views_arc_5pct.tcl $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_bad.lib || exit 1; fi; \
+	  VIEW_LIB=$(VIEWS_WORK)/pwe_chip_slow_$$view.lib DRIVER_LIBS="$(firstword $(CORNER_LIBS_slow))" SDC_FILES="$(MODE_SDC_func)" \
+	    REFERENCE=$(VIEWS_WORK)/layout_slow.tsv WRAPPER=$(VIEWS_WORK)/board_$$view.v \
+	    TOLERANCE=$(VIEWS_TOLERANCE) CORNER=$(CORNER_NAME_slow) \
+	    sta -no_splash -no_init -threads 1 -exit scripts/compare_views.tcl > $(VIEWS_WORK)/compare_$$view.log 2>&1; \
+	  echo "$$view view: exit $$?, `grep '^views-compare' $(VIEWS_WORK)/compare_$$view.log`"; \
+	done
+	@grep -q '^views-compare.* 0 failed' $(VIEWS_WORK)/compare_good.log || { echo "the good view fails against the layout"; exit 1; }
+	@grep '^line_tx_data\[0\] *max.*FAIL$$' $(VIEWS_WORK)/compare_bad.log || { echo "missed the planted arc"; exit 1; }
+	@grep -c 'FAIL$$' $(VIEWS_WORK)/compare_bad.log | grep -qx 1 || { echo "the planted arc is not the only failure"; exit 1; }
+	@echo "views-compare: planted 5% arc change caught"

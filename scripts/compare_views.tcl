@@ -1,0 +1,190 @@
+# Port timing of the Liberty views
+
+# worst slack and figure from or to each port, for each clock
+proc port_slacks {} {
+  set found {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} continue
+    foreach clock [all_clocks] {
+      foreach limit {max min} {
+        if {$direction eq "input"} {
+          set ends [find_timing_paths -from $port -to $clock -path_delay $limit -group_path_count 100 -endpoint_path_count 1]
+        } else {
+          set ends [find_timing_paths -from $clock -to $port -path_delay $limit -group_path_count 100 -endpoint_path_count 1]
+        }
+        foreach end $ends {
+          if {[$end is_unconstrained]} continue
+          set slack [sta::time_sta_ui [$end slack]]
+          if {$direction eq "input"} {
+            set figure [sta::time_sta_ui [$end margin]]
+          } else {
+            set figure [sta::time_sta_ui [$end data_arrival_time]]
+          }
+          set key [list $name $limit $direction [get_name $clock]]
+          if {![dict exists $found $key] || $slack < [lindex [dict get $found $key] 0]} {
+            dict set found $key [list $slack $figure]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# read a mode's constraints, with or without the derates
+proc read_mode {files keep_derates copy} {
+  set out [open $copy w]
+  foreach sdc $files {
+    set in [open $sdc]
+    foreach line [split [read $in] "\n"] {
+      if {$keep_derates || ![string match "set_timing_derate *" $line]} {
+        puts $out $line
+      }
+    }
+    close $in
+  }
+  close $out
+  read_sdc $copy
+  set_propagated_clock [all_clocks]
+
+  # An output's figure is its arrival time, which counts from the launching
+  # edge only while every clock rises at 0.
+  foreach clock [all_clocks] {
+    if {[lindex [$clock waveform] 0] != 0} {
+      error "clock [get_name $clock] does not rise at 0"
+    }
+  }
+}
+
+# link a wrapper whose one instance is the view's cell
+proc link_view {wrapper} {
+  set cell [lindex [get_lib_cells */pwe_chip] 0]
+  if {$cell eq ""} {
+    error "no cell pwe_chip in the view"
+  }
+  set names {}
+  set declarations {}
+  set connections {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    set direction [sta::liberty_port_direction $port]
+    if {$direction ni {input output}} continue
+    set name [$port name]
+    set range ""
+    regexp {(\[[0-9]+:[0-9]+\])$} [$port bus_name] -> range
+    lappend names $name
+    lappend declarations "  $direction $range $name;"
+    lappend connections "    .$name\($name\)"
+  }
+  $ports finish
+  set out [open $wrapper w]
+  puts $out "module pwe_chip_board ([join $names {, }]);"
+  puts $out [join $declarations "\n"]
+  puts $out "  pwe_chip u_chip (\n[join $connections ",\n"]\n  );"
+  puts $out "endmodule"
+  close $out
+  read_verilog $wrapper
+  link_design pwe_chip_board
+}
+
+# the view writer takes the procedures only
+if {![info exists ::env(REFERENCE)]} {
+  return
+}
+
+set tolerance $::env(TOLERANCE)
+set corner $::env(CORNER)
+puts "compare $::env(VIEW_LIB) with $::env(REFERENCE)"
+
+# Time the view under the mode's own constraints. Its arcs carry the
+# derates already, so they are taken off its instance and stay on the board
+# drivers only.
+foreach lib $::env(DRIVER_LIBS) {
+  read_liberty $lib
+}
+read_liberty $::env(VIEW_LIB)
+link_view $::env(WRAPPER)
+read_mode $::env(SDC_FILES) 1 [file rootname $::env(WRAPPER)].sdc
+set_timing_derate -early -cell_delay 1.0 [get_cells u_chip]
+set_timing_derate -late -cell_delay 1.0 [get_cells u_chip]
+set model {}
+dict for {key value} [port_slacks] {
+  lassign $key name limit direction
+  set short [list $name $limit]
+  if {![dict exists $model $short] || [lindex $value 0] < [lindex [dict get $model $short] 0]} {
+    dict set model $short [concat $value $direction]
+  }
+}
+
+# read the reference's worst slack per port
+set reference {}
+set in [open $::env(REFERENCE)]
+set rows 0
+while {[gets $in line] >= 0} {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] ne "slack"} continue
+  lassign $fields - limit check - slack end start
+  incr rows
+  set port [expr {[string match "output *" $check] ? $end : $start}]
+  if {[string first / $port] >= 0} continue
+  set key [list $port $limit]
+  if {![dict exists $reference $key] || $slack < [dict get $reference $key]} {
+    dict set reference $key $slack
+  }
+}
+close $in
+if {$rows == 0} {
+  puts "FAIL: no slack rows in $::env(REFERENCE)"
+  exit 1
+}
+
+# compare the figures
+set failures 0
+set compared 0
+set worst 0.0
+puts [format "%-16s %-4s %10s %10s %9s %9s" port side view reference diff_ns diff_pct]
+foreach key [lsort -unique [concat [dict keys $model] [dict keys $reference]]] {
+  lassign $key name limit
+  if {![dict exists $model $key]} {
+    puts [format "FAIL: %s %s: the reference times the port (slack %.3f ns), the view has no arc" $name $limit [dict get $reference $key]]
+    incr failures
+    continue
+  }
+  lassign [dict get $model $key] slack figure direction
+  if {![dict exists $reference $key]} {
+    puts [format "FAIL: %s %s: the view times the port (slack %.3f ns), the reference has no path" $name $limit $slack]
+    incr failures
+    continue
+  }
+
+  # Both sides face the same budget, so a figure moves by the slack
+  # difference: with it for a setup or hold time and an output's latest
+  # arrival, against it for an output's earliest arrival.
+  set difference [expr {$slack - [dict get $reference $key]}]
+  if {$direction eq "output" && $limit eq "min"} {
+    set difference [expr {-$difference}]
+  }
+  set other [expr {$figure + $difference}]
+  set share [expr {$figure != 0 ? abs($difference / $figure) : ($difference == 0 ? 0.0 : 1.0)}]
+  set worst [expr {max($worst, $share)}]
+  incr compared
+  set verdict ""
+  if {$share > $tolerance} {
+    set verdict "  FAIL"
+    incr failures
+  }
+  puts [format "%-16s %-4s %10.3f %10.3f %9.3f %8.2f%%%s" $name $limit $figure $other $difference [expr {100 * $share}] $verdict]
+}
+
+if {$compared == 0} {
+  puts "FAIL: no port compared"
+  exit 1
+}
+puts [format "views-compare %s: %d port figures, worst difference %.2f%%, %d failed (limit %.0f%%)" \
+  $corner $compared [expr {100 * $worst}] $failures [expr {100 * $tolerance}]]
+if {$failures > 0} {
+  exit 1
+}
