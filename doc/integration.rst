@@ -1,47 +1,158 @@
 Petropolis-PWE integration notes
 ================================
 
-Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. This document gives what you need to bond, clock, power and bring up the chip. The behaviour at the pins and the registers is in the Petropolis-PWE interface document.
-
-Hand-off views
---------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Content
-   * - GDS
-     - The whole die with pad ring, bond pads, seal ring and metal fill.
-   * - LEF
-     - The die's abstract, with the bond pads as pins.
-   * - Liberty
-     - One timing view for each corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C), each written in a session of its own.
-   * - Netlist
-     - The final Verilog netlist, with scan chains stitched.
-   * - SPEF
-     - Extracted parasitics for each corner.
-   * - SDC
-     - The constraints of the three modes (``func``, ``shift``, ``bist``).
-
-``make views`` builds them in ``build/views``. Figures that rest on a typical-only view are marked as estimates in the run records.
+Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r13 is the last whole run of the flow and of the sign-off command. The design is not signed off yet (see "Open items").
 
 Die and pads
 ------------
 
-The die is 3,058 by 2,790 um. The pad row starts 140 um inside the die edge, behind the seal ring and the 70 um bond pads, and the core starts 370 um inside it. Every output pad is the kit's 16 mA cell, because the 4 mA cell misses the 12 ns output budget into 10 pF. Five VDD and five VSS core supply pads feed the grid from all four edges, and three IOVDD and IOVSS pairs feed the pad ring.
+The die is 3,058 by 2,790 um. The pad row starts 140 um inside the die edge, behind the seal ring and the 70 um bond pads, and the core starts 370 um inside it. The ring holds 40 input pads, 32 output pads, five VDD and five VSS core supply pads and three IOVDD and IOVSS pairs. Every output pad is the kit's 16 mA cell, because the 4 mA cell misses the 12 ns output budget into 10 pF.
 
-Ports 1 to 3 sit on the west edge, ports 4 to 6 on the east, the MII on the north, and ports 7 and 8 with the clock, reset, SPI and test pins on the south. The pinout below lists the pads counterclockwise from the west end of the south edge. A location is the pad's centre along its edge and the pad row's distance from the die's origin.
+Ports 1 to 3 sit on the west edge, ports 4 to 6 on the east, the MII on the north, and ports 7 and 8 with the clock, reset, SPI and test pins on the south. The pinout lists the pads counterclockwise from the west end of the south edge. A location is the pad's centre along its edge and the pad row's distance from the die's origin. The table is generated from the final DEF by ``scripts/pinout.py``. The pad ring is fixed, so the closure run does not move a pad.
 
 .. include:: pinout.rst
+
+Supplies
+--------
+
+The core runs from VDD at 1.2 V nominal (1.08 V at the slow corner) and the pad drivers from IOVDD at 3.3 V nominal. Bond every supply pad.
+
+.. list-table:: Supply pads
+   :header-rows: 1
+   :widths: 12 12 12 18 46
+
+   * - Supply
+     - Pads
+     - Edges
+     - Pad numbers
+     - Feeds
+   * - VDD
+     - 5
+     - all four
+     - 7, 32, 56, 66, 82
+     - The core ring and the core grid on Metal5, TopMetal1 and TopMetal2, and through Metal5 straps the supply pins of the ten memories.
+   * - VSS
+     - 5
+     - all four
+     - 19, 41, 48, 59, 73
+     - The same ring, grid and memories as VDD.
+   * - IOVDD, IOVSS
+     - 3 pairs
+     - east, north, west
+     - 33 and 40, 58 and 57, 81 and 74
+     - The pad ring's IO rails, which run round the whole ring and supply the drivers of all 72 signal pads.
+
+In run r13 the north and south core supply pads (56, 66, 59, 48, 7 and 19) feed the core ring by straps of their own, and the west and east ones (82, 73, 32 and 41) reach it through the pad ring's rails and the connections of the pads beside them, 70 to 86 um away. After the closure run every core supply pad feeds the core ring directly by a strap of its own. The static IR drop in run r13 was 0.38% at worst at the parallel-BIST power (sign-off).
 
 Clocks and reset
 ----------------
 
-Drive ``clk`` at 115 MHz. The two MII clocks come from the PHY at 25 MHz and need no relation to ``clk`` or to each other. The line clocks may have any phase and may wander within the E1 or T1 tolerance, since every line input is synchronized into ``clk``.
+Drive ``clk`` at 115 MHz. The two MII clocks come from the PHY at 25 MHz and need no relation to ``clk`` or to each other. The line clocks may have any phase and may wander within the E1 or T1 tolerance, since every line input is synchronized into ``clk``. Every asynchronous input (line inputs, SPI, ``rst_n`` and ``bist_start``) must hold each level for at least three ``clk`` periods (26 ns) to be seen.
 
-Hold ``rst_n`` low for at least 200 ns with all three clocks running. After reset the chip is idle and draws only the power of its clock root, synchronizers and SPI front end.
+Hold ``rst_n`` low for at least 200 ns with ``clk`` and both MII clocks running. That covers five MII clock periods, which the MII domains need to clear their synchronizers and their FIFO pointers. Each clock domain leaves reset within three cycles of its own clock after ``rst_n`` rises. You can start an SPI transaction as ``rst_n`` rises, provided the first ``spi_sclk`` rising edge comes at least 50 ns after ``spi_cs_n`` falls. After reset the chip is idle, and only its clock root, synchronizers and SPI front end are clocked.
+
+The soft resets time themselves once you write their bit, and the bit reads 1 until the reset is over.
+
+.. list-table:: Reset lengths
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Length
+   * - ``rst_n`` (pin)
+     - At least 200 ns low, with all three clocks running.
+   * - ``PORT_CTRL.soft_reset``
+     - 32 ``clk`` cycles.
+   * - ``GLOBAL_CTRL.pkt_reset``
+     - 32 ``clk`` cycles after the MII transmit side acknowledges, which takes at most one frame time plus 8 MII clock periods.
+   * - ``GLOBAL_CTRL.depkt_reset``
+     - 32 ``clk`` cycles after the MII receive side acknowledges, at most 8 MII clock periods.
+   * - ``GLOBAL_CTRL.loop_reset``
+     - 32 ``clk`` cycles.
+
+A soft reset of a packet engine waits for its MII clock, so with that clock stopped its bit stays 1 until the clock runs again or ``rst_n`` is asserted.
+
+Timing at the pins
+------------------
+
+The budgets below are those of the constraints that sign-off reads, one set for each mode. Every clock counts from its own pin, and the clock tree's insertion is inside the chip's budget. Sign-off times every input as driven by the kit's ``sg13g2_buf_4``, with 5% on-chip variation on cells and wires.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Clock
+     - Modes
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+   * - ``clk``
+     - func, bist
+     - 8.695
+     - 0.261
+     - 0.05
+   * - ``clk``
+     - shift
+     - 40.0
+     - 1.2
+     - 0.05
+   * - ``mii_tx_clk``, ``mii_rx_clk``
+     - every mode
+     - 40.0
+     - 1.2
+     - 0.05
+
+.. list-table:: Port budgets in the func and bist modes
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Ports
+     - Clock
+     - Budget
+     - Load
+   * - ``mii_rxd``, ``mii_rx_dv``, ``mii_rx_er``
+     - ``mii_rx_clk``
+     - Input delay at most 20 ns, at least 0 ns.
+     -
+   * - ``mii_txd``, ``mii_tx_en``
+     - ``mii_tx_clk``
+     - Output delay 16 ns for setup, 0 ns for hold.
+     - 10 pF
+   * - ``line_tx_*``, ``spi_miso``, ``bist_done``, ``bist_fail``
+     - ``clk``
+     - Output delay -3.305 ns for setup and hold, so the output is valid within 12 ns of the ``clk`` edge.
+     - 10 pF
+   * - ``line_rx_*``, ``spi_*`` inputs, ``rst_n``, ``bist_start``
+     - none
+     - Asynchronous. Each reaches its first synchronizer stage within 8.695 ns, and hold does not apply.
+     -
+   * - ``test_mode``, ``scan_en``
+     - none
+     - Held at 0.
+     -
+
+.. list-table:: Port budgets in the shift mode
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Ports
+     - Clock
+     - Budget
+     - Load
+   * - Every input but the clocks and test pins (scan inputs on ``line_rx_data``)
+     - ``clk``
+     - Input delay at most 10 ns, at least 0 ns.
+     -
+   * - Every output (scan outputs on ``line_tx_data``)
+     - ``clk``
+     - Output delay 10 ns for setup, 0 ns for hold.
+     - 10 pF
+   * - ``test_mode``, ``scan_en``
+     - none
+     - Held at 1.
+     -
+
+In run r13 sign-off found every port path met in every mode and corner. The ``clk`` insertion delay was at most 2.423 ns at the slow corner, pad included (limit 3.5 ns).
 
 Bring-up
 --------
@@ -58,4 +169,153 @@ To take the port down, clear ``PW_CTRL.enable`` of its pseudowires first and the
 Test
 ----
 
-``test_mode`` at 1 puts every flop on eight scan chains clocked by ``clk``, with chain ``k`` in on ``line_rx_data[k-1]`` and out on ``line_tx_data[k-1]``. ``scan_en`` selects shift. Shift at up to 25 MHz. Memory BIST runs from ``bist_start`` or the ``GLOBAL_CTRL`` register at full speed, and its result appears on ``bist_done`` and ``bist_fail``.
+Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk`` and every clock gate is open. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r13 the chains held 10,692 flops, 1,336 or 1,337 on each chain, and a shift simulation on the final netlist passed through all eight.
+
+Memory BIST runs a March C- test on all ten memories in parallel at full speed, with ``test_mode`` and ``scan_en`` at 0. You start it either by a rising edge on ``bist_start``, which is synchronized into ``clk``, or by writing 1 to ``GLOBAL_CTRL.bist_start`` (address 0x0001, bit 0). It finishes within 6,000 ``clk`` cycles, and a start while it runs is ignored. While it runs, ``GLOBAL_STATUS[0]`` reads 1 and no packet is sent or committed.
+
+.. list-table:: BIST results
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Signal
+     - Meaning
+   * - ``bist_done``
+     - Rises when BIST ends and stays high until the next start or reset. It is a copy of ``GLOBAL_STATUS[1]``.
+   * - ``bist_fail``
+     - High with ``bist_done`` when at least one memory failed. It is a copy of ``GLOBAL_STATUS[2]``, and ``BIST_RESULT`` names the failing memories (bits 0 to 7 the jitter buffers of ports 1 to 8, bit 8 the assembly buffer, bit 9 the minima history).
+
+BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r13, BIST of all ten macros passed in simulation on the final netlist.
+
+Power
+-----
+
+Power depends on the activity at the pins, so each figure holds for the activity given with it. In every run below the line clocks toggle at their line rate on all eight ports, the MII clocks run at 25 MHz and SPI is quiet after configuration. The figures come from the project's own power check at the slow corner, on the final netlist with the flow's parasitics.
+
+.. list-table:: Power by workload, run r13
+   :header-rows: 1
+   :widths: 16 36 12 12 12 12
+
+   * - Workload
+     - Activity
+     - Standard cells (mW)
+     - Macros (mW)
+     - Pads (mW)
+     - Total (mW)
+   * - Full load
+     - Eight E1 ports, every pseudowire at one frame per packet, every loop updating on each arrival.
+     - 12.269
+     - 0.063
+     - 3.206
+     - 15.538
+   * - Partial load
+     - Ports 1 and 2 at full load, the other six unprovisioned.
+     - 4.307
+     - 0.033
+     - 0.794
+     - 5.134
+   * - Idle
+     - Nothing provisioned and no frame on the MII.
+     - 1.389
+     - 0.024
+     - 0.013
+     - 1.426
+   * - Parallel BIST
+     - BIST of all ten memories, started by pin, nothing provisioned.
+     - 18.381
+     - 50.426
+     - 0.017
+     - 68.824
+
+Idle is 11.3% and partial load 35.1% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 72.9 mW. Parallel BIST draws the most, so plan the supply for it.
+
+Output switching
+----------------
+
+All 32 outputs are 16 mA pads on three IOVDD and IOVSS pairs. Up to 27 of them can switch on one ``clk`` edge: the eight ports' ``line_tx_clk``, ``line_tx_sync`` and ``line_tx_data`` (when the ports' NCOs happen to be in phase), ``spi_miso``, ``bist_done`` and ``bist_fail``. That is nine outputs for each IO supply pair. The five MII outputs switch on ``mii_tx_clk``, which is asynchronous to ``clk``, so in the worst case all 32 switch together, about eleven for each pair. In scan shift all outputs run on ``clk``. No simultaneous-switching analysis was run, and the kit's limit on 16 mA outputs for each supply pair was not checked.
+
+Hand-off views
+--------------
+
+``make views`` builds the views in ``build/views`` from the final database, and ``make views-compare`` compares the Liberty views with sign-off.
+
+.. list-table:: Hand-off views, run r13
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``pwe_chip.gds``
+     - The whole die with pad ring, bond pads, seal ring and metal fill.
+   * - LEF
+     - ``pwe_chip.lef``
+     - The die as one block of 3,058 by 2,790 um. Its 72 signal pins and the bond pads of the four supply nets stand on TopMetal2, the core grid's stripes are added to VDD and VSS, and every layer is blocked over the whole die.
+   * - Liberty
+     - ``pwe_chip_slow.lib``, ``pwe_chip_typ.lib``, ``pwe_chip_fast.lib``
+     - Cell ``pwe_chip`` in the func mode at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C (the memories' fast view is characterized at -55 C): input setup and hold constraints, clock-to-output arcs, pin loads, clock periods, pulse widths and insertion delays. All three are written from the same parasitics.
+   * - Netlist
+     - ``pwe_chip.v``
+     - The final Verilog netlist with the scan chains stitched, the hold buffers of the scan-shift ECO and the pad cells.
+   * - SPEF
+     - ``pwe_chip.spef``
+     - The parasitics that the flow extracted from the final database.
+   * - SDC
+     - ``pwe_chip_func.sdc``, ``pwe_chip_bist.sdc``, ``pwe_chip_shift.sdc``
+     - The constraints of each mode, as sign-off reads them.
+
+The Liberty views carry sign-off's 5% on-chip variation already, so leave their instance out of your own derates (``set_timing_derate -cell_delay 1.0`` on it, early and late). The timing model that the layout tool writes leaves out the derates, and it counts the clock latency into the arcs of the asynchronous inputs, whose bound ignores it. Each arc of that model is therefore moved by the difference between the port's worst slack on the layout and in the model, both timed at the corner under the func constraints without the board drivers. The clock-tree insertion arcs are not moved and carry no derate.
+
+``make views-compare`` times each Liberty view as the one instance of a wrapper, with the func constraints and the board drivers of that corner, and takes each port's worst slack for setup (``max``) and for hold (``min``). It compares that with the worst slack that sign-off's last whole run gives for paths from or to the port in the func mode at the same corner. Both face the same budget, so the slack difference is how far the view's port figure lies from sign-off's. The figure is the setup or hold constraint for an input and the arrival time from the clock edge for an output. A view passes when every one of its 105 port figures is within 1% of sign-off's, and when it has exactly the arcs that sign-off times. The same comparison against the layout's own timing, with the same parasitics and board drivers, tells whether a failure lies in the view or in the parasitics.
+
+.. list-table:: Liberty views against port timing, run r13
+   :header-rows: 1
+   :widths: 22 16 31 31
+
+   * - Corner
+     - Port figures
+     - Worst difference from sign-off
+     - Worst difference from the layout's own timing
+   * - slow_1p08V_125C
+     - 105
+     - 43.6% (``line_rx_clk[5]`` setup), failed
+     - 0.83%
+   * - typ_1p20V_25C
+     - 105
+     - 43.9% (``rst_n`` setup), failed
+     - 0.53%
+   * - fast_1p32V_m40C
+     - 105
+     - 45.4% (``line_rx_data[4]`` setup), failed
+     - 0.46%
+
+The views of run r13 do not agree with sign-off. The parasitics of that run count the pin shapes of every pad cell and bond pad as wire, which puts about 1.6 pF more on each pad net than sign-off's extraction (1.86 pF against 0.24 pF on the ``clk`` pad net). The board driver into that load adds about 1.8 ns to every clock and input arrival. The views agree with the layout's own timing on those parasitics within 0.83%, so the fault lies in the parasitics, which the closure run extracts again. Use the views of run r13 for floorplanning only, not for timing.
+
+Known limits
+------------
+
+- The design is not signed off. The last whole sign-off run (r13) ended in FAIL, on the open items below.
+- The Liberty views of run r13 miss sign-off's port timing by up to 45%, as explained above.
+- The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
+- The typ and fast Liberty views are written from the same parasitics as the slow view.
+- No simultaneous-switching analysis was run on the outputs.
+- The memories have no -40 C view, so the fast corner takes their -55 C view.
+- The kit's extra DRC rules are off in sign-off, because they take over an hour on a die of this size. The fill was checked against them in development runs only.
+- The chip holds about 40,000 standard cells, about 29% above the planned 31,000, with throughput unchanged (see the specification, section "Size").
+- While two ports' packets become ready within one frame time of each other, the later port's packets leave at the earlier port's rate, so a far-end loop that steers from them follows the other port (see the interface document, section "Clock recovery").
+
+Open items
+----------
+
+What stays open is listed in ``signoff/pending``, one row each. In run r13 two rows stood:
+
+.. list-table:: Open items, run r13
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - ``routing:top_layer``
+     - A fault of the sign-off check: it counts the 72 signal ports as nets above Metal5, because their pin shapes stand on the bond pads' TopMetal2. No routed signal wire lies above Metal5.
+   * - ``record:run``
+     - The run table of sign-off has no row yet, because run r13 was made without recording. A whole run with recording is still to be made.
