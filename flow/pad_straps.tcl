@@ -1,4 +1,4 @@
-# Supply pad straps on the top and bottom rows
+# Supply pad straps
 
 # The ring's pad connections run only across the left and right sides, since
 # the core straps on TopMetal1 reach through both ring wires and leave no room
@@ -6,6 +6,12 @@
 # here: a pad on the outer ring's net gets a TopMetal2 strap straight onto the
 # ring, and one on the inner ring's net a TopMetal1 bar under the outer ring,
 # fed by widened ends of its own core straps, with vias onto the inner ring.
+#
+# On the left and right sides the grid's bars join the ring to the pad row's
+# supply rails every 96 um. They miss the VDD pads, where the core straps of
+# the other net end over the outer ring, and give each VSS pad one 13 um bar.
+# Each of these pads gets a bar of its own, as wide as the gap between the
+# other net's straps allows, with the grid's bar vias repeated along it.
 
 # The flow sources this inside a procedure, so what the procedures below
 # share is global.
@@ -89,6 +95,119 @@ proc ring_via {net ring} {
   utl::error FLW 963 "pad straps: no via onto the ring of [$net getName]"
 }
 
+# the grid's bars of a net on the left or right side, with their vias
+proc side_bars {net side} {
+  set core $::pad_core
+  set metal2 [[[ord::get_db] getTech] findLayer TopMetal2]
+  set bars {}
+  foreach shape [net_shapes $net $metal2] {
+    lassign $shape x0 y0 x1 y1
+    if {$x1 - $x0 > 150 * $::pad_dbu} continue
+    if {($side eq "left" && $x1 <= [$core xMin]) || ($side eq "right" && $x0 >= [$core xMax])} {
+      lappend bars $shape
+    }
+  }
+  if {$bars eq ""} {
+    utl::error FLW 965 "pad straps: no $side bar of [$net getName]"
+  }
+  return $bars
+}
+
+# vias of one bar onto TopMetal1, as offsets from the bar's lower edge
+proc bar_vias {net bar} {
+  lassign $bar x0 y0 x1 y1
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [$wire getBlockVia] eq "NULL"} continue
+      if {[$wire xMin] < $x0 || [$wire xMax] > $x1 || [$wire yMin] < $y0 || [$wire yMax] > $y1} continue
+      set via [$wire getBlockVia]
+      if {[[$via getTopLayer] getName] ne "TopMetal2"} continue
+
+      # repeat the via at a whole number of cut rows, so its cuts keep their pitch
+      set rows {}
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+          lappend rows [$box yMin]
+        }
+      }
+      set rows [lsort -integer -unique $rows]
+      if {[llength $rows] < 2} {
+        utl::error FLW 968 "pad straps: via [$via getName] has [llength $rows] cut rows"
+      }
+      set step [expr {[llength $rows] * ([lindex $rows 1] - [lindex $rows 0])}]
+      lassign [$wire getViaXY] vx vy
+      lappend vias [list $via [expr {$vx - $x0}] [expr {$vy - $y0}] [expr {$y1 - $y0}] $step]
+    }
+  }
+  if {[llength $vias] < 2} {
+    utl::error FLW 966 "pad straps: a bar of [$net getName] has [llength $vias] vias onto TopMetal1"
+  }
+  return $vias
+}
+
+# pin shape of a pad on one layer that lies nearest the core
+proc pad_pin_shape {inst pin_name layer} {
+  set core $::pad_core
+  set best ""
+  set best_distance Inf
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getName] ne $pin_name} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $layer} continue
+        set rect [odb::Rect]
+        $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        [$inst getTransform] apply $rect
+        set distance [expr {min(abs([$rect xMax] - [$core xMin]), abs([$rect xMin] - [$core xMax]))}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# origins in y of a net's vias of one kind at one x, within a span
+proc same_vias {net via x y0 y1} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [$wire getBlockVia] ne $via} continue
+      lassign [$wire getViaXY] vx vy
+      if {$vx == $x && $vy >= $y0 && $vy <= $y1} {
+        lappend found $vy
+      }
+    }
+  }
+  return [lsort -integer $found]
+}
+
+# widest span of the pad's height that keeps clear of the other net's
+# TopMetal2 across the bar's width
+proc free_span {other bar_x0 bar_x1 pad_y0 pad_y1 spacing} {
+  set metal2 [[[ord::get_db] getTech] findLayer TopMetal2]
+  set blocked {}
+  foreach shape [net_shapes $other $metal2] {
+    lassign $shape ox0 oy0 ox1 oy1
+    if {$ox1 + $spacing <= $bar_x0 || $ox0 - $spacing >= $bar_x1} continue
+    if {$oy1 + $spacing <= $pad_y0 || $oy0 - $spacing >= $pad_y1} continue
+    lappend blocked [list [expr {$oy0 - $spacing}] [expr {$oy1 + $spacing}]]
+  }
+  set best {}
+  set low $pad_y0
+  foreach span [concat [lsort -integer -index 0 $blocked] [list [list $pad_y1 $pad_y1]]] {
+    lassign $span b0 b1
+    if {$b0 > $low && ($best eq "" || $b0 - $low > [lindex $best 1] - [lindex $best 0])} {
+      set best [list $low [expr {min($b0, $pad_y1)}]]
+    }
+    set low [expr {max($low, $b1)}]
+  }
+  return $best
+}
+
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set added {}
@@ -107,6 +226,49 @@ foreach inst [$block getInsts] {
   } elseif {[$box yMax] <= [$core yMin]} {
     set side bottom
   } else {
+    set side [expr {[$box xMax] <= [$core xMin] ? "left" : "right"}]
+
+    # bar across the pad, as wide as the gap allows, vias repeated along it
+    set bar [lindex [side_bars $net $side] 0]
+    lassign $bar bx0 by0 bx1 by1
+    set vias [bar_vias $net $bar]
+
+    # A pad with its own pin on TopMetal2 takes the bar on that pin, with no
+    # vias at the pad's end: the rest of the pad is blocked on TopMetal2.
+    set pin [pad_pin_shape $inst $pin_name $metal2]
+    if {$pin ne ""} {
+      lassign $pin px0 py0 px1 py1
+      if {$side eq "left"} {
+        set bx0 [expr {max($bx0, $px0)}]
+      } else {
+        set bx1 [expr {min($bx1, $px1)}]
+      }
+    }
+    set span [free_span $other $bx0 $bx1 [$box yMin] [$box yMax] $spacing]
+    set height [lindex $vias 0 3]
+    if {$span eq "" || [lindex $span 1] - [lindex $span 0] < $height} {
+      utl::error FLW 967 "pad straps: no room for a bar at [$inst getName]"
+    }
+    lassign $span sy0 sy1
+    set swire [odb::dbSWire_create $net ROUTED]
+    set rect [list $bx0 $sy0 $bx1 $sy1]
+    odb::dbSBox_create $swire $metal2 {*}$rect STRIPE
+    lappend added [list [$inst getName] TopMetal2 $rect]
+    foreach entry $vias {
+      lassign $entry via dx dy via_height step
+      set via_box [$via getBBox]
+      if {[lindex $bar 0] + $dx + [$via_box xMin] < $bx0 || [lindex $bar 0] + $dx + [$via_box xMax] > $bx1} continue
+
+      # keep the pitch of a bar that the grid already put on the pad
+      set via_x [expr {[lindex $bar 0] + $dx}]
+      set existing [same_vias $net $via $via_x [$box yMin] [$box yMax]]
+      set anchor [expr {$existing eq "" ? $sy0 : [lindex $existing 0] - $dy}]
+      set first [expr {$anchor - (($anchor - $sy0) / $step) * $step}]
+      for {set y $first} {$y + $via_height <= $sy1} {incr y $step} {
+        if {[expr {$y + $dy}] in $existing} continue
+        odb::dbSBox_create $swire $via $via_x [expr {$y + $dy}] STRIPE
+      }
+    }
     continue
   }
   set own [ring_wire $net $side]
@@ -186,4 +348,4 @@ foreach entry $added {
   }
   puts [format "pad straps: %s %s %.2f %.2f %.2f %.2f" $name $layer_name {*}[lmap value $rect {expr {$value / double($dbu)}}]]
 }
-puts "pad straps: [llength $added] shapes at the top and bottom supply pads"
+puts "pad straps: [llength $added] shapes at the core supply pads"

@@ -1,8 +1,9 @@
 # Supply feed points at the pads
 
 # Print, for each core supply pad, the point on its own net's grid where the
-# current enters: the end of the grid wire nearest the pad, on the highest
-# layer that reaches toward it. Sign-off reads these points as power.sources.
+# current enters: the point of the pad's own strap nearest the pad's centre.
+# A strap is a grid wire of the pad's net on TopMetal1 or TopMetal2 that
+# reaches into the pad. Sign-off reads these points as power.sources.
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -20,7 +21,8 @@ foreach {master net_name} {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS} {
     if {[[$inst getMaster] getName] ne $master} continue
     lassign [centre [$inst getBBox]] pad_x pad_y
 
-    # nearest point of any grid wire of the net on the two top layers
+    # nearest point of the pad's own strap
+    set pad [$inst getBBox]
     set best Inf
     set best_point ""
     foreach swire [$net getSWires] {
@@ -28,6 +30,8 @@ foreach {master net_name} {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS} {
         if {[$wire isVia]} continue
         set layer [[$wire getTechLayer] getName]
         if {$layer ni {TopMetal1 TopMetal2}} continue
+        if {[$wire xMax] <= [$pad xMin] || [$wire xMin] >= [$pad xMax]
+            || [$wire yMax] <= [$pad yMin] || [$wire yMin] >= [$pad yMax]} continue
         set x [expr {min(max($pad_x, [$wire xMin]), [$wire xMax])}]
         set y [expr {min(max($pad_y, [$wire yMin]), [$wire yMax])}]
         set distance [expr {hypot($x - $pad_x, $y - $pad_y)}]
@@ -38,7 +42,7 @@ foreach {master net_name} {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS} {
       }
     }
     if {$best_point eq ""} {
-      utl::error FLW 951 "power sources: no grid wire of $net_name near [$inst getName]"
+      utl::error FLW 951 "power sources: [$inst getName] has no strap of $net_name"
     }
     puts [format "power source %s at %s, %.1f um from the pad centre" $net_name [$inst getName] [expr {$best / $dbu}]]
     lassign $best_point layer x y

@@ -94,13 +94,13 @@ reason = "Scan flops are swapped in after the floorplan and stitched after place
 # Power at parallel BIST, which draws more than full load (82.6 mW against
 # 34.2 mW at the slow corner on the placed netlist), over the window that
 # the run prints. The supplies enter at the five VDD and five VSS pads; each
-# point is the grid wire's end nearest the pad, as make power-sources
-# (flow/power_sources.tcl) prints them from the final database.
+# point lies on the pad's own strap, nearest the pad's centre, as make
+# power-sources (flow/power_sources.tcl) prints them from the final database.
 [power]
 workload = "test=bist"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 280.00, 1032.33], ["TopMetal2", 2778.00, 1032.33], ["TopMetal2", 413.00, 2501.00], ["TopMetal2", 1653.00, 2501.00], ["TopMetal2", 953.00, 289.00]]
+sources.VDD = [["TopMetal2", 281.50, 966.00], ["TopMetal2", 2776.50, 966.00], ["TopMetal2", 413.00, 2501.00], ["TopMetal2", 1653.00, 2501.00], ["TopMetal2", 953.00, 289.00]]
 sources.VSS = [["TopMetal2", 300.00, 1827.00], ["TopMetal2", 2758.00, 1827.00], ["TopMetal1", 1281.00, 2490.00], ["TopMetal1", 2645.00, 2490.00], ["TopMetal1", 2105.00, 300.00]]
 
 # crossings: pins without a clock
