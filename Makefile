@@ -113,6 +113,17 @@ $(eval $(call layout_step,6_final,5_route,,do-6_1_fill do-6_1_fill.sdc do-6_fina
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
 
+# Parasitics of a routed layout at each corner, extracted again from its DEF
+# in a session of its own (see flow/extract.tcl). The router's own SPEF is
+# not used.
+EXTRACT = LEFS="$(PICTURE_LEFS)" TECH_LEF=$(TECH_LEF) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  openroad -no_splash -exit -threads $(THREADS) flow/extract.tcl
+ROUTED_SPEF = $(LAYOUT_RESULTS)/6_final_$(1).spef
+
+$(call ROUTED_SPEF,slow): $(LAYOUT_RESULTS)/6_final.odb flow/extract.tcl
+	DEF=$(LAYOUT_RESULTS)/6_final.def SPEF_PREFIX=$(LAYOUT_RESULTS)/6_final $(EXTRACT) \
+	  > $(LAYOUT_LOGS)/6_extract.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_extract.log; exit 1; }
+
 # ---------------------------------------------------------------------------
 # ECO on the routed database: hold in scan shift, which the flow does not
 # time. The result is the fill stage of the flow variant eco, whose final
@@ -121,14 +132,17 @@ route: $(LAYOUT_RESULTS)/5_route.odb
 ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/pwe_chip/eco
 ECO_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/pwe_chip/eco
 ECO_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/pwe_chip/eco
-ECO_HOLD_MARGIN := 0.1
+# With the routed parasitics the repair pads every shift path under its
+# margin: 0.1 ns took 2,141 hold cells, 0.05 ns about 700.
+ECO_HOLD_MARGIN := 0.05
 
 $(eval $(call stage_key,eco,$(KEYS)/6_final.key flow/eco_shift_hold.tcl constraints/shift.sdc,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key $(LAYOUT_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key $(LAYOUT_RESULTS)/6_final.odb $(call ROUTED_SPEF,slow)
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ROUTED_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_SDC_FILES="$(MODE_SDC_shift)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SLOW_SPEF=$(call ROUTED_SPEF,slow) FAST_SPEF=$(call ROUTED_SPEF,fast) \
 	  FILL_CELLS="$(shell grep '^export FILL_CELLS' flow/config.mk | cut -d= -f2)" \
 	  ECO_REPORTS=$(ECO_REPORTS) ECO_ODB=$@.new \
 	  $(LAYOUT_SCRIPT) flow/eco_shift_hold.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
@@ -146,9 +160,14 @@ eco: $(ECO_RESULTS)/6_final.odb
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 FINAL_DEF := $(FLOW_BUILD)/pwe_chip_final.def
 FINAL_NETLIST := $(FLOW_BUILD)/pwe_chip_final.v
-FINAL_SPEF := $(ECO_RESULTS)/6_final.spef
+FINAL_SPEF_CORNER = $(ECO_RESULTS)/6_final_$(1).spef
+FINAL_SPEF := $(call FINAL_SPEF_CORNER,slow)
 
-final: $(FINAL_DEF) $(FINAL_NETLIST)
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+
+$(FINAL_SPEF): $(FINAL_ODB) flow/extract.tcl
+	DEF=$(ECO_RESULTS)/6_final.def SPEF_PREFIX=$(ECO_RESULTS)/6_final $(EXTRACT) \
+	  > $(ECO_LOGS)/6_extract.log 2>&1 || { tail -20 $(ECO_LOGS)/6_extract.log; exit 1; }
 
 $(FINAL_DEF): $(FINAL_ODB)
 	cp $(ECO_RESULTS)/6_final.def $@
@@ -249,9 +268,9 @@ TIMING_DB_placed = $(PLACED_ODB)
 TIMING_DB_cts = $(LAYOUT_RESULTS)/4_cts.odb
 TIMING_DB_grt = $(LAYOUT_RESULTS)/5_1_grt.odb
 TIMING_DB_routed = $(LAYOUT_RESULTS)/6_final.odb
-TIMING_SPEF_routed = $(LAYOUT_RESULTS)/6_final.spef
+TIMING_SPEF_routed = $(call ROUTED_SPEF,CORNER)
 TIMING_DB_final = $(ECO_RESULTS)/6_final.odb
-TIMING_SPEF_final = $(ECO_RESULTS)/6_final.spef
+TIMING_SPEF_final = $(call FINAL_SPEF_CORNER,CORNER)
 
 # The placed report is the one that CI runs; it keeps its old name.
 timing: $(REPORTS)/timing_summary.txt
@@ -264,8 +283,8 @@ $(foreach stage,$(TIMING_STAGES),$(eval timing-$(stage): $(REPORTS)/timing_$(sta
 $(REPORTS)/timing_placed.txt: $(PLACED_DEF)
 $(REPORTS)/timing_cts.txt: $(LAYOUT_RESULTS)/4_cts.odb
 $(REPORTS)/timing_grt.txt: $(LAYOUT_RESULTS)/5_1_grt.odb
-$(REPORTS)/timing_routed.txt: $(LAYOUT_RESULTS)/6_final.odb
-$(REPORTS)/timing_final.txt: $(ECO_RESULTS)/6_final.odb
+$(REPORTS)/timing_routed.txt: $(LAYOUT_RESULTS)/6_final.odb $(call ROUTED_SPEF,slow)
+$(REPORTS)/timing_final.txt: $(ECO_RESULTS)/6_final.odb $(FINAL_SPEF)
 $(REPORTS)/timing_%.txt: flow/report_timing.tcl $(foreach m,$(MODES),$(MODE_SDC_$(m)))
 	@mkdir -p $(REPORTS)
 	@rm -f $@
@@ -273,7 +292,7 @@ $(REPORTS)/timing_%.txt: flow/report_timing.tcl $(foreach m,$(MODES),$(MODE_SDC_
 	  case $$mode in func) sdc="$(MODE_SDC_func)";; bist) sdc="$(MODE_SDC_bist)";; shift) sdc="$(MODE_SDC_shift)";; esac; \
 	  case $$corner in slow) libs="$(CORNER_LIBS_slow)"; name=$(CORNER_NAME_slow);; fast) libs="$(CORNER_LIBS_fast)"; name=$(CORNER_NAME_fast);; esac; \
 	  echo "timing $* $$mode $$name"; \
-	  DATABASE=$(TIMING_DB_$*) SPEF="$(TIMING_SPEF_$*)" STAGE=$* MODE=$$mode CORNER=$$name SDC_FILES="$$sdc" LIBS="$$libs" \
+	  DATABASE=$(TIMING_DB_$*) SPEF="$(subst CORNER,$$corner,$(TIMING_SPEF_$*))" STAGE=$* MODE=$$mode CORNER=$$name SDC_FILES="$$sdc" LIBS="$$libs" \
 	    REPORT=$(REPORTS)/timing_$*_$${mode}_$$corner.txt SUMMARY=$@ \
 	    $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(REPORTS)/timing_$*_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(REPORTS)/timing_$*_$${mode}_$$corner.log; exit 1; }; \
@@ -339,7 +358,7 @@ include scripts/views.mk
 # command and the own checks. Both parts run, and either one failing fails
 # the target.
 
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	@status=0; \
 	signoff run signoff/pwe_chip.toml --out $(SIGNOFF_BUILD)/full -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks checks-fail || status=1; \

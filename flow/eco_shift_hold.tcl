@@ -21,19 +21,17 @@ foreach sdc $::env(ECO_SDC_FILES) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# Time the layout with the routed parasitics of each corner, extracted as
+# sign-off extracts them. Nets that the ECO adds or changes have none until
+# the final extraction.
 estimate_parasitics -placement
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 puts "before the ECO"
 report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -group_path_count 5 -format end
-
-# Aim the tester's data inputs 0.5 ns earlier than the constraints give. On
-# these input paths the placement estimate read hold 0.3 to 0.5 ns better
-# than sign-off's extraction did after the first round of this ECO. rst_n
-# is left out: it reaches every register's reset, and its removal met at
-# sign-off without the offset, while padding it cost func recovery 3.9 ns.
-set tester_inputs [get_ports {line_rx_clk[*] line_rx_sync[*] line_rx_data[*] mii_rxd[*] mii_rx_dv mii_rx_er spi_sclk spi_cs_n spi_mosi bist_start}]
-set_input_delay -min -0.5 -clock clk $tester_inputs
 
 # Leave rst_n out of the hold repair. It reaches every register's reset,
 # and padding its tree cost func recovery 0.77 ns, which this session does
@@ -97,7 +95,6 @@ proc pad_reset_pins {} {
       incr padded
       insert_buffer -load_pins [get_pins $name] -buffer_cell $cell \
         -buffer_name eco_reset_delay_$padded -net_name eco_reset_net_$padded
-      estimate_parasitics -placement
     }
     puts [format "reset pin %s: removal slack %.3f ns" $name [get_property [get_pins $name] slack_min]]
   }
@@ -108,7 +105,6 @@ proc pad_reset_pins {} {
 # margin.
 pad_reset_pins
 detailed_placement
-estimate_parasitics -placement
 pad_reset_pins
 puts "reset pins padded: $padded delay cells"
 detailed_placement
@@ -122,7 +118,6 @@ check_placement
 global_connect
 check_antennas
 
-estimate_parasitics -placement
 puts "after the ECO"
 report_worst_slack -min
 report_tns -min
