@@ -336,19 +336,28 @@ check-floorplan-fails: $(PLACED_DEF)
 	  done; \
 	  test $$status -eq 1 && echo "floorplan check: 4 planted faults caught"
 
-# pictures of the placed and the final design; the final one, at 4 um a
-# pixel, is the committed doc/images/pwe_chip.png
+# pictures of the placed and the final design. The final ones are committed:
+# doc/images/pwe_chip.png shows the floorplan without the grid and the wires,
+# drawn at 1.5 um a pixel, where the placed cells show, and scaled to 800
+# pixels (ImageMagick); doc/images/pwe_chip_grid.png has everything at 4 um
+# a pixel.
 PICTURE_LEFS = $(TECH_LEF) $(LEFS) $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" openroad -exit flow/picture.tcl
 picture: $(FLOW_BUILD)/pwe_chip_placed.png
 $(FLOW_BUILD)/pwe_chip_placed.png: $(PLACED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ \
-	  PICTURE_RESOLUTION=2 openroad -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=2 $(PICTURE) > $(REPORTS)/picture.log 2>&1
 
-picture-final: doc/images/pwe_chip.png
+picture-final: doc/images/pwe_chip.png doc/images/pwe_chip_grid.png
 doc/images/pwe_chip.png: $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
-	  PICTURE_RESOLUTION=4 openroad -exit flow/picture.tcl > $(REPORTS)/picture_final.log 2>&1
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(REPORTS)/pwe_chip_floorplan.png PICTURE_RESOLUTION=1.5 PICTURE_VIEW=floorplan \
+	  $(PICTURE) > $(REPORTS)/picture_final.log 2>&1
+	convert $(REPORTS)/pwe_chip_floorplan.png -resize 800x $@
+	@ls -l $@
+
+doc/images/pwe_chip_grid.png: $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p doc/images
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=4 $(PICTURE) > $(REPORTS)/picture_grid.log 2>&1
 	@ls -l $@
 
 include scripts/views.mk
