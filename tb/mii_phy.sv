@@ -279,15 +279,21 @@ module mii_phy (
     return real'(8 + size) * 2.0 * rx_period_ns;
   endfunction
 
+  function automatic realtime first_exact();
+    realtime first;
+    first = 1.0e18;
+    foreach (rx_queue[i])
+      if (rx_queue[i].exact && rx_queue[i].ready < first)
+        first = rx_queue[i].ready;
+    return first;
+  endfunction
+
   // Pick the next frame to send, keeping room for exact ones
   function automatic int pick(realtime now);
     int best;
     realtime exact_start;
     best = -1;
-    exact_start = 1.0e18;
-    foreach (rx_queue[i])
-      if (rx_queue[i].exact && rx_queue[i].ready < exact_start)
-        exact_start = rx_queue[i].ready;
+    exact_start = first_exact();
     foreach (rx_queue[i]) begin
       if (rx_queue[i].exact) begin
         if (rx_queue[i].ready <= now + rx_period_ns)
@@ -305,14 +311,107 @@ module mii_phy (
   endfunction
 
   // ---------------------------------------------------------------
+  // receive noise for power runs
+
+  // With +mii_noise_percent=N the PHY fills N% of the receive time with
+  // frames to the chip's address whose labels match no enabled pseudowire,
+  // which the depacketizer must discard. Frames due from the far end go
+  // first. Noise runs while frames are judged and until +activity_until_ns.
+  real noise_percent = 0.0;
+  real noise_until_ns = 1.0e18;
+  realtime noise_next = 0;
+  int noise_frames = 0;
+  bit [31:0] noise_state = 32'h2545_F491;
+
+  initial begin
+    void'($value$plusargs("mii_noise_percent=%f", noise_percent));
+    void'($value$plusargs("activity_until_ns=%f", noise_until_ns));
+    if (noise_percent < 0.0 || noise_percent > 90.0)
+      $fatal(1, "PHY: +mii_noise_percent=%0.1f is outside 0 to 90", noise_percent);
+    if (noise_percent > 0.0)
+      $display("[%0t] PHY: receive noise on %0.1f%% of the time until %0.0f ns", $realtime, noise_percent, noise_until_ns);
+  end
+
+  // Draw from a generator of the PHY's own, so that the bench's other
+  // random draws stay as they were.
+  function automatic logic [31:0] noise_random();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
+  endfunction
+
+  // Leave room for the longest noise frame before an exact one
+  function automatic bit noise_due(realtime now);
+    if (noise_percent <= 0.0 || !check_enable || now >= noise_until_ns || now < noise_next)
+      return 0;
+    return now + frame_ns(256) + 24.0 * rx_period_ns <= first_exact();
+  endfunction
+
+  // A frame of 64 to 256 bytes with random contents after its label
+  function automatic byte_queue_t noise_frame();
+    byte_queue_t bytes;
+    logic [31:0] draw;
+    logic [19:0] label;
+    logic [31:0] fcs;
+    int size;
+    for (int i = 5; i >= 0; i--)
+      bytes.push_back(ref_model.local_mac[8*i +: 8]);
+    for (int i = 5; i >= 0; i--)
+      bytes.push_back(ref_model.peer_mac[8*i +: 8]);
+    bytes.push_back(ETHERTYPE_MPLS[15:8]);
+    bytes.push_back(ETHERTYPE_MPLS[7:0]);
+    do begin
+      draw = noise_random();
+      label = draw[19:0];
+    end while (label < 20'd16 || ref_model.pw_of_rx_label(label) >= 0);
+    bytes.push_back(label[19:12]);
+    bytes.push_back(label[11:4]);
+    bytes.push_back({label[3:0], 3'd0, 1'b1});
+    bytes.push_back(8'd255);
+    draw = noise_random();
+    size = 64 + int'(draw % 193);
+    while (bytes.size() < size - 4) begin
+      draw = noise_random();
+      bytes.push_back(draw[7:0]);
+    end
+    fcs = frame_fcs(bytes, 0, bytes.size() - 1);
+    for (int i = 0; i < 4; i++)
+      bytes.push_back(fcs[8*i +: 8]);
+    return bytes;
+  endfunction
+
+  // ---------------------------------------------------------------
   // receive sender
+
+  // preamble, SFD, frame, low nibble first
+  task automatic send_frame(rx_item_t item);
+    int id;
+    logic [7:0] value;
+    id = ref_model.rx_frame(item.bytes, item.rx_error, $realtime);
+    ref_model.rx_event(id, EV_HDR, $realtime + real'(8 + ref_model.header_bytes(item.bytes)) * 2.0 * rx_period_ns);
+    ref_model.rx_event(id, EV_CMT, $realtime + frame_ns(item.bytes.size()));
+    rx_frames++;
+    for (int i = 0; i < 8 + item.bytes.size(); i++) begin
+      value = (i < 7) ? 8'h55 : (i == 7) ? 8'hD5 : item.bytes[i - 8];
+      for (int half = 0; half < 2; half++) begin
+        rx_dv = 1;
+        rxd = half ? value[7:4] : value[3:0];
+        rx_er = item.rx_error && (i == 30);
+        @(posedge rx_clk);
+        #(rx_period_ns / 4.0);
+      end
+    end
+    rx_dv = 0;
+    rx_er = 0;
+    rxd = '0;
+    last_rx_end = $realtime;
+  endtask
 
   initial begin
     rx_item_t item;
     int index;
     int gap;
-    int id;
-    logic [7:0] value;
     gap = 0;
     forever begin
       @(posedge rx_clk);
@@ -327,26 +426,17 @@ module mii_phy (
         if (index >= 0) begin
           item = rx_queue[index];
           rx_queue.delete(index);
-          id = ref_model.rx_frame(item.bytes, item.rx_error, $realtime);
-          ref_model.rx_event(id, EV_HDR, $realtime + real'(8 + ref_model.header_bytes(item.bytes)) * 2.0 * rx_period_ns);
-          ref_model.rx_event(id, EV_CMT, $realtime + frame_ns(item.bytes.size()));
-          rx_frames++;
-
-          // preamble, SFD, frame, low nibble first
-          for (int i = 0; i < 8 + item.bytes.size(); i++) begin
-            value = (i < 7) ? 8'h55 : (i == 7) ? 8'hD5 : item.bytes[i - 8];
-            for (int half = 0; half < 2; half++) begin
-              rx_dv = 1;
-              rxd = half ? value[7:4] : value[3:0];
-              rx_er = item.rx_error && (i == 30);
-              @(posedge rx_clk);
-              #(rx_period_ns / 4.0);
-            end
-          end
-          rx_dv = 0;
-          rx_er = 0;
-          rxd = '0;
-          last_rx_end = $realtime;
+          send_frame(item);
+          gap = 23;
+        end
+        else if (noise_due($realtime)) begin
+          item.bytes = noise_frame();
+          item.ready = $realtime;
+          item.exact = 0;
+          item.rx_error = 0;
+          noise_next = $realtime + frame_ns(item.bytes.size()) * 100.0 / noise_percent;
+          noise_frames++;
+          send_frame(item);
           gap = 23;
         end
       end
