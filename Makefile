@@ -299,6 +299,20 @@ $(REPORTS)/timing_%.txt: flow/report_timing.tcl $(foreach m,$(MODES),$(MODE_SDC_
 	done; done
 	@cat $@
 
+# the worst setup paths of func at slow and hold paths at fast on the final
+# layout, each summed by kind of step
+.PHONY: worst-paths
+worst-paths: $(REPORTS)/worst_setup_func_slow.txt $(REPORTS)/worst_hold_func_fast.txt
+$(REPORTS)/worst_setup_func_slow.txt $(REPORTS)/worst_hold_func_fast.txt: $(FINAL_ODB) $(FINAL_SPEF) scripts/worst_paths.tcl
+	@mkdir -p $(REPORTS)
+	LIBS="$(SLOW_LIBS)" SDC_FILES="$(MODE_SDC_func)" DATABASE=$(FINAL_ODB) SPEF=$(call FINAL_SPEF_CORNER,slow) \
+	  SIDE=max COUNT=5 MODE=func CORNER=slow REPORT=$(REPORTS)/worst_setup_func_slow.txt \
+	  $(LAYOUT_SCRIPT) scripts/worst_paths.tcl > $(REPORTS)/worst_setup.log 2>&1 || { tail $(REPORTS)/worst_setup.log; exit 1; }
+	LIBS="$(FAST_LIBS)" SDC_FILES="$(MODE_SDC_func)" DATABASE=$(FINAL_ODB) SPEF=$(call FINAL_SPEF_CORNER,fast) \
+	  SIDE=min COUNT=5 MODE=func CORNER=fast REPORT=$(REPORTS)/worst_hold_func_fast.txt \
+	  $(LAYOUT_SCRIPT) scripts/worst_paths.tcl > $(REPORTS)/worst_hold.log 2>&1 || { tail $(REPORTS)/worst_hold.log; exit 1; }
+	@cat $(REPORTS)/worst_setup_func_slow.txt $(REPORTS)/worst_hold_func_fast.txt
+
 # global route estimate of congestion on the placed design
 congestion: $(REPORTS)/congestion.log
 $(REPORTS)/congestion.log: $(PLACED_DEF) flow/route_estimate.tcl flow/fastroute.tcl
