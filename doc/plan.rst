@@ -191,6 +191,15 @@ Clocks and power
 
 Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk``, so scan has one clock. The root gates are opened by test_mode. The inferred bank gates are opened by scan_en, because each of them stands for its registers' enable, which capture and every other test-mode run still need. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end. Every root gate and both MII gates are open while the chip reset is held, so that every flop sees clock edges during a level reset. The shared engines run only while they have work, which is what keeps partial load within its budget. Each exports a ``busy`` output computed from its own flops (an operation in progress, a held event, a one-cycle answer still to be given, a configuration change not yet seen), and every ready out of a gated branch is qualified by that branch's enable flop, so no request is taken by a stopped unit. A configuration or reset level must be held for at least three cycles to be seen, which SPI writes and soft resets always are. The depacketizer branch stays on for 63 cycles after the last FIFO entry or contexts request, and while the contexts are busy, so that it is clocked for every answer. The receive FIFO's read side runs on the root clock.
 
+Power figures and pin activity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets for idle and partial load are judged on standard-cell power at the slow corner, on the final netlist and database with extracted parasitics, over the power window of the testbench runs ``workload`` (full load), ``partial``, ``idle`` and ``bist``. The headline figures rest on these runs, with the pin activity that the first table below gives. ``make check-power`` gives their figures and ratios. ``make power-activity`` measures the activity at every pin group and bounds the idle and partial-load figures by the least and the most that an access multiplexer can present at the line and MII pins. It writes the tables below, and fails where a budget is missed at the top of its range.
+
+At idle both MII domains are gated, so frames at the receive pins reach no flop, and most of the figure is the ``clk`` tree, which no pin group moves. At partial load the receive domain runs, and every frame wakes the depacketizer branch, even one that it discards for its label, so the receive MII moves that figure most. When you quote a power figure, quote the activity that it rests on with it.
+
+.. include:: power_activity.rst
+
 Size
 ----
 

@@ -1,0 +1,77 @@
+P02: power against pin activity
+===============================
+
+Each power figure rests on the pin activity of one testbench run, and until this run that activity was stated, not measured. ``make power-activity`` now measures it at every pin group from the activity file of each power window, and bounds the idle and partial-load figures by the least and the most activity that an access multiplexer can present at the line and MII pins, one pin group at a time. The figures are standard-cell power at the slow corner on the final netlist and database of r13 (``6_final.odb`` with the router's ``6_final.spef``), copied into ``build/activity/inputs`` before the first simulation. The generated tables are in ``doc/power_activity.rst``.
+
+The testbench got three knobs, each held until ``+activity_until_ns`` (the end of the base run's window): ``+line_data=zero|random`` on the ports of ``+line_data_ports``, ``+line_stop_ports`` (clock, sync and data held low), and ``+mii_noise_percent``, which fills that share of the receive MII with frames to the chip's address whose labels match no enabled pseudowire. A case that changes the data of a running port cannot pass the testbench, which checks the payload against its own pattern, so such a case is simulated only up to the end of its window and marked as not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14
+
+   * - Case
+     - Cells (mW)
+     - Of full load
+     - Testbench
+   * - Full load, headline
+     - 12.269
+     - 100%
+     - pass
+   * - Full load, line data at 0
+     - 12.212
+     - 99.5%
+     - not judged
+   * - Idle, headline
+     - 1.389
+     - 11.3%
+     - pass
+   * - Idle, line data at 0 / random
+     - 1.385 / 1.389
+     - 11.3% / 11.3%
+     - pass
+   * - Idle, line clocks and syncs stopped
+     - 1.375
+     - 11.2%
+     - pass
+   * - Idle, MII frames with unknown labels on 50%
+     - 1.393
+     - 11.4%
+     - pass
+   * - Idle, random data and MII frames together
+     - 1.393
+     - 11.4%
+     - pass
+   * - Partial, headline
+     - 4.307
+     - 35.1%
+     - pass
+   * - Partial, data at 0 / random on ports 3 to 8
+     - 4.304 / 4.307
+     - 35.1% / 35.1%
+     - pass
+   * - Partial, data at 0 / random on all ports
+     - 4.289 / 4.306
+     - 35.0% / 35.1%
+     - not judged
+   * - Partial, line clocks and syncs of ports 3 to 8 stopped
+     - 4.296
+     - 35.0%
+     - pass
+   * - Partial, MII frames with unknown labels on 50%
+     - 4.665
+     - 38.0%
+     - pass
+   * - Partial, random data and MII frames together
+     - 4.665
+     - 38.0%
+     - not judged
+   * - Parallel BIST, headline
+     - 18.381
+     - 149.8%
+     - pass
+
+The idle figure ranges from 1.371 to 1.393 mW (11.2% to 11.4%), and the line clocks move it most, by 0.014 mW. At idle both MII domains are gated, so received frames reach no flop, and 1.05 mW of the 1.389 mW is the ``clk`` tree, which no pin group moves. The partial-load figure ranges from 4.278 to 4.665 mW (34.9% to 38.0%), and the MII receive pins move it most: frames with unknown labels wake the depacketizer branch for each frame, which adds 0.18 mW of clock tree and 0.07 mW in the depacketizer. Against the full load with its line data at 0 the top of the partial range is 38.2%. Both budgets hold at the top of their ranges, and the line data, whose testbench pattern already toggles about 0.5 times a bit, moves neither figure by more than 0.02 mW.
+
+The four headline figures equal those of the r13 power check. The run read the testbench from the working tree, in which uncommitted changes to the BIST run and the line monitor came after the power windows or drove no pin. Every case ran with one simulation or power step per thread, three at a time, in about seven minutes. The check was seen to fail on three bad inputs (``make power-activity-fails``): the idle window checked as one with its line data held at 0, an activity file without ``mii_rx_dv``, and the idle cases of a netlist whose port root gates are held open.
+
+Not run: the full load's own upper bound (MII frames on top of full load would only lower the ratios), the MII clocks stopped or ``clk`` varied, T1 lines, and any case on the layout that landed after r13. The full load with its data at 0 and the partial-load cases that change a running port's data are not judged by the testbench.
