@@ -400,6 +400,7 @@ CHECK_SPEF := $(FINAL_SPEF)
 POWER_DATABASE := $(FINAL_ODB)
 POWER_SPEF := $(FINAL_SPEF)
 include scripts/checks.mk
+include scripts/activity.mk
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(KEYS) $(SYNTH_DIR)

@@ -228,6 +228,10 @@ Power depends on the activity at the pins, so each figure holds for the activity
 
 Idle is 11.3% and partial load 35.1% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 72.9 mW. Parallel BIST draws the most, so plan the supply for it.
 
+The idle and partial-load figures move with the activity at the line and MII pins. The table below bounds them by the least and the most activity that an access multiplexer can present, one pin group at a time, as the specification's power section describes.
+
+.. include:: power_activity.rst
+
 Output switching
 ----------------
 
