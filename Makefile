@@ -120,7 +120,8 @@ EXTRACT = LEFS="$(PICTURE_LEFS)" TECH_LEF=$(TECH_LEF) RCX_RULES=$(PLATFORM_DIR)/
   openroad -no_splash -exit -threads $(THREADS) flow/extract.tcl
 ROUTED_SPEF = $(LAYOUT_RESULTS)/6_final_$(1).spef
 
-$(call ROUTED_SPEF,slow): $(LAYOUT_RESULTS)/6_final.odb flow/extract.tcl
+$(eval $(call stage_key,extract_routed,$(KEYS)/6_final.key flow/extract.tcl,))
+$(call ROUTED_SPEF,slow): $(KEYS)/extract_routed.key $(LAYOUT_RESULTS)/6_final.odb
 	DEF=$(LAYOUT_RESULTS)/6_final.def SPEF_PREFIX=$(LAYOUT_RESULTS)/6_final $(EXTRACT) \
 	  > $(LAYOUT_LOGS)/6_extract.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_extract.log; exit 1; }
 
@@ -136,7 +137,7 @@ ECO_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/pwe_chip/eco
 # margin: 0.1 ns took 2,141 hold cells, 0.05 ns about 700.
 ECO_HOLD_MARGIN := 0.05
 
-$(eval $(call stage_key,eco,$(KEYS)/6_final.key flow/eco_shift_hold.tcl constraints/shift.sdc,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
+$(eval $(call stage_key,eco,$(KEYS)/extract_routed.key flow/eco_shift_hold.tcl constraints/shift.sdc,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key $(LAYOUT_RESULTS)/6_final.odb $(call ROUTED_SPEF,slow)
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
@@ -165,7 +166,8 @@ FINAL_SPEF := $(call FINAL_SPEF_CORNER,slow)
 
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 
-$(FINAL_SPEF): $(FINAL_ODB) flow/extract.tcl
+$(eval $(call stage_key,extract_final,$(KEYS)/eco.key flow/extract.tcl,))
+$(FINAL_SPEF): $(KEYS)/extract_final.key $(FINAL_ODB)
 	DEF=$(ECO_RESULTS)/6_final.def SPEF_PREFIX=$(ECO_RESULTS)/6_final $(EXTRACT) \
 	  > $(ECO_LOGS)/6_extract.log 2>&1 || { tail -20 $(ECO_LOGS)/6_extract.log; exit 1; }
 

@@ -5,15 +5,15 @@
 # written in a session of its own, since with several corners loaded the
 # fast view took the slow corner's clock-to-output. The models are written
 # from the constraints without the board driver, which write_timing_model
-# would count into every arc. The parasitics are read through FINAL_SPEF
-# alone.
+# would count into every arc. Each corner's view reads that corner's
+# parasitics.
 
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/viewswork
 VIEW_CORNERS := slow typ fast
 CORNER_LIBS_typ = $(TYP_LIBS)
 CORNER_NAME_typ := typ_1p20V_25C
-VIEW_FILES := $(addprefix $(VIEWS)/pwe_chip,.gds .lef .v .spef $(foreach c,$(VIEW_CORNERS),_$(c).lib) $(foreach m,$(MODES),_$(m).sdc))
+VIEW_FILES := $(addprefix $(VIEWS)/pwe_chip,.gds .lef .v $(foreach c,$(VIEW_CORNERS),_$(c).spef _$(c).lib) $(foreach m,$(MODES),_$(m).sdc))
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -26,9 +26,9 @@ $(VIEWS)/pwe_chip.v: $(FINAL_NETLIST)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/pwe_chip.spef: $(FINAL_ODB) $(FINAL_SPEF)
+$(VIEWS)/pwe_chip_%.spef: $(FINAL_ODB) $(FINAL_SPEF)
 	@mkdir -p $(VIEWS)
-	cp $(FINAL_SPEF) $@
+	cp $(call FINAL_SPEF_CORNER,$*) $@
 
 $(VIEWS)/pwe_chip_%.sdc: $(MODE_SDC_func) $(MODE_SDC_bist) $(MODE_SDC_shift)
 	@mkdir -p $(VIEWS)
@@ -51,7 +51,7 @@ $(VIEWS_WORK)/drivers.sdc: $(MODE_SDC_func)
 
 $(VIEWS_WORK)/model_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)/model.sdc $(VIEWS_WORK)/drivers.sdc flow/write_views.tcl scripts/compare_views.tcl
 	@mkdir -p $(VIEWS_WORK)
-	VIEW=lib DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) LIBS="$(CORNER_LIBS_$*)" SDC_FILES=$(VIEWS)/model.sdc \
+	VIEW=lib DATABASE=$(FINAL_ODB) SPEF=$(call FINAL_SPEF_CORNER,$*) LIBS="$(CORNER_LIBS_$*)" SDC_FILES=$(VIEWS)/model.sdc \
 	  OUTPUT=$@ PORTS=$(VIEWS_WORK)/ports_$*.tsv DRIVER_SDC=$(VIEWS_WORK)/drivers.sdc LAYOUT_PORTS=$(VIEWS_WORK)/layout_$*.tsv \
 	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 || { tail $(VIEWS_WORK)/model_$*.log; exit 1; }
 
@@ -64,7 +64,7 @@ $(VIEWS)/pwe_chip_%.lib: $(VIEWS_WORK)/model_%.lib
 
 # Each Liberty view against sign-off's worst port slacks of the functional
 # mode at its corner, from the last whole sign-off run, and against the
-# layout's own timing with FINAL_SPEF and the board drivers, which tells a
+# layout's own timing with the corner's parasitics and the board drivers, which tells a
 # fault of the view from one of the parasitics.
 VIEWS_REFERENCE ?= $(SIGNOFF_BUILD)/full/timing/func
 VIEWS_TOLERANCE := 0.01
