@@ -381,12 +381,16 @@ include scripts/views.mk
 # ---------------------------------------------------------------------------
 # Sign-off: the whole build from a clean checkout to GDS, the sign-off
 # command and the own checks. Both parts run, and either one failing fails
-# the target.
+# the target. A recorded run takes SIGNOFF_FLAGS=--record. The layout keeps
+# THREADS, since its results repeat only at a fixed thread count; the
+# sign-off command's jobs are set apart.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	@status=0; \
-	signoff run signoff/pwe_chip.toml --out $(SIGNOFF_BUILD)/full -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks checks-fail || status=1; \
+	signoff run signoff/pwe_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/full -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks checks-fail timing-final worst-paths || status=1; \
 	exit $$status
 
 # the ordering models, outside CI

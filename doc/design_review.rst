@@ -92,3 +92,58 @@ The plan was reviewed before design work by working concrete cases through it: o
      - serious
      - Each port selects one clock-source pseudowire. Only its arrivals drive the loop, which holds its frequency when the source is lost and takes a new reference when the selection changes.
      - Testbench run ``recovery``.
+
+Closure review
+--------------
+
+The layout, records and constraints of the first full pass (run r13) were read against the specification before closure. Each row gives what the reading found, the fix, and the run or test that shows it. Run r14 is the closure layout, built and signed off from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The west and east VDD pads reached the core ring only through the pad ring's rails, 79 to 96 um from their centres, and the power sources of sign-off stood at the grid wire's end nearest each pad, so that part of the path was assumed ideal.
+     - serious
+     - Every core supply pad has a strap of its own onto the core ring. Each power source stands on its own pad's strap, and ``make power-sources`` fails on a pad without one.
+     - Sign-off's grid, ir and drc checks in r14, and the own IR check (``make check-ir``) at 1.25 times both workloads, which fails naming any pad without its own strap.
+   * - C2
+     - The flow's routed extraction put 1.6 pF on the pin shapes of every pad net and took a tenth of the technology LEF's via resistance, so its routed slack (-1.463 ns in r13) disagreed with sign-off's (+0.295 ns), and the ECO repaired against placement estimates.
+     - serious
+     - The routed layouts are extracted again from their DEF without the pad pin shapes, with the LEF's via resistances and maximum and minimum RC at the slow and fast corners. The ECO and the routed timing reports read that extraction.
+     - Flow against sign-off slack by mode and corner in r14 (within 10 ps). ``make timing-final``.
+   * - C3
+     - Sign-off's top-layer item counts the 72 bond pads on TopMetal2 as signal nets above Metal5, so it cannot pass on a padded chip.
+     - minor
+     - The item stays as a ``tool:`` row. The own check ``make check-top-layer`` stands in for it on the final database.
+     - ``make check-top-layer`` and its two planted faults (``make check-top-layer-fails``) in r14.
+   * - C4
+     - The records gave slack per mode and corner but not the paths behind it.
+     - minor
+     - ``make worst-paths`` lists the five worst setup paths of func at slow and hold paths at fast, summed by cells, macros, wires, port budget and clock skew, with the worst slack of each class of path.
+     - The closure record of r14.
+   * - C5
+     - Six mutants survived sign-off's mutant check (two of 30 and four of 20).
+     - minor
+     - Each survivor is named in the testbench's notes with the test that catches it, or the reason it is equivalent. The design was not changed.
+     - Sign-off's mutants check in r14.
+   * - C6
+     - The specification gave the total cell count, 29% over the plan, without a breakdown.
+     - minor
+     - The specification's size section includes a table by unit, generated from the synthesis report (``make size-table``).
+     - The synthesis of r14.
+   * - C7
+     - The own checks' planted faults had not been run on the final netlist.
+     - minor
+     - ``make signoff`` runs ``make checks-fail`` after the checks.
+     - Run c01 on the r13 database, and the whole ``make signoff`` of r14.
+   * - C8
+     - In the README picture the TopMetal straps hid the macros and cells.
+     - minor
+     - The README picture leaves out the grid and wires, and the full picture stays in ``doc/images/pwe_chip_grid.png``.
+     - ``make picture-final`` on r14.
