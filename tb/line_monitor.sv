@@ -46,6 +46,7 @@ module line_monitor #(
       in_frame = 0;
       bit_index = 0;
       t1_mode = mon_t1[PORT];
+      mon_first_seen[PORT] = 0;
       half_bit_ns = 1.0e9 / ((t1_mode ? T1_HZ : E1_HZ) * 2.0);
     end
     enabled = mon_enable[PORT];
@@ -108,6 +109,11 @@ module line_monitor #(
 
         bit_index++;
         if (bit_index == frame_bits()) begin
+          // keep timeslot 0 of the first whole frame after a restart
+          if (!mon_first_seen[PORT]) begin
+            mon_first_ts0[PORT] = bytes[0];
+            mon_first_seen[PORT] = 1;
+          end
           good = ref_model.frame_check(PORT, frame, bytes);
           mon_good_bytes[PORT] += good;
           if (frame_started >= mon_window_start && frame_started < mon_window_end)

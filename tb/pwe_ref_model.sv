@@ -230,6 +230,13 @@ package pwe_ref_pkg;
     int line_frame_last[1:8];
     bit_history r_bit[NUM_PW];
 
+    // departure of each checked packet after the end of its last line
+    // frame, kept while log_departures is set
+    bit log_departures;
+    int departure_pw[$];
+    realtime departure_time[$];
+    realtime departure_lag[$];
+
     // disturbance windows, in which data checks are skipped
     time_windows loose_windows[1:8];
     time_windows line_windows[1:8];
@@ -1003,6 +1010,12 @@ package pwe_ref_pkg;
             at++;
           end
         end
+      end
+
+      if (log_departures && !line_bad && !loose) begin
+        departure_pw.push_back(pw);
+        departure_time.push_back(record.t_start);
+        departure_lag.push_back(record.t_start - ready_time(port, first + pw_fpp(pw), record.t_start + FRAME_NS / 2.0));
       end
 
       if (record.t_start >= window_start && record.t_start < window_end)

@@ -103,7 +103,7 @@ module pwe_tb;
   string test_name = "workload";
   int seed = 1;
   int bench_errors = 0;
-  realtime watchdog_ns = 6.0e6;
+  realtime watchdog_ns = 8.0e6;
   bit finished = 0;
   bit outputs_checked = 0;
 
@@ -126,8 +126,10 @@ module pwe_tb;
       ref_model.advance($realtime);
   end
 
+  // check the watchdog often, so that a run can lengthen it at its start
   initial begin
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns && !finished)
+      #(10000.0);
     if (!finished) begin
       $display("[%0t] ERROR: watchdog expired in test %s", $realtime, test_name);
       $display("BENCH FAIL");
@@ -463,6 +465,7 @@ module pwe_tb;
       "t1": test_t1();
       "provision": test_provision();
       "recovery": test_recovery();
+      "holdover": test_holdover();
       "ordering": test_ordering();
       "resets": test_resets();
       "reset_start": test_reset_start();

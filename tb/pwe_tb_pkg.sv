@@ -96,6 +96,8 @@ package pwe_tb_pkg;
   longint mon_window_bytes[1:8] = '{default: 0};
   bit mon_count_restart[1:8] = '{default: 1'b0};
   real mon_hz[1:8] = '{default: 0.0};
+  logic [7:0] mon_first_ts0[1:8] = '{default: 8'h00};
+  bit mon_first_seen[1:8] = '{default: 1'b0};
   realtime mon_window_start = 0.0;
   realtime mon_window_end = 0.0;
 

@@ -203,6 +203,12 @@
   // ---------------------------------------------------------------
   // memory BIST
 
+  // time of the last rising edge of bist_done
+  realtime bist_done_time = 0.0;
+
+  always @(posedge bist_done)
+    bist_done_time = $realtime;
+
   task automatic wait_bist_done(input realtime limit_ns, input string how);
     realtime start;
     start = $realtime;
@@ -216,11 +222,60 @@
       fail($sformatf("BIST %s failed", how));
   endtask
 
+  // Deprovision port 1 so that its transmit side stops at the frame boundary
+  // inside a BIST, with a playout read that the BIST holds, and provision it
+  // again 300 ns before the BIST ends. The read is answered after the port
+  // has restarted, and the restarted frame 0 must still carry 0x1B in
+  // timeslot 0.
+  task automatic reprovision_under_bist(input realtime bist_ns);
+    realtime boundary;
+    realtime bist_effect;
+    realtime start;
+    progress("port 1 provisioned again as a BIST that holds its playout read ends");
+    wait_take(1);
+    start = $realtime;
+    boundary = mon_last_take[1] + 8.0 * 1.0e9 / E1_HZ + FRAME_NS;
+    for (int k = 1; k <= 8; k++)
+      ref_model.add_loose(k, start - FRAME_NS, boundary + 7.0 * FRAME_NS);
+    mon_enable[1] = 0;
+    pw_disable(0);
+    pw_disable(1);
+    deprovision_port(1, 0);
+
+    // BIST from 8 us before the boundary, over two playout reads
+    bist_effect = boundary - 8000.0;
+    ref_model.add_rx_void(bist_effect - 10000.0, bist_effect + bist_ns + 10000.0);
+    write_at(REG_GLOBAL_CTRL, 32'h1, bist_effect);
+
+    // the monitor waits for the first sync of the restarted line
+    mon_epoch[1]++;
+    mon_enable[1] = 1;
+    write_at(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 1, 8'hFF), bist_effect + bist_ns - 300.0);
+    ref_model.port_restart(1);
+    wait_bist_done(70000.0, "over the restart of port 1");
+    ref_model.bist_end($realtime);
+    wait_frames(1.2);
+    if (!mon_first_seen[1])
+      fail("no whole frame on port 1 after it was provisioned again");
+    else if (mon_first_ts0[1] !== 8'h1B)
+      fail($sformatf("port 1 restarted with %02h in timeslot 0 of frame 0, not 1B", mon_first_ts0[1]));
+    else
+      progress("frame 0 of the restarted port 1 carries 1B in timeslot 0");
+
+    // pseudowires back on
+    pw_enable(0);
+    pw_enable(1);
+    wait_frames(4.0);
+    expect_data_flowing(1, 1);
+  endtask
+
   task automatic test_bist();
     logic [31:0] data;
     realtime start;
     realtime duration;
     int frames_before;
+    realtime effect;
+    realtime bist_ns;
     power_up();
     outputs_checked = 1;
     base_config(0);
@@ -244,7 +299,8 @@
     // by register at idle
     // by register at idle, with a pin start while it runs that must be ignored
     progress("BIST by register at idle");
-    reg_write(REG_GLOBAL_CTRL, 32'h1);
+    effect = $realtime + 60.0 + 47.5 * u_spi.period_ns + 100.0;
+    write_at(REG_GLOBAL_CTRL, 32'h1, effect);
     start = $realtime;
     if (bist_done !== 1'b0)
       fail("bist_done still high after a new start");
@@ -256,6 +312,8 @@
     if ($realtime - start > duration + 2000.0)
       fail($sformatf("BIST took %0.1f us with a second start while it ran", ($realtime - start) / 1000.0));
     expect_reg(REG_GLOBAL_CTRL, 32'h0, 32'h1, "GLOBAL_CTRL bist_start after BIST");
+    bist_ns = bist_done_time - effect;
+    progress($sformatf("BIST takes %0.3f us from the write to bist_done", bist_ns / 1000.0));
 
     // during traffic, and traffic after it
     progress("BIST during traffic");
@@ -289,6 +347,7 @@
     expect_data_flowing(1, 1);
     expect_data_flowing(5, 5);
     expect_reg(pw_reg(0, PW_STATUS), 32'h1, 32'h1, "PW_STATUS 0 locked after BIST");
+    reprovision_under_bist(bist_ns);
 
     // a chip reset ends the done state
     u_phy.tolerate_cut = 1;
@@ -603,13 +662,160 @@
       fail($sformatf("port %0d NCO_FREQ %0d is more than %0.0f from %0.0f (%s)", port, data, tolerance, target, what));
   endtask
 
+  // Port 7 steers from pw 3 with kp alone, so that NCO_FREQ shows kp x e / 256
+  // of the last arrival. A step of the PHY delay by d ns moves e by d times
+  // the line rate in 1/256 bit, and the increment by kp x d x rate.
+  localparam int STEP_KP = 4096;
+
+  function automatic real step_change(logic [31:0] base, real delay_ns);
+    real rate;
+    rate = real'(base) / (2.0 ** 32) / (clk_period_ns * 1.0e-9);
+    return -real'(STEP_KP) * delay_ns * 1.0e-9 * rate;
+  endfunction
+
+  task automatic read_increment(input int port, output logic [31:0] data);
+    reg_read(port_reg(port, PORT_NCO_FREQ), data);
+  endtask
+
+  // Delay every packet of pw 3 by the given time and compare the change of
+  // port 7's increment two frames later with kp x e / 256
+  task automatic delay_step(input real delay_ns);
+    logic [31:0] base;
+    logic [31:0] data;
+    real expected;
+    real seen;
+    u_phy.pw_delay_ns[3] = 0.0;
+    wait_frames(2.0);
+    read_increment(7, base);
+    u_phy.pw_delay_ns[3] = delay_ns;
+    wait_frames(2.0);
+    read_increment(7, data);
+    expected = step_change(base, delay_ns);
+    seen = real'(data) - real'(base);
+    progress($sformatf("port 7 delay %0.0f ns: increment %0d to %0d, change %0.0f, expected %0.0f",
+                       delay_ns, base, data, seen, expected));
+    if (seen > expected * 0.96 + 3000.0 || seen < expected * 1.04 - 3000.0)
+      fail($sformatf("port 7 increment moved by %0.0f for a delay of %0.0f ns, expected %0.0f",
+                     seen, delay_ns, expected));
+  endtask
+
+  // Shared transmit: port 3's line runs shared_ppm fast and port 4's at its
+  // nominal rate, with port 4's frames ending just after port 3's, so that
+  // port 4's packets wait behind port 3's and that wait shrinks frame by
+  // frame. Port 4's loop steers from its own pseudowire.
+  real shared_ppm = 2000.0;
+  bit shared_watch = 0;
+  realtime shared_phase[$];
+  realtime shared_phase_time[$];
+
+  // Phase of port 4's transmit frames against the frames of its line source
+  always @(posedge line_tx_clk[3]) begin
+    int key;
+    if (shared_watch && line_tx_sync[3] === 1'b1) begin
+      key = 4 * (1 << 20) + ref_model.line_frame_last[4];
+      if (ref_model.line_frame_time.exists(key)) begin
+        shared_phase.push_back($realtime - ref_model.line_frame_time[key]);
+        shared_phase_time.push_back($realtime);
+      end
+    end
+  end
+
+  // Start-to-start time of back-to-back frames on mii_txd
+  realtime mii_tx_start = 0.0;
+  realtime mii_back_to_back = 1.0e18;
+
+  always @(posedge mii_tx_en) begin
+    if ($realtime - mii_tx_start < mii_back_to_back)
+      mii_back_to_back = $realtime - mii_tx_start;
+    mii_tx_start = $realtime;
+  end
+
+  // Phase error that the loop adds on its own while it follows a change of
+  // rate
+  localparam real SHARED_LOOP_NS = 2000.0;
+
+  task automatic shared_report(input realtime from_time, input realtime to_time);
+    real first;
+    real value;
+    real phase_low;
+    real phase_high;
+    real lag_low;
+    real lag_high;
+    int samples;
+    first = -1.0;
+    phase_low = 1.0e18;
+    phase_high = -1.0e18;
+    samples = 0;
+    foreach (shared_phase[i]) begin
+      if (shared_phase_time[i] < from_time || shared_phase_time[i] > to_time)
+        continue;
+      value = shared_phase[i];
+      if (first < 0.0)
+        first = value;
+      while (value - first > FRAME_NS / 2.0)
+        value -= FRAME_NS;
+      while (value - first < -FRAME_NS / 2.0)
+        value += FRAME_NS;
+      if (value < phase_low)
+        phase_low = value;
+      if (value > phase_high)
+        phase_high = value;
+      samples++;
+      if (samples % 4 == 1)
+        progress($sformatf("port 4 frame at %0.1f us: phase %0.1f ns against its source", shared_phase_time[i] / 1000.0, value - first));
+    end
+    lag_low = 1.0e18;
+    lag_high = -1.0e18;
+    foreach (ref_model.departure_lag[i]) begin
+      if (ref_model.departure_pw[i] != 5 || ref_model.departure_time[i] < from_time || ref_model.departure_time[i] > to_time)
+        continue;
+      if (ref_model.departure_lag[i] < lag_low)
+        lag_low = ref_model.departure_lag[i];
+      if (ref_model.departure_lag[i] > lag_high)
+        lag_high = ref_model.departure_lag[i];
+    end
+    $display("FIGURE shared_frame_ns %0d", int'(mii_back_to_back));
+    $display("FIGURE shared_departure_range_ns %0d", int'(lag_high - lag_low));
+    $display("FIGURE shared_phase_excursion_ns %0d", int'(phase_high - phase_low));
+    progress($sformatf("%0d frames of port 4 from %0.1f to %0.1f us: departure after the frame end %0.1f to %0.1f us, phase %0.1f to %0.1f ns",
+                       samples, from_time / 1000.0, to_time / 1000.0, lag_low / 1000.0, lag_high / 1000.0,
+                       phase_low - first, phase_high - first));
+    if (samples < 16)
+      fail($sformatf("only %0d frames of port 4 measured", samples));
+    if (lag_high - lag_low > mii_back_to_back + 500.0)
+      fail($sformatf("port 4's departures moved by %0.1f ns, more than one frame time", lag_high - lag_low));
+    if (phase_high - phase_low > mii_back_to_back + SHARED_LOOP_NS)
+      fail($sformatf("port 4's phase moved by %0.1f ns, beyond one frame time and the loop's own %0.0f ns",
+                     phase_high - phase_low, SHARED_LOOP_NS));
+  endtask
+
+  // The delay takes the bit index and the accumulator in one cycle, and in
+  // the cycle of the accumulator's carry the bit index has not yet moved, so
+  // about one arrival in 56 measures one bit early. With window 0 and
+  // history 1 that arrival alone moves the increment by kp. A reading off
+  // target is therefore taken again one arrival later.
+  task automatic expect_increment_twice(input int port, input real target, input real tolerance, input string what);
+    logic [31:0] data;
+    reg_read(port_reg(port, PORT_NCO_FREQ), data);
+    if (real'(data) <= target + tolerance && real'(data) >= target - tolerance) begin
+      progress($sformatf("port %0d NCO_FREQ %0d, target %0.0f, %s", port, data, target, what));
+      return;
+    end
+    progress($sformatf("port %0d NCO_FREQ %0d off target %0.0f, read again one frame later", port, data, target));
+    wait_frames(1.0);
+    expect_increment(port, target, tolerance, what);
+  endtask
+
   task automatic test_recovery();
     logic [31:0] data;
     logic [31:0] held;
+    logic [31:0] base;
     real target1;
     real target2;
     real tolerance;
     real expected_hz;
+    realtime shared_from;
+    int seq;
     // Port 1's far end runs 1000 ppm fast, port 2's 500 ppm slow with two
     // delays. The offsets stand well clear of the loop's noise, which the
     // byte-wide arrival times set at about 10,000 increment steps here.
@@ -621,6 +827,16 @@
     // packets wait behind port 1's on the shared MII, and that wait shrinks
     // at the lines' relative rate, so port 2's loop would follow port 1.
     line_start_ns[2] = 0.5 * FRAME_NS;
+
+    // Ports 3 and 4 share the MII on purpose, a quarter frame away from the
+    // others, and port 7 lies between ports 1 and 2
+    if ($value$plusargs("shared_ppm=%f", shared_ppm))
+      ;
+    line_ppm[3] = shared_ppm;
+    line_ppm[4] = 0.0;
+    line_start_ns[3] = 0.75 * FRAME_NS;
+    line_start_ns[4] = 0.75 * FRAME_NS + 250.0;
+    line_start_ns[7] = 0.25 * FRAME_NS;
     power_up();
     outputs_checked = 1;
     base_config(0);
@@ -628,20 +844,43 @@
     target2 = target_increment(-500.0);
     provision_port(1, 0, 1);
     provision_port(2, 0, 1);
+    provision_port(3, 0, 0);
+    provision_port(4, 0, 1);
+    provision_port(7, 0, 1);
     pw_setup(0, 1, 32'hFFFF_FFFE, 1, 6);
     pw_setup(1, 2, 32'h0000_FFFE, 1, 6);
     pw_setup(2, 2, 32'hFFFF_0000, 1, 6);
+    pw_setup(3, 7, 32'hFFFF_FFFE, 1, 6);
+    pw_setup(4, 3, 32'hFFFF_FFFE, 1, 6);
+    pw_setup(5, 4, 32'hFFFF_FFFE, 1, 6);
     u_phy.pw_delay_step_ns[2] = 300.0;
     loop_setup(1, 0, 0, 1, 65535, 1024);
     loop_setup(2, 1, 0, 1, 65535, 1024);
-    progress("loops on ports 1 and 2 running");
+    loop_setup(4, 5, 0, 1, 65535, 1024);
+    loop_setup(7, 3, 0, 1, STEP_KP, 0);
+    ref_model.log_departures = 1;
+    shared_watch = 1;
+    progress($sformatf("loops on ports 1, 2, 4 and 7 running, port 3 at %0.0f ppm", shared_ppm));
 
     for (int i = 0; i < 8; i++) begin
       logic [31:0] other;
+      logic [31:0] shared;
       wait_frames(2.0);
       reg_read(port_reg(1, PORT_NCO_FREQ), data);
       reg_read(port_reg(2, PORT_NCO_FREQ), other);
-      progress($sformatf("NCO_FREQ port 1 %0d (target %0.0f), port 2 %0d (target %0.0f)", data, target1, other, target2));
+      reg_read(port_reg(4, PORT_NCO_FREQ), shared);
+      progress($sformatf("NCO_FREQ port 1 %0d (target %0.0f), port 2 %0d (target %0.0f), port 4 %0d",
+                         data, target1, other, target2, shared));
+      if (i == 0)
+        shared_from = $realtime;
+
+      // port 4 follows port 3 while its wait shrinks
+      if (i == 5) begin
+        progress($sformatf("port 4 NCO_FREQ %0d, port 3's rate %0.0f, its own source's %0.0f",
+                           shared, target_increment(shared_ppm), target_increment(0.0)));
+        if ((real'(shared) - target_increment(0.0)) < 0.5 * (target_increment(shared_ppm) - target_increment(0.0)))
+          fail($sformatf("port 4 NCO_FREQ %0d does not follow port 3 while its wait shrinks", shared));
+      end
     end
     mon_count_restart[1] = 1;
     wait_frames(2.0);
@@ -661,7 +900,7 @@
     // port 2 follows its source, not the drifting pseudowire
     tolerance = 0.3 * (real'(NCO_E1) - target2);
     tolerance = (tolerance < 0.0) ? -tolerance : tolerance;
-    expect_increment(2, target2, tolerance + 800.0, "source on a steady delay");
+    expect_increment_twice(2, target2, tolerance + 800.0, "source on a steady delay");
 
     // switching the source to the drifting pseudowire slows the port
     progress("clock source of port 2 moved to pw 2");
@@ -686,6 +925,86 @@
     reg_write(port_reg(1, PORT_CTRL), port_ctrl_value(1, 0, 0, 8'hFF));
     #(2000.0);
     expect_reg(port_reg(1, PORT_NCO_FREQ), NCO_E1, 32'hFFFF_FFFF, "NCO_FREQ 1 with the loop off");
+
+    // Ports 1 and 2 off the MII from here. Port 7's delayed frames then
+    // meet no other frame on mii_rxd, and ports 3 and 4 run on.
+    for (int pw = 0; pw <= 2; pw++)
+      if (ref_model.pw_enabled[pw])
+        pw_disable(pw);
+
+    // delay steps of 41 and 82 bits: one of them moves the arrival bit
+    // across a multiple of 64
+    progress("delay steps on pw 3, the clock source of port 7");
+    delay_step(20000.0);
+    delay_step(40000.0);
+
+    // Three packets in four 30 us late: the minimum of the last four
+    // windows is always an early one, so the increment stays where it was
+    progress("three packets in four late on pw 3, over a history of four windows");
+    u_phy.pw_delay_ns[3] = 0.0;
+    loop_setup(7, 3, 0, 4, STEP_KP, 0);
+    wait_frames(2.0);
+    read_increment(7, base);
+    seq = ref_model.tx_seq_next[3] + 2;
+    for (int i = 0; i < 48; i++)
+      if (i % 4 != 0)
+        u_phy.set_action(3, (seq + i) & 'hFFFF, ACT_DELAY, 30000);
+    wait_frames(3.0);
+    for (int i = 0; i < 4; i++) begin
+      wait_frames(1.0);
+      read_increment(7, data);
+      progress($sformatf("port 7 NCO_FREQ %0d, %0d before the late packets", data, base));
+      if (real'(data) > real'(base) + 8000.0 || real'(data) < real'(base) - 8000.0)
+        fail($sformatf("port 7 NCO_FREQ %0d moved from %0d with an early packet in every four windows", data, base));
+    end
+
+    // port 4's wait has long gone, and its loop is back on its own source
+    shared_watch = 0;
+    expect_increment_twice(4, target_increment(0.0), 20000.0, "own source again");
+    shared_report(shared_from, $realtime);
+    ref_model.log_departures = 0;
+  endtask
+
+  // ---------------------------------------------------------------
+  // holdover after silence of the clock source
+
+  // The far end stops sending pw 0, the clock source of port 1. Holdover
+  // must come between 2^22 - 2^16 and 2^22 + 2 cycles after the last header
+  // check of pw 0, which lies a few microseconds before the end of its
+  // last frame on mii_rxd.
+  task automatic test_holdover();
+    realtime last_header;
+    realtime earliest;
+    realtime latest;
+    watchdog_ns = 45.0e6;
+    power_up();
+    outputs_checked = 1;
+    base_config(0);
+    provision_port(1, 0, 1);
+    pw_setup(0, 1, 32'hFFFF_FFFE, 1, 4);
+    loop_setup(1, 0, 0, 1, 256, 16);
+    wait_frames(6.0);
+    expect_data_flowing(1, 1);
+    expect_reg(port_reg(1, PORT_LOOP_STATUS), 32'h1, 32'h3, "LOOP_STATUS 1 locked");
+
+    progress("far end stops sending pw 0");
+    ref_model.add_loose(1, $realtime, 1.0e18);
+    u_phy.route[0] = -1;
+    wait_frames(2.0);
+    last_header = u_phy.last_rx_end - u_phy.frame_ns(64) + u_phy.frame_ns(22);
+    earliest = last_header + real'((1 << 22) - (1 << 16)) * clk_period_ns;
+    latest = last_header + real'((1 << 22) + 2) * clk_period_ns;
+    progress($sformatf("last header near %0.1f us, holdover due from %0.1f to %0.1f us",
+                       last_header / 1000.0, earliest / 1000.0, latest / 1000.0));
+
+    // not before the window
+    #(earliest - 10000.0 - $realtime);
+    expect_reg(port_reg(1, PORT_LOOP_STATUS), 32'h0, 32'h2, "LOOP_STATUS 1 before 64 ticks of silence");
+
+    // and by its end
+    #(latest + 10000.0 - $realtime);
+    expect_reg(port_reg(1, PORT_LOOP_STATUS), 32'h2, 32'h2, "LOOP_STATUS 1 after 64 ticks of silence");
+    progress("holdover read at the end of the window");
   endtask
 
   // ---------------------------------------------------------------
