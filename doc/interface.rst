@@ -406,6 +406,65 @@ where each division rounds towards minus infinity. A late arrival gives a larger
 
 The delay includes every wait on the way, and packets leave the MII one at a time. A packet that becomes ready while another port's packet is being sent waits up to one frame time (6.72 us for a 64-byte frame with preamble and gap). While two ports' packets become ready within one frame time of each other, the later port's packets therefore leave at the earlier port's rate, and a far-end loop that steers from them follows the other port. No window or history length removes this while the wait shrinks steadily, because the newest arrival then always has the smallest delay. The loop goes into holdover, holding its increment, when the source pseudowire is disabled or no packet of it is accepted for 64 ticks of a 65,536-cycle prescaler, which is between 2\ :sup:`22` - 2\ :sup:`16` and 2\ :sup:`22` + 2 ``clk`` cycles (35.9 to 36.5 ms) after the last accepted one. It relocks, taking a new ``m_ref`` and keeping its integral, when packets return or the clock source is changed. With ``loop_enable`` clear the increment is ``NCO_NOMINAL``.
 
+Phase error behind a shared MII
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet waits behind every frame that is on the MII or queued ahead of it when it becomes ready. At full load the MII is busy for less than half of each frame period, so no pseudowire has a second packet waiting, and with ``NUM_PW`` at 8 at most seven other packets can be ahead. The wait therefore lies between 0 and the sum of the other seven frame times, where a frame of ``L`` bytes from the destination address to the FCS takes (8 + ``L`` + 12) x 80 ns with preamble, SFD and gap.
+
+The far end's loop holds its measured delay at ``m_ref``, and the wait enters that delay one for one. Its recovered clock therefore moves against its source by the change of the wait since ``m_ref`` was taken, which is at most the longest wait, plus the loop's own tracking error. The change builds up at the relative rate of the two lines. While the wait shrinks, the recovered clock runs at the other port's rate, for up to one frame time divided by that rate for each packet ahead (3.36 ms at 2000 ppm, 67 ms at 100 ppm). If instead a port's packets drop back behind another port's, the wait jumps up by one frame time, and the loop takes that as a step of the delay once the window and history have let the older minima go.
+
+.. list-table:: Bound on the far end's phase error
+   :header-rows: 1
+   :widths: 40 14 12 10 12 12
+
+   * - Case
+     - Frame, destination to FCS
+     - Frame time
+     - Packets ahead
+     - Bound
+     - E1 unit intervals
+   * - Two ports, one frame per packet
+     - 64 bytes
+     - 6.72 us
+     - 1
+     - 6.72 us
+     - 13.8
+   * - Eight ports, one frame per packet
+     - 64 bytes
+     - 6.72 us
+     - 7
+     - 47.0 us
+     - 96.3
+   * - Eight ports, eight frames of 31 timeslots per packet
+     - 274 bytes
+     - 23.52 us
+     - 7
+     - 164.6 us
+     - 337.2
+
+A tunnel label adds 4 bytes, which stay inside the 64-byte minimum at one frame per packet and add 0.32 us to each longer frame.
+
+The testbench run ``+test=recovery`` (seed 1, ``clk`` at 8.695 ns and ``mii_tx_clk`` at 40.1 ns) shows the two-port case on ports 3 and 4 with the MII looped back into the chip. Port 3's line runs 2000 ppm fast and port 4's at its nominal rate, and port 4's frames end 250 ns after port 3's. Port 4's loop steers from its own pseudowire with window 0, history 1, ``kp`` 65535 and ``ki`` 1024. The figures below are taken from its first loop reading, 474 us into the run, when port 4's packets already waited 5.7 us, to the end of the run at 5.6 ms.
+
+.. list-table:: Measured in ``+test=recovery``
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Start to start of back-to-back frames on ``mii_txd``
+     - 6,737 ns
+   * - Departure of port 4's packets after the end of their line frame
+     - 5.77 us, shrinking to 0 at 3.3 ms
+   * - Phase excursion of port 4's ``line_tx`` frames against its source
+     - 6,274 ns (12.8 unit intervals)
+   * - Port 4's ``NCO_FREQ`` at 1.8 ms, while its packets wait
+     - 76,648,087 (port 3's rate 76,634,993, its own source's 76,482,029)
+   * - Port 4's ``NCO_FREQ`` at 5.6 ms
+     - 76,488,530
+
+The phase moved 0.5 us further than the departures within that span, which is the lag that the loop still carried at its start, while its integral was taking up port 3's rate, and gave up after the wait had gone. The excursion stays within the two-port bound of one frame time.
+
 Memory BIST
 -----------
 
