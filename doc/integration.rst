@@ -42,7 +42,7 @@ The core runs from VDD at 1.2 V nominal (1.08 V at the slow corner) and the pad 
      - 33 and 40, 58 and 57, 81 and 74
      - The pad ring's IO rails, which run round the whole ring and supply the drivers of all 72 signal pads.
 
-In run r13 the north and south core supply pads (56, 66, 59, 48, 7 and 19) feed the core ring by straps of their own, and the west and east ones (82, 73, 32 and 41) reach it through the pad ring's rails and the connections of the pads beside them, 70 to 86 um away. After the closure run every core supply pad feeds the core ring directly by a strap of its own. The static IR drop in run r13 was 0.38% at worst at the parallel-BIST power (sign-off).
+Every core supply pad feeds the core ring directly by a strap of its own: the north and south pads (56, 66, 59, 48, 7 and 19) by straps onto the ring, and the west and east ones (82, 73, 32 and 41) by TopMetal2 bars across it. The static IR drop in run r13 was 0.38% at worst at the parallel-BIST power (sign-off).
 
 Clocks and reset
 ----------------

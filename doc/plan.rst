@@ -322,7 +322,7 @@ The die was sized from the first synthesis so that cells and macros fill 52% of 
      - 2.49
      - 52.4%
 
-Jitter buffers 1 to 3 stand in a stack about 120 um in from the west core edge, and 4 to 6 in one from the east. Their pin edges face logic channels of at least 60 um. Each port's ``line_rx`` and ``line_tx`` sit in the band between its pads and its jitter buffer. Jitter buffers 7 and 8 sit near the south edge with their pins up, above the band for ports 7 and 8. The assembly buffer sits near the north edge with its pins down, below the band for the MII logic, and the minima macro sits beside it. The packet engines, the contexts and the loop fill the centre. Macros are not rotated. Signals use Metal1 to Metal5. The grid uses Metal5, TopMetal1 and TopMetal2, fed from the five VDD and five VSS pads, with Metal5 straps crossing the macros' Metal4 supply pins. The ring's own pad connections reach only the west and east rows, so the supply pads of the north and south rows get straps of their own (``flow/pad_straps.tcl``). The west and east supply pads feed the ring through the pad ring's rails and the connections of the pads beside them, 70 to 86 um away.
+Jitter buffers 1 to 3 stand in a stack about 120 um in from the west core edge, and 4 to 6 in one from the east. Their pin edges face logic channels of at least 60 um. Each port's ``line_rx`` and ``line_tx`` sit in the band between its pads and its jitter buffer. Jitter buffers 7 and 8 sit near the south edge with their pins up, above the band for ports 7 and 8. The assembly buffer sits near the north edge with its pins down, below the band for the MII logic, and the minima macro sits beside it. The packet engines, the contexts and the loop fill the centre. Macros are not rotated. Signals use Metal1 to Metal5. The grid uses Metal5, TopMetal1 and TopMetal2, fed from the five VDD and five VSS pads, with Metal5 straps crossing the macros' Metal4 supply pins. Every core supply pad feeds the core ring directly by a strap of its own (``flow/pad_straps.tcl``). The ring's own pad connections reach only the west and east rows, and there they land on the pad ring's rails every 96 um and miss the VDD pads, so each north and south pad gets a strap onto the ring, and each west and east pad a TopMetal2 bar across the ring, as wide as the other net's straps allow, with via arrays at both ends.
 
 RTL freeze
 ----------

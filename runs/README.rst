@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (``make timing-cts``, ``timing-grt`` and ``timing-routed`` for the later stages) and ``make congestion``: on the placed design with wires estimated from placement and ideal clocks, after the clock tree with propagated clocks, and once routed with the router's own extraction. Rows marked sign-off are sign-off's own figures, with its extraction. Overflow is the total of the global route, the estimate for placed runs. DRC is the router's violation count until r12, and from r12 on the kit's deck. Area is the die, and utilization is cells and macros over the core. Hold is the worst of func and bist at both corners; shift hold, which the flow does not repair, is given in the records.
+Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (``make timing-cts``, ``timing-grt`` and ``timing-routed`` for the later stages) and ``make congestion``: on the placed design with wires estimated from placement and ideal clocks, after the clock tree with propagated clocks, and once routed with the router's own extraction until r13. From r14 on the routed figures come from an extraction of the final DEF that equals sign-off's (see the record of r14). Rows marked sign-off are sign-off's own figures, with its extraction. Overflow is the total of the global route, the estimate for placed runs. DRC is the router's violation count until r12, and from r12 on the kit's deck. Area is the die, and utilization is cells and macros over the core. Hold is the worst of func and bist at both corners; shift hold, which the flow does not repair, is given in the records.
 
 .. list-table::
    :header-rows: 1

@@ -75,3 +75,8 @@ The idle figure ranges from 1.371 to 1.393 mW (11.2% to 11.4%), and the line clo
 The four headline figures equal those of the r13 power check. The run read the testbench from the working tree, in which uncommitted changes to the BIST run and the line monitor came after the power windows or drove no pin. Every case ran with one simulation or power step per thread, three at a time, in about seven minutes. The check was seen to fail on three bad inputs (``make power-activity-fails``): the idle window checked as one with its line data held at 0, an activity file without ``mii_rx_dv``, and the idle cases of a netlist whose port root gates are held open.
 
 Not run: the full load's own upper bound (MII frames on top of full load would only lower the ratios), the MII clocks stopped or ``clk`` varied, T1 lines, and any case on the layout that landed after r13. The full load with its data at 0 and the partial-load cases that change a running port's data are not judged by the testbench.
+
+Rerun on r14
+------------
+
+The same cases ran again as run p03 on the final netlist and database of r14, with the slow corner's extraction, from the clean checkout of that run (``make power-activity ACTIVITY_RUN=p03 ACTIVITY_LAYOUT_RUN=r14``, about five minutes). The generated table in the specification now gives p03. Idle is 1.434 mW (11.4%), within 1.414 to 1.438 mW, 11.5% of full load at the top of its range; the line clocks and syncs move it most. Partial load is 4.409 mW (35.2%), within 4.380 to 4.776 mW, 38.1% of full load at the top and 38.3% against the full load with its line data at 0; the MII receive pins move it most. Both budgets hold at the top of their ranges. The check ended with POWER RANGE PASS.

@@ -1,0 +1,23 @@
+name,figure,value
+pwe_chip,bench_partial_rx_payload_bytes_per_ms,496
+pwe_chip,bench_partial_tx_payload_bytes_per_ms,496
+pwe_chip,bench_power_from_ns,25350
+pwe_chip,bench_power_to_ns,70020
+pwe_chip,bench_rx_payload_bytes_per_ms,1984
+pwe_chip,bench_shared_departure_range_ns,5772
+pwe_chip,bench_shared_frame_ns,6737
+pwe_chip,bench_shared_phase_excursion_ns,6274
+pwe_chip,bench_tx_payload_bytes_per_ms,1984
+pwe_chip,cell_area_um2,1.15112e+06
+pwe_chip,core_area_um2,4.74689e+06
+pwe_chip,die_area_um2,8.53182e+06
+pwe_chip,excepted_endpoints,964
+pwe_chip,exceptions,16
+pwe_chip,hold_slack_ns,0.069019
+pwe_chip,max_delays_ns,8.695
+pwe_chip,period_ns,8.695
+pwe_chip,power_mw,72.9485
+pwe_chip,setup_slack_ns,0.220138
+pwe_chip,synth_cells,39823
+pwe_chip,timed_endpoints,104643
+pwe_chip,wire_length_um,4.3076e+06
