@@ -42,7 +42,7 @@ The core runs from VDD at 1.2 V nominal (1.08 V at the slow corner) and the pad 
      - 33 and 40, 58 and 57, 81 and 74
      - The pad ring's IO rails, which run round the whole ring and supply the drivers of all 72 signal pads.
 
-Every core supply pad feeds the core ring directly by a strap of its own: the north and south pads (56, 66, 59, 48, 7 and 19) by straps onto the ring, and the west and east ones (82, 73, 32 and 41) by TopMetal2 bars across it. The static IR drop in run r13 was 0.38% at worst at the parallel-BIST power (sign-off).
+Every core supply pad feeds the core ring directly by a strap of its own: the north and south pads (56, 66, 59, 48, 7 and 19) by straps onto the ring, and the west and east ones (82, 73, 32 and 41) by TopMetal2 bars across it. The static IR drop in run r14 was VDD 0.328% and VSS 0.365% at the parallel-BIST power (sign-off), and VDD 0.539% and VSS 0.703% at 1.25 times that power (own check), against the specification's 2%.
 
 Clocks and reset
 ----------------
@@ -152,7 +152,7 @@ The budgets below are those of the constraints that sign-off reads, one set for 
      - Held at 1.
      -
 
-In run r13 sign-off found every port path met in every mode and corner. The ``clk`` insertion delay was at most 2.423 ns at the slow corner, pad included (limit 3.5 ns).
+In run r14 sign-off found every port path met in every mode and corner. The ``clk`` insertion delay was at most 2.550 ns at the slow corner, pad included (limit 3.5 ns).
 
 Bring-up
 --------
@@ -184,14 +184,14 @@ Memory BIST runs a March C- test on all ten memories in parallel at full speed, 
    * - ``bist_fail``
      - High with ``bist_done`` when at least one memory failed. It is a copy of ``GLOBAL_STATUS[2]``, and ``BIST_RESULT`` names the failing memories (bits 0 to 7 the jitter buffers of ports 1 to 8, bit 8 the assembly buffer, bit 9 the minima history).
 
-BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r13, BIST of all ten macros passed in simulation on the final netlist.
+BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r14, BIST of all ten macros passed in simulation on the final netlist.
 
 Power
 -----
 
-Power depends on the activity at the pins, so each figure holds for the activity given with it. In every run below the line clocks toggle at their line rate on all eight ports, the MII clocks run at 25 MHz and SPI is quiet after configuration. The figures come from the project's own power check at the slow corner, on the final netlist with the flow's parasitics.
+Power depends on the activity at the pins, so each figure holds for the activity given with it. In every run below the line clocks toggle at their line rate on all eight ports, the MII clocks run at 25 MHz and SPI is quiet after configuration. The figures come from the project's own power check at the slow corner, on the final netlist with the slow corner's extracted parasitics.
 
-.. list-table:: Power by workload, run r13
+.. list-table:: Power by workload, run r14
    :header-rows: 1
    :widths: 16 36 12 12 12 12
 
@@ -203,30 +203,30 @@ Power depends on the activity at the pins, so each figure holds for the activity
      - Total (mW)
    * - Full load
      - Eight E1 ports, every pseudowire at one frame per packet, every loop updating on each arrival.
-     - 12.269
+     - 12.538
      - 0.063
-     - 3.206
-     - 15.538
+     - 2.814
+     - 15.415
    * - Partial load
      - Ports 1 and 2 at full load, the other six unprovisioned.
-     - 4.307
+     - 4.409
      - 0.033
-     - 0.794
-     - 5.134
+     - 0.699
+     - 5.141
    * - Idle
      - Nothing provisioned and no frame on the MII.
-     - 1.389
+     - 1.434
      - 0.024
      - 0.013
-     - 1.426
+     - 1.471
    * - Parallel BIST
      - BIST of all ten memories, started by pin, nothing provisioned.
-     - 18.381
+     - 18.756
      - 50.426
      - 0.017
-     - 68.824
+     - 69.200
 
-Idle is 11.3% and partial load 35.1% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 72.9 mW. Parallel BIST draws the most, so plan the supply for it.
+Idle is 11.4% and partial load 35.2% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 72.9 mW. Parallel BIST draws the most, so plan the supply for it.
 
 The idle and partial-load figures move with the activity at the line and MII pins. The table below bounds them by the least and the most activity that an access multiplexer can present, one pin group at a time, as the specification's power section describes.
 
@@ -242,7 +242,7 @@ Hand-off views
 
 ``make views`` builds the views in ``build/views`` from the final database, and ``make views-compare`` compares the Liberty views with sign-off.
 
-.. list-table:: Hand-off views, run r13
+.. list-table:: Hand-off views, run r14
    :header-rows: 1
    :widths: 18 26 56
 
@@ -257,13 +257,13 @@ Hand-off views
      - The die as one block of 3,058 by 2,790 um. Its 72 signal pins and the bond pads of the four supply nets stand on TopMetal2, the core grid's stripes are added to VDD and VSS, and every layer is blocked over the whole die.
    * - Liberty
      - ``pwe_chip_slow.lib``, ``pwe_chip_typ.lib``, ``pwe_chip_fast.lib``
-     - Cell ``pwe_chip`` in the func mode at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C (the memories' fast view is characterized at -55 C): input setup and hold constraints, clock-to-output arcs, pin loads, clock periods, pulse widths and insertion delays. All three are written from the same parasitics.
+     - Cell ``pwe_chip`` in the func mode at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C (the memories' fast view is characterized at -55 C): input setup and hold constraints, clock-to-output arcs, pin loads, clock periods, pulse widths and insertion delays. Each is written from its own corner's parasitics.
    * - Netlist
      - ``pwe_chip.v``
      - The final Verilog netlist with the scan chains stitched, the hold buffers of the scan-shift ECO and the pad cells.
    * - SPEF
-     - ``pwe_chip.spef``
-     - The parasitics that the flow extracted from the final database.
+     - ``pwe_chip_slow.spef``, ``pwe_chip_typ.spef``, ``pwe_chip_fast.spef``
+     - The parasitics extracted from the final DEF, as sign-off extracts them: nominal at typical, capacitance 12% above at slow and 12% below at fast.
    * - SDC
      - ``pwe_chip_func.sdc``, ``pwe_chip_bist.sdc``, ``pwe_chip_shift.sdc``
      - The constraints of each mode, as sign-off reads them.
@@ -272,7 +272,7 @@ The Liberty views carry sign-off's 5% on-chip variation already, so leave their 
 
 ``make views-compare`` times each Liberty view as the one instance of a wrapper, with the func constraints and the board drivers of that corner, and takes each port's worst slack for setup (``max``) and for hold (``min``). It compares that with the worst slack that sign-off's last whole run gives for paths from or to the port in the func mode at the same corner. Both face the same budget, so the slack difference is how far the view's port figure lies from sign-off's. The figure is the setup or hold constraint for an input and the arrival time from the clock edge for an output. A view passes when every one of its 105 port figures is within 1% of sign-off's, and when it has exactly the arcs that sign-off times. The same comparison against the layout's own timing, with the same parasitics and board drivers, tells whether a failure lies in the view or in the parasitics.
 
-.. list-table:: Liberty views against port timing, run r13
+.. list-table:: Liberty views against port timing, run r14
    :header-rows: 1
    :widths: 22 16 31 31
 
@@ -282,26 +282,25 @@ The Liberty views carry sign-off's 5% on-chip variation already, so leave their 
      - Worst difference from the layout's own timing
    * - slow_1p08V_125C
      - 105
-     - 43.6% (``line_rx_clk[5]`` setup), failed
-     - 0.83%
+     - 5.43% (``rst_n`` setup), failed; every other port within 1%
+     - 0.19%
    * - typ_1p20V_25C
      - 105
-     - 43.9% (``rst_n`` setup), failed
-     - 0.53%
+     - 6.98% (``rst_n`` setup), failed; every other port within 1%
+     - 0.18%
    * - fast_1p32V_m40C
      - 105
-     - 45.4% (``line_rx_data[4]`` setup), failed
-     - 0.46%
+     - 7.81% (``rst_n`` setup), failed; every other port within 1%
+     - 0.08%
 
-The views of run r13 do not agree with sign-off. The parasitics of that run count the pin shapes of every pad cell and bond pad as wire, which puts about 1.6 pF more on each pad net than sign-off's extraction (1.86 pF against 0.24 pF on the ``clk`` pad net). The board driver into that load adds about 1.8 ns to every clock and input arrival. The views agree with the layout's own timing on those parasitics within 0.83%, so the fault lies in the parasitics, which the closure run extracts again. Use the views of run r13 for floorplanning only, not for timing.
+In run r14 the views agree with sign-off within 1% at 104 of the 105 port figures of each corner. ``rst_n`` does not: its bound is a maximum delay that sign-off also checks at the data pins of the reset synchronizers' bypass multiplexers, which have no clock, and the views carry only the clocked paths of ``rst_n``. Its setup figure in the views is 0.21 ns (slow) to 0.12 ns (fast) smaller than sign-off's, so time ``rst_n`` from sign-off's figure or keep 0.25 ns of margin on it. The views agree with the layout's own timing within 0.19% at every port. The views of run r13, whose parasitics counted the pads' pin shapes as wire, missed sign-off by up to 45% and are superseded.
 
 Known limits
 ------------
 
-- The design is not signed off. The last whole sign-off run (r13) ended in FAIL, on the open items below.
-- The Liberty views of run r13 miss sign-off's port timing by up to 45%, as explained above.
+- The design is not signed off. The recorded whole sign-off run (r14) passed every check but the top-layer item below, and listed its own record's pending row, since removed, as a failure.
+- The Liberty views give ``rst_n``'s setup figure up to 0.21 ns smaller than sign-off does, as explained above.
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
-- The typ and fast Liberty views are written from the same parasitics as the slow view.
 - No simultaneous-switching analysis was run on the outputs.
 - The memories have no -40 C view, so the fast corner takes their -55 C view.
 - The kit's extra DRC rules are off in sign-off, because they take over an hour on a die of this size. The fill was checked against them in development runs only.
@@ -311,15 +310,13 @@ Known limits
 Open items
 ----------
 
-What stays open is listed in ``signoff/pending``, one row each. In run r13 two rows stood:
+What stays open is listed in ``signoff/pending``, one row each. After run r14 one row stands:
 
-.. list-table:: Open items, run r13
+.. list-table:: Open items, run r14
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - State
    * - ``routing:top_layer``
-     - A fault of the sign-off check: it counts the 72 signal ports as nets above Metal5, because their pin shapes stand on the bond pads' TopMetal2. No routed signal wire lies above Metal5.
-   * - ``record:run``
-     - The run table of sign-off has no row yet, because run r13 was made without recording. A whole run with recording is still to be made.
+     - A fault of the sign-off check: it counts the 72 signal ports as nets above Metal5, because their pin shapes stand on the bond pads' TopMetal2, so it cannot pass on a padded chip. The own check ``make check-top-layer`` stands in for it and passes: no signal or clock wire lies above Metal5, and every port shape above Metal5 lies on its own bond pad.

@@ -135,9 +135,19 @@ Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (`
      - 0
      - 0
      - 3.058 x 2.790 mm, 53.7%
+   * - `r14 <r14_closure.rst>`_
+     - sign-off, recorded
+     - 0.220 / 0.220 / 17.508
+     - 0
+     - 0.069 (shift 0.073)
+     - 0
+     - 0; LVS clean
+     - 3.058 x 2.790 mm, 53.8%
 
 Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.
 
 Hold is repaired after the clock tree, so the hold column of the placed runs shows what that step starts from. The worst of it is the memories' 0.88 ns input hold time at the slow corner.
 
 From r09 on the netlist has the jitter buffer's shifted lane mask, and r12 the on-demand clocking of the contexts, the loop and the packetizer.
+
+Records of other runs: `p01 <p01_partial_load_power.rst>`_ and `p02 <p02_power_activity.rst>`_ (power, p02 with p03 on r14), `c01 <c01_checks_fail.rst>`_ (the own checks' planted faults on r13), `a01 <a01_shared_transmit.rst>`_ (recovered clock behind a shared MII) and `rel1 <rel1_release.rst>`_ (the release run of sign-off on r14).

@@ -222,4 +222,44 @@ Setup slack at slow fell from 0.295 ns in r13 to 0.220 ns. The read-back path is
 Result
 ------
 
-Verdict, figures and the own checks of the recorded run are given in the table of ``runs/README.rst`` and in the README's table of targets.
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran from a clean checkout of commit a8ab5a0 with ``build/`` empty and took 87 minutes: synthesis, the layout, the GDS with its fill, the sign-off command (62 minutes at ``-j 12``), the own checks, their planted faults, the final timing and the worst paths. The layout is the one judged in the working build before it (same DEF and netlist, byte for byte).
+
+::
+
+    SIGNOFF FAIL pwe_chip (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/run: nothing fails under the pending row pwe_chip:record:run: remove the row
+            note: 22 figures were written to runs/signoff.csv, not compared
+    OPEN  routing      5 of 6 items passed, 851 s
+    PASS  drc          3 of 3 items passed, 2573 s
+    PASS  lvs          25 of 25 items passed, 2203 s
+    PASS  ir           2 of 2 items passed, 2870 s
+    PASS  slack        63 of 63 items passed, 184 s
+    PASS  mutants      2 of 2 items passed, 3589 s
+    PASS  gatesim      24 of 24 items passed, 3752 s
+
+The record item failed only on the pending row for the record itself, which the run wrote; the row is removed and ``runs/signoff.csv`` is committed. The open item is the top-layer row, a fault of the check (``signoff/pending``), for which ``make check-top-layer`` passed. Mutants caught 29 of 30 and 18 of 20 control mutants.
+
+.. list-table:: Own checks in the run
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Gated flops
+     - 98.9% (10,570 of 10,692), pass
+   * - CLK insertion at slow, pad included
+     - 2.550 ns, pass
+   * - Top layer
+     - 985,909 signal shapes on Metal5 or below, 72 port shapes on bond pads, pass
+   * - Scan flush
+     - 8 chains, 10,692 flops, pass
+   * - BIST on the netlist
+     - 10 macros, pass
+   * - Power ratios
+     - idle 11.4% (1.434 mW), partial load 35.2% (4.409 mW), pass
+   * - IR at 1.25 times
+     - full load VDD 0.287%, VSS 0.450%; parallel BIST VDD 0.539%, VSS 0.703%, pass
+   * - Planted faults
+     - every own check failed on each of its bad inputs (gating 2, insertion 2, top layer 3, scan 1, BIST 1, power 1, IR 3)
+
+Not run in this pass: the kit's extra DRC rules (off in sign-off, as before), and a simultaneous-switching analysis of the outputs.
