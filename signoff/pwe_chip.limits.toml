@@ -36,17 +36,17 @@ modes = ["func", "bist"]
 period_ns = 8.695
 uncertainty_ns = [0.05, 0.261]
 
-# scan shift on the core clock pin
+# scan shift and capture on the core clock pin, at the tester's rate
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
 # PHY clocks, 25 MHz
 [[timing.clock]]
 name = ["mii_tx_clk", "mii_rx_clk"]
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist", "shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
@@ -73,10 +73,10 @@ output_ns = [0.0, -3.305]
 load_ff = 10000
 against = "pin"
 
-# scan shift at the tester
+# scan shift and capture at the tester
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 load_ff = 10000
