@@ -36,6 +36,15 @@ ci-flow: place check-placed-fails timing equiv early check-floorplan check-floor
 include tools/sim.mk
 
 # ---------------------------------------------------------------------------
+# Modes and their constraints
+
+MODES := func bist shift capture
+MODE_SDC_func := constraints/func.sdc constraints/functional.sdc constraints/asynchronous.sdc
+MODE_SDC_bist := constraints/bist.sdc constraints/functional.sdc constraints/asynchronous.sdc
+MODE_SDC_shift := constraints/shift.sdc constraints/tester.sdc
+MODE_SDC_capture := constraints/capture.sdc constraints/tester.sdc
+
+# ---------------------------------------------------------------------------
 # Stage keys
 
 # A stage reruns when the contents of its inputs change, not their dates. Its
@@ -126,8 +135,10 @@ $(call ROUTED_SPEF,slow): $(KEYS)/extract_routed.key $(LAYOUT_RESULTS)/6_final.o
 	  > $(LAYOUT_LOGS)/6_extract.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/6_extract.log; exit 1; }
 
 # ---------------------------------------------------------------------------
-# ECO on the routed database: hold in scan shift, which the flow does not
-# time. The result is the fill stage of the flow variant eco, whose final
+# ECO on the routed database: hold in scan capture, which the flow does not
+# time. Capture times every path of shift as well as scan_en itself, so its
+# constraints alone are read: shift's case analysis on scan_en would hide
+# the paths that capture adds. The result is the fill stage of the flow variant eco, whose final
 # report and GDS steps then run as in the base flow.
 
 ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/pwe_chip/eco
@@ -137,16 +148,16 @@ ECO_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/pwe_chip/eco
 # margin: 0.1 ns took 2,141 hold cells, 0.05 ns about 700.
 ECO_HOLD_MARGIN := 0.05
 
-$(eval $(call stage_key,eco,$(KEYS)/extract_routed.key flow/eco_shift_hold.tcl constraints/shift.sdc,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
+$(eval $(call stage_key,eco,$(KEYS)/extract_routed.key flow/eco_test_hold.tcl $(MODE_SDC_capture),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key $(LAYOUT_RESULTS)/6_final.odb $(call ROUTED_SPEF,slow)
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  ROUTED_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_SDC_FILES="$(MODE_SDC_shift)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ROUTED_ODB=$(LAYOUT_RESULTS)/6_final.odb ECO_SDC_FILES="$(MODE_SDC_capture)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  SLOW_SPEF=$(call ROUTED_SPEF,slow) FAST_SPEF=$(call ROUTED_SPEF,fast) \
 	  FILL_CELLS="$(shell grep '^export FILL_CELLS' flow/config.mk | cut -d= -f2)" \
 	  ECO_REPORTS=$(ECO_REPORTS) ECO_ODB=$@.new \
-	  $(LAYOUT_SCRIPT) flow/eco_shift_hold.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	  $(LAYOUT_SCRIPT) flow/eco_test_hold.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	mv $@.new $@
@@ -254,11 +265,8 @@ check-placed-fails: $(PLACED_DEF)
 # ---------------------------------------------------------------------------
 # Timing in every mode, at the slow and fast corners, of a saved stage
 
-MODES := func bist shift
 CORNERS := slow fast
-MODE_SDC_func := constraints/func.sdc constraints/functional.sdc constraints/asynchronous.sdc
-MODE_SDC_bist := constraints/bist.sdc constraints/functional.sdc constraints/asynchronous.sdc
-MODE_SDC_shift := constraints/shift.sdc
+rparen := )
 CORNER_LIBS_slow = $(SLOW_LIBS)
 CORNER_LIBS_fast = $(FAST_LIBS)
 CORNER_NAME_slow := slow_1p08V_125C
@@ -291,7 +299,7 @@ $(REPORTS)/timing_%.txt: flow/report_timing.tcl $(foreach m,$(MODES),$(MODE_SDC_
 	@mkdir -p $(REPORTS)
 	@rm -f $@
 	@set -e; for mode in $(MODES); do for corner in $(CORNERS); do \
-	  case $$mode in func) sdc="$(MODE_SDC_func)";; bist) sdc="$(MODE_SDC_bist)";; shift) sdc="$(MODE_SDC_shift)";; esac; \
+	  case $$mode in $(foreach m,$(MODES),$(m)$(rparen) sdc="$(MODE_SDC_$(m))";;) esac; \
 	  case $$corner in slow) libs="$(CORNER_LIBS_slow)"; name=$(CORNER_NAME_slow);; fast) libs="$(CORNER_LIBS_fast)"; name=$(CORNER_NAME_fast);; esac; \
 	  echo "timing $* $$mode $$name"; \
 	  DATABASE=$(TIMING_DB_$*) SPEF="$(subst CORNER,$$corner,$(TIMING_SPEF_$*))" STAGE=$* MODE=$$mode CORNER=$$name SDC_FILES="$$sdc" LIBS="$$libs" \

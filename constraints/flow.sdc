@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_input_delay 0.0 -clock clk [get_ports test_mode]
 
 # Leave scan_en free and time it from the clock edge, so that its buffer tree
-# is built and sized for scan shift. It is static in every mode, which holds
-# it by case analysis.
+# is built and sized for scan. Shift holds it by case analysis and capture
+# times it as a tester input; its hold into the MII domains, which capture
+# puts on clk, is repaired after routing.
 set_input_delay 0.0 -clock clk [get_ports scan_en]

@@ -34,8 +34,12 @@ set clocked_outputs [get_ports {line_tx_clk[*] line_tx_sync[*] line_tx_data[*] s
 # asynchronous.sdc.
 set_input_delay 0.0 -clock clk $asynchronous_inputs
 
+# Valid within 12 ns of clk at its pin. No receiver times these outputs
+# against clk: the far end takes line data and sync on line_tx_clk, the SPI
+# host on its own clock edge, and the BIST flags are levels. The minimum
+# delay of 0.0 only asks that an output not change before clk at its pin.
 set_output_delay -max -3.305 -clock clk $clocked_outputs
-set_output_delay -min -3.305 -clock clk $clocked_outputs
+set_output_delay -min 0.0 -clock clk $clocked_outputs
 set_load 10.0 $clocked_outputs
 
 # MII receive

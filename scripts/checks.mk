@@ -180,7 +180,7 @@ check-ir-fails:
 # ---------------------------------------------------------------------------
 # Scan shift through every chain
 
-SCAN = python3 scripts/check_scan.py $(addprefix --lib ,$(CHECK_LIBS)) --sdc constraints/shift.sdc --simulate $(SIMULATE)
+SCAN = python3 scripts/check_scan.py $(addprefix --lib ,$(CHECK_LIBS)) $(addprefix --sdc ,$(MODE_SDC_shift)) --simulate $(SIMULATE)
 
 check-scan:
 	$(SCAN) --out $(CHECKS)/scan $(CHECK_NETLIST)

@@ -38,7 +38,11 @@ sdc = ["constraints/bist.sdc", "constraints/functional.sdc", "constraints/asynch
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/tester.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc", "constraints/tester.sdc"]
 
 # Pads at every corner; the memories have no -40 C view, so the fast corner
 # takes their -55 C one.

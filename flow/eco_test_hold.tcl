@@ -1,10 +1,12 @@
-# Scan-shift hold ECO on the routed database
+# Scan test hold ECO on the routed database
 
 # The tree, repair and router time the layout with test_mode held low, so
-# scan shift keeps hold misses where the tester's inputs meet registers on
-# the late clock: scan inputs, the line and SPI inputs into the first
-# synchronizer stages, and rst_n into the reset synchronizers. This round
-# pads those paths in shift mode, at both corners, and routes the change.
+# the test modes keep hold misses where the tester's inputs meet registers
+# on the late clock: scan inputs, scan_en at the scan enables and bank gates
+# of the MII domains, the line and SPI inputs into the first synchronizer
+# stages, and rst_n into the reset synchronizers. This round pads those
+# paths in capture mode, which times every shift path as well, at both
+# corners, and routes the change.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -16,7 +18,7 @@ foreach lib $::env(FAST_LIBS) {
 read_db $::env(ROUTED_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# time scan shift
+# time scan capture
 foreach sdc $::env(ECO_SDC_FILES) {
   read_sdc $sdc
 }
