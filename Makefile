@@ -323,6 +323,14 @@ $(REPORTS)/worst_setup_func_slow.txt $(REPORTS)/worst_hold_func_fast.txt: $(FINA
 	  $(LAYOUT_SCRIPT) scripts/worst_paths.tcl > $(REPORTS)/worst_hold.log 2>&1 || { tail $(REPORTS)/worst_hold.log; exit 1; }
 	@cat $(REPORTS)/worst_setup_func_slow.txt $(REPORTS)/worst_hold_func_fast.txt
 
+# delay cells, buffers and gates in the fan-in of each output pad on the
+# final layout
+.PHONY: output-cones
+output-cones: $(FINAL_ODB) scripts/output_cones.tcl
+	@mkdir -p $(REPORTS)
+	DATABASE=$(FINAL_ODB) $(LAYOUT_SCRIPT) scripts/output_cones.tcl > $(REPORTS)/output_cones.log 2>&1 || { tail $(REPORTS)/output_cones.log; exit 1; }
+	@grep -v '^read \|generated-by\|ORD-0030' $(REPORTS)/output_cones.log
+
 # global route estimate of congestion on the placed design
 congestion: $(REPORTS)/congestion.log
 $(REPORTS)/congestion.log: $(PLACED_DEF) flow/route_estimate.tcl flow/fastroute.tcl

@@ -189,7 +189,7 @@ Clocks and power
    * - BIST
      - BIST runs or a start is waiting
 
-Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk``, so scan has one clock. The root gates are opened by test_mode. The inferred bank gates are opened by scan_en, because each of them stands for its registers' enable, which capture and every other test-mode run still need. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end. Every root gate and both MII gates are open while the chip reset is held, so that every flop sees clock edges during a level reset. The shared engines run only while they have work, which is what keeps partial load within its budget. Each exports a ``busy`` output computed from its own flops (an operation in progress, a held event, a one-cycle answer still to be given, a configuration change not yet seen), and every ready out of a gated branch is qualified by that branch's enable flop, so no request is taken by a stopped unit. A configuration or reset level must be held for at least three cycles to be seen, which SPI writes and soft resets always are. The depacketizer branch stays on for 63 cycles after the last FIFO entry or contexts request, and while the contexts are busy, so that it is clocked for every answer. The receive FIFO's read side runs on the root clock.
+Register-bank gates inside the units, inferred by synthesis from register enables, bring the share of flops behind clock gates above 90%. The two MII domains are gated by enables synchronized into them, set while any pseudowire is enabled. In test mode ``clock_mux`` puts both MII domains on ``clk``, so scan has one clock. In test mode the root gates and both MII gates are opened by ``test_mode``. The inferred bank gates are opened by ``scan_en``, so every flop shifts. In capture, with ``scan_en`` low, each bank gate follows its own functional enable, which the capture cycle needs to load its registers as in functional mode. At idle the only clocked logic is the root, the synchronizers, the reset synchronizers, the gate enable flops and the SPI front end. Every root gate and both MII gates are open while the chip reset is held, so that every flop sees clock edges during a level reset. The shared engines run only while they have work, which is what keeps partial load within its budget. Each exports a ``busy`` output computed from its own flops (an operation in progress, a held event, a one-cycle answer still to be given, a configuration change not yet seen), and every ready out of a gated branch is qualified by that branch's enable flop, so no request is taken by a stopped unit. A configuration or reset level must be held for at least three cycles to be seen, which SPI writes and soft resets always are. The depacketizer branch stays on for 63 cycles after the last FIFO entry or contexts request, and while the contexts are busy, so that it is clocked for every answer. The receive FIFO's read side runs on the root clock.
 
 Power figures and pin activity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,13 +280,13 @@ Timing budgets
    * - Clock-gate enables
      - Flop to gate with no logic, gate near the root.
    * - Line outputs, ``spi_miso``, ``bist_*``
-     - Valid 12 ns after ``clk`` at its pin, into 10 pF, so the output delay is 8.695 - 12 = -3.305 ns against the pin. The output path is insertion (at most 3.5 ns with the input pad), clock to output (about 0.4 ns) and the 16 mA pad (about 4.3 ns), which leaves about 3.8 ns.
+     - Valid 12 ns after ``clk`` at its pin, into 10 pF, so the maximum output delay is 8.695 - 12 = -3.305 ns against the pin. The output path is insertion (at most 3.5 ns with the input pad), clock to output (about 0.4 ns) and the 16 mA pad (about 4.3 ns), which leaves about 3.8 ns. No receiver times these outputs against ``clk``. The far end takes ``line_tx_data`` and ``line_tx_sync`` on the rising edge of ``line_tx_clk``, half a line bit (at least 244 ns at E1 and 324 ns at T1) after they change with its falling edge, and all three leave the chip from registers on ``clk``. The SPI host takes ``spi_miso`` on its own rising ``spi_sclk`` edge, and the chip changes it only after the next falling edge has passed the synchronizer. ``bist_done`` and ``bist_fail`` are levels. The minimum output delay is therefore 0.0 ns, which only asks that an output not change before ``clk`` at its pin, and which every path meets through its insertion and clock-to-output delay with no delay cells. Because the minimum lies above the maximum, the timer warns that both count as given.
    * - MII
      - Input delay 20 ns against ``mii_rx_clk``, output delay 16 ns against ``mii_tx_clk``, 10 pF.
    * - Asynchronous inputs
      - Two-flop synchronizers, each bounded by a maximum delay of one ``clk`` period.
-   * - Scan shift
-     - 40 ns. Inputs 10 ns after the edge, outputs 10 ns before it, 10 pF.
+   * - Scan shift and capture
+     - 40 ns. Inputs 10 ns after the edge, outputs 10 ns before it, 10 pF. Shift holds ``test_mode`` and ``scan_en`` at 1. Capture holds ``test_mode`` at 1 and times ``scan_en`` as a tester input like the others, at every scan enable and at every bank gate that it opens, in the MII domains too.
    * - ``clk`` insertion
      - At most 3.5 ns at slow, pad included.
    * - Playout latency
