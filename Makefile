@@ -89,7 +89,7 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(KEYS)/1_synth.key $(SYNTH_NETLIST)
 	cat $(FLOW_SDC) constraints/asynchronous.sdc > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT) do-1_synth
 
-$(eval $(call layout_step,2_1_floorplan,1_synth,flow/config.mk flow/pad_ring.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl,do-2_1_floorplan))
+$(eval $(call layout_step,2_1_floorplan,1_synth,flow/config.mk flow/layer_rc.tcl flow/pad_ring.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl,do-2_1_floorplan))
 $(eval $(call layout_step,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl,do-2_2_floorplan_macro))
 $(eval $(call layout_step,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/rows.tcl,do-2_3_floorplan_tapcell))
 $(eval $(call layout_step,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl flow/pad_straps.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))

@@ -21,6 +21,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/lib/$(m)_fas
 export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_VIEWS)/gds/$(m).gds)
 export CORNERS = slow fast
 
+# wire parasitics of the estimates, scaled per corner to the extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)layer_rc.tcl
+
 # floorplan: die, core and pad ring
 # The first synthesis of the whole core gave 1.07 mm2 of cells, and the core
 # was sized to hold them and the 1.40 mm2 of macros at 52%. Clock gating and
