@@ -30,7 +30,10 @@ $(VIEWS)/pwe_chip_%.spef: $(FINAL_ODB) $(FINAL_SPEF)
 	@mkdir -p $(VIEWS)
 	cp $(call FINAL_SPEF_CORNER,$*) $@
 
-$(VIEWS)/pwe_chip_%.sdc: $(MODE_SDC_func) $(MODE_SDC_bist) $(MODE_SDC_shift)
+# Each mode's view holds that mode's own constraints. A mode without any
+# fails here, since cat would otherwise wait on its input.
+$(VIEWS)/pwe_chip_%.sdc: $(foreach m,$(MODES),$(MODE_SDC_$(m)))
+	@test -n "$(MODE_SDC_$*)" || { echo "no constraints for mode $*"; exit 1; }
 	@mkdir -p $(VIEWS)
 	cat $(MODE_SDC_$*) > $@
 
