@@ -107,6 +107,98 @@ read_spef $::env(SPEF)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(OUTPUT)
 
+# The writer leaves out every end of a maximum delay that has no clock, and
+# rst_n's bound at the reset synchronizers' bypass multiplexers ends there.
+# Each input with such ends therefore gets an internal pin, whose arc from
+# the input holds the latest delay and slew to any of those ends at each
+# input slew of the model's setup tables.
+set in [open $::env(OUTPUT)]
+set model [read $in]
+close $in
+if {![regexp {variable_(\d) : constrained_pin_transition;[^\}]*?index_\1\("([^"]+)"\)} $model -> - axis]} {
+  error "no constrained pin transition axis in $::env(OUTPUT)"
+}
+set slews [split $axis ,]
+
+# measure the arcs to the unclocked ends
+set bounds {}
+foreach port [all_inputs] {
+  set targets [lmap end [unclocked_ends $port] { $end pin }]
+  if {$targets eq ""} continue
+  set name [get_full_name $port]
+  set arcs {}
+  set senses {}
+  foreach slew $slews {
+    set_input_transition $slew $port
+    foreach from {rise fall} {
+      foreach to {rise fall} {
+        foreach end [find_timing_paths -${from}_from $port -${to}_to $targets -path_delay max -group_path_count [llength $targets] -endpoint_path_count 1] {
+          set path [$end path]
+          set delay [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [[$path start_path] arrival]]}]
+          set transition [get_property [$end pin] slew_max_$to]
+          if {![dict exists $arcs $to $slew] || $delay > [lindex [dict get $arcs $to $slew] 0]} {
+            dict set arcs $to $slew [list $delay $transition]
+          }
+          dict set senses [expr {$from eq $to ? "positive_unate" : "negative_unate"}] 1
+        }
+      }
+    }
+  }
+
+  # Give the input an ideal edge again, as the port slacks below are timed.
+  set_input_transition 0 $port
+
+  foreach to [dict keys $arcs] {
+    if {[dict size [dict get $arcs $to]] != [llength $slews]} {
+      error "$name reaches its unclocked ends on a $to edge at some input slews only"
+    }
+  }
+  set sense [expr {[dict size $senses] == 1 ? [lindex [dict keys $senses] 0] : "non_unate"}]
+  dict set bounds $name [list $sense $arcs]
+  puts "unclocked ends of $name: [llength $targets], $sense"
+}
+
+# add the template and the internal pins
+set out [open $::env(OUTPUT).new w]
+set depth 0
+set cell 0
+foreach line [split [string trimright $model "\n"] "\n"] {
+  if {$depth == 1 && [regexp {^\s*cell\s*\(} $line]} {
+    puts $out "  lu_table_template(unclocked_end_template) {"
+    puts $out "    variable_1 : input_net_transition;"
+    puts $out "    index_1(\"[join $slews ,]\");"
+    puts $out "  }"
+    set cell 1
+  }
+  set after [expr {$depth + [regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$cell && $depth == 2 && $after == 1} {
+    dict for {name bound} $bounds {
+      lassign $bound sense arcs
+      puts $out "    pin(\"[bound_pin $name]\") {"
+      puts $out "      direction : internal;"
+      puts $out "      timing() {"
+      puts $out "        related_pin : \"$name\";"
+      puts $out "        timing_sense : $sense;"
+      puts $out "        timing_type : combinational;"
+      dict for {to values} $arcs {
+        foreach {group index} [list cell_$to 0 ${to}_transition 1] {
+          set numbers [lmap slew $slews { string map {-0.00000 0.00000} [format %.5f [lindex [dict get $values $slew] $index]] }]
+          puts $out "        $group\(unclocked_end_template) {"
+          puts $out " values(\"[join $numbers ,]\");"
+          puts $out "        }"
+        }
+      }
+      puts $out "      }"
+      puts $out "    }"
+    }
+    set cell 0
+  }
+  puts $out $line
+  set depth $after
+}
+close $out
+file rename -force $::env(OUTPUT).new $::env(OUTPUT)
+
 # Write the layout's port slacks as sign-off writes its slack rows, with the
 # clock added.
 proc write_ports {file} {

@@ -33,6 +33,30 @@ proc port_slacks {} {
   return $found
 }
 
+# Ends of an input's maximum delay that have no clock. Such an end is a pin
+# without timing arcs onward: a bond pad, an antenna diode, or a data pin
+# whose arc case analysis has turned off, like rst_n's at the reset
+# synchronizers' bypass multiplexers.
+proc unclocked_ends {port} {
+  set count 100000
+  set found [find_timing_paths -from $port -path_delay max -group_path_count $count -endpoint_path_count 1]
+  if {[llength $found] >= $count} {
+    error "[get_full_name $port] has $count ends or more"
+  }
+  set ends {}
+  foreach end $found {
+    if {![$end is_unconstrained] && [$end target_clk] eq "NULL"} {
+      lappend ends $end
+    }
+  }
+  return $ends
+}
+
+# internal pin of a view that stands for an input's unclocked ends
+proc bound_pin {port} {
+  return "[string map {[ _ ] {}} $port]_unclocked_end"
+}
+
 # read a mode's constraints, with or without the derates
 proc read_mode {files keep_derates copy} {
   set out [open $copy w]
