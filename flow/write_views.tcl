@@ -27,6 +27,7 @@ if {$::env(VIEW) eq "align"} {
 
   # shift of each port, side and clock
   set shifts {}
+  set bounds {}
   set model [port_slacks]
   foreach key [lsort -unique [concat [dict keys $model] [dict keys $layout]]] {
     if {![dict exists $model $key] || ![dict exists $layout $key]} {
@@ -38,12 +39,18 @@ if {$::env(VIEW) eq "align"} {
     if {$direction eq "output" && $limit eq "min"} {
       set shift [expr {-$shift}]
     }
-    dict set shifts [list $name $clock $limit] $shift
+    if {$clock eq "-"} {
+      dict set shifts [list [bound_pin $name] $name $limit] $shift
+      dict set bounds [bound_pin $name] $name
+    } else {
+      dict set shifts [list $name $clock $limit] $shift
+    }
     puts [format "shift %-16s %-10s %s %7.3f ns" $name $clock $limit $shift]
   }
 
   # Move the delay and constraint tables of each arc. An output's early arc
-  # is the group with an sdf_cond.
+  # is the group with an sdf_cond, and an unclocked end's arc is the
+  # combinational one on its internal pin.
   set in [open $::env(MODEL)]
   set out [open $::env(OUTPUT).new w]
   set pin ""
@@ -65,6 +72,7 @@ if {$::env(VIEW) eq "align"} {
         setup_rising { set limit max }
         hold_rising { set limit min }
         rising_edge { set limit [expr {$early ? "min" : "max"}] }
+        combinational { set limit [expr {[dict exists $bounds $pin] ? "max" : ""}] }
         default { set limit "" }
       }
       set shift ""
@@ -79,7 +87,7 @@ if {$::env(VIEW) eq "align"} {
     } elseif {[regexp {^\s*\}} $line]} {
       set shift ""
     } elseif {$shift ne "" && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
-      set line "$head[join [lmap value [split $numbers ,] { format %.5f [expr {$value + $shift}] }] ,]$tail"
+      set line "$head[join [lmap value [split $numbers ,] { string map {-0.00000 0.00000} [format %.5f [expr {$value + $shift}]] }] ,]$tail"
     }
     puts $out $line
   }

@@ -29,6 +29,18 @@ proc port_slacks {} {
         }
       }
     }
+
+    # An input's ends without a clock stand under the clock "-", with the
+    # latest arrival as the figure.
+    if {$direction eq "input"} {
+      foreach end [unclocked_ends $port] {
+        set slack [sta::time_sta_ui [$end slack]]
+        set key [list $name max input -]
+        if {![dict exists $found $key] || $slack < [lindex [dict get $found $key] 0]} {
+          dict set found $key [list $slack [sta::time_sta_ui [$end data_arrival_time]]]
+        }
+      }
+    }
   }
   return $found
 }

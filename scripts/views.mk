@@ -60,7 +60,7 @@ $(VIEWS_WORK)/model_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)/model.sdc $(VIEWS
 
 .SECONDARY: $(foreach c,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(c).lib)
 
-$(VIEWS)/pwe_chip_%.lib: $(VIEWS_WORK)/model_%.lib
+$(VIEWS)/pwe_chip_%.lib: $(VIEWS_WORK)/model_%.lib flow/write_views.tcl scripts/compare_views.tcl
 	VIEW=align MODEL=$< PORTS=$(VIEWS_WORK)/ports_$*.tsv SDC_FILES=$(VIEWS)/model.sdc WRAPPER=$(VIEWS_WORK)/align_$*.v OUTPUT=$@ \
 	  sta -no_splash -no_init -threads 1 -exit flow/write_views.tcl > $(VIEWS)/lib_$*.log 2>&1 || { tail $(VIEWS)/lib_$*.log; exit 1; }
 	@tail -1 $(VIEWS)/lib_$*.log
