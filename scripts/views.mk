@@ -90,12 +90,16 @@ views-compare: $(foreach c,$(VIEW_CORNERS),$(VIEWS)/pwe_chip_$(c).lib)
 	done; exit $$status
 
 # The comparison must fail on a slow view with one clock-to-output arc 5%
-# longer. It runs against the layout's own timing with the board drivers,
-# which the good view meets, so that the planted change shows alone.
-views-compare-fails: $(VIEWS)/pwe_chip_slow.lib tests/cases/views_arc_5pct.tcl
-	@for view in good bad; do \
-	  if [ $$view = good ]; then cp $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_good.lib; \
-	  else tclsh tests/cases/views_arc_5pct.tcl $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_bad.lib || exit 1; fi; \
+# longer, and on one without the internal pin that carries rst_n's bound at
+# its unclocked ends. Both run against the layout's own timing with the board
+# drivers, which the good view meets, so that each change shows alone.
+views-compare-fails: $(VIEWS)/pwe_chip_slow.lib tests/cases/views_arc_5pct.tcl tests/cases/views_bound_removed.tcl
+	@for view in good bad unbound; do \
+	  case $$view in \
+	    good) cp $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_good.lib;; \
+	    bad) tclsh tests/cases/views_arc_5pct.tcl $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_bad.lib || exit 1;; \
+	    unbound) tclsh tests/cases/views_bound_removed.tcl $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_unbound.lib || exit 1;; \
+	  esac; \
 	  VIEW_LIB=$(VIEWS_WORK)/pwe_chip_slow_$$view.lib DRIVER_LIBS="$(firstword $(CORNER_LIBS_slow))" SDC_FILES="$(MODE_SDC_func)" \
 	    REFERENCE=$(VIEWS_WORK)/layout_slow.tsv WRAPPER=$(VIEWS_WORK)/board_$$view.v \
 	    TOLERANCE=$(VIEWS_TOLERANCE) CORNER=$(CORNER_NAME_slow) \
@@ -106,3 +110,6 @@ views-compare-fails: $(VIEWS)/pwe_chip_slow.lib tests/cases/views_arc_5pct.tcl
 	@grep '^line_tx_data\[0\] *max.*FAIL$$' $(VIEWS_WORK)/compare_bad.log || { echo "missed the planted arc"; exit 1; }
 	@grep -c 'FAIL$$' $(VIEWS_WORK)/compare_bad.log | grep -qx 1 || { echo "the planted arc is not the only failure"; exit 1; }
 	@echo "views-compare: planted 5% arc change caught"
+	@grep '^rst_n *max.*FAIL$$' $(VIEWS_WORK)/compare_unbound.log || { echo "missed the removed bound of rst_n"; exit 1; }
+	@grep -c 'FAIL$$' $(VIEWS_WORK)/compare_unbound.log | grep -qx 1 || { echo "the removed bound is not the only failure"; exit 1; }
+	@echo "views-compare: removed bound of rst_n caught"
