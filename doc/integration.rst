@@ -92,7 +92,7 @@ The budgets below are those of the constraints that sign-off reads, one set for 
      - 0.261
      - 0.05
    * - ``clk``
-     - shift
+     - shift, capture
      - 40.0
      - 1.2
      - 0.05
@@ -120,7 +120,7 @@ The budgets below are those of the constraints that sign-off reads, one set for 
      - 10 pF
    * - ``line_tx_*``, ``spi_miso``, ``bist_done``, ``bist_fail``
      - ``clk``
-     - Output delay -3.305 ns for setup and hold, so the output is valid within 12 ns of the ``clk`` edge.
+     - Output delay -3.305 ns for setup, so the output is valid within 12 ns of the ``clk`` edge, and 0 ns for hold. No receiver times these outputs against ``clk``: the far end samples line data and sync on ``line_tx_clk``, the SPI host on its own clock, and the BIST flags are levels.
      - 10 pF
    * - ``line_rx_*``, ``spi_*`` inputs, ``rst_n``, ``bist_start``
      - none
@@ -131,7 +131,7 @@ The budgets below are those of the constraints that sign-off reads, one set for 
      - Held at 0.
      -
 
-.. list-table:: Port budgets in the shift mode
+.. list-table:: Port budgets in the shift and capture modes
    :header-rows: 1
    :widths: 34 18 24 24
 
@@ -147,9 +147,13 @@ The budgets below are those of the constraints that sign-off reads, one set for 
      - ``clk``
      - Output delay 10 ns for setup, 0 ns for hold.
      - 10 pF
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - none
      - Held at 1.
+     -
+   * - ``scan_en``
+     - ``clk``
+     - Held at 1 in shift. In capture, input delay at most 10 ns, at least 0 ns.
      -
 
 In run r14 sign-off found every port path met in every mode and corner. The ``clk`` insertion delay was at most 2.550 ns at the slow corner, pad included (limit 3.5 ns).
@@ -169,7 +173,7 @@ To take the port down, clear ``PW_CTRL.enable`` of its pseudowires first and the
 Test
 ----
 
-Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk`` and every clock gate is open. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r13 the chains held 10,692 flops, 1,336 or 1,337 on each chain, and a shift simulation on the final netlist passed through all eight.
+Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk``, and the root and MII clock gates are open. ``scan_en`` at 1 also opens the register-bank gates, so every flop shifts. In capture, with ``scan_en`` low, each bank gate follows its own functional enable, so a flop whose enable is low keeps its value in the capture cycle. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r13 the chains held 10,692 flops, 1,336 or 1,337 on each chain, and a shift simulation on the final netlist passed through all eight.
 
 Memory BIST runs a March C- test on all ten memories in parallel at full speed, with ``test_mode`` and ``scan_en`` at 0. You start it either by a rising edge on ``bist_start``, which is synchronized into ``clk``, or by writing 1 to ``GLOBAL_CTRL.bist_start`` (address 0x0001, bit 0). It finishes within 6,000 ``clk`` cycles, and a start while it runs is ignored. While it runs, ``GLOBAL_STATUS[0]`` reads 1 and no packet is sent or committed.
 

@@ -473,4 +473,4 @@ A rising edge on ``bist_start``, or a write of 1 to ``GLOBAL_CTRL.bist_start``, 
 Scan
 ----
 
-With ``test_mode`` at 1, eight scan chains run on ``clk``: chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``. ``scan_en`` at 1 shifts. Shift runs at up to 25 MHz, with inputs changing 10 ns after the rising edge of ``clk`` and outputs sampled 10 ns before it. The chains differ in length by one flop at most.
+With ``test_mode`` at 1, eight scan chains run on ``clk``: chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``. ``scan_en`` at 1 shifts, and at 0 captures. In capture a register bank whose clock gate has its functional enable low keeps its value. Shift runs at up to 25 MHz, with inputs changing 10 ns after the rising edge of ``clk`` and outputs sampled 10 ns before it. The chains differ in length by one flop at most.
