@@ -146,27 +146,27 @@ link_view $::env(WRAPPER)
 read_mode $::env(SDC_FILES) 1 [file rootname $::env(WRAPPER)].sdc
 set_timing_derate -early -cell_delay 1.0 [get_cells u_chip]
 set_timing_derate -late -cell_delay 1.0 [get_cells u_chip]
-set model {}
-dict for {key value} [port_slacks] {
-  lassign $key name limit direction
-  set short [list $name $limit]
-  if {![dict exists $model $short] || [lindex $value 0] < [lindex [dict get $model $short] 0]} {
-    dict set model $short [concat $value $direction]
-  }
-}
-
-# read the reference's worst slack per port
+# Read the reference's worst slack per port. The layout's own figures name
+# the clock of each, unclocked ends under "-", and are then compared clock
+# by clock; sign-off's are compared per port.
 set reference {}
 set in [open $::env(REFERENCE)]
 set rows 0
+set clocked 0
 while {[gets $in line] >= 0} {
   set fields [split $line "\t"]
   if {[lindex $fields 0] ne "slack"} continue
-  lassign $fields - limit check - slack end start
+  lassign $fields - limit check - slack end start clock
   incr rows
+  if {$clock ne ""} {
+    incr clocked
+  }
   set port [expr {[string match "output *" $check] ? $end : $start}]
   if {[string first / $port] >= 0} continue
   set key [list $port $limit]
+  if {$clock ne ""} {
+    lappend key $clock
+  }
   if {![dict exists $reference $key] || $slack < [dict get $reference $key]} {
     dict set reference $key $slack
   }
@@ -176,22 +176,38 @@ if {$rows == 0} {
   puts "FAIL: no slack rows in $::env(REFERENCE)"
   exit 1
 }
+if {$clocked != 0 && $clocked != $rows} {
+  puts "FAIL: $::env(REFERENCE) names a clock in some rows only"
+  exit 1
+}
+
+set model {}
+dict for {key value} [port_slacks] {
+  lassign $key name limit direction clock
+  set short [list $name $limit]
+  if {$clocked} {
+    lappend short $clock
+  }
+  if {![dict exists $model $short] || [lindex $value 0] < [lindex [dict get $model $short] 0]} {
+    dict set model $short [concat $value $direction]
+  }
+}
 
 # compare the figures
 set failures 0
 set compared 0
 set worst 0.0
-puts [format "%-16s %-4s %10s %10s %9s %9s" port side view reference diff_ns diff_pct]
+puts [format "%-16s %-4s %-10s %10s %10s %9s %9s" port side clock view reference diff_ns diff_pct]
 foreach key [lsort -unique [concat [dict keys $model] [dict keys $reference]]] {
-  lassign $key name limit
+  lassign $key name limit clock
   if {![dict exists $model $key]} {
-    puts [format "FAIL: %s %s: the reference times the port (slack %.3f ns), the view has no arc" $name $limit [dict get $reference $key]]
+    puts [format "%-16s %-4s %-10s reference slack %.3f ns, no arc in the view  FAIL" $name $limit $clock [dict get $reference $key]]
     incr failures
     continue
   }
   lassign [dict get $model $key] slack figure direction
   if {![dict exists $reference $key]} {
-    puts [format "FAIL: %s %s: the view times the port (slack %.3f ns), the reference has no path" $name $limit $slack]
+    puts [format "%-16s %-4s %-10s view slack %.3f ns, no path in the reference  FAIL" $name $limit $clock $slack]
     incr failures
     continue
   }
@@ -212,7 +228,7 @@ foreach key [lsort -unique [concat [dict keys $model] [dict keys $reference]]] {
     set verdict "  FAIL"
     incr failures
   }
-  puts [format "%-16s %-4s %10.3f %10.3f %9.3f %8.2f%%%s" $name $limit $figure $other $difference [expr {100 * $share}] $verdict]
+  puts [format "%-16s %-4s %-10s %10.3f %10.3f %9.3f %8.2f%%%s" $name $limit $clock $figure $other $difference [expr {100 * $share}] $verdict]
 }
 
 if {$compared == 0} {
