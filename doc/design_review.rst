@@ -147,3 +147,58 @@ The layout, records and constraints of the first full pass (run r13) were read a
      - minor
      - The README picture leaves out the grid and wires, and the full picture stays in ``doc/images/pwe_chip_grid.png``.
      - ``make picture-final`` on r14.
+
+Release 1.1 review
+------------------
+
+The constraints, hand-off views and records of release 1.0 (run r14) were read as an integrator reads them. Each row gives what the reading found, the fix, and the run or test that shows it. Run r16 is the layout of release 1.1, built and signed off from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The clocked outputs had a minimum output delay of -3.305 ns, so each had to hold its old value 3.305 ns after ``clk`` at its pin at the fast corner. The output cones carried 87 delay cells for it, and the same paths held the worst setup slack at slow and the worst hold slack at fast.
+     - serious
+     - No receiver times these outputs against ``clk``, so the minimum output delay is 0.0 ns, derived in the specification's timing budgets. A positive minimum would break the specification's port budget, which allows at most 0.0 ns.
+     - ``make output-cones`` on r14 and r16 (87 delay cells, then none), and sign-off's slack check on the outputs in every mode and corner (r16).
+   * - D2
+     - ``scan_en`` was timed in no sign-off mode, so the switch between shift and capture went unchecked at every scan enable and at every bank gate that it opens, in the MII domains too.
+     - serious
+     - New mode ``capture``: ``test_mode`` held at 1, ``scan_en`` a tester input. The ECO repairs hold on capture's constraints alone, which time every shift path as well, and capture's files are in the ECO's key.
+     - Sign-off's slack, clocks, sdc and crossings checks in all four modes at every corner (r16), and the ECO log of r16.
+   * - D3
+     - The specification said that every clock gate opens in test mode. In capture, with ``scan_en`` low, the bank gates follow their own enables.
+     - minor
+     - The specification's clocks section, the interface document's scan section and the integration notes' test section say which gates each test mode opens.
+     - Capture timing at the bank gates' enables in r16.
+   * - D4
+     - The per-mode timing reports named three modes in one shell statement, so a fourth would have been timed with another mode's constraints under its own name.
+     - minor
+     - Every per-mode rule takes each mode's own files from ``MODE_SDC_<mode>``, and the mode list is kept once.
+     - ``make timing-final`` and ``make views`` on r16, with capture reported under its own constraints.
+   * - D5
+     - The Liberty views gave ``rst_n``'s setup figure 0.12 to 0.21 ns more optimistic than sign-off, because sign-off also bounds ``rst_n`` at the unclocked data pins of the reset synchronizers' bypass multiplexers.
+     - serious
+     - Each view carries every asynchronous input's unclocked maximum-delay ends as an internal pin with an arc from the input, and the layout's own port figures count those ends too. The comparison with the layout runs clock by clock.
+     - ``make views-compare`` at every corner against sign-off and the layout, and ``make views-compare-fails`` with a view that lacks the pin (r16).
+   * - D6
+     - The kit's extra DRC rules had never run on a final GDS.
+     - minor
+     - One drc run with the extra rules on the release GDS, under its own configuration and output folder.
+     - Run d01.
+   * - D7
+     - Mutants 101 and 107 survived the sign-off bench set.
+     - minor
+     - See the testbench's notes on mutants.
+     - Sign-off's mutants check in r16.
+   * - D8
+     - The layout's estimates read long signal nets about a fifth lighter than their extraction at the slow corner, and the cut resistances at a tenth of the LEF's, so repair before routing left the SPI read-back path at 0.226 ns once extracted while it read 1.39 ns at global route.
+     - minor
+     - The estimates take the platform's values scaled per corner to the extraction, with the LEF's cut resistances.
+     - Runs r15 and r16 (func setup at slow 0.226 ns, then 0.971 ns on the same constraints).

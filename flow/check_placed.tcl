@@ -33,6 +33,11 @@ foreach sdc $::env(SDC_FILES) {
   }
 }
 
+# Time the design once first, so that the timer's warnings on the
+# constraints, such as the outputs' minimum delay above their maximum,
+# print here and not in the report below.
+report_worst_slack -max
+
 # every endpoint constrained, every register clocked
 with_output_to_variable report {
   check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -verbose
