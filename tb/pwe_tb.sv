@@ -175,8 +175,39 @@ module pwe_tb;
   // the same value, for a counter that nothing should move
   longint clk_cycles = 0;
 
-  always @(posedge clk)
+  // Keep the last rising edge of clk and of mii_rx_clk, so that a run can
+  // place an event on a chosen cycle
+  realtime clk_first_rise = 0.0;
+  realtime clk_rise = 0.0;
+  realtime rx_rise = 0.0;
+
+  always @(posedge clk) begin
     clk_cycles++;
+    if (clk_cycles == 1)
+      clk_first_rise = $realtime;
+    clk_rise = $realtime;
+  end
+
+  always @(posedge mii_rx_clk)
+    rx_rise = $realtime;
+
+  // The clock generator rounds each half period to the time precision, so
+  // the period is measured rather than taken from clk_period_ns
+  function automatic real clk_measured_ns();
+    return (clk_rise - clk_first_rise) / real'(clk_cycles - 1);
+  endfunction
+
+  // Fraction of a clk period from the last rising edge before t to t
+  function automatic real clk_phase(realtime t);
+    real cycles;
+    cycles = (t - clk_rise) / clk_measured_ns();
+    return cycles - $floor(cycles);
+  endfunction
+
+  // Rising edge of clk at or before t
+  function automatic realtime clk_edge_before(realtime t);
+    return clk_rise + $floor((t - clk_rise) / clk_measured_ns()) * clk_measured_ns();
+  endfunction
 
   task automatic read_held(input int addr, output logic [31:0] data, input string name);
     logic [31:0] again;

@@ -1043,6 +1043,7 @@
   task automatic test_resets();
     logic [31:0] data;
     realtime start;
+    watchdog_ns = 10.0e6;
     power_up();
     outputs_checked = 1;
     two_port_traffic(2);
@@ -1076,6 +1077,8 @@
       poll_reg(port_reg(k, PORT_CTRL), 32'h4, 32'h0, 20000.0, $sformatf("PORT_CTRL %0d soft_reset", k));
       expect_reg(port_reg(k, PORT_STATUS), 32'h0, 32'h3, $sformatf("PORT_STATUS %0d after its soft reset", k));
     end
+
+    first_header_after_reset();
 
     // loop reset: nominal word until the loop relocks
     progress("soft reset of the recovery loop");
@@ -1261,6 +1264,82 @@
     ref_model.port_restart(port);
     mon_epoch[port]++;
     mon_enable[port] = 1;
+  endtask
+
+  // Port 3 steers its loop from pw 2 with kp 256 and ki 0, so that after
+  // the loop has taken its reference from one arrival, NCO_FREQ lies below
+  // NCO_NOMINAL by the next arrival's delay against it. Each round takes the
+  // port down after the take of frame 1, soft-resets it while it is idle and
+  // provisions it again, with the header of a packet of pw 2 checked near
+  // the first take. That packet has a bad FCS, so that the pseudowire stays
+  // unlocked, and a good one follows 10 us later. Both are placed on the
+  // restarted frame count, and the second arrives about 21 bits later
+  // (5,300 steps). A packet placed on the count from before the reset
+  // measures a whole frame less, which the loop limits to 32,767 steps.
+  localparam int RESTART_FIRST_OFFSET = 19;
+  localparam int RESTART_OFFSETS = 6;
+
+  task automatic first_header_after_reset();
+    logic [31:0] data;
+    byte_queue_t bad_packet;
+    realtime header_time;
+    realtime provision_time;
+    int seq;
+    int offset;
+    int below;
+    progress("port 3 soft reset while idle, then a header near its first take");
+    ref_model.add_loose(3, $realtime, 1.0e18);
+    u_phy.route[2] = -1;
+    pw_setup(2, 3, 32'hFFFF_FFFE, 1, 4);
+    reg_write(port_reg(3, PORT_CTRL), port_ctrl_value(1, 0, 1, 8'hFF));
+    loop_setup(3, 2, 0, 1, 256, 0);
+    provision_time = $realtime;
+    seq = 100;
+    for (int i = 0; i < RESTART_OFFSETS; i++) begin
+      offset = RESTART_FIRST_OFFSET + i;
+
+      // take the port down once frame 1 is taken, and reset it while idle
+      #(provision_time + 122000.0 - $realtime);
+      pw_disable(2);
+      reg_write(port_reg(3, PORT_CTRL), port_ctrl_value(0, 0, 1, 8'hFF));
+      poll_reg(port_reg(3, PORT_STATUS), 32'h3, 32'h0, 2.0 * FRAME_NS, "PORT_STATUS 3 state");
+      reg_write(port_reg(3, PORT_CTRL), port_ctrl_value(0, 0, 1, 8'hFF) | 32'h4);
+      poll_reg(port_reg(3, PORT_CTRL), 32'h4, 32'h0, 20000.0, "PORT_CTRL 3 soft_reset");
+      pw_enable(2);
+
+      // Place the header on an edge of mii_rx_clk well inside a clk period,
+      // and the provisioning write on a fixed phase of clk, so that both
+      // reach the core in a known cycle in every round.
+      header_time = rx_rise + $ceil(($realtime + 20000.0 - rx_rise) / u_phy.rx_period_ns) * u_phy.rx_period_ns;
+      while (clk_phase(header_time) < 0.25 || clk_phase(header_time) > 0.75)
+        header_time += u_phy.rx_period_ns;
+
+      // send the two packets and provision the port between them
+      bad_packet = far_end_packet(2, seq, 0);
+      bad_packet[30] = ~bad_packet[30];
+      ref_model.add_rx_void(header_time - 4000.0, header_time);
+      u_phy.inject_with_header_at(bad_packet, header_time);
+      u_phy.inject_with_header_at(far_end_packet(2, seq + 1, 0), header_time + 10000.0);
+      seq += 2;
+      write_at(port_reg(3, PORT_CTRL), port_ctrl_value(1, 0, 1, 8'hFF),
+               clk_edge_before(header_time) + (real'(offset) + 0.5) * clk_measured_ns());
+      provision_time = $realtime;
+
+      // compare the two arrivals
+      #(header_time + 20000.0 - $realtime);
+      reg_read(port_reg(3, PORT_NCO_FREQ), data);
+      below = int'(NCO_E1 - data);
+      progress($sformatf("provisioned %0d cycles after the header: NCO_FREQ 3 %0d below nominal", offset, below));
+      if (below < 0 || below > 16384)
+        fail($sformatf("port 3 NCO_FREQ %0d, %0d below nominal, after a restart with the header %0d cycles before the provisioning",
+                       data, below, offset));
+    end
+
+    // take port 3 down for the rest of the run
+    pw_disable(2);
+    reg_write(port_reg(3, PORT_CTRL), port_ctrl_value(0, 0, 0, 8'hFF));
+    poll_reg(port_reg(3, PORT_STATUS), 32'h3, 32'h0, 2.0 * FRAME_NS, "PORT_STATUS 3 state");
+    u_phy.route[2] = 2;
   endtask
 
   task automatic test_ordering();
