@@ -195,7 +195,7 @@ The constraints, hand-off views and records of release 1.0 (run r14) were read a
    * - D7
      - Mutants 101 and 107 survived the sign-off bench set.
      - minor
-     - See the testbench's notes on mutants.
+     - The ``resets`` run now soft-resets port 3 while idle and provisions it again 19 to 24 cycles after a packet header, and checks the port's NCO step at the next arrival, which catches mutant 101. Mutant 107 needs 64 ticks of silence of the 65,536-cycle prescaler (35.9 ms, the interface document's section "Clock recovery"), beyond the bench's time budget, so it stays a listed survivor, caught by ``holdover`` outside the sign-off set.
      - Sign-off's mutants check in r16.
    * - D8
      - The layout's estimates read long signal nets about a fifth lighter than their extraction at the slow corner, and the cut resistances at a tenth of the LEF's, so repair before routing left the SPI read-back path at 0.226 ns once extracted while it read 1.39 ns at global route.
