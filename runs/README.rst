@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (``make timing-cts``, ``timing-grt`` and ``timing-routed`` for the later stages) and ``make congestion``: on the placed design with wires estimated from placement and ideal clocks, after the clock tree with propagated clocks, and once routed with the router's own extraction until r13. From r14 on the routed figures come from an extraction of the final DEF that equals sign-off's (see the record of r14). Rows marked sign-off are sign-off's own figures, with its extraction. Overflow is the total of the global route, the estimate for placed runs. DRC is the router's violation count until r12, and from r12 on the kit's deck. Area is the die, and utilization is cells and macros over the core. Hold is the worst of func and bist at both corners; shift hold, which the flow does not repair, is given in the records.
+Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (``make timing-cts``, ``timing-grt`` and ``timing-routed`` for the later stages) and ``make congestion``: on the placed design with wires estimated from placement and ideal clocks, after the clock tree with propagated clocks, and once routed with the router's own extraction until r13. From r14 on the routed figures come from an extraction of the final DEF that equals sign-off's (see the record of r14). Rows marked sign-off are sign-off's own figures, with its extraction. Overflow is the total of the global route, the estimate for placed runs. DRC is the router's violation count until r12, and from r12 on the kit's deck. Area is the die, and utilization is cells and macros over the core. Hold is the worst of func and bist at both corners; shift hold, which the flow does not repair, is given in the records. From r15 on the shift column is the worst of shift and capture.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +143,22 @@ Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (`
      - 0
      - 0; LVS clean
      - 3.058 x 2.790 mm, 53.8%
+   * - `r15 <r15_capture.rst>`_
+     - routed
+     - 0.226 / 0.226 / 19.349
+     - 0
+     - 0.094 (capture 0.094)
+     - 0
+     - 0 (router)
+     - 3.058 x 2.790 mm, not measured
+   * - `r16 <r16_release11.rst>`_
+     - sign-off, recorded
+     - 0.980 / 0.980 / 19.666 (capture 19.666)
+     - 0
+     - 0.093 (shift and capture 0.053)
+     - 0
+     - 0; LVS clean
+     - 3.058 x 2.790 mm, 54.1%
 
 Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.
 
@@ -150,4 +166,4 @@ Hold is repaired after the clock tree, so the hold column of the placed runs sho
 
 From r09 on the netlist has the jitter buffer's shifted lane mask, and r12 the on-demand clocking of the contexts, the loop and the packetizer.
 
-Records of other runs: `p01 <p01_partial_load_power.rst>`_ and `p02 <p02_power_activity.rst>`_ (power, p02 with p03 on r14), `c01 <c01_checks_fail.rst>`_ (the own checks' planted faults on r13), `a01 <a01_shared_transmit.rst>`_ (recovered clock behind a shared MII) and `rel1 <rel1_release.rst>`_ (the release run of sign-off on r14).
+Records of other runs: `p01 <p01_partial_load_power.rst>`_ and `p02 <p02_power_activity.rst>`_ (power, p02 with p03 on r14 and p04 on r16), `c01 <c01_checks_fail.rst>`_ (the own checks' planted faults on r13), `a01 <a01_shared_transmit.rst>`_ (recovered clock behind a shared MII), `rel1 <rel1_release.rst>`_ (the release run of sign-off on r14), `d01 <d01_extra_rules.rst>`_ (the kit's extra DRC rules on the release GDS of r16) and `rel11 <rel11_release.rst>`_ (the release run of sign-off on r16).
