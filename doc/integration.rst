@@ -1,7 +1,7 @@
 Petropolis-PWE integration notes
 ================================
 
-Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r13 is the last whole run of the flow and of the sign-off command. The design is not signed off yet (see "Open items").
+Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r16 is the last whole run of the flow and of the sign-off command, recorded from a clean checkout. The design is not signed off yet (see "Open items").
 
 Die and pads
 ------------
@@ -42,7 +42,7 @@ The core runs from VDD at 1.2 V nominal (1.08 V at the slow corner) and the pad 
      - 33 and 40, 58 and 57, 81 and 74
      - The pad ring's IO rails, which run round the whole ring and supply the drivers of all 72 signal pads.
 
-Every core supply pad feeds the core ring directly by a strap of its own: the north and south pads (56, 66, 59, 48, 7 and 19) by straps onto the ring, and the west and east ones (82, 73, 32 and 41) by TopMetal2 bars across it. The static IR drop in run r14 was VDD 0.328% and VSS 0.365% at the parallel-BIST power (sign-off), and VDD 0.539% and VSS 0.703% at 1.25 times that power (own check), against the specification's 2%.
+Every core supply pad feeds the core ring directly by a strap of its own: the north and south pads (56, 66, 59, 48, 7 and 19) by straps onto the ring, and the west and east ones (82, 73, 32 and 41) by TopMetal2 bars across it. The static IR drop in run r16 was VDD 0.319% and VSS 0.358% at the parallel-BIST power (sign-off), and VDD 0.601% and VSS 0.776% at 1.25 times that power (own check), against the specification's 2%.
 
 Clocks and reset
 ----------------
@@ -156,7 +156,7 @@ The budgets below are those of the constraints that sign-off reads, one set for 
      - Held at 1 in shift. In capture, input delay at most 10 ns, at least 0 ns.
      -
 
-In run r14 sign-off found every port path met in every mode and corner. The ``clk`` insertion delay was at most 2.550 ns at the slow corner, pad included (limit 3.5 ns).
+In run r16 sign-off found every port path met in every mode and corner. The clocked outputs kept 2.400 ns of setup slack at the slow corner against their 12 ns budget. The ``clk`` insertion delay was at most 2.652 ns at the slow corner, pad included (limit 3.5 ns).
 
 Bring-up
 --------
@@ -173,7 +173,7 @@ To take the port down, clear ``PW_CTRL.enable`` of its pseudowires first and the
 Test
 ----
 
-Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk``, and the root and MII clock gates are open. ``scan_en`` at 1 also opens the register-bank gates, so every flop shifts. In capture, with ``scan_en`` low, each bank gate follows its own functional enable, so a flop whose enable is low keeps its value in the capture cycle. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r13 the chains held 10,692 flops, 1,336 or 1,337 on each chain, and a shift simulation on the final netlist passed through all eight.
+Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk``, and the root and MII clock gates are open. ``scan_en`` at 1 also opens the register-bank gates, so every flop shifts. In capture, with ``scan_en`` low, each bank gate follows its own functional enable, so a flop whose enable is low keeps its value in the capture cycle. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r16 the chains held 10,692 flops, 1,336 or 1,337 on each chain, and a shift simulation on the final netlist passed through all eight.
 
 Memory BIST runs a March C- test on all ten memories in parallel at full speed, with ``test_mode`` and ``scan_en`` at 0. You start it either by a rising edge on ``bist_start``, which is synchronized into ``clk``, or by writing 1 to ``GLOBAL_CTRL.bist_start`` (address 0x0001, bit 0). It finishes within 6,000 ``clk`` cycles, and a start while it runs is ignored. While it runs, ``GLOBAL_STATUS[0]`` reads 1 and no packet is sent or committed.
 
@@ -188,14 +188,14 @@ Memory BIST runs a March C- test on all ten memories in parallel at full speed, 
    * - ``bist_fail``
      - High with ``bist_done`` when at least one memory failed. It is a copy of ``GLOBAL_STATUS[2]``, and ``BIST_RESULT`` names the failing memories (bits 0 to 7 the jitter buffers of ports 1 to 8, bit 8 the assembly buffer, bit 9 the minima history).
 
-BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r14, BIST of all ten macros passed in simulation on the final netlist.
+BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r16, BIST of all ten macros passed in simulation on the final netlist.
 
 Power
 -----
 
 Power depends on the activity at the pins, so each figure holds for the activity given with it. In every run below the line clocks toggle at their line rate on all eight ports, the MII clocks run at 25 MHz and SPI is quiet after configuration. The figures come from the project's own power check at the slow corner, on the final netlist with the slow corner's extracted parasitics.
 
-.. list-table:: Power by workload, run r14
+.. list-table:: Power by workload, run r16
    :header-rows: 1
    :widths: 16 36 12 12 12 12
 
@@ -207,30 +207,30 @@ Power depends on the activity at the pins, so each figure holds for the activity
      - Total (mW)
    * - Full load
      - Eight E1 ports, every pseudowire at one frame per packet, every loop updating on each arrival.
-     - 12.538
+     - 12.863
      - 0.063
      - 2.814
-     - 15.415
+     - 15.739
    * - Partial load
      - Ports 1 and 2 at full load, the other six unprovisioned.
-     - 4.409
+     - 4.531
      - 0.033
      - 0.699
-     - 5.141
+     - 5.263
    * - Idle
      - Nothing provisioned and no frame on the MII.
-     - 1.434
+     - 1.422
      - 0.024
      - 0.013
-     - 1.471
+     - 1.460
    * - Parallel BIST
      - BIST of all ten memories, started by pin, nothing provisioned.
-     - 18.756
+     - 19.526
      - 50.426
      - 0.017
-     - 69.200
+     - 69.969
 
-Idle is 11.4% and partial load 35.2% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 72.9 mW. Parallel BIST draws the most, so plan the supply for it.
+Idle is 11.1% and partial load 35.2% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 73.7 mW. Parallel BIST draws the most, so plan the supply for it.
 
 The idle and partial-load figures move with the activity at the line and MII pins. The table below bounds them by the least and the most activity that an access multiplexer can present, one pin group at a time, as the specification's power section describes.
 
@@ -246,7 +246,7 @@ Hand-off views
 
 ``make views`` builds the views in ``build/views`` from the final database, and ``make views-compare`` compares the Liberty views with sign-off.
 
-.. list-table:: Hand-off views, run r14
+.. list-table:: Hand-off views, run r16
    :header-rows: 1
    :widths: 18 26 56
 
@@ -261,22 +261,24 @@ Hand-off views
      - The die as one block of 3,058 by 2,790 um. Its 72 signal pins and the bond pads of the four supply nets stand on TopMetal2, the core grid's stripes are added to VDD and VSS, and every layer is blocked over the whole die.
    * - Liberty
      - ``pwe_chip_slow.lib``, ``pwe_chip_typ.lib``, ``pwe_chip_fast.lib``
-     - Cell ``pwe_chip`` in the func mode at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C (the memories' fast view is characterized at -55 C): input setup and hold constraints, clock-to-output arcs, pin loads, clock periods, pulse widths and insertion delays. Each is written from its own corner's parasitics.
+     - Cell ``pwe_chip`` in the func mode at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C (the memories' fast view is characterized at -55 C): input setup and hold constraints, clock-to-output arcs, pin loads, clock periods, pulse widths and insertion delays, and an internal pin for each asynchronous input's unclocked maximum-delay ends. Each is written in a session of its own from its own corner's parasitics.
    * - Netlist
      - ``pwe_chip.v``
-     - The final Verilog netlist with the scan chains stitched, the hold buffers of the scan-shift ECO and the pad cells.
+     - The final Verilog netlist with the scan chains stitched, the hold buffers of the scan test ECO and the pad cells.
    * - SPEF
      - ``pwe_chip_slow.spef``, ``pwe_chip_typ.spef``, ``pwe_chip_fast.spef``
      - The parasitics extracted from the final DEF, as sign-off extracts them: nominal at typical, capacitance 12% above at slow and 12% below at fast.
    * - SDC
-     - ``pwe_chip_func.sdc``, ``pwe_chip_bist.sdc``, ``pwe_chip_shift.sdc``
+     - ``pwe_chip_func.sdc``, ``pwe_chip_bist.sdc``, ``pwe_chip_shift.sdc``, ``pwe_chip_capture.sdc``
      - The constraints of each mode, as sign-off reads them.
 
 The Liberty views carry sign-off's 5% on-chip variation already, so leave their instance out of your own derates (``set_timing_derate -cell_delay 1.0`` on it, early and late). The timing model that the layout tool writes leaves out the derates, and it counts the clock latency into the arcs of the asynchronous inputs, whose bound ignores it. Each arc of that model is therefore moved by the difference between the port's worst slack on the layout and in the model, both timed at the corner under the func constraints without the board drivers. The clock-tree insertion arcs are not moved and carry no derate.
 
-``make views-compare`` times each Liberty view as the one instance of a wrapper, with the func constraints and the board drivers of that corner, and takes each port's worst slack for setup (``max``) and for hold (``min``). It compares that with the worst slack that sign-off's last whole run gives for paths from or to the port in the func mode at the same corner. Both face the same budget, so the slack difference is how far the view's port figure lies from sign-off's. The figure is the setup or hold constraint for an input and the arrival time from the clock edge for an output. A view passes when every one of its 105 port figures is within 1% of sign-off's, and when it has exactly the arcs that sign-off times. The same comparison against the layout's own timing, with the same parasitics and board drivers, tells whether a failure lies in the view or in the parasitics.
+The asynchronous inputs' maximum delay (8.695 ns, ignoring the clock latency) also ends at pins without a clock: for ``rst_n`` the data pins of the reset synchronizers' bypass multiplexers, and for every such input its bond pad and antenna diode. Each view carries those ends as an internal pin ``<port>_unclocked_end`` (bus bits written as ``_N``) with an arc from the input, so that your timer ends a path there under the same maximum delay as sign-off does. If your timer does not end paths at internal pins, give the maximum delay a ``-to`` on those pins.
 
-.. list-table:: Liberty views against port timing, run r14
+``make views-compare`` times each Liberty view as the one instance of a wrapper, with the func constraints and the board drivers of that corner, and takes each port's worst slack for setup (``max``) and for hold (``min``). It compares that with the worst slack that sign-off's last whole run gives for paths from or to the port in the func mode at the same corner. Both face the same budget, so the slack difference is how far the view's port figure lies from sign-off's. The figure is the setup or hold constraint for an input, the arrival time from the clock edge for an output, and the latest arrival for an input's unclocked ends. A view passes when every one of its 105 port figures is within 1% of sign-off's, and when it has exactly the arcs that sign-off times. The same comparison against the layout's own timing, with the same parasitics and board drivers, runs clock by clock with the unclocked ends as figures of their own (136 per corner), and tells whether a failure lies in the view or in the parasitics. ``make views-compare-fails`` checks that the comparison catches a clock-to-output arc made 5% longer and a view without ``rst_n``'s internal pin.
+
+.. list-table:: Liberty views against port timing, run r16
    :header-rows: 1
    :widths: 22 16 31 31
 
@@ -286,37 +288,38 @@ The Liberty views carry sign-off's 5% on-chip variation already, so leave their 
      - Worst difference from the layout's own timing
    * - slow_1p08V_125C
      - 105
-     - 5.43% (``rst_n`` setup), failed; every other port within 1%
-     - 0.19%
+     - 0.29%, pass
+     - 0.30%, pass
    * - typ_1p20V_25C
      - 105
-     - 6.98% (``rst_n`` setup), failed; every other port within 1%
-     - 0.18%
+     - 0.18%, pass
+     - 0.78%, pass
    * - fast_1p32V_m40C
      - 105
-     - 7.81% (``rst_n`` setup), failed; every other port within 1%
-     - 0.08%
+     - 0.15%, pass
+     - 0.09%, pass
 
-In run r14 the views agree with sign-off within 1% at 104 of the 105 port figures of each corner. ``rst_n`` does not: its bound is a maximum delay that sign-off also checks at the data pins of the reset synchronizers' bypass multiplexers, which have no clock, and the views carry only the clocked paths of ``rst_n``. Its setup figure in the views is 0.21 ns (slow) to 0.12 ns (fast) smaller than sign-off's, so time ``rst_n`` from sign-off's figure or keep 0.25 ns of margin on it. The views agree with the layout's own timing within 0.19% at every port. The views of run r13, whose parasitics counted the pads' pin shapes as wire, missed sign-off by up to 45% and are superseded.
+In run r16 the views agree with sign-off within 0.29% at every port and corner, ``rst_n`` included (3.639 ns of setup in the slow view against 3.648 ns in sign-off). A view can still lie a little on the optimistic side of sign-off: at the slow corner 67 of the 105 figures do, by at most 0.026 ns (``line_tx_data[3]`` setup, 0.29%), and at the fast corner by at most 0.006 ns. The largest difference from the layout's own timing, 0.78% at typ, is on the unclocked ends of the line inputs, whose figures are about 0.7 ns, and lies on the pessimistic side.
 
 Known limits
 ------------
 
-- The design is not signed off. The recorded whole sign-off run (r14) passed every check but the top-layer item below, and listed its own record's pending row, since removed, as a failure.
-- The Liberty views give ``rst_n``'s setup figure up to 0.21 ns smaller than sign-off does, as explained above.
+- The design is not signed off. The recorded whole sign-off run (r16) passed every check but the top-layer item below.
+- The Liberty views agree with sign-off within 1%, but some port figures lie up to 0.026 ns on the optimistic side, as given above.
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
 - No simultaneous-switching analysis was run on the outputs.
 - The memories have no -40 C view, so the fast corner takes their -55 C view.
-- The kit's extra DRC rules are off in sign-off, because they take over an hour on a die of this size. The fill was checked against them in development runs only.
+- The kit's extra DRC rules are off in sign-off, because they take over an hour on a die of this size. They ran once on the release GDS of r16 (run d01), whose record gives the result.
+- After a port is taken down and provisioned again without a soft reset, a packet header checked between the provisioning and the port's first playout take is placed against the last take from before it went down. The recovery loop then takes its reference a frame early, and ``NCO_FREQ`` can step by up to 32,767 times ``kp`` / 256 at the next arrival. Soft-reset the port (``PORT_CTRL.soft_reset``) while it is down before you provision it again. The testbench's ``resets`` run checks that sequence.
 - The chip holds about 40,000 standard cells, about 29% above the planned 31,000, with throughput unchanged (see the specification, section "Size").
 - While two ports' packets become ready within one frame time of each other, the later port's packets leave at the earlier port's rate, so a far-end loop that steers from them follows the other port (see the interface document, section "Clock recovery").
 
 Open items
 ----------
 
-What stays open is listed in ``signoff/pending``, one row each. After run r14 one row stands:
+What stays open is listed in ``signoff/pending``, one row each. After run r16 one row stands:
 
-.. list-table:: Open items, run r14
+.. list-table:: Open items, run r16
    :header-rows: 1
    :widths: 30 70
 
