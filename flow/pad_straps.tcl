@@ -3,7 +3,7 @@
 # The ring's pad connections run only across the left and right sides, since
 # the core straps on TopMetal1 reach through both ring wires and leave no room
 # for vertical ones. The supply pads of the top and bottom rows are joined
-# here: a pad on the outer ring's net gets a TopMetal2 strap straight onto the
+# here: a pad on the outer ring's net gets TopMetal2 strips straight onto the
 # ring, and one on the inner ring's net a TopMetal1 bar under the outer ring,
 # fed by widened ends of its own core straps, with vias onto the inner ring.
 #
@@ -208,6 +208,23 @@ proc free_span {other bar_x0 bar_x1 pad_y0 pad_y1 spacing} {
   return $best
 }
 
+# Split a span of TopMetal2 into strips of at most 28 um, 3 um apart: the
+# kit asks for slits in TopMetal2 wider than 30 um (rule Slt.c.TM2).
+proc strips {lo hi} {
+  set dbu $::pad_dbu
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set widest [expr {round(28.0 * $dbu)}]
+  set gap [expr {round(3.0 * $dbu)}]
+  set count [expr {int(ceil(double($hi - $lo + $gap) / ($widest + $gap)))}]
+  set width [expr {(($hi - $lo - ($count - 1) * $gap) / $count / $grid) * $grid}]
+  set found {}
+  for {set index 0} {$index < $count} {incr index} {
+    set start [expr {$lo + $index * ($width + $gap)}]
+    lappend found [list $start [expr {$index == $count - 1 ? $hi : $start + $width}]]
+  }
+  return $found
+}
+
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set added {}
@@ -250,6 +267,21 @@ foreach inst [$block getInsts] {
       utl::error FLW 967 "pad straps: no room for a bar at [$inst getName]"
     }
     lassign $span sy0 sy1
+
+    # Keep the bar within 28 um, for the same slit rule, around the grid's
+    # own bar on the pad where there is one.
+    set widest [expr {round(28.0 * $dbu)}]
+    if {$sy1 - $sy0 > $widest} {
+      set centre [expr {($sy0 + $sy1) / 2}]
+      foreach shape [net_shapes $net $metal2] {
+        lassign $shape ex0 ey0 ex1 ey1
+        if {$ex1 > $bx0 && $ex0 < $bx1 && $ey0 >= $sy0 && $ey1 <= $sy1 && $ey1 - $ey0 < $widest} {
+          set centre [expr {($ey0 + $ey1) / 2}]
+        }
+      }
+      set sy0 [expr {max($sy0, min($centre - $widest / 2, $sy1 - $widest))}]
+      set sy1 [expr {$sy0 + $widest}]
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     set rect [list $bx0 $sy0 $bx1 $sy1]
     odb::dbSBox_create $swire $metal2 {*}$rect STRIPE
@@ -277,16 +309,19 @@ foreach inst [$block getInsts] {
   set swire [odb::dbSWire_create $net ROUTED]
 
   if {$own_outer} {
-    # outer net: TopMetal2 from the ring into the middle of the pad's pin
+    # outer net: TopMetal2 strips from the ring into the middle of the pad's pin
     lassign [pad_pin $inst $pin_name $metal2 $side] px0 py0 px1 py1
     set middle [expr {($py0 + $py1) / 2}]
-    if {$side eq "top"} {
-      set rect [list $px0 [lindex $own 1] $px1 $middle]
-    } else {
-      set rect [list $px0 $middle $px1 [lindex $own 3]]
+    foreach strip [strips $px0 $px1] {
+      lassign $strip sx0 sx1
+      if {$side eq "top"} {
+        set rect [list $sx0 [lindex $own 1] $sx1 $middle]
+      } else {
+        set rect [list $sx0 $middle $sx1 [lindex $own 3]]
+      }
+      odb::dbSBox_create $swire $metal2 {*}$rect STRIPE
+      lappend added [list [$inst getName] TopMetal2 $rect]
     }
-    odb::dbSBox_create $swire $metal2 {*}$rect STRIPE
-    lappend added [list [$inst getName] TopMetal2 $rect]
     continue
   }
 
