@@ -190,8 +190,8 @@ The constraints, hand-off views and records of release 1.0 (run r14) were read a
    * - D6
      - The kit's extra DRC rules had never run on a final GDS.
      - minor
-     - One drc run with the extra rules on the release GDS, under its own configuration and output folder.
-     - Run d01.
+     - One drc run with the extra rules on the release GDS, under its own configuration and output folder. It found five TopMetal2 slit markers (Slt.c.TM2) on the supply pad straps, which release 1.1 keeps. ``flow/pad_straps.tcl`` now splits the straps into strips of at most 28 um, after the release.
+     - Run d01, and the mended layout in a working build (its record).
    * - D7
      - Mutants 101 and 107 survived the sign-off bench set.
      - minor

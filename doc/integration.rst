@@ -309,7 +309,7 @@ Known limits
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
 - No simultaneous-switching analysis was run on the outputs.
 - The memories have no -40 C view, so the fast corner takes their -55 C view.
-- The kit's extra DRC rules are off in sign-off, because they take over an hour on a die of this size. They ran once on the release GDS of r16 (run d01), whose record gives the result.
+- The kit's extra DRC rules are off in sign-off, because they take over an hour on a die of this size. They ran once on the release GDS of r16 (run d01) and found five places where the supply pad straps' TopMetal2 is wider than the 30 um that the slit rule allows (Slt.c.TM2): the straps of the three north and south VDD pads and the bars of the two west and east VSS pads. Every other rule passed. This release's GDS keeps those five markers; the flow after it narrows the straps.
 - After a port is taken down and provisioned again without a soft reset, a packet header checked between the provisioning and the port's first playout take is placed against the last take from before it went down. The recovery loop then takes its reference a frame early, and ``NCO_FREQ`` can step by up to 32,767 times ``kp`` / 256 at the next arrival. Soft-reset the port (``PORT_CTRL.soft_reset``) while it is down before you provision it again. The testbench's ``resets`` run checks that sequence.
 - The chip holds about 40,000 standard cells, about 29% above the planned 31,000, with throughput unchanged (see the specification, section "Size").
 - While two ports' packets become ready within one frame time of each other, the later port's packets leave at the earlier port's rate, so a far-end loop that steers from them follows the other port (see the interface document, section "Clock recovery").

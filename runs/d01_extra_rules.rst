@@ -38,4 +38,4 @@ The GDS of r14 (release 1.0) gave the same five markers when run the same way du
 Mending
 -------
 
-The cause is the strap widths, not the rule. ``flow/pad_straps.tcl`` now splits each north and south VDD strap into three strips of 19.7 um, 3 um apart, and keeps the west and east bars within 28 um around the grid's own bar on the pad. Those changes came after the release commit, so release 1.1's GDS keeps the five markers. The mended layout was built in a working build from the same flow: its DEF has the same components and signal nets as r16, byte for byte, and differs only in the supply straps. On it, sign-off's routing, grid, antenna, parasitics and slack checks gave the results of r16, drc (main rules) and lvs passed, sign-off's ir check read VDD 0.323% and VSS 0.370% at parallel-BIST power (0.319% and 0.358% in r16), and the own IR check read VDD 0.604% and VSS 0.779% at 1.25 times parallel-BIST power. The extra rules on its GDS: {extra}.
+The cause is the strap widths, not the rule. ``flow/pad_straps.tcl`` now splits each north and south VDD strap into three strips of 19.7 um, 3 um apart, and keeps the west and east bars within 28 um around the grid's own bar on the pad. Those changes came after the release commit, so release 1.1's GDS keeps the five markers. The mended layout was built in a working build from the same flow: its DEF has the same components and signal nets as r16, byte for byte, and differs only in the supply straps. On it, sign-off's routing, grid, antenna, parasitics and slack checks gave the results of r16, drc (main rules) and lvs passed, sign-off's ir check read VDD 0.323% and VSS 0.370% at parallel-BIST power (0.319% and 0.358% in r16), and the own IR check read VDD 0.604% and VSS 0.779% at 1.25 times parallel-BIST power. The same extra-rules run on its GDS (``--out build/signoff/drc_extra_slit``, 7,966 s) passed every rule: ``PASS drc 3 of 3 items passed``.
