@@ -189,6 +189,43 @@ $(FINAL_NETLIST): $(FINAL_ODB)
 	cp $(ECO_RESULTS)/6_final.v $@
 
 # ---------------------------------------------------------------------------
+# Functional ECO after RTL freeze: the loop reference change. The RTL on main
+# stays frozen; eco/rtl.patch and eco/tb.patch are applied to copies in the
+# build folder, and the patched RTL is synthesized with the frozen synthesis
+# settings. Its netlist is the reference for the change made on the routed
+# layout.
+
+PATCHED := $(BUILD)/patched
+PATCHED_RTL_FILES = $(patsubst rtl/%,$(PATCHED)/rtl/%,$(RTL_FILES))
+PATCHED_SYNTH_NETLIST := $(PATCHED)/flow/synth/pwe_chip.v
+
+.PHONY: patched-sources patched-synth
+patched-sources: $(PATCHED)/rtl.done $(PATCHED)/tb.done $(PATCHED)/design.json
+
+# a copy of a source folder with its patch applied, redone when either changes
+define patched_copy
+$(eval $(call stage_key,patched_$(1),$(wildcard $(1)/*.sv $(1)/*.svh) eco/$(1).patch,))
+$(PATCHED)/$(1).done: $(KEYS)/patched_$(1).key
+	rm -rf $(PATCHED)/$(1) $$@ && mkdir -p $(PATCHED)
+	cp -r $(1) $(PATCHED)/$(1)
+	patch -d $(PATCHED) -p1 --no-backup-if-mismatch -s < eco/$(1).patch
+	touch $$@
+endef
+$(eval $(call patched_copy,rtl))
+$(eval $(call patched_copy,tb))
+
+# the design description that the ECO's sign-off reads: the patched copies
+$(PATCHED)/design.json: design.json
+	@mkdir -p $(PATCHED)
+	python3 -c 'import json,sys; d=json.load(open("design.json")); p=sys.argv[1]; \
+	  d["files"]=[p+"/"+f for f in d["files"]]; b=d["bench"]; b["files"]=[p+"/"+f for f in b["files"]]; \
+	  b["inc"]=[p+"/"+f for f in b["inc"]]; json.dump(d,open(sys.argv[2],"w"),indent=1)' $(PATCHED) $@
+
+patched-synth: $(PATCHED_SYNTH_NETLIST)
+$(PATCHED_SYNTH_NETLIST): $(PATCHED)/rtl.done FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(PATCHED) RTL_FILES="$(PATCHED_RTL_FILES)"
+
+# ---------------------------------------------------------------------------
 # GDS: cells and macros merged from the final database, then the seal ring
 # and metal fill
 
