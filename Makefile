@@ -167,25 +167,25 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 
 eco: $(ECO_RESULTS)/6_final.odb
 
-# The router writes the final DEF and netlist with the database; sign-off
-# and the own checks read these copies.
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-FINAL_DEF := $(FLOW_BUILD)/pwe_chip_final.def
-FINAL_NETLIST := $(FLOW_BUILD)/pwe_chip_final.v
-FINAL_SPEF_CORNER = $(ECO_RESULTS)/6_final_$(1).spef
-FINAL_SPEF := $(call FINAL_SPEF_CORNER,slow)
+# The router writes the final DEF and netlist with the database; the frozen
+# layout's sign-off reads these copies.
+FROZEN_ODB := $(ECO_RESULTS)/6_final.odb
+FROZEN_DEF := $(FLOW_BUILD)/pwe_chip_final.def
+FROZEN_NETLIST := $(FLOW_BUILD)/pwe_chip_final.v
+FROZEN_SPEF_CORNER = $(ECO_RESULTS)/6_final_$(1).spef
+FROZEN_SPEF := $(call FROZEN_SPEF_CORNER,slow)
 
-final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+frozen: $(FROZEN_DEF) $(FROZEN_NETLIST) $(FROZEN_SPEF)
 
 $(eval $(call stage_key,extract_final,$(KEYS)/eco.key flow/extract.tcl,))
-$(FINAL_SPEF): $(KEYS)/extract_final.key $(FINAL_ODB)
+$(FROZEN_SPEF): $(KEYS)/extract_final.key $(FROZEN_ODB)
 	DEF=$(ECO_RESULTS)/6_final.def SPEF_PREFIX=$(ECO_RESULTS)/6_final $(EXTRACT) \
 	  > $(ECO_LOGS)/6_extract.log 2>&1 || { tail -20 $(ECO_LOGS)/6_extract.log; exit 1; }
 
-$(FINAL_DEF): $(FINAL_ODB)
+$(FROZEN_DEF): $(FROZEN_ODB)
 	cp $(ECO_RESULTS)/6_final.def $@
 
-$(FINAL_NETLIST): $(FINAL_ODB)
+$(FROZEN_NETLIST): $(FROZEN_ODB)
 	cp $(ECO_RESULTS)/6_final.v $@
 
 # ---------------------------------------------------------------------------
@@ -231,16 +231,13 @@ $(PATCHED_SYNTH_NETLIST): $(PATCHED)/rtl.done FORCE
 
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
-GDS_DIR := $(FLOW_BUILD)/gds
-FINAL_GDS := $(FLOW_BUILD)/pwe_chip.gds
 KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) QT_QPA_PLATFORM=offscreen klayout -n sg13g2 -zz
 DIE_WIDTH = $(word 3,$(shell grep '^export DIE_AREA' flow/config.mk | cut -d= -f2))
 DIE_HEIGHT = $(word 4,$(shell grep '^export DIE_AREA' flow/config.mk | cut -d= -f2))
 CORE_AREA = $(strip $(shell grep '^export CORE_AREA' flow/config.mk | cut -d= -f2))
+FROZEN_GDS := $(FLOW_BUILD)/pwe_chip.gds
 
-gds: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
-
-$(ECO_RESULTS)/6_final.gds: $(FINAL_ODB)
+$(ECO_RESULTS)/6_final.gds: $(FROZEN_ODB)
 	$(LAYOUT) FLOW_VARIANT=eco do-gds
 
 # Metal fill comes from the kit's filler, without its Activ and poly step,
@@ -250,19 +247,97 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_ODB)
 # inside a seal ring, so the ring goes in first. The kit's seal ring script
 # hands its width to the ring's vertical size, so the die's height goes in
 # as the width; gds_seal.py checks the ring against the die.
-$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/gds_seal.py flow/gds_fill.py
-	@mkdir -p $(GDS_DIR)
-	@rm -f $(GDS_DIR)/*.gds
-	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) \
-	  -rd output=$(abspath $(GDS_DIR))/sealring.gds > $(GDS_DIR)/sealring.log 2>&1 || { tail $(GDS_DIR)/sealring.log; exit 1; }
-	$(KIT_KLAYOUT_RUN) -r flow/gds_seal.py -rd design=$(ECO_RESULTS)/6_final.gds -rd seal=$(GDS_DIR)/sealring.gds \
-	  -rd top_name=pwe_chip -rd die_width=$(DIE_WIDTH) -rd die_height=$(DIE_HEIGHT) -rd output=$(GDS_DIR)/sealed.gds \
-	  2>&1 | tee $(GDS_DIR)/seal.log; test $${PIPESTATUS[0]} -eq 0
-	$(KIT_KLAYOUT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $(GDS_DIR))/filled.gds -rd no_activ \
-	  $(abspath $(GDS_DIR))/sealed.gds > $(GDS_DIR)/filler.log 2>&1 || { tail $(GDS_DIR)/filler.log; exit 1; }
-	$(KIT_KLAYOUT_RUN) -r flow/gds_fill.py -rd design=$(GDS_DIR)/filled.gds -rd top_name=pwe_chip -rd core_area="$(CORE_AREA)" \
-	  -rd output=$(GDS_DIR)/chip.gds 2>&1 | tee $(GDS_DIR)/fill.log; test $${PIPESTATUS[0]} -eq 0
-	mv $(GDS_DIR)/chip.gds $@
+# $(1): the router's GDS, $(2): work folder, $(3): the chip's GDS
+define chip_gds
+$(3): $(1) flow/gds_seal.py flow/gds_fill.py
+	@mkdir -p $(2)
+	@rm -f $(2)/*.gds
+	$$(KIT_KLAYOUT_RUN) -r $$(KIT_SCRIPTS)/sealring.py -rd width=$$(DIE_HEIGHT) -rd height=$$(DIE_WIDTH) \
+	  -rd output=$$(abspath $(2))/sealring.gds > $(2)/sealring.log 2>&1 || { tail $(2)/sealring.log; exit 1; }
+	$$(KIT_KLAYOUT_RUN) -r flow/gds_seal.py -rd design=$(1) -rd seal=$(2)/sealring.gds \
+	  -rd top_name=pwe_chip -rd die_width=$$(DIE_WIDTH) -rd die_height=$$(DIE_HEIGHT) -rd output=$(2)/sealed.gds \
+	  2>&1 | tee $(2)/seal.log; test $$$${PIPESTATUS[0]} -eq 0
+	$$(KIT_KLAYOUT_RUN) -r $$(KIT_SCRIPTS)/filler.py -rd output_file=$$(abspath $(2))/filled.gds -rd no_activ \
+	  $$(abspath $(2))/sealed.gds > $(2)/filler.log 2>&1 || { tail $(2)/filler.log; exit 1; }
+	$$(KIT_KLAYOUT_RUN) -r flow/gds_fill.py -rd design=$(2)/filled.gds -rd top_name=pwe_chip -rd core_area="$$(CORE_AREA)" \
+	  -rd output=$(2)/chip.gds 2>&1 | tee $(2)/fill.log; test $$$${PIPESTATUS[0]} -eq 0
+	mv $(2)/chip.gds $$@
+endef
+$(eval $(call chip_gds,$(ECO_RESULTS)/6_final.gds,$(FLOW_BUILD)/gds,$(FROZEN_GDS)))
+
+.PHONY: frozen frozen-gds
+frozen-gds: $(FROZEN_GDS) $(FROZEN_DEF) $(FROZEN_NETLIST)
+
+# ---------------------------------------------------------------------------
+# The functional ECO on the frozen routed layout (flow/patch_cones.py,
+# flow/patch_layout.tcl). Its result is the fill stage of the flow variant
+# patched, whose final report and GDS steps then run as in the base flow.
+# Everything that is handed off comes from this layout.
+
+PATCH_REGISTERS := u_core.u_pw_contexts.position_*
+PATCH_SETUP_MARGIN := 1.4
+PATCH_HOLD_MARGIN := 0.0
+PATCHED_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/pwe_chip/patched
+PATCHED_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/pwe_chip/patched
+PATCHED_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/pwe_chip/patched
+PATCH_EDIT := $(PATCHED)/patch_edit.tcl
+
+$(PATCH_EDIT): $(PATCHED_SYNTH_NETLIST) $(FROZEN_NETLIST) $(FROZEN_DEF) flow/patch_cones.py scripts/netlist.py
+	@mkdir -p $(PATCHED)
+	python3 flow/patch_cones.py --reference $(PATCHED_SYNTH_NETLIST) --layout-netlist $(FROZEN_NETLIST) \
+	  --def $(FROZEN_DEF) $(addprefix --lib ,$(SLOW_LIBS)) --registers '$(PATCH_REGISTERS)' --prefix patch \
+	  --tcl $@.new --report $(PATCHED)/patch_cones.txt
+	mv $@.new $@
+
+$(eval $(call stage_key,patch_layout,$(KEYS)/extract_final.key $(PATCH_EDIT) flow/patch_layout.tcl $(MODE_SDC_func),PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN)))
+
+$(PATCHED_RESULTS)/6_1_fill.odb: $(KEYS)/patch_layout.key $(FROZEN_ODB) $(FROZEN_SPEF) $(PATCH_EDIT)
+	@mkdir -p $(PATCHED_RESULTS) $(PATCHED_REPORTS) $(PATCHED_LOGS)
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ROUTED_ODB=$(FROZEN_ODB) PATCH_SDC_FILES="$(MODE_SDC_func)" PATCH_EDIT=$(PATCH_EDIT) \
+	  PATCH_REGISTERS='$(PATCH_REGISTERS)' PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) \
+	  SLOW_SPEF=$(call FROZEN_SPEF_CORNER,slow) FAST_SPEF=$(call FROZEN_SPEF_CORNER,fast) \
+	  FILL_CELLS="$(shell grep '^export FILL_CELLS' flow/config.mk | cut -d= -f2)" \
+	  PATCH_REPORTS=$(PATCHED_REPORTS) PATCH_ODB=$@.new \
+	  $(LAYOUT_SCRIPT) flow/patch_layout.tcl > $(PATCHED_LOGS)/6_0_patch.log 2>&1 || { tail -20 $(PATCHED_LOGS)/6_0_patch.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.sdc $(PATCHED_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(PATCHED_RESULTS)/6_final.sdc
+	mv $@.new $@
+
+$(PATCHED_RESULTS)/6_final.odb: $(PATCHED_RESULTS)/6_1_fill.odb
+	$(LAYOUT) FLOW_VARIANT=patched do-6_report
+
+# the hand-off layout
+FINAL_ODB := $(PATCHED_RESULTS)/6_final.odb
+FINAL_DEF := $(PATCHED)/pwe_chip_final.def
+FINAL_NETLIST := $(PATCHED)/pwe_chip_final.v
+FINAL_SPEF_CORNER = $(PATCHED_RESULTS)/6_final_$(1).spef
+FINAL_SPEF := $(call FINAL_SPEF_CORNER,slow)
+FINAL_GDS := $(PATCHED)/pwe_chip.gds
+
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+
+$(eval $(call stage_key,extract_patched,$(KEYS)/patch_layout.key flow/extract.tcl,))
+$(FINAL_SPEF): $(KEYS)/extract_patched.key $(FINAL_ODB)
+	DEF=$(PATCHED_RESULTS)/6_final.def SPEF_PREFIX=$(PATCHED_RESULTS)/6_final $(EXTRACT) \
+	  > $(PATCHED_LOGS)/6_extract.log 2>&1 || { tail -20 $(PATCHED_LOGS)/6_extract.log; exit 1; }
+
+$(FINAL_DEF): $(FINAL_ODB)
+	cp $(PATCHED_RESULTS)/6_final.def $@
+
+$(FINAL_NETLIST): $(FINAL_ODB)
+	cp $(PATCHED_RESULTS)/6_final.v $@
+
+$(PATCHED_RESULTS)/6_final.gds: $(FINAL_ODB)
+	$(LAYOUT) FLOW_VARIANT=patched do-gds
+
+$(eval $(call chip_gds,$(PATCHED_RESULTS)/6_final.gds,$(PATCHED)/gds,$(FINAL_GDS)))
+
+.PHONY: patched-layout patched-gds
+patched-layout: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+patched-gds: $(FINAL_GDS)
+
+gds: frozen-gds $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 
 # Supply feed points for the power section of the sign-off configuration,
 # printed from the final database.
@@ -310,13 +385,15 @@ CORNER_NAME_slow := slow_1p08V_125C
 CORNER_NAME_fast := fast_1p32V_m40C
 
 # stage name, database and parasitics of each report
-TIMING_STAGES := placed cts grt routed final
+TIMING_STAGES := placed cts grt routed frozen final
 TIMING_DB_placed = $(PLACED_ODB)
 TIMING_DB_cts = $(LAYOUT_RESULTS)/4_cts.odb
 TIMING_DB_grt = $(LAYOUT_RESULTS)/5_1_grt.odb
 TIMING_DB_routed = $(LAYOUT_RESULTS)/6_final.odb
 TIMING_SPEF_routed = $(call ROUTED_SPEF,CORNER)
-TIMING_DB_final = $(ECO_RESULTS)/6_final.odb
+TIMING_DB_frozen = $(FROZEN_ODB)
+TIMING_SPEF_frozen = $(call FROZEN_SPEF_CORNER,CORNER)
+TIMING_DB_final = $(FINAL_ODB)
 TIMING_SPEF_final = $(call FINAL_SPEF_CORNER,CORNER)
 
 # The placed report is the one that CI runs; it keeps its old name.
@@ -331,7 +408,8 @@ $(REPORTS)/timing_placed.txt: $(PLACED_DEF)
 $(REPORTS)/timing_cts.txt: $(LAYOUT_RESULTS)/4_cts.odb
 $(REPORTS)/timing_grt.txt: $(LAYOUT_RESULTS)/5_1_grt.odb
 $(REPORTS)/timing_routed.txt: $(LAYOUT_RESULTS)/6_final.odb $(call ROUTED_SPEF,slow)
-$(REPORTS)/timing_final.txt: $(ECO_RESULTS)/6_final.odb $(FINAL_SPEF)
+$(REPORTS)/timing_frozen.txt: $(FROZEN_ODB) $(FROZEN_SPEF)
+$(REPORTS)/timing_final.txt: $(FINAL_ODB) $(FINAL_SPEF)
 $(REPORTS)/timing_%.txt: flow/report_timing.tcl $(foreach m,$(MODES),$(MODE_SDC_$(m)))
 	@mkdir -p $(REPORTS)
 	@rm -f $@
@@ -359,6 +437,20 @@ $(REPORTS)/worst_setup_func_slow.txt $(REPORTS)/worst_hold_func_fast.txt: $(FINA
 	  SIDE=min COUNT=5 MODE=func CORNER=fast REPORT=$(REPORTS)/worst_hold_func_fast.txt \
 	  $(LAYOUT_SCRIPT) scripts/worst_paths.tcl > $(REPORTS)/worst_hold.log 2>&1 || { tail $(REPORTS)/worst_hold.log; exit 1; }
 	@cat $(REPORTS)/worst_setup_func_slow.txt $(REPORTS)/worst_hold_func_fast.txt
+
+# paths into the registers that the functional ECO changes, before (the
+# frozen layout) and after (the patched layout), setup at slow in func
+CHANGED_GROUPS := $(foreach g,taken play bit nco,u_core.u_pw_contexts.position_$(g))
+.PHONY: changed-paths
+changed-paths: $(REPORTS)/changed_paths_frozen.txt $(REPORTS)/changed_paths_final.txt
+	@cat $^
+$(REPORTS)/changed_paths_frozen.txt: $(FROZEN_ODB) $(FROZEN_SPEF)
+$(REPORTS)/changed_paths_final.txt: $(FINAL_ODB) $(FINAL_SPEF)
+$(REPORTS)/changed_paths_%.txt: scripts/changed_paths.tcl $(MODE_SDC_func)
+	@mkdir -p $(REPORTS)
+	LIBS="$(SLOW_LIBS)" SDC_FILES="$(MODE_SDC_func)" DATABASE=$(TIMING_DB_$*) SPEF=$(subst CORNER,slow,$(TIMING_SPEF_$*)) \
+	  SIDE=max STAGE=$* CORNER=slow REGISTER_GROUPS="$(CHANGED_GROUPS)" REPORT=$@ \
+	  $(LAYOUT_SCRIPT) scripts/changed_paths.tcl > $(REPORTS)/changed_paths_$*.log 2>&1 || { tail $(REPORTS)/changed_paths_$*.log; exit 1; }
 
 # delay cells, buffers and gates in the fan-in of each output pad on the
 # final layout

@@ -47,7 +47,7 @@ diff --git a/rtl/pw_contexts.sv b/rtl/pw_contexts.sv
    logic [15:0]      position_taken;
    logic [15:0]      position_play;
    logic [7:0]       position_bit;
-@@ -535,6 +543,39 @@ module pw_contexts #(
+@@ -535,6 +543,49 @@ module pw_contexts #(
      end
    end
  
@@ -57,8 +57,18 @@ diff --git a/rtl/pw_contexts.sv b/rtl/pw_contexts.sv
 +  // sits at the start of its restarted frame count. Until the first take
 +  // after a restart, the last taken frame is the restarted count's frame 0,
 +  // not a take from before the port went down.
++  // A take pending for frame 0 while the last take was not frame 0xFFFF is
++  // the first take after a restart: every other take follows the last one.
++  logic [7:0] take_restarts;
++
 +  always_comb begin
-+    sample_restart   = take_valid[op_port] && (take_frame[op_port] != last_take[op_port] + 16'd1);
++    for (int p = 0; p < 8; p++) begin
++      take_restarts[p] = take_valid[p] && take_frame[p] == '0 && last_take[p] != '1;
++    end
++  end
++
++  always_comb begin
++    sample_restart   = take_restarts[op_port];
 +    sample_frame_end = bit_index[op_port] == (port_t1_mode[op_port] ? 8'd192 : 8'd255);
 +    sample_taken     = last_take[op_port];
 +    sample_play      = play_frame[op_port];
@@ -87,7 +97,7 @@ diff --git a/rtl/pw_contexts.sv b/rtl/pw_contexts.sv
    // Step through the operation
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -664,10 +705,10 @@ module pw_contexts #(
+@@ -664,10 +715,10 @@ module pw_contexts #(
              end
              // sample the port position
              5'd1: begin

@@ -8,7 +8,7 @@ CHECK_SDC_func = $(MODE_SDC_func)
 .PHONY: check-gating check-gating-fails check-insertion check-insertion-fails
 
 # the newest database and its parasitics, once they exist
-LAYOUT_STAGES := $(foreach s,3_place 4_cts 5_route 6_final,$(LAYOUT_RESULTS)/$(s).odb) $(ECO_RESULTS)/6_final.odb
+LAYOUT_STAGES := $(foreach s,3_place 4_cts 5_route 6_final,$(LAYOUT_RESULTS)/$(s).odb) $(ECO_RESULTS)/6_final.odb $(PATCHED_RESULTS)/6_final.odb
 CHECK_DATABASE ?= $(lastword $(wildcard $(LAYOUT_STAGES)))
 CHECK_SPEF ?= $(patsubst %.odb,%.spef,$(filter %/6_final.odb,$(CHECK_DATABASE)))
 
