@@ -307,6 +307,19 @@ $(PATCHED_RESULTS)/6_1_fill.odb: $(KEYS)/patch_layout.key $(FROZEN_ODB) $(FROZEN
 $(PATCHED_RESULTS)/6_final.odb: $(PATCHED_RESULTS)/6_1_fill.odb
 	$(LAYOUT) FLOW_VARIANT=patched do-6_report
 
+# The cells that the ECO removes must be the except list of the ECO's
+# sign-off configuration; the check must fail on a list with one name
+# dropped and one added.
+PATCH_REMOVED := $(PATCHED_REPORTS)/removed_cells.txt
+.PHONY: check-patch-removed check-patch-removed-fails
+check-patch-removed: $(PATCHED_RESULTS)/6_1_fill.odb
+	python3 scripts/check_removed.py signoff/pwe_chip_eco.toml $(PATCH_REMOVED)
+
+check-patch-removed-fails: $(PATCHED_RESULTS)/6_1_fill.odb
+	@{ tail -n +2 $(PATCH_REMOVED); echo not_removed_cell; } > $(PATCHED_REPORTS)/removed_cells_bad.txt
+	@if python3 scripts/check_removed.py signoff/pwe_chip_eco.toml $(PATCHED_REPORTS)/removed_cells_bad.txt; then \
+	  echo "removed-cells check passed a wrong list"; exit 1; else echo "removed-cells check failed on the wrong list, as it must"; fi
+
 # the hand-off layout
 FINAL_ODB := $(PATCHED_RESULTS)/6_final.odb
 FINAL_DEF := $(PATCHED)/pwe_chip_final.def

@@ -385,7 +385,7 @@ The first packet that commits after a pseudowire is enabled locks it: frame numb
 
 At the header, with ``d`` the packet's first frame less the port's current playout frame as a signed 16-bit number, the packet is dropped as late when ``d < 2``, as too early when ``d + fpp > 128``, and as a duplicate when any of its slots has already arrived for this pseudowire. A dropped packet writes nothing. Otherwise its payload is written into the jitter buffer as it arrives, before its FCS is known. After a good FCS the packet commits, which marks its frames as arrived for this pseudowire, unless its first frame's playout has started by then (it is counted late), or the pseudowire was disabled at any time since its header, or its port went down, or a write was discarded. A frame whose port is not active is dropped before the header check and counted in ``RX_DISCARDS``. A header check or commit sees a change of ``enable`` or of the port's state that takes effect in the same cycle. Sequence numbers wrap, and loss, misorder and duplicates are repaired by the sequence number. A frame that has not arrived when its playout starts plays ``idle_pattern`` in that pseudowire's timeslots only.
 
-Playout of a frame starts when the port takes its slot, at the start of the last timeslot of the frame before it. The take reads and clears every arrival mark of the slot at once. The port's current playout frame is its last taken frame. When a port comes up again after a soft reset or draining, its frame count restarts, so every pseudowire of the port loses its arrival marks and its lock, and a packet in flight for it does not commit. The target depth must lie between 2 and 128 - ``fpp``.
+Playout of a frame starts when the port takes its slot, at the start of the last timeslot of the frame before it. The take reads and clears every arrival mark of the slot at once. The port's current playout frame is its last taken frame. When a port comes up again after a soft reset or draining, its frame count restarts, and its last taken frame restarts with it: until the port's first take, of frame 0, its current playout frame is frame 0, never a take from before it went down. Every pseudowire of the port loses its arrival marks and its lock at that first take, and a packet in flight for it does not commit. A port's branch clock is gated, so its first edge comes one or two ``clk`` cycles after the write of ``provision``. That edge makes the port active, and from the next cycle its frames are taken to the header check. Its transmit side starts one edge later, parked on the last bit of frame 65,535. A header checked before that start finds the port at frame 0, bit 0, with its accumulator at 0, which is where a soft reset leaves it. The target depth must lie between 2 and 128 - ``fpp``.
 
 With the two-frame margin, a packet can be late only at its commit if more than one frame period passes between its header and its commit, which needs a frame longer than about 1,560 bytes at 100 Mb/s. The check stays, because a far end may send such frames, but ordinary traffic never reaches it.
 
@@ -396,7 +396,7 @@ Each port with ``loop_enable`` set and a valid clock-source pseudowire steers it
 
     ``delay = ((p - f) x B + b) x 256 + n``
 
-where ``p`` is the frame on the port's transmit line, ``b`` the bit of it being sent and ``n`` the NCO accumulator's top eight bits at the header check, ``f`` the packet's first frame, and ``B`` 256 for E1 or 193 for T1, modulo 2\ :sup:`32`. Each window of 2\ :sup:`window` arrivals keeps its minimum delay and writes it to the port's next entry of the minima history, which holds 32 windows. At the end of a window the loop reads the last ``history length`` minima and takes their minimum ``m``. The first ``m`` after the loop locks becomes the reference ``m_ref``. After that, with ``e = m - m_ref`` limited to -32768 to 32767,
+where ``p`` is the frame on the port's transmit line, ``b`` the bit of it being sent and ``n`` the NCO accumulator's top eight bits at the header check, ``f`` the packet's first frame, and ``B`` 256 for E1 or 193 for T1, modulo 2\ :sup:`32`. The position is the one on the line in the cycle of the check: in the cycle after an accumulator carry, ``b`` is the bit that the carry started, and a carry at the frame's last bit (255 for E1, 192 for T1) makes ``p`` the next frame and ``b`` 0. Each window of 2\ :sup:`window` arrivals keeps its minimum delay and writes it to the port's next entry of the minima history, which holds 32 windows. At the end of a window the loop reads the last ``history length`` minima and takes their minimum ``m``. The first ``m`` after the loop locks becomes the reference ``m_ref``. After that, with ``e = m - m_ref`` limited to -32768 to 32767,
 
     ``integral = integral + (ki x e) / 256``, limited to -2\ :sup:`24` to 2\ :sup:`24`
 

@@ -45,6 +45,28 @@ read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 changed_paths "before the change"
 
+# every placed cell's location, which no step may change
+set start_places {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    dict set start_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+  }
+}
+proc check_unmoved {step} {
+  upvar #0 start_places start_places block block
+  set moved {}
+  dict for {name place} $start_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[concat [$inst getLocation] [$inst getOrient]] ne $place} {
+      lappend moved "$name ($place -> [$inst getLocation] [$inst getOrient])"
+    }
+  }
+  if {[llength $moved] > 0} {
+    utl::error FLW 983 "patch: $step moved [llength $moved] placed cells: [lrange $moved 0 4]"
+  }
+  puts "patch: no placed cell moved ($step)"
+}
 set before_insts [llength [$block getInsts]]
 set before_nets [llength [$block getNets]]
 remove_fillers
@@ -125,10 +147,8 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
+check_unmoved "legalizing the new cells"
 global_connect
 
 # Timing of the change. The routed parasitics of a net that got new loads
@@ -155,7 +175,8 @@ report_checks -path_delay max -group_path_count 1 -format end -digits 3
 # Repair only what broke: the frozen layout met every bar, so the repair
 # finds its violations on the changed cones alone.
 # Only the new cells and the nets that the change touched may change: every
-# other cell and net is held.
+# other cell and net is held, and the placed cells stay locked until the
+# repair's cells are legalized.
 set insts_before_repair [llength [$block getInsts]]
 foreach inst [$block getInsts] {
   if {![dict exists $new_names [$inst getName]]} {
@@ -170,10 +191,8 @@ foreach net [$block getNets] {
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -verbose
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
 detailed_placement
+check_unmoved "repair"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -207,6 +226,7 @@ puts "patch: $rerouted nets to route"
 detailed_route -output_drc $::env(PATCH_REPORTS)/patch_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
+check_unmoved "routing and fill"
 global_connect
 check_antennas
 

@@ -37,7 +37,39 @@ extra_rules = true
 [frozen]
 start = "build/flow/pwe_chip_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "A functional ECO after RTL freeze: ports, pin shapes and order, outline, clock tree and every placed cell stay as the frozen layout has them."
+reason = "A functional ECO after RTL freeze: ports, pin shapes and order, outline, clock tree and every placed cell stay as the frozen layout has them, but for the cells that fed only the old cones."
+# The cells that fed only the changed registers' old D cones: the multiplexer
+# of the last taken frame by port and its buffers, which the new cones
+# replace. They drove nothing after the change and loaded the nets that the
+# new cones share, so the ECO removes them; make patched-layout writes their
+# names to removed_cells.txt in its reports, and make check-patch-removed
+# compares that list with this one.
+except = [
+  "_52812_", "_52813_", "_52814_", "_52815_", "_52816_", "_52817_", "_52818_", "_52819_",
+  "_52820_", "_52821_", "_52822_", "_52823_", "_52824_", "_52825_", "_52826_", "_52827_",
+  "_52828_", "_52829_", "_52830_", "_52831_", "_52832_", "_52833_", "_52834_", "_52835_",
+  "_52836_", "_52837_", "_52838_", "_52839_", "_52840_", "_52841_", "_52842_", "_52843_",
+  "_52844_", "_52845_", "_52846_", "_52847_", "_52848_", "_52849_", "_52850_", "_52851_",
+  "_52852_", "_52853_", "_52854_", "_52855_", "_52856_", "_52857_", "_52858_", "_52859_",
+  "_52860_", "_52861_", "_52862_", "_52863_", "_52864_", "_52865_", "_52866_", "_52867_",
+  "_52868_", "_52869_", "_52870_", "_52871_", "_52872_", "_52873_", "_52874_", "_52875_",
+  "_52876_", "_52877_", "_52878_", "_52879_", "_52880_", "_52881_", "_52882_", "_52883_",
+  "_52884_", "_52885_", "_52886_", "_52887_", "_52888_", "_52889_", "_52890_", "_52891_",
+  "fanout22598", "hold24797", "hold24798", "hold24799", "hold25169", "hold25172", "hold25174", "hold25175",
+  "hold25177", "hold25179", "hold25180", "hold25182", "load_slew18201", "rebuffer16793", "rebuffer16979", "rebuffer21400",
+  "rebuffer21401", "rebuffer21402", "rebuffer21403", "rebuffer21404", "rebuffer7891", "rebuffer7892", "rebuffer7893", "rebuffer7894",
+]
+
+# the ECO's own figures (make patched-layout): 493 cells added (353 in the
+# new cones, 140 by its repair) and 929 nets routed; the bounds are twice
+# those
+[[goal]]
+figure = "cells_added"
+max = 986
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1858
 
 # modes
 [[mode]]
