@@ -534,21 +534,35 @@ doc/images/pwe_chip_grid.png: $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=4 $(PICTURE) > $(REPORTS)/picture_grid.log 2>&1
 	@ls -l $@
 
+# the hand-off views align to the sign-off run of the ECO's layout
+VIEWS_REFERENCE := $(SIGNOFF_BUILD)/eco/timing/func
 include scripts/views.mk
 
 # ---------------------------------------------------------------------------
-# Sign-off: the whole build from a clean checkout to GDS, the sign-off
-# command and the own checks. Both parts run, and either one failing fails
-# the target. A recorded run takes SIGNOFF_FLAGS=--record. The layout keeps
-# THREADS, since its results repeat only at a fixed thread count; the
-# sign-off command's jobs are set apart.
+# Sign-off: the whole build from a clean checkout to GDS, then the frozen
+# layout and the ECO's layout, each signed off with its own configuration,
+# side by side with half the jobs each, and the own checks on the ECO's
+# layout, which is the one handed off. Every part runs, and any one failing
+# fails the target. Only the release's recording run takes
+# SIGNOFF_FLAGS=--record; without it both runs compare their figures with
+# runs/signoff.csv. The layout keeps THREADS, since its results repeat only
+# at a fixed thread count; the sign-off command's jobs are set apart.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
+SIGNOFF_HALF = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+signoff: frozen-gds $(FROZEN_SPEF) patched-sources $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+	@mkdir -p $(SIGNOFF_BUILD)
 	@status=0; \
-	signoff run signoff/pwe_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/full -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory checks checks-fail timing-final worst-paths || status=1; \
+	signoff run signoff/pwe_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/full -j $(SIGNOFF_HALF) \
+	  > $(SIGNOFF_BUILD)/full.log 2>&1 & frozen=$$!; \
+	signoff run signoff/pwe_chip_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/eco -j $(SIGNOFF_HALF) \
+	  > $(SIGNOFF_BUILD)/eco.log 2>&1 & eco=$$!; \
+	wait $$frozen || status=1; wait $$eco || status=1; \
+	echo "== frozen layout, signoff/pwe_chip.toml"; cat $(SIGNOFF_BUILD)/full.log; \
+	echo "== ECO's layout, signoff/pwe_chip_eco.toml"; cat $(SIGNOFF_BUILD)/eco.log; \
+	$(MAKE) --no-print-directory checks checks-fail timing-frozen timing-final worst-paths changed-paths \
+	  check-patch-removed check-patch-removed-fails || status=1; \
 	exit $$status
 
 # the ordering models, outside CI
