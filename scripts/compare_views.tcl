@@ -126,8 +126,58 @@ proc link_view {wrapper} {
   link_design pwe_chip_board
 }
 
+# Time a view as the one instance of a wrapper, under a mode's own
+# constraints. Its arcs carry the derates already, so they are taken off its
+# instance and stay on the board drivers only.
+proc time_view {driver_libs view_lib wrapper sdc_files} {
+  foreach lib $driver_libs {
+    read_liberty $lib
+  }
+  read_liberty $view_lib
+  link_view $wrapper
+  read_mode $sdc_files 1 [file rootname $wrapper].sdc
+  set_timing_derate -early -cell_delay 1.0 [get_cells u_chip]
+  set_timing_derate -late -cell_delay 1.0 [get_cells u_chip]
+}
+
+# Worst slack per port and side in a file of slack rows, as sign-off writes
+# them, and per clock too where every row names one. Returns whether the
+# rows name their clock, and the slacks.
+proc reference_slacks {file} {
+  set slacks {}
+  set in [open $file]
+  set rows 0
+  set clocked 0
+  while {[gets $in line] >= 0} {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] ne "slack"} continue
+    lassign $fields - limit check - slack end start clock
+    incr rows
+    if {$clock ne ""} {
+      incr clocked
+    }
+    set port [expr {[string match "output *" $check] ? $end : $start}]
+    if {[string first / $port] >= 0} continue
+    set key [list $port $limit]
+    if {$clock ne ""} {
+      lappend key $clock
+    }
+    if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+      dict set slacks $key $slack
+    }
+  }
+  close $in
+  if {$rows == 0} {
+    error "no slack rows in $file"
+  }
+  if {$clocked != 0 && $clocked != $rows} {
+    error "$file names a clock in some rows only"
+  }
+  return [list [expr {$clocked != 0}] $slacks]
+}
+
 # the view writer takes the procedures only
-if {![info exists ::env(REFERENCE)]} {
+if {![info exists ::env(VIEW_LIB)]} {
   return
 }
 
@@ -135,51 +185,16 @@ set tolerance $::env(TOLERANCE)
 set corner $::env(CORNER)
 puts "compare $::env(VIEW_LIB) with $::env(REFERENCE)"
 
-# Time the view under the mode's own constraints. Its arcs carry the
-# derates already, so they are taken off its instance and stay on the board
-# drivers only.
-foreach lib $::env(DRIVER_LIBS) {
-  read_liberty $lib
-}
-read_liberty $::env(VIEW_LIB)
-link_view $::env(WRAPPER)
-read_mode $::env(SDC_FILES) 1 [file rootname $::env(WRAPPER)].sdc
-set_timing_derate -early -cell_delay 1.0 [get_cells u_chip]
-set_timing_derate -late -cell_delay 1.0 [get_cells u_chip]
+time_view $::env(DRIVER_LIBS) $::env(VIEW_LIB) $::env(WRAPPER) $::env(SDC_FILES)
+
 # Read the reference's worst slack per port. The layout's own figures name
 # the clock of each, unclocked ends under "-", and are then compared clock
 # by clock; sign-off's are compared per port.
-set reference {}
-set in [open $::env(REFERENCE)]
-set rows 0
-set clocked 0
-while {[gets $in line] >= 0} {
-  set fields [split $line "\t"]
-  if {[lindex $fields 0] ne "slack"} continue
-  lassign $fields - limit check - slack end start clock
-  incr rows
-  if {$clock ne ""} {
-    incr clocked
-  }
-  set port [expr {[string match "output *" $check] ? $end : $start}]
-  if {[string first / $port] >= 0} continue
-  set key [list $port $limit]
-  if {$clock ne ""} {
-    lappend key $clock
-  }
-  if {![dict exists $reference $key] || $slack < [dict get $reference $key]} {
-    dict set reference $key $slack
-  }
-}
-close $in
-if {$rows == 0} {
-  puts "FAIL: no slack rows in $::env(REFERENCE)"
+if {[catch {reference_slacks $::env(REFERENCE)} result]} {
+  puts "FAIL: $result"
   exit 1
 }
-if {$clocked != 0 && $clocked != $rows} {
-  puts "FAIL: $::env(REFERENCE) names a clock in some rows only"
-  exit 1
-}
+lassign $result clocked reference
 
 set model {}
 dict for {key value} [port_slacks] {
@@ -196,8 +211,10 @@ dict for {key value} [port_slacks] {
 # compare the figures
 set failures 0
 set compared 0
-set worst 0.0
-puts [format "%-16s %-4s %-10s %10s %10s %9s %9s" port side clock view reference diff_ns diff_pct]
+set optimistic 0
+set worst_optimism 0.0
+set worst_pessimism 0.0
+puts [format "%-16s %-4s %-10s %10s %10s %11s %9s" port side clock view reference pessimism pct]
 foreach key [lsort -unique [concat [dict keys $model] [dict keys $reference]]] {
   lassign $key name limit clock
   if {![dict exists $model $key]} {
@@ -212,31 +229,37 @@ foreach key [lsort -unique [concat [dict keys $model] [dict keys $reference]]] {
     continue
   }
 
-  # Both sides face the same budget, so a figure moves by the slack
-  # difference: with it for a setup or hold time and an output's latest
-  # arrival, against it for an output's earliest arrival.
-  set difference [expr {$slack - [dict get $reference $key]}]
-  if {$direction eq "output" && $limit eq "min"} {
-    set difference [expr {-$difference}]
-  }
-  set other [expr {$figure + $difference}]
-  set share [expr {$figure != 0 ? abs($difference / $figure) : ($difference == 0 ? 0.0 : 1.0)}]
-  set worst [expr {max($worst, $share)}]
+  # Both sides face the same budget, so the view is more pessimistic than
+  # the reference by the slack it lacks. The reference's figure lies that
+  # far beyond the view's: above it for a setup or hold time and an
+  # output's latest arrival, below it for an output's earliest arrival.
+  set pessimism [expr {[dict get $reference $key] - $slack}]
+  set other [expr {$direction eq "output" && $limit eq "min" ? $figure + $pessimism : $figure - $pessimism}]
+  set share [expr {$figure != 0 ? $pessimism / abs($figure) : ($pessimism == 0 ? 0.0 : 1.0)}]
   incr compared
+
+  # An optimistic figure fails by any amount, a pessimistic one beyond the
+  # tolerance.
   set verdict ""
-  if {$share > $tolerance} {
+  if {$pessimism < 0} {
+    incr optimistic
+    set worst_optimism [expr {max($worst_optimism, -$pessimism)}]
+    set verdict "  optimistic  FAIL"
+    incr failures
+  } elseif {$share > $tolerance} {
     set verdict "  FAIL"
     incr failures
   }
-  puts [format "%-16s %-4s %-10s %10.3f %10.3f %9.3f %8.2f%%%s" $name $limit $clock $figure $other $difference [expr {100 * $share}] $verdict]
+  set worst_pessimism [expr {max($worst_pessimism, $share)}]
+  puts [format "%-16s %-4s %-10s %10.3f %10.3f %11.5f %8.2f%%%s" $name $limit $clock $figure $other $pessimism [expr {100 * $share}] $verdict]
 }
 
 if {$compared == 0} {
   puts "FAIL: no port compared"
   exit 1
 }
-puts [format "views-compare %s: %d port figures, worst difference %.2f%%, %d failed (limit %.0f%%)" \
-  $corner $compared [expr {100 * $worst}] $failures [expr {100 * $tolerance}]]
+puts [format "views-compare %s: %d port figures, %d optimistic (worst %.5f ns), most pessimistic %.2f%%, %d failed (limits: none optimistic, %.0f%% pessimistic)" \
+  $corner $compared $optimistic $worst_optimism [expr {100 * $worst_pessimism}] $failures [expr {100 * $tolerance}]]
 if {$failures > 0} {
   exit 1
 }

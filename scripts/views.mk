@@ -67,8 +67,10 @@ $(VIEWS)/pwe_chip_%.lib: $(VIEWS_WORK)/model_%.lib flow/write_views.tcl scripts/
 
 # Each Liberty view against sign-off's worst port slacks of the functional
 # mode at its corner, from the last whole sign-off run, and against the
-# layout's own timing with the corner's parasitics and the board drivers, which tells a
-# fault of the view from one of the parasitics.
+# layout's own timing with the corner's parasitics and the board drivers,
+# which tells a fault of the view from one of the parasitics. A figure
+# fails when it is more optimistic than the reference by any amount, or
+# more pessimistic by over the tolerance.
 VIEWS_REFERENCE ?= $(SIGNOFF_BUILD)/full/timing/func
 VIEWS_TOLERANCE := 0.01
 
