@@ -5,16 +5,17 @@ source scripts/compare_views.tcl
 # The writer's timing model leaves out the derates, and it keeps the clock
 # latency inside the asynchronous inputs' arcs, which their maximum delay
 # ignores. Each arc of the first model is therefore moved by the difference
-# between the port's worst slack on the layout and in the model, both timed
-# in the writing session's constraints.
+# between the port's worst slack in the model and its target, both timed
+# under the mode's own constraints with the board drivers, as the
+# comparison and the integrator time the view. Aligned at ideal input edges
+# instead, the views came out optimistic at the drivers, because the model
+# follows the clock pin's slew less than the layout does.
 if {$::env(VIEW) eq "align"} {
-  read_liberty $::env(MODEL)
-  link_view $::env(WRAPPER)
-  read_mode $::env(SDC_FILES) 0 [file rootname $::env(WRAPPER)].sdc
+  time_view $::env(DRIVER_LIBS) $::env(MODEL) $::env(WRAPPER) $::env(SDC_FILES)
 
   # read the layout's slacks
   set layout {}
-  set in [open $::env(PORTS)]
+  set in [open $::env(LAYOUT_PORTS)]
   while {[gets $in line] >= 0} {
     lassign [split $line "\t"] - limit check - slack end start clock
     if {[string match "output *" $check]} {
@@ -25,17 +26,50 @@ if {$::env(VIEW) eq "align"} {
   }
   close $in
 
+  # The layout's timer and sign-off's differ a little in delay calculation,
+  # either way. A port's worst figure therefore goes to sign-off's wherever
+  # sign-off's is worse.
+  lassign [reference_slacks $::env(SIGNOFF_TIMING)] clocked signoff
+  if {$clocked} {
+    error "$::env(SIGNOFF_TIMING) names clocks, so it is not sign-off's"
+  }
+  set worst {}
+  dict for {key slack} $layout {
+    lassign $key name limit
+    if {![dict exists $worst $name $limit] || $slack < [dict get $worst $name $limit]} {
+      dict set worst $name $limit $slack
+    }
+  }
+
+  # Aim one step of the tables' resolution below the target, since the
+  # timer sums in single precision, and round every moved value away from
+  # optimism below.
+  set step 0.00001
+  set targets {}
+  dict for {key slack} $layout {
+    lassign $key name limit
+    set target [list $slack layout]
+    if {$slack == [dict get $worst $name $limit] && [dict exists $signoff [list $name $limit]]} {
+      set other [dict get $signoff [list $name $limit]]
+      if {$other < $slack} {
+        set target [list $other sign-off]
+      }
+    }
+    dict set targets $key [list [expr {[lindex $target 0] - $step}] [lindex $target 1]]
+  }
+
   # shift of each port, side and clock
   set shifts {}
   set bounds {}
   set model [port_slacks]
-  foreach key [lsort -unique [concat [dict keys $model] [dict keys $layout]]] {
-    if {![dict exists $model $key] || ![dict exists $layout $key]} {
+  foreach key [lsort -unique [concat [dict keys $model] [dict keys $targets]]] {
+    if {![dict exists $model $key] || ![dict exists $targets $key]} {
       puts "FAIL: $key is timed in only one of the model and the layout"
       exit 1
     }
     lassign $key name limit direction clock
-    set shift [expr {[lindex [dict get $model $key] 0] - [dict get $layout $key]}]
+    lassign [dict get $targets $key] target source
+    set shift [expr {[lindex [dict get $model $key] 0] - $target}]
     if {$direction eq "output" && $limit eq "min"} {
       set shift [expr {-$shift}]
     }
@@ -45,7 +79,14 @@ if {$::env(VIEW) eq "align"} {
     } else {
       dict set shifts [list $name $clock $limit] $shift
     }
-    puts [format "shift %-16s %-10s %s %7.3f ns" $name $clock $limit $shift]
+    puts [format "shift %-16s %-10s %s %7.3f ns to slack %8.5f ns (%s)" $name $clock $limit $shift $target $source]
+  }
+
+  # round a moved value away from optimism, to the tables' five decimals
+  proc pessimistic {value upward} {
+    set scaled [expr {$value * 100000}]
+    set rounded [expr {$upward ? ceil($scaled - 1e-6) : floor($scaled + 1e-6)}]
+    return [string map {-0.00000 0.00000} [format %.5f [expr {$rounded / 100000.0}]]]
   }
 
   # Move the delay and constraint tables of each arc. An output's early arc
@@ -76,6 +117,7 @@ if {$::env(VIEW) eq "align"} {
         default { set limit "" }
       }
       set shift ""
+      set upward [expr {!($type eq "rising_edge" && $early)}]
       if {$limit ne ""} {
         if {![dict exists $shifts [list $pin $related $limit]]} {
           puts "FAIL: $pin has a $type arc from $related that the layout does not time"
@@ -87,7 +129,7 @@ if {$::env(VIEW) eq "align"} {
     } elseif {[regexp {^\s*\}} $line]} {
       set shift ""
     } elseif {$shift ne "" && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
-      set line "$head[join [lmap value [split $numbers ,] { string map {-0.00000 0.00000} [format %.5f [expr {$value + $shift}]] }] ,]$tail"
+      set line "$head[join [lmap value [split $numbers ,] { pessimistic [expr {$value + $shift}] $upward }] ,]$tail"
     }
     puts $out $line
   }
@@ -208,26 +250,20 @@ close $out
 file rename -force $::env(OUTPUT).new $::env(OUTPUT)
 
 # Write the layout's port slacks as sign-off writes its slack rows, with the
-# clock added.
-proc write_ports {file} {
-  set out [open $file w]
-  dict for {key value} [port_slacks] {
-    lassign $key name limit direction clock
-    set slack [format %.6f [lindex $value 0]]
-    if {$direction eq "input"} {
-      set row [list slack $limit [expr {$limit eq "max" ? "setup" : "hold"}] 0 $slack - $name $clock]
-    } else {
-      set row [list slack $limit [expr {$limit eq "max" ? "output setup" : "output hold"}] 1 $slack $name - $clock]
-    }
-    puts $out [join $row "\t"]
-  }
-  close $out
-}
-write_ports $::env(PORTS)
-
-# Time the layout again with the board drivers, for the comparison. The
-# parasitics are read again, since the timer keeps each net's reduced model
-# from before the drivers.
+# clock added, under the board drivers that the alignment and the
+# comparison time the view with. The parasitics are read again, since the
+# timer keeps each net's reduced model from before the drivers.
 read_sdc $::env(DRIVER_SDC)
 read_spef $::env(SPEF)
-write_ports $::env(LAYOUT_PORTS)
+set out [open $::env(LAYOUT_PORTS) w]
+dict for {key value} [port_slacks] {
+  lassign $key name limit direction clock
+  set slack [format %.6f [lindex $value 0]]
+  if {$direction eq "input"} {
+    set row [list slack $limit [expr {$limit eq "max" ? "setup" : "hold"}] 0 $slack - $name $clock]
+  } else {
+    set row [list slack $limit [expr {$limit eq "max" ? "output setup" : "output hold"}] 1 $slack $name - $clock]
+  }
+  puts $out [join $row "\t"]
+}
+close $out

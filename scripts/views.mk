@@ -46,8 +46,13 @@ $(VIEWS)/model.sdc: $(MODE_SDC_func)
 	@mkdir -p $(VIEWS)
 	cat $(MODE_SDC_func) | grep -v '^set_driving_cell' > $@
 
-# Write the writer's model and the layout's port slacks, then move each arc
-# of the model onto the layout's figures (flow/write_views.tcl gives why).
+# Write the writer's model and the layout's port slacks with the board
+# drivers, then move each arc of the model onto the layout's figures, or
+# onto sign-off's last whole run where those are worse (flow/write_views.tcl
+# gives why).
+VIEWS_REFERENCE ?= $(SIGNOFF_BUILD)/full/timing/func
+VIEWS_TOLERANCE := 0.01
+
 $(VIEWS_WORK)/drivers.sdc: $(MODE_SDC_func)
 	@mkdir -p $(VIEWS_WORK)
 	grep -h '^set_driving_cell' $(MODE_SDC_func) > $@
@@ -55,15 +60,21 @@ $(VIEWS_WORK)/drivers.sdc: $(MODE_SDC_func)
 $(VIEWS_WORK)/model_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)/model.sdc $(VIEWS_WORK)/drivers.sdc flow/write_views.tcl scripts/compare_views.tcl
 	@mkdir -p $(VIEWS_WORK)
 	VIEW=lib DATABASE=$(FINAL_ODB) SPEF=$(call FINAL_SPEF_CORNER,$*) LIBS="$(CORNER_LIBS_$*)" SDC_FILES=$(VIEWS)/model.sdc \
-	  OUTPUT=$@ PORTS=$(VIEWS_WORK)/ports_$*.tsv DRIVER_SDC=$(VIEWS_WORK)/drivers.sdc LAYOUT_PORTS=$(VIEWS_WORK)/layout_$*.tsv \
+	  OUTPUT=$@ DRIVER_SDC=$(VIEWS_WORK)/drivers.sdc LAYOUT_PORTS=$(VIEWS_WORK)/layout_$*.tsv \
 	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 || { tail $(VIEWS_WORK)/model_$*.log; exit 1; }
 
 .SECONDARY: $(foreach c,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(c).lib)
 
-$(VIEWS)/pwe_chip_%.lib: $(VIEWS_WORK)/model_%.lib flow/write_views.tcl scripts/compare_views.tcl
-	VIEW=align MODEL=$< PORTS=$(VIEWS_WORK)/ports_$*.tsv SDC_FILES=$(VIEWS)/model.sdc WRAPPER=$(VIEWS_WORK)/align_$*.v OUTPUT=$@ \
+$(VIEWS)/pwe_chip_%.lib: $(VIEWS_WORK)/model_%.lib $(MODE_SDC_func) flow/write_views.tcl scripts/compare_views.tcl
+	@test -f $(VIEWS_REFERENCE)/$(CORNER_NAME_$*)/sta.tsv || { echo "no sign-off timing at $(VIEWS_REFERENCE)/$(CORNER_NAME_$*)"; exit 1; }
+	VIEW=align MODEL=$< LAYOUT_PORTS=$(VIEWS_WORK)/layout_$*.tsv SIGNOFF_TIMING=$(VIEWS_REFERENCE)/$(CORNER_NAME_$*)/sta.tsv \
+	  DRIVER_LIBS="$(firstword $(CORNER_LIBS_$*))" SDC_FILES="$(MODE_SDC_func)" WRAPPER=$(VIEWS_WORK)/align_$*.v OUTPUT=$@ \
 	  sta -no_splash -no_init -threads 1 -exit flow/write_views.tcl > $(VIEWS)/lib_$*.log 2>&1 || { tail $(VIEWS)/lib_$*.log; exit 1; }
+	@grep -c '(sign-off)$$' $(VIEWS)/lib_$*.log | sed 's/^/figures moved onto sign-off: /'
 	@tail -1 $(VIEWS)/lib_$*.log
+
+# A view follows the sign-off run that it is aligned to.
+$(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/pwe_chip_$(corner).lib: $(wildcard $(VIEWS_REFERENCE)/$(CORNER_NAME_$(corner))/sta.tsv)))
 
 # Each Liberty view against sign-off's worst port slacks of the functional
 # mode at its corner, from the last whole sign-off run, and against the
@@ -71,8 +82,6 @@ $(VIEWS)/pwe_chip_%.lib: $(VIEWS_WORK)/model_%.lib flow/write_views.tcl scripts/
 # which tells a fault of the view from one of the parasitics. A figure
 # fails when it is more optimistic than the reference by any amount, or
 # more pessimistic by over the tolerance.
-VIEWS_REFERENCE ?= $(SIGNOFF_BUILD)/full/timing/func
-VIEWS_TOLERANCE := 0.01
 
 .PHONY: views-compare views-compare-fails
 views-compare: $(foreach c,$(VIEW_CORNERS),$(VIEWS)/pwe_chip_$(c).lib)
