@@ -103,16 +103,28 @@ views-compare: $(foreach c,$(VIEW_CORNERS),$(VIEWS)/pwe_chip_$(c).lib)
 # The comparison must fail on a slow view with one clock-to-output arc 5%
 # longer, and on one without the internal pin that carries rst_n's bound at
 # its unclocked ends. Both run against the layout's own timing with the board
-# drivers, which the good view meets, so that each change shows alone.
-views-compare-fails: $(VIEWS)/pwe_chip_slow.lib tests/cases/views_arc_5pct.tcl tests/cases/views_bound_removed.tcl
-	@for view in good bad unbound; do \
+# drivers, which the good view meets, so that each change shows alone. It
+# must also fail on a slow view with one clock-to-output arc 0.005 ns
+# shorter, against sign-off's timing, which the good view meets as well.
+# line_tx_data[3] is taken because its view is aligned to sign-off's
+# figure there, where the layout's own is optimistic.
+VIEWS_FAULTS := good bad unbound good_signoff short
+
+views-compare-fails: $(VIEWS)/pwe_chip_slow.lib $(VIEWS_REFERENCE)/$(CORNER_NAME_slow)/sta.tsv \
+  tests/cases/views_arc_5pct.tcl tests/cases/views_bound_removed.tcl tests/cases/views_arc_optimistic.tcl
+	@for view in $(VIEWS_FAULTS); do \
+	  reference=$(VIEWS_WORK)/layout_slow.tsv; \
 	  case $$view in \
 	    good) cp $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_good.lib;; \
 	    bad) tclsh tests/cases/views_arc_5pct.tcl $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_bad.lib || exit 1;; \
 	    unbound) tclsh tests/cases/views_bound_removed.tcl $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_unbound.lib || exit 1;; \
+	    good_signoff) cp $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_good_signoff.lib; \
+	      reference=$(VIEWS_REFERENCE)/$(CORNER_NAME_slow)/sta.tsv;; \
+	    short) tclsh tests/cases/views_arc_optimistic.tcl $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_short.lib || exit 1; \
+	      reference=$(VIEWS_REFERENCE)/$(CORNER_NAME_slow)/sta.tsv;; \
 	  esac; \
 	  VIEW_LIB=$(VIEWS_WORK)/pwe_chip_slow_$$view.lib DRIVER_LIBS="$(firstword $(CORNER_LIBS_slow))" SDC_FILES="$(MODE_SDC_func)" \
-	    REFERENCE=$(VIEWS_WORK)/layout_slow.tsv WRAPPER=$(VIEWS_WORK)/board_$$view.v \
+	    REFERENCE=$$reference WRAPPER=$(VIEWS_WORK)/board_$$view.v \
 	    TOLERANCE=$(VIEWS_TOLERANCE) CORNER=$(CORNER_NAME_slow) \
 	    sta -no_splash -no_init -threads 1 -exit scripts/compare_views.tcl > $(VIEWS_WORK)/compare_$$view.log 2>&1; \
 	  echo "$$view view: exit $$?, `grep '^views-compare' $(VIEWS_WORK)/compare_$$view.log`"; \
@@ -124,3 +136,7 @@ views-compare-fails: $(VIEWS)/pwe_chip_slow.lib tests/cases/views_arc_5pct.tcl t
 	@grep '^rst_n *max.*FAIL$$' $(VIEWS_WORK)/compare_unbound.log || { echo "missed the removed bound of rst_n"; exit 1; }
 	@grep -c 'FAIL$$' $(VIEWS_WORK)/compare_unbound.log | grep -qx 1 || { echo "the removed bound is not the only failure"; exit 1; }
 	@echo "views-compare: removed bound of rst_n caught"
+	@grep -q '^views-compare.* 0 failed' $(VIEWS_WORK)/compare_good_signoff.log || { echo "the good view fails against sign-off"; exit 1; }
+	@grep '^line_tx_data\[3\] *max.*optimistic  FAIL$$' $(VIEWS_WORK)/compare_short.log || { echo "missed the planted optimistic arc"; exit 1; }
+	@grep -c 'FAIL$$' $(VIEWS_WORK)/compare_short.log | grep -qx 1 || { echo "the planted optimistic arc is not the only failure"; exit 1; }
+	@echo "views-compare: planted arc 0.005 ns optimistic caught"
