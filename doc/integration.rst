@@ -272,40 +272,44 @@ Hand-off views
      - ``pwe_chip_func.sdc``, ``pwe_chip_bist.sdc``, ``pwe_chip_shift.sdc``, ``pwe_chip_capture.sdc``
      - The constraints of each mode, as sign-off reads them.
 
-The Liberty views carry sign-off's 5% on-chip variation already, so leave their instance out of your own derates (``set_timing_derate -cell_delay 1.0`` on it, early and late). The timing model that the layout tool writes leaves out the derates, and it counts the clock latency into the arcs of the asynchronous inputs, whose bound ignores it. Each arc of that model is therefore moved by the difference between the port's worst slack on the layout and in the model, both timed at the corner under the func constraints without the board drivers. The clock-tree insertion arcs are not moved and carry no derate.
+The Liberty views carry sign-off's 5% on-chip variation already, so leave their instance out of your own derates (``set_timing_derate -cell_delay 1.0`` on it, early and late). The timing model that the layout tool writes leaves out the derates, and it counts the clock latency into the arcs of the asynchronous inputs, whose bound ignores it. Each arc of that model is therefore moved onto a target slack for its port, side and clock. The model is timed for this exactly as you would time the view: as the one instance of a wrapper, under the func constraints in full with their board drivers (``sg13g2_buf_4`` on every input), at the view's corner. The target is the layout's own slack under the same constraints and parasitics. Where sign-off's last whole run gives a port a smaller worst slack at that corner, the port's worst figure takes sign-off's instead. Each target lies 0.00001 ns (one step of the tables' five decimals) below, and every moved table value is rounded away from optimism. The clock-tree insertion arcs are not moved and carry no derate.
+
+The views are therefore aligned to the board drivers of the func constraints, and at those drivers every port figure is at least as pessimistic as both the layout's own and sign-off's. With another driver on ``clk`` the figures move with the model's own slew tables, which do not follow the slew at ``clk`` as the layout does. In run v01, with ``sg13g2_buf_1`` on ``clk`` instead of ``sg13g2_buf_4``, 56 of the 136 slow figures came out optimistic against the layout's own timing, by up to 0.011 ns (the asynchronous inputs' setup), and with ``sg13g2_buf_16`` 26 did, by up to 0.0013 ns. Time the view with the board drivers, or add that much margin to your own.
+
+Building the Liberty views needs sign-off's func timing at each corner from a whole run (``build/signoff/full/timing/func``, or the folder that ``VIEWS_REFERENCE`` names). ``make views`` fails without it, and rebuilds a view when that timing changes.
 
 The asynchronous inputs' maximum delay (8.695 ns, ignoring the clock latency) also ends at pins without a clock: for ``rst_n`` the data pins of the reset synchronizers' bypass multiplexers, and for every such input its bond pad and antenna diode. Each view carries those ends as an internal pin ``<port>_unclocked_end`` (bus bits written as ``_N``) with an arc from the input, so that your timer ends a path there under the same maximum delay as sign-off does. If your timer does not end paths at internal pins, give the maximum delay a ``-to`` on those pins.
 
-``make views-compare`` times each Liberty view as the one instance of a wrapper, with the func constraints and the board drivers of that corner, and takes each port's worst slack for setup (``max``) and for hold (``min``). It compares that with the worst slack that sign-off's last whole run gives for paths from or to the port in the func mode at the same corner. Both face the same budget, so the slack difference is how far the view's port figure lies from sign-off's. The figure is the setup or hold constraint for an input, the arrival time from the clock edge for an output, and the latest arrival for an input's unclocked ends. A view passes when every one of its 105 port figures is within 1% of sign-off's, and when it has exactly the arcs that sign-off times. The same comparison against the layout's own timing, with the same parasitics and board drivers, runs clock by clock with the unclocked ends as figures of their own (136 per corner), and tells whether a failure lies in the view or in the parasitics. ``make views-compare-fails`` checks that the comparison catches a clock-to-output arc made 5% longer and a view without ``rst_n``'s internal pin.
+``make views-compare`` times each Liberty view in that way and takes each port's worst slack for setup (``max``) and for hold (``min``). It compares that with the worst slack that sign-off's last whole run gives for paths from or to the port in the func mode at the same corner. Both face the same budget, so the slack that the view lacks against sign-off is how much more pessimistic the view's port figure is. The figure is the setup or hold constraint for an input, the arrival time from the clock edge for an output, and the latest arrival for an input's unclocked ends. A view passes when none of its 105 port figures is more optimistic than sign-off's by any amount, none is more pessimistic by over 1% of the figure, and it has exactly the arcs that sign-off times. The same comparison against the layout's own timing, with the same parasitics and board drivers, runs clock by clock with the unclocked ends as figures of their own (136 per corner), and tells whether a failure lies in the view or in the parasitics. ``make views-compare-fails`` checks that the comparison catches a clock-to-output arc made 5% longer and a view without ``rst_n``'s internal pin, both against the layout's own timing, and a clock-to-output arc of ``line_tx_data[3]`` made 0.005 ns shorter, against sign-off's.
 
-.. list-table:: Liberty views against port timing, run r16
+.. list-table:: Liberty views against port timing, run v01
    :header-rows: 1
-   :widths: 22 16 31 31
+   :widths: 22 14 32 32
 
    * - Corner
-     - Port figures
-     - Worst difference from sign-off
-     - Worst difference from the layout's own timing
+     - Optimistic figures
+     - Most pessimistic against sign-off (105 figures)
+     - Most pessimistic against the layout's own timing (136 figures)
    * - slow_1p08V_125C
-     - 105
-     - 0.29%, pass
-     - 0.30%, pass
+     - 0
+     - 0.03%, pass
+     - 0.24%, pass
    * - typ_1p20V_25C
-     - 105
+     - 0
+     - 0.02%, pass
      - 0.18%, pass
-     - 0.78%, pass
    * - fast_1p32V_m40C
-     - 105
-     - 0.15%, pass
-     - 0.09%, pass
+     - 0
+     - 0.02%, pass
+     - 0.14%, pass
 
-In run r16 the views agree with sign-off within 0.29% at every port and corner, ``rst_n`` included (3.639 ns of setup in the slow view against 3.648 ns in sign-off). A view can still lie a little on the optimistic side of sign-off: at the slow corner 67 of the 105 figures do, by at most 0.026 ns (``line_tx_data[3]`` setup, 0.29%), and at the fast corner by at most 0.006 ns. The largest difference from the layout's own timing, 0.78% at typ, is on the unclocked ends of the line inputs, whose figures are about 0.7 ns, and lies on the pessimistic side.
+Run v01 wrote the views from the final layout of the flow after release 1.1 (its signal nets equal r16's) and compared them with the sign-off timing of r16. No figure of any corner is optimistic against either reference. Against sign-off the views lie at most 0.0013 ns on the pessimistic side. Against the layout's own timing the largest difference, 0.022 ns at slow (0.24%), is on ``line_tx_data[3]``'s latest arrival, where the layout's timer reads a lightly loaded net faster than sign-off's and the view takes sign-off's figure.
 
 Known limits
 ------------
 
 - The design is not signed off. The recorded whole sign-off run (r16) passed every check but the top-layer item below.
-- The Liberty views agree with sign-off within 1%, but some port figures lie up to 0.026 ns on the optimistic side, as given above.
+- The Liberty views are aligned at the board drivers of the func constraints. With a weaker driver on ``clk`` some figures turn optimistic by up to 0.011 ns, as given above.
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
 - No simultaneous-switching analysis was run on the outputs.
 - The memories have no -40 C view, so the fast corner takes their -55 C view.
