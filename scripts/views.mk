@@ -46,8 +46,13 @@ $(VIEWS)/model.sdc: $(MODE_SDC_func)
 	@mkdir -p $(VIEWS)
 	cat $(MODE_SDC_func) | grep -v '^set_driving_cell' > $@
 
-# Write the writer's model and the layout's port slacks, then move each arc
-# of the model onto the layout's figures (flow/write_views.tcl gives why).
+# Write the writer's model and the layout's port slacks with the board
+# drivers, then move each arc of the model onto the layout's figures, or
+# onto sign-off's last whole run where those are worse (flow/write_views.tcl
+# gives why).
+VIEWS_REFERENCE ?= $(SIGNOFF_BUILD)/full/timing/func
+VIEWS_TOLERANCE := 0.01
+
 $(VIEWS_WORK)/drivers.sdc: $(MODE_SDC_func)
 	@mkdir -p $(VIEWS_WORK)
 	grep -h '^set_driving_cell' $(MODE_SDC_func) > $@
@@ -55,22 +60,28 @@ $(VIEWS_WORK)/drivers.sdc: $(MODE_SDC_func)
 $(VIEWS_WORK)/model_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)/model.sdc $(VIEWS_WORK)/drivers.sdc flow/write_views.tcl scripts/compare_views.tcl
 	@mkdir -p $(VIEWS_WORK)
 	VIEW=lib DATABASE=$(FINAL_ODB) SPEF=$(call FINAL_SPEF_CORNER,$*) LIBS="$(CORNER_LIBS_$*)" SDC_FILES=$(VIEWS)/model.sdc \
-	  OUTPUT=$@ PORTS=$(VIEWS_WORK)/ports_$*.tsv DRIVER_SDC=$(VIEWS_WORK)/drivers.sdc LAYOUT_PORTS=$(VIEWS_WORK)/layout_$*.tsv \
+	  OUTPUT=$@ DRIVER_SDC=$(VIEWS_WORK)/drivers.sdc LAYOUT_PORTS=$(VIEWS_WORK)/layout_$*.tsv \
 	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 || { tail $(VIEWS_WORK)/model_$*.log; exit 1; }
 
 .SECONDARY: $(foreach c,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(c).lib)
 
-$(VIEWS)/pwe_chip_%.lib: $(VIEWS_WORK)/model_%.lib flow/write_views.tcl scripts/compare_views.tcl
-	VIEW=align MODEL=$< PORTS=$(VIEWS_WORK)/ports_$*.tsv SDC_FILES=$(VIEWS)/model.sdc WRAPPER=$(VIEWS_WORK)/align_$*.v OUTPUT=$@ \
+$(VIEWS)/pwe_chip_%.lib: $(VIEWS_WORK)/model_%.lib $(MODE_SDC_func) flow/write_views.tcl scripts/compare_views.tcl
+	@test -f $(VIEWS_REFERENCE)/$(CORNER_NAME_$*)/sta.tsv || { echo "no sign-off timing at $(VIEWS_REFERENCE)/$(CORNER_NAME_$*)"; exit 1; }
+	VIEW=align MODEL=$< LAYOUT_PORTS=$(VIEWS_WORK)/layout_$*.tsv SIGNOFF_TIMING=$(VIEWS_REFERENCE)/$(CORNER_NAME_$*)/sta.tsv \
+	  DRIVER_LIBS="$(firstword $(CORNER_LIBS_$*))" SDC_FILES="$(MODE_SDC_func)" WRAPPER=$(VIEWS_WORK)/align_$*.v OUTPUT=$@ \
 	  sta -no_splash -no_init -threads 1 -exit flow/write_views.tcl > $(VIEWS)/lib_$*.log 2>&1 || { tail $(VIEWS)/lib_$*.log; exit 1; }
+	@grep -c '(sign-off)$$' $(VIEWS)/lib_$*.log | sed 's/^/figures moved onto sign-off: /'
 	@tail -1 $(VIEWS)/lib_$*.log
+
+# A view follows the sign-off run that it is aligned to.
+$(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS)/pwe_chip_$(corner).lib: $(wildcard $(VIEWS_REFERENCE)/$(CORNER_NAME_$(corner))/sta.tsv)))
 
 # Each Liberty view against sign-off's worst port slacks of the functional
 # mode at its corner, from the last whole sign-off run, and against the
-# layout's own timing with the corner's parasitics and the board drivers, which tells a
-# fault of the view from one of the parasitics.
-VIEWS_REFERENCE ?= $(SIGNOFF_BUILD)/full/timing/func
-VIEWS_TOLERANCE := 0.01
+# layout's own timing with the corner's parasitics and the board drivers,
+# which tells a fault of the view from one of the parasitics. A figure
+# fails when it is more optimistic than the reference by any amount, or
+# more pessimistic by over the tolerance.
 
 .PHONY: views-compare views-compare-fails
 views-compare: $(foreach c,$(VIEW_CORNERS),$(VIEWS)/pwe_chip_$(c).lib)
@@ -92,16 +103,28 @@ views-compare: $(foreach c,$(VIEW_CORNERS),$(VIEWS)/pwe_chip_$(c).lib)
 # The comparison must fail on a slow view with one clock-to-output arc 5%
 # longer, and on one without the internal pin that carries rst_n's bound at
 # its unclocked ends. Both run against the layout's own timing with the board
-# drivers, which the good view meets, so that each change shows alone.
-views-compare-fails: $(VIEWS)/pwe_chip_slow.lib tests/cases/views_arc_5pct.tcl tests/cases/views_bound_removed.tcl
-	@for view in good bad unbound; do \
+# drivers, which the good view meets, so that each change shows alone. It
+# must also fail on a slow view with one clock-to-output arc 0.005 ns
+# shorter, against sign-off's timing, which the good view meets as well.
+# line_tx_data[3] is taken because its view is aligned to sign-off's
+# figure there, where the layout's own is optimistic.
+VIEWS_FAULTS := good bad unbound good_signoff short
+
+views-compare-fails: $(VIEWS)/pwe_chip_slow.lib $(VIEWS_REFERENCE)/$(CORNER_NAME_slow)/sta.tsv \
+  tests/cases/views_arc_5pct.tcl tests/cases/views_bound_removed.tcl tests/cases/views_arc_optimistic.tcl
+	@for view in $(VIEWS_FAULTS); do \
+	  reference=$(VIEWS_WORK)/layout_slow.tsv; \
 	  case $$view in \
 	    good) cp $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_good.lib;; \
 	    bad) tclsh tests/cases/views_arc_5pct.tcl $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_bad.lib || exit 1;; \
 	    unbound) tclsh tests/cases/views_bound_removed.tcl $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_unbound.lib || exit 1;; \
+	    good_signoff) cp $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_good_signoff.lib; \
+	      reference=$(VIEWS_REFERENCE)/$(CORNER_NAME_slow)/sta.tsv;; \
+	    short) tclsh tests/cases/views_arc_optimistic.tcl $(VIEWS)/pwe_chip_slow.lib $(VIEWS_WORK)/pwe_chip_slow_short.lib || exit 1; \
+	      reference=$(VIEWS_REFERENCE)/$(CORNER_NAME_slow)/sta.tsv;; \
 	  esac; \
 	  VIEW_LIB=$(VIEWS_WORK)/pwe_chip_slow_$$view.lib DRIVER_LIBS="$(firstword $(CORNER_LIBS_slow))" SDC_FILES="$(MODE_SDC_func)" \
-	    REFERENCE=$(VIEWS_WORK)/layout_slow.tsv WRAPPER=$(VIEWS_WORK)/board_$$view.v \
+	    REFERENCE=$$reference WRAPPER=$(VIEWS_WORK)/board_$$view.v \
 	    TOLERANCE=$(VIEWS_TOLERANCE) CORNER=$(CORNER_NAME_slow) \
 	    sta -no_splash -no_init -threads 1 -exit scripts/compare_views.tcl > $(VIEWS_WORK)/compare_$$view.log 2>&1; \
 	  echo "$$view view: exit $$?, `grep '^views-compare' $(VIEWS_WORK)/compare_$$view.log`"; \
@@ -113,3 +136,7 @@ views-compare-fails: $(VIEWS)/pwe_chip_slow.lib tests/cases/views_arc_5pct.tcl t
 	@grep '^rst_n *max.*FAIL$$' $(VIEWS_WORK)/compare_unbound.log || { echo "missed the removed bound of rst_n"; exit 1; }
 	@grep -c 'FAIL$$' $(VIEWS_WORK)/compare_unbound.log | grep -qx 1 || { echo "the removed bound is not the only failure"; exit 1; }
 	@echo "views-compare: removed bound of rst_n caught"
+	@grep -q '^views-compare.* 0 failed' $(VIEWS_WORK)/compare_good_signoff.log || { echo "the good view fails against sign-off"; exit 1; }
+	@grep '^line_tx_data\[3\] *max.*optimistic  FAIL$$' $(VIEWS_WORK)/compare_short.log || { echo "missed the planted optimistic arc"; exit 1; }
+	@grep -c 'FAIL$$' $(VIEWS_WORK)/compare_short.log | grep -qx 1 || { echo "the planted optimistic arc is not the only failure"; exit 1; }
+	@echo "views-compare: planted arc 0.005 ns optimistic caught"
