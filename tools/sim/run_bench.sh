@@ -20,6 +20,8 @@ if key == "files":
     print(" ".join(design["files"]))
 elif key == "bench_files":
     print(" ".join(bench["files"]))
+elif key == "inc":
+    print(" ".join(bench.get("inc") or []))
 elif key == "runs":
     for entry in bench["plusargs"]:
         print(entry)
@@ -33,6 +35,16 @@ else
 fi
 rtl_files=${SIM_RTL:-$(read_json files)} || { echo "design.json gives no design files"; exit 1; }
 bench_files=${SIM_BENCH:-$(read_json bench_files)} || { echo "design.json gives no bench files"; exit 1; }
+# include folders of the bench: those that design.json names, else the
+# folder of its first file, so that a patched copy includes its own files
+bench_inc=${SIM_INC:-$(read_json inc)} || { echo "design.json gives no include list"; exit 1; }
+if [ -z "$bench_inc" ]; then
+  bench_inc=$(dirname "${bench_files%% *}")
+fi
+include_flags=""
+for folder in $bench_inc; do
+  include_flags="$include_flags -I$folder"
+done
 
 # kit models for the cells inside the wrappers
 models="$kit/sg13g2_io/verilog/sg13g2_io.v
@@ -47,7 +59,7 @@ mkdir -p "$build"
 echo "building the bench in $build"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
      --x-initial unique --x-assign unique --timescale 1ns/1ps \
-     -DFUNCTIONAL --top-module pwe_tb -Itb ${SIM_VFLAGS:-} --Mdir "$build" \
+     -DFUNCTIONAL --top-module pwe_tb $include_flags ${SIM_VFLAGS:-} --Mdir "$build" \
      $models $rtl_files $bench_files > "$build/build.log" 2>&1; then
   grep -E '^%Error' "$build/build.log" | head -20
   echo "bench build failed, see $build/build.log"
