@@ -20,12 +20,13 @@ include tools/flow.mk
 .PHONY: all ci ci-signoff ci-flow signoff views model synth floorplan place cts grt route eco final gds check-placed-fails timing equiv early check-floorplan check-floorplan-fails picture congestion clean-flow FORCE
 all: ci-flow
 
-# CI: sign-off's lock, design and bench checks, then the flow through global
-# placement and its checks.
+# CI: sign-off's lock, design and bench checks of the frozen RTL and of the
+# patched copy, then the flow through global placement and its checks.
 ci: ci-signoff ci-flow
 
-ci-signoff:
+ci-signoff: patched-sources
 	signoff run signoff/pwe_chip.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/ci -j $(THREADS)
+	signoff run signoff/pwe_chip_eco.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/ci_eco -j $(THREADS)
 
 # The flow that CI runs, through global placement, and its checks.
 ci-flow: place check-placed-fails timing equiv early check-floorplan check-floorplan-fails
