@@ -62,7 +62,7 @@ Each row changed one thing for the reason in it; the figure that decided it is t
      - 0.706 ns routed
    * - 7
      - Setup margin 1.4 ns
-     - 1.149 ns routed, but sign-off's frozen check failed: the repair had moved ``_51597_`` by 0.48 um while legalizing its buffers beside it
+     - 1.148 ns routed, but sign-off's frozen check failed: the repair had moved ``_51597_`` by 0.48 um while legalizing its buffers beside it
    * - 8
      - Placed cells locked until the repair's cells are legalized, and a check after each step that no placed cell moved
      - 1.056 ns routed, no placed cell moved: the ECO of this record
