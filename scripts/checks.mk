@@ -15,8 +15,8 @@ CHECK_SPEF ?= $(patsubst %.odb,%.spef,$(filter %/6_final.odb,$(CHECK_DATABASE)))
 # The simulations and the power figures take the final netlist with its own
 # database, and the placed pair until the final one exists. The gating check
 # reads the synthesized netlist until then.
-ifneq ($(wildcard $(FLOW_BUILD)/pwe_chip_final.v),)
-CHECK_NETLIST ?= $(FLOW_BUILD)/pwe_chip_final.v
+ifneq ($(wildcard $(FINAL_NETLIST)),)
+CHECK_NETLIST ?= $(FINAL_NETLIST)
 POWER_DATABASE ?= $(FINAL_ODB)
 POWER_SPEF ?= $(FINAL_SPEF)
 GATING_NETLIST ?= $(CHECK_NETLIST)
