@@ -1,7 +1,17 @@
 Petropolis-PWE integration notes
 ================================
 
-Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r16 is the last whole run of the flow and of the sign-off command, recorded from a clean checkout. The design is not signed off yet (see "Open items").
+Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r17 is the last whole run of the flow and of the sign-off command, recorded from a clean checkout. The layout handed off is release 1.2's: the frozen flow's routed layout with a functional ECO of the recovery loop's reference made on it (see "Release 1.2"). The design is not signed off yet (see "Open items").
+
+Release 1.2
+-----------
+
+Release 1.2 changes what a packet header measures, as an ECO on the routed layout; the RTL of the frozen flow and its layout stay as they were, and the change is kept as a patch beside them.
+
+- The port position that a header samples for the recovery loop is the bit on the line. In the cycle of the NCO's carry it is the next bit, and past a frame's last bit (255 for E1, 192 for T1) bit 0 of the next frame. Before, about one arrival in 56 on E1 and one in 74 on T1 measured one bit early, which with window 0 and history 1 moved the increment by ``kp``.
+- A port that is provisioned again takes its last taken frame from the restarted frame count. A header checked before the port's transmit side starts finds the port at frame 0, bit 0, and one checked before its first take is placed on frame 0, never on a take from before the port went down. You no longer need to soft-reset a port before provisioning it again; before, ``NCO_FREQ`` could step by up to 32,767 times ``kp`` / 256 when you did not.
+- No register was added, so the scan chains, the clock tree and every placed cell stay as they were. The ECO added 493 cells (353 in the new logic, 140 by its timing repair), removed the 104 that fed only the old logic, and rerouted 1,179 nets. The paths into the changed registers lost slack (worst 2.239 ns before, 1.056 ns after, at slow) but stay above the design's worst path, the assembly buffer's read (run e02).
+- The Liberty views are never more optimistic than sign-off at any port (run v01).
 
 Die and pads
 ------------
@@ -313,8 +323,7 @@ Known limits
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
 - No simultaneous-switching analysis was run on the outputs.
 - The memories have no -40 C view, so the fast corner takes their -55 C view.
-- The kit's extra DRC rules are off in sign-off, because they take over an hour on a die of this size. They ran once on the release GDS of r16 (run d01) and found five places where the supply pad straps' TopMetal2 is wider than the 30 um that the slit rule allows (Slt.c.TM2): the straps of the three north and south VDD pads and the bars of the two west and east VSS pads. Every other rule passed. This release's GDS keeps those five markers; the flow after it narrows the straps.
-- After a port is taken down and provisioned again without a soft reset, a packet header checked between the provisioning and the port's first playout take is placed against the last take from before it went down. The recovery loop then takes its reference a frame early, and ``NCO_FREQ`` can step by up to 32,767 times ``kp`` / 256 at the next arrival. Soft-reset the port (``PORT_CTRL.soft_reset``) while it is down before you provision it again. The testbench's ``resets`` run checks that sequence.
+- The kit's extra DRC rules run only in the sign-off configuration of the layout that is handed off (the ECO's), because they take over two hours on one core on a die of this size; the frozen layout's configuration runs the main rules.
 - The chip holds about 40,000 standard cells, about 29% above the planned 31,000, with throughput unchanged (see the specification, section "Size").
 - While two ports' packets become ready within one frame time of each other, the later port's packets leave at the earlier port's rate, so a far-end loop that steers from them follows the other port (see the interface document, section "Clock recovery").
 
