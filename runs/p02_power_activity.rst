@@ -82,3 +82,5 @@ Rerun on r14
 The same cases ran again as run p03 on the final netlist and database of r14, with the slow corner's extraction, from the clean checkout of that run (``make power-activity ACTIVITY_RUN=p03 ACTIVITY_LAYOUT_RUN=r14``, about five minutes). The generated table in the specification now gives p03. Idle is 1.434 mW (11.4%), within 1.414 to 1.438 mW, 11.5% of full load at the top of its range; the line clocks and syncs move it most. Partial load is 4.409 mW (35.2%), within 4.380 to 4.776 mW, 38.1% of full load at the top and 38.3% against the full load with its line data at 0; the MII receive pins move it most. Both budgets hold at the top of their ranges. The check ended with POWER RANGE PASS.
 
 The same cases ran as run p04 on the final netlist and database of r16, in the working build whose layout the recorded run r16 rebuilt (``make power-activity ACTIVITY_RUN=p04 ACTIVITY_LAYOUT_RUN=r16``, about eight minutes beside other runs). Idle is 1.422 mW (11.1%), within 1.402 to 1.427 mW, 11.1% of full load at the top of its range. Partial load is 4.531 mW (35.2%), within 4.501 to 4.900 mW, 38.1% of full load at the top and 38.3% against the full load with its line data at 0. Both budgets hold at the top of their ranges, and the check ended with POWER RANGE PASS. The generated table in the specification now gives p04.
+
+The same cases ran as run p05 on the final netlist and database of release 1.2's layout, the ECO's, in the working build whose patched DEF and netlist equal those of the recorded run r17 byte for byte (``make power-activity ACTIVITY_RUN=p05 ACTIVITY_LAYOUT_RUN=r17``, about eight minutes beside the two sign-off runs of r17). Idle is 1.423 mW (11.0%), within 1.403 to 1.428 mW, 11.1% of full load at the top of its range. Partial load is 4.565 mW (35.4%), within 4.535 to 4.935 mW, 38.2% of full load at the top and 38.4% against the full load with its line data at 0. Both budgets hold at the top of their ranges, and the check ended with POWER RANGE PASS. The generated table in the specification now gives p05.
