@@ -1,7 +1,7 @@
 Petropolis-PWE integration notes
 ================================
 
-Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r17 is the last whole run of the flow and of the sign-off command, recorded from a clean checkout. The layout handed off is release 1.2's: the frozen flow's routed layout with a functional ECO of the recovery loop's reference made on it (see "Release 1.2"). The design is not signed off yet (see "Open items").
+Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r16 is the last whole run of the flow and of the sign-off command, recorded from a clean checkout; the recorded run of release 1.2, r17, has not finished yet. The layout to be handed off with release 1.2 is the frozen flow's routed layout with a functional ECO of the recovery loop's reference made on it (see "Release 1.2"), and the figures of that layout come from run e02, from the views' run v01, from the power run p05 and from the tries of r17. The design is not signed off yet (see "Open items").
 
 Release 1.2
 -----------
@@ -286,7 +286,7 @@ The Liberty views carry sign-off's 5% on-chip variation already, so leave their 
 
 The views are therefore aligned to the board drivers of the func constraints, and at those drivers every port figure is at least as pessimistic as both the layout's own and sign-off's. With another driver on ``clk`` the figures move with the model's own slew tables, which do not follow the slew at ``clk`` as the layout does. In run v01, with ``sg13g2_buf_1`` on ``clk`` instead of ``sg13g2_buf_4``, 56 of the 136 slow figures came out optimistic against the layout's own timing, by up to 0.011 ns (the asynchronous inputs' setup), and with ``sg13g2_buf_16`` 26 did, by up to 0.0013 ns. Time the view with the board drivers, or add that much margin to your own.
 
-Building the Liberty views needs sign-off's func timing at each corner from a whole run (``build/signoff/full/timing/func``, or the folder that ``VIEWS_REFERENCE`` names). ``make views`` fails without it, and rebuilds a view when that timing changes.
+Building the Liberty views needs sign-off's func timing at each corner from a whole run (the ECO's layout's, ``build/signoff/eco/timing/func``, or the folder that ``VIEWS_REFERENCE`` names). ``make views`` fails without it, and rebuilds a view when that timing changes.
 
 The asynchronous inputs' maximum delay (8.695 ns, ignoring the clock latency) also ends at pins without a clock: for ``rst_n`` the data pins of the reset synchronizers' bypass multiplexers, and for every such input its bond pad and antenna diode. Each view carries those ends as an internal pin ``<port>_unclocked_end`` (bus bits written as ``_N``) with an arc from the input, so that your timer ends a path there under the same maximum delay as sign-off does. If your timer does not end paths at internal pins, give the maximum delay a ``-to`` on those pins.
 
@@ -318,7 +318,7 @@ Run v01 wrote the views from the final layout of the flow after release 1.1 (its
 Known limits
 ------------
 
-- The design is not signed off. The recorded whole sign-off run (r16) passed every check but the top-layer item below.
+- The design is not signed off. The recorded whole sign-off run r16 passed every check but the top-layer item below. In r17's second try the frozen layout's configuration gave the same result, and the ECO's configuration had passed every check it had finished, with the same open item, when it was stopped before gatesim, mutants, goals and record.
 - The Liberty views are aligned at the board drivers of the func constraints. With a weaker driver on ``clk`` some figures turn optimistic by up to 0.011 ns, as given above.
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
 - No simultaneous-switching analysis was run on the outputs.
