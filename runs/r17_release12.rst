@@ -20,9 +20,9 @@ Tries
      - Cut off about two hours into sign-off by the machine's shutdown, which ends every run. Up to then both configurations had passed every check they had finished, the ECO's DRC with the kit's extra rules among them (4,468 s). Its layout DEFs and netlist were equal byte for byte to those of e02's working build. It measured the peak memory of the two sign-off runs side by side at ``-j 4`` each: 38.7 GB of the machine's 47 GB, against 19.5 GB for r16's single run at ``-j 6``. So ``SIGNOFF_JOBS`` stayed at 8.
    * - 2
      - b347f9d
-     - A clean clone, started at 10:06 UTC; the commits after 663d442 change only documents and pictures. Synthesis, both layouts and their GDS took 44 minutes. The frozen configuration's sign-off ended after 12,043 s with ``SIGNOFF OPEN`` and its 22 figures written to ``runs/signoff.csv``, equal to the file's r16 values. The ECO's configuration had passed 26 checks and kept its top-layer item open, with gatesim, mutants, goals and record still to run, when the run was stopped at 15:40 UTC to land the session's work. Its extra-rule DRC took 11,801 s from the run's start, against 4,468 s in try 1: the DRC decks, LVS, IR and the gate-level runs queue for four slots, and the machine's load stayed near 7 of its 15 cores. Peak memory was 37.0 GB.
+     - A clean clone, started at 10:06 UTC; the commits after 663d442 change only documents and pictures. Synthesis, both layouts and their GDS took 44 minutes. The frozen configuration's sign-off ended after 12,043 s with ``SIGNOFF OPEN`` and its 22 figures written to ``runs/signoff.csv``, equal to the file's r16 values. The ECO's configuration had passed 26 checks and kept its top-layer item open, with gatesim, mutants, goals and record still to run, when the run was stopped at 14:42 UTC to land the session's work. Its extra-rule DRC took 11,801 s from the run's start, against 4,468 s in try 1: the DRC decks, LVS, IR and the gate-level runs queue for four slots, and the machine's load stayed near 7 of its 15 cores. Peak memory was 37.0 GB.
 
-The next try should therefore give the sign-off runs more slots, and not only a longer session: the ECO's configuration alone needed more than five hours at four slots. A swap file of 24 GB was added to the machine in try 2, after the peak, as a guard against running out of memory at more slots; it is not part of the project.
+The next try should therefore give the sign-off runs more slots, and not only a longer session: the ECO's configuration had not finished after 3 h 52 min at four slots, with gatesim and mutants still ahead, and the frozen one took 3 h 21 min. A swap file of 24 GB was added to the machine in try 2, after the peak, as a guard against running out of memory at more slots; it is not part of the project.
 
 Try 2, frozen layout
 --------------------
