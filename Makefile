@@ -24,9 +24,22 @@ all: ci-flow
 # patched copy, then the flow through global placement and its checks.
 ci: ci-signoff ci-flow
 
+# The two configurations run side by side, CI_JOBS jobs each, since their
+# mutants are most of CI's time (about eleven minutes each at eight jobs);
+# both run to the end, and either failing fails the target.
+CI_JOBS ?= 7
+
 ci-signoff: patched-sources
-	signoff run signoff/pwe_chip.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/ci -j $(THREADS)
-	signoff run signoff/pwe_chip_eco.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/ci_eco -j $(THREADS)
+	@mkdir -p $(SIGNOFF_BUILD)
+	@status=0; \
+	signoff run signoff/pwe_chip.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/ci -j $(CI_JOBS) \
+	  > $(SIGNOFF_BUILD)/ci.log 2>&1 & frozen=$$!; \
+	signoff run signoff/pwe_chip_eco.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/ci_eco -j $(CI_JOBS) \
+	  > $(SIGNOFF_BUILD)/ci_eco.log 2>&1 & eco=$$!; \
+	wait $$frozen || status=1; wait $$eco || status=1; \
+	echo "== signoff/pwe_chip.toml"; cat $(SIGNOFF_BUILD)/ci.log; \
+	echo "== signoff/pwe_chip_eco.toml"; cat $(SIGNOFF_BUILD)/ci_eco.log; \
+	exit $$status
 
 # The flow that CI runs, through global placement, and its checks.
 ci-flow: place check-placed-fails timing equiv early check-floorplan check-floorplan-fails
