@@ -206,7 +206,7 @@ The constraints, hand-off views and records of release 1.0 (run r14) were read a
 Release 1.2 review
 ------------------
 
-The plan's section on release 1.2, a functional ECO of the recovery loop's reference on the routed layout, was read against concrete cases before the change was made. Rows E1 to E3 are the findings of that reading, E4 to E8 what the work itself found. Run e01 is the bench patch on the frozen and the patched RTL, e02 the ECO on the working build, v01 the hand-off views, and r17 the recorded whole run of release 1.2 from a clean checkout, whose two tries so far were cut off.
+The plan's section on release 1.2, a functional ECO of the recovery loop's reference on the routed layout, was read against concrete cases before the change was made. Rows E1 to E3 are the findings of that reading, E4 to E8 what the work itself found. Run e01 is the bench patch on the frozen and the patched RTL, e02 the ECO on the working build, v01 the hand-off views, and r17 the recorded whole run of release 1.2 from a clean checkout (its third try; the first two were cut off).
 
 .. list-table::
    :header-rows: 1
@@ -221,17 +221,17 @@ The plan's section on release 1.2, a functional ECO of the recovery loop's refer
      - Port 3 is provisioned again under traffic. Its branch is gated, so its first edge, where the frame count and the last take restart, comes one or two cycles after the provisioned bit. A header whose position sample falls in that window is placed against the take from before the port went down (about one reprovisioning in 7,000 at one frame per packet).
      - serious
      - The contexts take a port as up, for its position, only from its running state, which its own restart edge sets: before it, the position is frame 0, bit 0, accumulator 0, and until the port's first take the last taken frame is frame 0. The interface document's section on reception says so.
-     - The ``resets`` run's new case, a header in each of the first three cycles after provisioning (e01: fails on the frozen RTL with ``NCO_FREQ`` 32,767 below nominal against 5,229; passes on the patched RTL), and sign-off's bench check of the ECO's configuration in r17's second try.
+     - The ``resets`` run's new case, a header in each of the first three cycles after provisioning (e01: fails on the frozen RTL with ``NCO_FREQ`` 32,767 below nominal against 5,229; passes on the patched RTL), and sign-off's bench and gatesim checks of the ECO's configuration in r17.
    * - E2
      - A ``[frozen]`` except entry for fillers or decaps matches no change, because the placement item compares only cells with logic pins, and an entry that matches nothing fails.
      - minor
      - No except entry for fill. The only entries are the 104 logic cells that the ECO removes because they fed only the old cones, named one by one with that reason; ``make check-patch-removed`` compares them with the ECO's own list and fails on a wrong one.
-     - Sign-off's frozen check on the ECO's layout (e02, and r17's second try), and ``make check-patch-removed-fails``.
+     - Sign-off's frozen check on the ECO's layout (e02 and r17), and ``make check-patch-removed`` and ``make check-patch-removed-fails`` in r17.
    * - E3
      - A ``make signoff`` that always records writes the record over itself, so a rebuilt frozen layout that moved by 10% after a tool update would pass unseen.
      - minor
      - ``make signoff`` compares both configurations with ``runs/signoff.csv``; only the release's recording run takes ``SIGNOFF_FLAGS=--record``.
-     - The Makefile's sign-off rule. The record check of the ECO's configuration has not run yet: both tries of r17 were cut off before it, and its release run is still to come.
+     - The Makefile's sign-off rule. In r17, the recording run, both configurations wrote their 22 figures; the frozen one's equal r16's. The release run compares the ECO's configuration with its rows.
    * - E4
      - In the cycle of the NCO's carry the accumulator has wrapped while the bit index and the frame still name the bit before, so about one arrival in 56 (E1) or 74 (T1) measured one bit early, and with window 0 and history 1 that arrival alone moved the increment by ``kp``.
      - serious
@@ -241,7 +241,7 @@ The plan's section on release 1.2, a functional ECO of the recovery loop's refer
      - The Liberty views were up to 0.026 ns more optimistic than sign-off at 70 of 105 port figures at the slow corner, and the comparison accepted it within 1% either way.
      - minor
      - The views are aligned under the board drivers and take sign-off's port figure where it is worse; ``make views-compare`` fails on any optimistic figure.
-     - Run v01, its planted optimistic arc, and ``make views-compare`` and ``make views-compare-fails`` on the build of r17's second try.
+     - Run v01, its planted optimistic arc, and ``make views-compare`` and ``make views-compare-fails`` on the builds of r17's second and third tries.
    * - E6
      - The ECO's repair read the frozen layout's routed parasitics back, which leave out the new branches of nets that got new loads; the changed paths looked 0.6 ns better than they routed (0.134 ns routed at slow in e02's third try).
      - minor

@@ -1,7 +1,7 @@
 Petropolis-PWE integration notes
 ================================
 
-Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r16 is the last whole run of the flow and of the sign-off command, recorded from a clean checkout; the recorded run of release 1.2, r17, has not finished yet. The layout to be handed off with release 1.2 is the frozen flow's routed layout with a functional ECO of the recovery loop's reference made on it (see "Release 1.2"), and the figures of that layout come from run e02, from the views' run v01, from the power run p05 and from the tries of r17. The design is not signed off yet (see "Open items").
+Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r17 is the last whole run of the flow and of the sign-off command, recorded from a clean checkout. The layout handed off with release 1.2 is the frozen flow's routed layout with a functional ECO of the recovery loop's reference made on it (see "Release 1.2"); the figures below are that layout's, from r17 and from the power run p05 on r17's build, unless a line names another run. The design is not signed off (see "Open items").
 
 Release 1.2
 -----------
@@ -10,7 +10,7 @@ Release 1.2 changes what a packet header measures, as an ECO on the routed layou
 
 - The port position that a header samples for the recovery loop is the bit on the line. In the cycle of the NCO's carry it is the next bit, and past a frame's last bit (255 for E1, 192 for T1) bit 0 of the next frame. Before, about one arrival in 56 on E1 and one in 74 on T1 measured one bit early, which with window 0 and history 1 moved the increment by ``kp``.
 - A port that is provisioned again takes its last taken frame from the restarted frame count. A header checked before the port's transmit side starts finds the port at frame 0, bit 0, and one checked before its first take is placed on frame 0, never on a take from before the port went down. You no longer need to soft-reset a port before provisioning it again; before, ``NCO_FREQ`` could step by up to 32,767 times ``kp`` / 256 when you did not.
-- No register was added, so the scan chains, the clock tree and every placed cell stay as they were. The ECO added 493 cells (353 in the new logic, 140 by its timing repair), removed the 104 that fed only the old logic, and rerouted 1,179 nets. The paths into the changed registers lost slack (worst 2.239 ns before, 1.056 ns after, at slow) but stay above the design's worst path, the assembly buffer's read (run e02).
+- No register was added, so the scan chains, the clock tree and every placed cell stay as they were. The ECO added 493 cells (353 in the new logic, 140 by its timing repair), removed the 104 that fed only the old logic, and rerouted 1,179 nets by sign-off's count (run r17). The paths into the changed registers lost slack (worst 2.239 ns before, 1.056 ns after, at slow) but stay above the design's worst path, the assembly buffer's read (0.980 ns, run r17).
 - The Liberty views are never more optimistic than sign-off at any port (run v01).
 
 Die and pads
@@ -52,7 +52,7 @@ The core runs from VDD at 1.2 V nominal (1.08 V at the slow corner) and the pad 
      - 33 and 40, 58 and 57, 81 and 74
      - The pad ring's IO rails, which run round the whole ring and supply the drivers of all 72 signal pads.
 
-Every core supply pad feeds the core ring directly by a strap of its own: the north and south pads (56, 66, 59, 48, 7 and 19) by straps onto the ring, and the west and east ones (82, 73, 32 and 41) by TopMetal2 bars across it. The static IR drop in run r16 was VDD 0.319% and VSS 0.358% at the parallel-BIST power (sign-off), and VDD 0.601% and VSS 0.776% at 1.25 times that power (own check), against the specification's 2%.
+Every core supply pad feeds the core ring directly by a strap of its own: the north and south pads (56, 66, 59, 48, 7 and 19) by straps onto the ring, and the west and east ones (82, 73, 32 and 41) by TopMetal2 bars across it. The static IR drop in run r17 was VDD 0.323% and VSS 0.370% at the parallel-BIST power (sign-off), and VDD 0.605% and VSS 0.776% at 1.25 times that power (own check), against the specification's 2%.
 
 Clocks and reset
 ----------------
@@ -166,7 +166,7 @@ The budgets below are those of the constraints that sign-off reads, one set for 
      - Held at 1 in shift. In capture, input delay at most 10 ns, at least 0 ns.
      -
 
-In run r16 sign-off found every port path met in every mode and corner. The clocked outputs kept 2.400 ns of setup slack at the slow corner against their 12 ns budget. The ``clk`` insertion delay was at most 2.652 ns at the slow corner, pad included (limit 3.5 ns).
+In run r17 sign-off found every port path met in every mode and corner. The clocked outputs kept 2.397 ns of setup slack at the slow corner against their 12 ns budget. The ``clk`` insertion delay was at most 2.653 ns at the slow corner, pad included (limit 3.5 ns).
 
 Bring-up
 --------
@@ -183,7 +183,7 @@ To take the port down, clear ``PW_CTRL.enable`` of its pseudowires first and the
 Test
 ----
 
-Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk``, and the root and MII clock gates are open. ``scan_en`` at 1 also opens the register-bank gates, so every flop shifts. In capture, with ``scan_en`` low, each bank gate follows its own functional enable, so a flop whose enable is low keeps its value in the capture cycle. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r16 the chains held 10,692 flops, 1,336 or 1,337 on each chain, and a shift simulation on the final netlist passed through all eight.
+Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk``, and the root and MII clock gates are open. ``scan_en`` at 1 also opens the register-bank gates, so every flop shifts. In capture, with ``scan_en`` low, each bank gate follows its own functional enable, so a flop whose enable is low keeps its value in the capture cycle. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r17 the chains held 10,692 flops, 1,336 or 1,337 on each chain, and a shift simulation on the final netlist passed through all eight.
 
 Memory BIST runs a March C- test on all ten memories in parallel at full speed, with ``test_mode`` and ``scan_en`` at 0. You start it either by a rising edge on ``bist_start``, which is synchronized into ``clk``, or by writing 1 to ``GLOBAL_CTRL.bist_start`` (address 0x0001, bit 0). It finishes within 6,000 ``clk`` cycles, and a start while it runs is ignored. While it runs, ``GLOBAL_STATUS[0]`` reads 1 and no packet is sent or committed.
 
@@ -198,14 +198,14 @@ Memory BIST runs a March C- test on all ten memories in parallel at full speed, 
    * - ``bist_fail``
      - High with ``bist_done`` when at least one memory failed. It is a copy of ``GLOBAL_STATUS[2]``, and ``BIST_RESULT`` names the failing memories (bits 0 to 7 the jitter buffers of ports 1 to 8, bit 8 the assembly buffer, bit 9 the minima history).
 
-BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r16, BIST of all ten macros passed in simulation on the final netlist.
+BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r17, BIST of all ten macros passed in simulation on the final netlist.
 
 Power
 -----
 
 Power depends on the activity at the pins, so each figure holds for the activity given with it. In every run below the line clocks toggle at their line rate on all eight ports, the MII clocks run at 25 MHz and SPI is quiet after configuration. The figures come from the project's own power check at the slow corner, on the final netlist with the slow corner's extracted parasitics.
 
-.. list-table:: Power by workload, run r16
+.. list-table:: Power by workload, run r17
    :header-rows: 1
    :widths: 16 36 12 12 12 12
 
@@ -217,30 +217,30 @@ Power depends on the activity at the pins, so each figure holds for the activity
      - Total (mW)
    * - Full load
      - Eight E1 ports, every pseudowire at one frame per packet, every loop updating on each arrival.
-     - 12.863
+     - 12.912
      - 0.063
      - 2.814
-     - 15.739
+     - 15.789
    * - Partial load
      - Ports 1 and 2 at full load, the other six unprovisioned.
-     - 4.531
+     - 4.565
      - 0.033
      - 0.699
-     - 5.263
+     - 5.297
    * - Idle
      - Nothing provisioned and no frame on the MII.
-     - 1.422
+     - 1.423
      - 0.024
      - 0.013
-     - 1.460
+     - 1.461
    * - Parallel BIST
      - BIST of all ten memories, started by pin, nothing provisioned.
-     - 19.526
+     - 19.553
      - 50.426
      - 0.017
-     - 69.969
+     - 69.996
 
-Idle is 11.1% and partial load 35.2% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 73.7 mW. Parallel BIST draws the most, so plan the supply for it.
+Idle is 11.0% and partial load 35.4% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 73.8 mW. Parallel BIST draws the most, so plan the supply for it.
 
 The idle and partial-load figures move with the activity at the line and MII pins. The table below bounds them by the least and the most activity that an access multiplexer can present, one pin group at a time, as the specification's power section describes.
 
@@ -256,7 +256,7 @@ Hand-off views
 
 ``make views`` builds the views in ``build/views`` from the final database, and ``make views-compare`` compares the Liberty views with sign-off.
 
-.. list-table:: Hand-off views, run r16
+.. list-table:: Hand-off views, release 1.2
    :header-rows: 1
    :widths: 18 26 56
 
@@ -292,7 +292,7 @@ The asynchronous inputs' maximum delay (8.695 ns, ignoring the clock latency) al
 
 ``make views-compare`` times each Liberty view in that way and takes each port's worst slack for setup (``max``) and for hold (``min``). It compares that with the worst slack that sign-off's last whole run gives for paths from or to the port in the func mode at the same corner. Both face the same budget, so the slack that the view lacks against sign-off is how much more pessimistic the view's port figure is. The figure is the setup or hold constraint for an input, the arrival time from the clock edge for an output, and the latest arrival for an input's unclocked ends. A view passes when none of its 105 port figures is more optimistic than sign-off's by any amount, none is more pessimistic by over 1% of the figure, and it has exactly the arcs that sign-off times. The same comparison against the layout's own timing, with the same parasitics and board drivers, runs clock by clock with the unclocked ends as figures of their own (136 per corner), and tells whether a failure lies in the view or in the parasitics. ``make views-compare-fails`` checks that the comparison catches a clock-to-output arc made 5% longer and a view without ``rst_n``'s internal pin, both against the layout's own timing, and a clock-to-output arc of ``line_tx_data[3]`` made 0.005 ns shorter, against sign-off's.
 
-.. list-table:: Liberty views against port timing, run v01
+.. list-table:: Liberty views of the ECO's layout against port timing, run r17
    :header-rows: 1
    :widths: 22 14 32 32
 
@@ -303,7 +303,7 @@ The asynchronous inputs' maximum delay (8.695 ns, ignoring the clock latency) al
    * - slow_1p08V_125C
      - 0
      - 0.03%, pass
-     - 0.24%, pass
+     - 0.23%, pass
    * - typ_1p20V_25C
      - 0
      - 0.02%, pass
@@ -313,12 +313,12 @@ The asynchronous inputs' maximum delay (8.695 ns, ignoring the clock latency) al
      - 0.02%, pass
      - 0.14%, pass
 
-Run v01 wrote the views from the final layout of the flow after release 1.1 (its signal nets equal r16's) and compared them with the sign-off timing of r16. No figure of any corner is optimistic against either reference. Against sign-off the views lie at most 0.0013 ns on the pessimistic side. Against the layout's own timing the largest difference, 0.022 ns at slow (0.24%), is on ``line_tx_data[3]``'s latest arrival, where the layout's timer reads a lightly loaded net faster than sign-off's and the view takes sign-off's figure.
+In r17's build the views were written from the ECO's layout and compared with the ECO configuration's sign-off timing of r17; the figures above are that comparison's. Run v01 first wrote them from the final layout of the flow after release 1.1 (its signal nets equal r16's) and compared them with the sign-off timing of r16. No figure of any corner is optimistic against either reference. Against sign-off the views lie at most 0.0013 ns on the pessimistic side. Against the layout's own timing the largest difference, 0.022 ns at slow (0.24%), is on ``line_tx_data[3]``'s latest arrival, where the layout's timer reads a lightly loaded net faster than sign-off's and the view takes sign-off's figure.
 
 Known limits
 ------------
 
-- The design is not signed off. The recorded whole sign-off run r16 passed every check but the top-layer item below. In r17's second try the frozen layout's configuration gave the same result, and the ECO's configuration had passed every check it had finished, with the same open item, when it was stopped before gatesim, mutants, goals and record.
+- The design is not signed off. In the recorded whole sign-off run r17 both the frozen layout's configuration and the ECO's passed every check but the top-layer item below.
 - The Liberty views are aligned at the board drivers of the func constraints. With a weaker driver on ``clk`` some figures turn optimistic by up to 0.011 ns, as given above.
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
 - No simultaneous-switching analysis was run on the outputs.
@@ -330,9 +330,9 @@ Known limits
 Open items
 ----------
 
-What stays open is listed in ``signoff/pending``, one row each. After run r16 one row stands:
+What stays open is listed in ``signoff/pending``, one row each. After run r17 one item stands, with a row for each configuration:
 
-.. list-table:: Open items, run r16
+.. list-table:: Open items, run r17
    :header-rows: 1
    :widths: 30 70
 

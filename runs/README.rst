@@ -160,13 +160,13 @@ Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (`
      - 0; LVS clean
      - 3.058 x 2.790 mm, 54.1%
    * - `r17 <r17_release12.rst>`_
-     - sign-off of the ECO's layout, two tries cut off, not recorded
+     - sign-off of the ECO's layout, recorded (third try)
      - 0.980 / 0.980 / 19.659 (capture 19.659)
      - 0
      - 0.093 (shift and capture 0.052)
-     - not measured
+     - 0
      - 0, extra rules included; LVS clean
-     - 3.058 x 2.790 mm, not measured
+     - 3.058 x 2.790 mm, 54.2%
 
 Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.
 

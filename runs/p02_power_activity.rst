@@ -83,4 +83,4 @@ The same cases ran again as run p03 on the final netlist and database of r14, wi
 
 The same cases ran as run p04 on the final netlist and database of r16, in the working build whose layout the recorded run r16 rebuilt (``make power-activity ACTIVITY_RUN=p04 ACTIVITY_LAYOUT_RUN=r16``, about eight minutes beside other runs). Idle is 1.422 mW (11.1%), within 1.402 to 1.427 mW, 11.1% of full load at the top of its range. Partial load is 4.531 mW (35.2%), within 4.501 to 4.900 mW, 38.1% of full load at the top and 38.3% against the full load with its line data at 0. Both budgets hold at the top of their ranges, and the check ended with POWER RANGE PASS. The generated table in the specification now gives p04.
 
-The same cases ran as run p05 on the final netlist and database of release 1.2's layout, the ECO's, first in the working build of e02 and then again in the build of r17's second try, the clean checkout of commit b347f9d (``make power-activity ACTIVITY_RUN=p05 ACTIVITY_LAYOUT_RUN=r17``, about twenty minutes beside the two sign-off runs). Both gave the same figures and the same generated table. Idle is 1.423 mW (11.0%), within 1.403 to 1.428 mW, 11.1% of full load at the top of its range. Partial load is 4.565 mW (35.4%), within 4.535 to 4.935 mW, 38.2% of full load at the top and 38.4% against the full load with its line data at 0. Both budgets hold at the top of their ranges, and the check ended with POWER RANGE PASS. The generated table in the specification now gives p05.
+The same cases ran as run p05 on the final netlist and database of release 1.2's layout, the ECO's, first in the working build of e02, then in the build of r17's second try (the clean checkout of commit b347f9d) and again in that of its third, recorded try (commit 4467be2) (``make power-activity ACTIVITY_RUN=p05 ACTIVITY_LAYOUT_RUN=r17``, about twenty minutes beside the two sign-off runs). All three gave the same figures and the same generated table. Idle is 1.423 mW (11.0%), within 1.403 to 1.428 mW, 11.1% of full load at the top of its range. Partial load is 4.565 mW (35.4%), within 4.535 to 4.935 mW, 38.2% of full load at the top and 38.4% against the full load with its line data at 0. Both budgets hold at the top of their ranges, and the check ended with POWER RANGE PASS. The generated table in the specification now gives p05.
