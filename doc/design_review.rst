@@ -231,7 +231,7 @@ The plan's section on release 1.2, a functional ECO of the recovery loop's refer
      - A ``make signoff`` that always records writes the record over itself, so a rebuilt frozen layout that moved by 10% after a tool update would pass unseen.
      - minor
      - ``make signoff`` compares both configurations with ``runs/signoff.csv``; only the release's recording run takes ``SIGNOFF_FLAGS=--record``.
-     - The Makefile's sign-off rule. In r17, the recording run, both configurations wrote their 22 figures; the frozen one's equal r16's. The release run compares the ECO's configuration with its rows.
+     - The Makefile's sign-off rule. In r17, the recording run, both configurations wrote their 22 figures; the frozen one's equal r16's. The release run (rel12) compared the ECO's configuration with its rows: record 24 of 24.
    * - E4
      - In the cycle of the NCO's carry the accumulator has wrapped while the bit index and the frame still name the bit before, so about one arrival in 56 (E1) or 74 (T1) measured one bit early, and with window 0 and history 1 that arrival alone moved the increment by ``kp``.
      - serious

@@ -201,4 +201,4 @@ While the ECO's configuration was still running, ``make views views-compare view
 Release run
 -----------
 
-``signoff run signoff/pwe_chip_eco.toml --release --out build/signoff/release12 -j 10`` began on the same build at 19:29:53 UTC, as soon as the ECO's configuration had written its rows to ``runs/signoff.csv`` and while the own checks were running; the release commit changes no input that it reads but that file. Its record is ``runs/rel12_release.rst``.
+``signoff run signoff/pwe_chip_eco.toml --release --out build/signoff/release12 -j 10`` began on the same build at 19:29:53 UTC, as soon as the ECO's configuration had written its rows to ``runs/signoff.csv`` and while the own checks were running. It read the clean checkout of 4467be2 with that file as the recorded run wrote it; the release commit and the record before it add that file as it stands and change documents, records and the wording of a ``signoff/pending`` reason, not a key. It ended at 21:04:33 UTC with ``SIGNOFF FAIL``, 30 checks passed and the top-layer item failed, as a release does not excuse a pending item; its record is ``runs/rel12_release.rst``.
