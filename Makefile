@@ -21,8 +21,9 @@ include tools/flow.mk
 all: ci-flow
 
 # CI: sign-off's lock, design and bench checks of the frozen RTL and of the
-# patched copy, then the flow through global placement and its checks.
-ci: ci-signoff ci-flow
+# patched copy, then the flow through global placement and its checks, and
+# the pattern generator on its small netlists.
+ci: ci-signoff ci-flow atpg-selftest atpg-fails
 
 # The two configurations run side by side, CI_JOBS jobs each, since their
 # mutants are most of CI's time (about eleven minutes each at eight jobs);
@@ -593,6 +594,7 @@ POWER_DATABASE := $(FINAL_ODB)
 POWER_SPEF := $(FINAL_SPEF)
 include scripts/checks.mk
 include scripts/activity.mk
+include atpg/atpg.mk
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(KEYS) $(SYNTH_DIR)

@@ -1,0 +1,50 @@
+# Stuck-at scan patterns of the final netlist, included from the root Makefile
+
+ATPG := $(BUILD)/atpg
+ATPG_ENGINE := $(ATPG)/libfsim.so
+ATPG_SEED := 1
+ATPG_TARGET := 95
+ATPG_THREADS ?= $(THREADS)
+ATPG_SETTINGS := --seed $(ATPG_SEED) --target $(ATPG_TARGET) --hold mii_tx_clk=0 --hold mii_rx_clk=0
+ATPG_RUN = python3 atpg/atpg.py --engine $(ATPG_ENGINE) $(addprefix --lib ,$(SLOW_LIBS)) \
+  --threads $(ATPG_THREADS) $(ATPG_SETTINGS)
+ATPG_SOURCES := $(sort $(wildcard atpg/*.py)) atpg/fsim.cpp
+
+.PHONY: atpg check-atpg atpg-selftest atpg-fails
+
+# Build the fault simulator without host-specific code generation.
+$(ATPG_ENGINE): atpg/fsim.cpp
+	@mkdir -p $(ATPG)
+	g++ -O2 -std=c++17 -shared -fPIC -pthread -o $@ $<
+
+$(eval $(call stage_key,atpg,$(ATPG_SOURCES) $(FINAL_NETLIST),$(ATPG_SETTINGS)))
+
+# A run that only misses the target coverage keeps its pattern file, so that
+# the pattern checks still run; check-atpg then fails on the coverage.
+atpg: $(ATPG)/pwe_chip.stil
+$(ATPG)/pwe_chip.stil: $(KEYS)/atpg.key $(ATPG_ENGINE) $(FINAL_NETLIST)
+	@mkdir -p $(ATPG)
+	$(ATPG_RUN) --out $(ATPG) $(FINAL_NETLIST) 2>&1 | tee $(ATPG)/atpg.log; \
+	  status=$${PIPESTATUS[0]}; test $$status -le 1 || { rm -f $@; exit 1; }
+
+check-atpg: $(ATPG)/pwe_chip.stil
+	@grep '^ATPG ' $(ATPG)/atpg.log
+	@grep -q '^ATPG PASS' $(ATPG)/atpg.log
+
+# A small netlist reaches full coverage, and the same netlist with a memory
+# in front of its registers must miss the target.
+ATPG_SMALL = python3 atpg/atpg.py --engine $(ATPG_ENGINE) $(addprefix --lib ,$(SLOW_LIBS)) --threads 2 \
+  --seed 1 --random-blocks 0 --scan-in scan_in --scan-out scan_out --chains 1
+
+atpg-selftest: $(ATPG_ENGINE)
+	@mkdir -p $(ATPG)/small
+	$(ATPG_SMALL) --target 100 --out $(ATPG)/small tests/cases/atpg_small.v > $(ATPG)/small/atpg.log 2>&1 \
+	  || { cat $(ATPG)/small/atpg.log; exit 1; }
+	@tail -1 $(ATPG)/small/atpg.log
+
+atpg-fails: $(ATPG_ENGINE)
+	@mkdir -p $(ATPG)/small_blocked
+	@$(ATPG_SMALL) --target 95 --out $(ATPG)/small_blocked tests/cases/atpg_blocked.v \
+	  > $(ATPG)/small_blocked/atpg.log 2>&1; status=$$?; tail -1 $(ATPG)/small_blocked/atpg.log; \
+	  test $$status -eq 1 || { echo "pattern generator passed a netlist below its target"; exit 1; }
+	@echo "pattern generator: the blocked netlist missed its target, as it must"
