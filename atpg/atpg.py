@@ -271,31 +271,56 @@ def tied_faults(model, engine, setup, faults, sites, representatives):
             passes[(index, pin)] = ok
             if ok:
                 observable[net] = 1
+    # nets with no path at all to a strobe, a scan cell or a macro
+    reaches = bytearray(len(model.net_names))
+    for net in setup.strobe_nets | setup.capture_nets | {net for _, _, net in model.macro_inputs}:
+        reaches[net] = 1
+    for index in range(len(model.nodes) - 1, -1, -1):
+        node = model.nodes[index]
+        if reaches[node.output]:
+            for net in node.inputs:
+                reaches[net] = 1
     tied = set()
+    unused = set()
     for fault in representatives:
         instance, pin, value = faults[fault]
         excited = False
         seen = False
+        used = False
         for node_index, position, _ in sites[fault]:
             node = model.nodes[node_index]
             if position < 0:
                 net = node.output
                 seen |= bool(observable[net])
+                used |= bool(reaches[net])
             else:
                 net = node.inputs[position]
                 seen |= passes[(node_index, position)]
+                used |= bool(reaches[node.output])
             excited |= constant.get(net) != value
-        if not excited or not seen:
+        if not used:
+            unused.add(fault)
+        elif not excited or not seen:
             tied.add(fault)
-    return tied
+    return tied, unused
 
 
 # ---------------------------------------------------------------
 # Chain test
 # ---------------------------------------------------------------
 
+_flush = {}
+
+
 def flush_data(chain_index, cycle):
-    return ((cycle + chain_index) >> 1) & 1
+    """Bit of the flush: a 16-bit LFSR for each chain, since a regular 0011 flush let some functional
+    D inputs equal the scan input in every cycle and so hid a scan enable stuck at 0."""
+    sequence = _flush.setdefault(chain_index, {"bits": [], "state": 0xACE1 ^ (chain_index * 0x1F35)})
+    while len(sequence["bits"]) <= cycle:
+        bit = sequence["state"] & 1
+        sequence["bits"].append(bit)
+        sequence["state"] = (sequence["state"] >> 1) ^ (0xB400 if bit else 0)
+    return sequence["bits"][cycle]
 
 
 def shift_view(model, engine, setup, strobes):
@@ -473,7 +498,8 @@ def chain_test(model, engine, setup, chains, faults, sites, candidates):
                              captures, initial, strobes, False, nodes=[every] * ((len(rest) + 62) // 63))
         blocked = {fault for fault, cycle in zip(rest, first) if cycle >= 0}
     say(f"chain test: {len(blocked)} more faults seen with the macro outputs known")
-    return detected, blocked
+    unseen = set(rest) - blocked
+    return detected, blocked, unseen
 
 
 # ---------------------------------------------------------------
@@ -666,14 +692,17 @@ def main():
     representatives = sorted(classes)
     say(f"faults: {len(faults)} pin faults, {len(representatives)} after collapsing")
     status = {}
-    tied = tied_faults(model, engine, setup, faults, sites, representatives)
+    tied, unused = tied_faults(model, engine, setup, faults, sites, representatives)
     for fault in tied:
         status[fault] = "tied"
-    say(f"tied by structure: {len(tied)}")
+    # a fault on a net that reaches nothing is redundant in every model
+    for fault in unused:
+        status[fault] = "redundant"
+    say(f"tied by structure: {len(tied)}, redundant for want of any load: {len(unused)}")
 
     # chain test
     candidates = [fault for fault in representatives if fault not in status]
-    detected, blocked = chain_test(model, engine, setup, chains, faults, sites, candidates)
+    detected, blocked, unseen = chain_test(model, engine, setup, chains, faults, sites, candidates)
     for fault in detected:
         status[fault] = "chain"
     for fault in blocked:
@@ -735,7 +764,7 @@ def main():
     solver_runs = collections.Counter()
     global _WORK
     _WORK = (protocol, free_model, loose, engine, sites, options.conflicts,
-             ({**setup.tied_fixed, **setup.capture_fixed}, setup.observed_capture))
+             ({**setup.tied_fixed, **setup.capture_fixed}, setup.observed_capture), unseen)
 
     def fill(cubes):
         batch = []
@@ -783,11 +812,8 @@ def main():
                         break
                 else:
                     cubes.append(dict(cube))
-                if len(cubes) == 64:
-                    drop(cubes, chunk + pending)
-                    cubes = []
-            if cubes:
-                drop(cubes, chunk + pending)
+            for first in range(0, len(cubes), 64):
+                drop(cubes[first:first + 64], chunk + pending)
             missed = [item for item, result, _ in results if result == "test" and item not in first_pattern]
             for item in missed:
                 status[item] = "aborted"
@@ -825,12 +851,13 @@ _WORK = None
 
 def classify(fault):
     """Solver's class of one fault: a test cube, or why there is none."""
-    protocol, free_model, loose, engine, sites, conflicts, relax_setup = _WORK
+    protocol, free_model, loose, engine, sites, conflicts, relax_setup, unseen = _WORK
     engine.threads = 1
     result, cube = sat.generate(protocol, engine, sites[fault], conflicts)
     if result == "test":
         return fault, "test", relax(engine, relax_setup, sites[fault], cube)
-    if result == "aborted":
+    # Shift excites this fault, so the capture frame cannot prove it untestable.
+    if result == "aborted" or fault in unseen:
         return fault, "aborted", None
     blocked, _ = sat.generate(free_model, engine, sites[fault], conflicts)
     if blocked == "test":
@@ -977,6 +1004,13 @@ def report(options, setup, model, faults, classes, representatives, status, firs
                           f",{unit_test:.2f},{unit_fault:.2f}")
     with open(os.path.join(options.out, "units.csv"), "w") as handle:
         handle.write("\n".join(unit_lines) + "\n")
+    # responses and the pattern file
+    responses = stil.responses(engine, setup, patterns, simulate)
+    flush = ["".join(str(flush_data(index, cycle)) for cycle in range(shifts)) for index in range(len(chains))]
+    stil.write(os.path.join(options.out, "pwe_chip.stil"), setup, model, chains, patterns, responses,
+               os.path.basename(options.netlist), flush)
+    enable_sampled = sample(options, setup, model, faults, status, first_pattern, representatives, unit, patterns,
+                            chains)
     summary = {
         "faults_full": total_full, "faults_collapsed": total,
         "classes_collapsed": {name: counts[name][0] for name in CLASSES},
@@ -992,12 +1026,6 @@ def report(options, setup, model, faults, classes, representatives, status, firs
     with open(os.path.join(options.out, "summary.json"), "w") as handle:
         json.dump(summary, handle, indent=1)
 
-    # responses and the pattern file
-    responses = stil.responses(engine, setup, patterns, simulate)
-    stil.write(os.path.join(options.out, "pwe_chip.stil"), setup, model, chains, patterns, responses,
-               os.path.basename(options.netlist))
-    enable_sampled = sample(options, setup, model, faults, status, first_pattern, representatives, unit, patterns,
-                            chains)
 
     say(f"faults: {total_full} ({total} collapsed)")
     for name in CLASSES:

@@ -139,7 +139,7 @@ class Engine:
             groups.append(min(len(sites), groups[-1] + 63))
         if not sites:
             groups = [0, 0]
-        if nodes is None:
+        if nodes is None or not sites:
             nodes = [range(len(self.model.nodes))] * (len(groups) - 1)
         if len(nodes) != len(groups) - 1:
             raise ValueError("one node list is needed for each group")

@@ -87,7 +87,7 @@ def _unload(chain, values, after, shifts):
     return "".join(text)
 
 
-def write(path, setup, model, chains, patterns, results, source):
+def write(path, setup, model, chains, patterns, results, source, flush):
     flop_index = {flop["instance"]: index for index, flop in enumerate(model.flops)}
     parities = [_parities(chain) for chain in chains]
     count = len(chains)
@@ -159,10 +159,8 @@ def write(path, setup, model, chains, patterns, results, source):
 
     lines += ['Pattern "_pattern_" {', '  W "_default_WFT_";', '  "setup": Macro "test_setup";']
     previous = []
-    flush = []
     for index, chain in enumerate(chains):
-        text = "".join(str(((cycle + index) >> 1) & 1) for cycle in range(shifts))
-        flush.append(text)
+        text = flush[index]
         values = [0] * len(chain["cells"])
         before, after = parities[index]
         for position in range(len(chain["cells"])):
