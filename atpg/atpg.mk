@@ -8,9 +8,9 @@ ATPG_THREADS ?= $(THREADS)
 ATPG_SETTINGS := --seed $(ATPG_SEED) --target $(ATPG_TARGET) --hold mii_tx_clk=0 --hold mii_rx_clk=0
 ATPG_RUN = python3 atpg/atpg.py --engine $(ATPG_ENGINE) $(addprefix --lib ,$(SLOW_LIBS)) \
   --threads $(ATPG_THREADS) $(ATPG_SETTINGS)
-ATPG_SOURCES := $(sort $(wildcard atpg/*.py)) atpg/fsim.cpp
+ATPG_SOURCES := $(addprefix atpg/,atpg.py engine.py liberty.py model.py sat.py stil.py fsim.cpp)
 
-.PHONY: atpg check-atpg atpg-selftest atpg-fails
+.PHONY: atpg check-atpg atpg-selftest atpg-fails check-patterns check-patterns-fails
 
 # Build the fault simulator without host-specific code generation.
 $(ATPG_ENGINE): atpg/fsim.cpp
@@ -48,3 +48,26 @@ atpg-fails: $(ATPG_ENGINE)
 	  > $(ATPG)/small_blocked/atpg.log 2>&1; status=$$?; tail -1 $(ATPG)/small_blocked/atpg.log; \
 	  test $$status -eq 1 || { echo "pattern generator passed a netlist below its target"; exit 1; }
 	@echo "pattern generator: the blocked netlist missed its target, as it must"
+
+# Simulate every pattern of the file on the final netlist, with the sampled
+# faults injected one at a time.
+PATTERN_JOBS ?= 2
+PATTERN_CHECK = python3 atpg/stil_sim.py check --netlist $(FINAL_NETLIST) --jobs $(PATTERN_JOBS)
+
+check-patterns: $(ATPG)/pwe_chip.stil
+	$(PATTERN_CHECK) --stil $< --out $(ATPG)/sim 2>&1 | tee $(ATPG)/check_patterns.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# A pattern file with one expected value planted wrong must fail, simulated
+# up to the pattern that holds it.
+check-patterns-fails: $(ATPG)/pwe_chip.stil
+	@mkdir -p $(ATPG)/sim_bad
+	@python3 atpg/stil_sim.py plant $< $(ATPG)/sim_bad/planted.stil > $(ATPG)/sim_bad/plant.log 2>&1 \
+	  || { cat $(ATPG)/sim_bad/plant.log; exit 1; }
+	@cat $(ATPG)/sim_bad/plant.log
+	@planted=$$(sed -n 's/^planted: pattern \([0-9]*\),.*/\1/p' $(ATPG)/sim_bad/plant.log); \
+	  test -n "$$planted" || { echo "no planted pattern named"; exit 1; }; \
+	  $(PATTERN_CHECK) --stil $(ATPG)/sim_bad/planted.stil --faults $(ATPG)/fault_sample.tsv --stop-after $$planted \
+	  --out $(ATPG)/sim_bad > $(ATPG)/sim_bad/check.log 2>&1; status=$$?; tail -1 $(ATPG)/sim_bad/check.log; \
+	  test $$status -eq 1 || { echo "pattern check passed a planted wrong expected value"; exit 1; }
+	@echo "pattern check: the planted wrong value failed, as it must"

@@ -215,8 +215,10 @@ check-bist-fails:
 # activity that check-power writes, so it comes after it.
 
 .PHONY: checks checks-fail
-checks: check-gating check-insertion check-top-layer check-scan check-bist check-power check-ir
-checks-fail: check-gating-fails check-insertion-fails check-top-layer-fails check-scan-fails check-bist-fails check-power-fails check-ir-fails
+checks: check-gating check-insertion check-top-layer check-scan check-bist check-power check-ir check-atpg \
+  check-patterns
+checks-fail: check-gating-fails check-insertion-fails check-top-layer-fails check-scan-fails check-bist-fails \
+  check-power-fails check-ir-fails atpg-fails check-patterns-fails
 
 # ---------------------------------------------------------------------------
 # Synthesized size by unit, written as a page of the documents. SIZE_RUN
