@@ -257,3 +257,63 @@ The plan's section on release 1.2, a functional ECO of the recovery loop's refer
      - minor
      - The runner includes from the bench's own folders, as design.json lists them.
      - A run of ``t1`` with the patched bench on the frozen RTL, which fails as e01 records.
+
+Release 1.3 review
+------------------
+
+The plan's section on release 1.3, stuck-at scan patterns for the netlist that is handed off, was read against concrete cases before the pattern generator was written. Rows T1 to T5 are the findings of that reading, T6 to T9 what the work itself found. Run t01 is the pattern generator on the final netlist of r17's ECO layout, with the simulation of its pattern file on that netlist (``make check-patterns``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The D pin of a jitter-buffer read register stuck at 0. D comes only from the macro's read data, which is unknown under the protocol, so a solver would prove that no pattern detects it and count it as redundant, leaving it out of the coverage's denominator. The same holds for the address, mask and enable logic that feeds only macro pins.
+     - serious
+     - Redundancy is proved on a model in which every macro output is a free input and every macro input pin is observed. A fault that is testable there but not under the protocol is blocked by a macro, and that is decided before the redundancy proof.
+     - Run t01 (12,973 faults blocked by a macro, among them 1,216 of the read registers' D-pin faults, and none of those redundant). ``make atpg-fails``, whose small netlist feeds its registers and its logic only through a memory and must miss the target.
+   * - T2
+     - A pattern asserts ``rst_n`` in the capture cycle. With ``test_mode`` at 1 the reset reaches every register at once, so a gate's enable register clears before the capture edge and the registers behind that gate keep their values, where the loaded-state model expects them to load D.
+     - serious
+     - A reset capture has its own procedure with no clock pulse: ``rst_n`` is asserted after the last shift edge and released before the first unload edge. Registers with a reset are expected at their reset value, the others at their loaded value, and the outputs are strobed after the release.
+     - Run t01 (13 reset captures). ``make check-patterns`` simulates every reset capture directly and the first one whole through the chains at the pins.
+   * - T3
+     - A scan enable pin or a ``scan_en`` buffer stuck at 1 leaves shift intact and shows only at capture, so crediting the whole ``scan_en`` tree to the chain test once one such fault breaks the flush would claim faults that no pattern tests.
+     - serious
+     - Chain-test credit is decided fault by fault by simulating the flush. A fault that shift cannot excite, such as a scan enable stuck at 1, goes to the pattern generator.
+     - Run t01 (no scan enable stuck at 1 is credited to the chain test, and 11,947 of them are detected by the patterns). The injected sample of ``make check-patterns`` holds a register's scan enable and a clock gate's test enable stuck at 1, and both are caught.
+   * - T4
+     - The pins section put chain ``k`` on ``line_rx_data[k]`` and ``line_tx_data[k]``, the test section on bit ``k-1``.
+     - minor
+     - Chains 1 to 8 on bit ``k-1`` in both places. The pattern file's chains come from the final netlist, traced from each scan output back to its scan input.
+     - Run t01's chain trace, and the serial runs of ``make check-patterns``, which shift every chain at the pins.
+   * - T5
+     - Loading and unloading every pattern serially costs 1,337 cycles each way, so the simulation of a few thousand patterns, and of each injected fault, would take hours.
+     - minor
+     - Every pattern runs with its scan cells loaded and read directly, and four runs go whole through the chains at the pins. Each injected fault runs from the pattern that the generator recorded as its first detection.
+     - ``make check-patterns`` in run t01 (3,702 patterns and 121 injected faults in 387 s).
+   * - T6
+     - The clock gate's enable, written out as one product term for each row of its Liberty table, read unknown when its functional enable was unknown and its test enable was 1, so a simulation that left the functional logic out lost the shift.
+     - minor
+     - The enable is written as the sum of every prime implicant of the table (``GATE + SCE`` for the kit's gate), which is known wherever one input decides it.
+     - The fault-free flush of run t01, which reads every chain back.
+   * - T7
+     - A read register's scan enable stuck at 0 makes it load the macro's unknown read data in shift, which the three-valued flush cannot see, and the capture-frame solver found no test, so 780 such faults were first classed redundant.
+     - minor
+     - Faults that shift excites but that the flush does not see are simulated again with every macro output known. Those it then sees are blocked by a macro.
+     - Run t01 (780 such faults blocked by a macro) and ``make atpg-fails`` (its four such faults blocked).
+   * - T8
+     - About 1,900 tie cells that synthesis left beside the clock gates drive nothing, and the structural analysis classed their faults as tied, as if they needed ``test_mode`` low.
+     - minor
+     - A fault on a net with no path to any output, register or macro is redundant, in every model, and only a fault that needs ``test_mode`` or a tie cell at its other value is tied.
+     - Run t01, whose first try classed them as tied (recorded there).
+   * - T9
+     - With a regular 0011 flush on every chain, the functional D input of some registers equalled their scan input in every shift, so their scan enable stuck at 0 changed nothing in the flush. The capture frame cannot excite such a fault, and the solver then proved it untestable, so 1,362 such faults were classed redundant although any shift with other data shows them.
+     - serious
+     - The flush is a 16-bit LFSR sequence for each chain. A fault that shift excites but that neither flush shows is aborted, never redundant, unless a capture detects it.
+     - Run t01, whose second try classed them as redundant (recorded there), and its third.

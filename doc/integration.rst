@@ -200,6 +200,104 @@ Memory BIST runs a March C- test on all ten memories in parallel at full speed, 
 
 BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r17, BIST of all ten macros passed in simulation on the final netlist.
 
+Scan patterns
+~~~~~~~~~~~~~
+
+The stuck-at patterns for the standard cells are in ``build/atpg/pwe_chip.stil``, which ``make atpg`` writes from the final netlist of the ECO's layout. The file is STIL (IEEE 1450) and follows the test protocol of the interface document's section "Scan": the procedures ``load_unload``, ``capture`` and ``capture_reset``, the macro ``test_setup``, one 40 ns waveform table and the eight chains with their cells from scan input to scan output. Every load and unload string holds 1,337 bits. On the chains of 1,336 cells the first bit of a load falls out at the scan output and the last strobe of an unload is X. The first pattern is a chain test, which loads a pseudo-random flush and checks it on the next unload. Run t01 gave:
+
+.. list-table:: Scan patterns, run t01
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Patterns
+     - 3,701 (13 of them reset captures), after the chain test
+   * - Test time per chip at 40 ns
+     - 198.3 ms (4,956,991 cycles)
+   * - Stuck-at faults
+     - 422,202 (296,841 after collapsing by equivalence)
+   * - Test coverage
+     - 96.86% (specification: at least 95%)
+   * - Fault coverage
+     - 95.29%
+
+Every pin of every logic, clock-tree and pad cell carries a stuck-at-0 and a stuck-at-1 fault. Test coverage counts the detected faults over all but the untestable ones (tied and redundant), and fault coverage over all faults.
+
+.. list-table:: Faults by class, run t01
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Class
+     - Faults
+     - Collapsed
+     - Meaning
+   * - Detected by the patterns
+     - 269,632
+     - 180,083
+     - Detected by the patterns, at a strobed output or an unmasked scan cell
+   * - Detected by the chain test
+     - 132,676
+     - 103,584
+     - Detected by the chain test, decided fault by fault by simulating the flush
+   * - Tied
+     - 2,481
+     - 2,220
+     - Needs ``test_mode`` at 0 or a tie cell at its other value (untestable)
+   * - Redundant
+     - 4,364
+     - 4,229
+     - Proved untestable even with every memory output free and every memory input observed, or on a net that reaches nothing (untestable)
+   * - Blocked by a macro
+     - 12,973
+     - 6,649
+     - Testable only through a memory, so not detected
+   * - Aborted
+     - 76
+     - 76
+     - Undecided, so not detected: a scan enable stuck at 0 that shift excites but neither flush shows
+
+The memories are black boxes for the patterns, and they hold the coverage back. A fault blocked by a macro can only be seen through a memory's read data or at a memory's input pins. Its five lowest units are:
+
+.. list-table:: Test coverage of the five lowest units, run t01
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Unit
+     - Faults
+     - Blocked by a macro
+     - Test coverage
+     - Fault coverage
+   * - ``u_asm_buffer``
+     - 2,232
+     - 717
+     - 65.06%
+     - 59.81%
+   * - ``u_mbist``
+     - 7,986
+     - 1,852
+     - 76.79%
+     - 76.77%
+   * - ``port[0]``
+     - 14,702
+     - 1,559
+     - 89.26%
+     - 88.21%
+   * - ``port[4]``
+     - 14,036
+     - 1,287
+     - 90.68%
+     - 89.60%
+   * - ``port[1]``
+     - 14,072
+     - 1,267
+     - 90.88%
+     - 89.75%
+
+A memory bypass in test mode, which would pass each memory's data input to its read data with ``test_mode`` at 1, would make most of these faults testable. The 12,973 faults blocked by a macro are 3.1% of all faults, so such a bypass could raise the test coverage by up to 3.1 points. It would change the layout, so the patterns of this release leave the memories out.
+
+``make check-patterns`` simulates every pattern of the file on the final netlist with the kit's cell models and compares every unmasked strobe (see run t01 for its figures).
+
 Power
 -----
 
@@ -322,6 +420,7 @@ Known limits
 - The Liberty views are aligned at the board drivers of the func constraints. With a weaker driver on ``clk`` some figures turn optimistic by up to 0.011 ns, as given above.
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
 - No simultaneous-switching analysis was run on the outputs.
+- The scan patterns test stuck-at faults only, with the memories as black boxes (run t01). No transition-delay patterns exist, and 76 scan enables stuck at 0 are left undecided.
 - The memories have no -40 C view, so the fast corner takes their -55 C view.
 - The kit's extra DRC rules run only in the sign-off configuration of the layout that is handed off (the ECO's), because they take over two hours on one core on a die of this size; the frozen layout's configuration runs the main rules.
 - The chip holds about 40,000 standard cells, about 29% above the planned 31,000, with throughput unchanged (see the specification, section "Size").

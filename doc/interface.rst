@@ -474,3 +474,39 @@ Scan
 ----
 
 With ``test_mode`` at 1, eight scan chains run on ``clk``: chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``. ``scan_en`` at 1 shifts, and at 0 captures. In capture a register bank whose clock gate has its functional enable low keeps its value. Shift runs at up to 25 MHz, with inputs changing 10 ns after the rising edge of ``clk`` and outputs sampled 10 ns before it. The chains differ in length by one flop at most.
+
+Test protocol
+~~~~~~~~~~~~~
+
+Hold ``test_mode`` at 1 for the whole test, and ``mii_tx_clk`` and ``mii_rx_clk`` at 0. Both MII domains then run on ``clk``, the root clock gate and the MII clock gates are open, ``rst_n`` reaches every register directly without its synchronizers, and the four soft resets are masked. Every register of the chip is a scan cell, on one of the eight chains. The chains hold 1,336 or 1,337 cells, so each load and unload takes 1,337 shifts.
+
+Every cycle of the test is 40 ns long. Inputs change 10 ns after a rising edge of ``clk``, outputs are strobed 10 ns before the next one, and a clock pulse is high for the last 10 ns of its cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 14 40
+
+   * - Step
+     - ``scan_en``
+     - ``rst_n``
+     - ``clk``
+     - What happens
+   * - Load and unload
+     - 1
+     - 1
+     - 1,337 pulses
+     - Chain ``k`` is shifted in on ``line_rx_data[k-1]`` and out on ``line_tx_data[k-1]``. The unload of one pattern overlaps the load of the next, and each output is strobed before the edge that shifts it.
+   * - Capture
+     - 0
+     - 1
+     - one pulse
+     - The pattern's values are applied to the other inputs, the outputs are strobed, and one pulse captures into every register.
+   * - Reset capture
+     - 0
+     - 0, then 1
+     - none
+     - ``rst_n`` is asserted after the last shift edge and released before the first unload edge. Every register with a reset takes its reset value, every other register keeps its loaded value, and the outputs are strobed after the release.
+
+In a capture, a register behind a bank clock gate loads its D input only where the gate's functional enable, computed from the loaded state, is 1 at the capture edge. Otherwise the register keeps its loaded value. A reset capture has no clock pulse, because a pulse while ``rst_n`` is low would clear a gate's enable register before the edge.
+
+The memories are not tested by the scan patterns (memory BIST covers them). Their outputs are unknown at a capture, so each of the 608 registers that load a memory's read data is masked on unload, unless its clock gate kept it from capturing. The pattern file marks every masked strobe with X.
