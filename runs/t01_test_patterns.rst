@@ -1,7 +1,7 @@
 t01: stuck-at scan patterns for the final netlist
 =================================================
 
-Release 1.2 hands off the ECO's layout with eight scan chains but with no test patterns for its logic. Run t01 generates stuck-at patterns for the final netlist of that layout, classes every fault, and simulates the pattern file on the netlist with the kit's cell models. The generator is the project's own code in ``atpg/`` (the plan's section "Release 1.3"). Nothing in the RTL, the layout or the sign-off configurations changed.
+Release 1.2 hands off the ECO's layout with eight scan chains but with no test patterns for its logic. Run t01 generates stuck-at patterns for the final netlist of that layout, classes every fault, and simulates the pattern file on the netlist with the kit's cell models. The generator is the project's own code in ``atpg/``, and the fault model and classes are the specification's (section "Manufacturing test"). Nothing in the RTL, the layout or the sign-off configurations changed.
 
 The run took the final netlist of run r17's build (``build/patched/pwe_chip_final.v``, copied unchanged into a build folder of its own) and ran:
 
@@ -163,11 +163,15 @@ Pattern simulation
     read build/atpg/fault_sample.tsv: 121 faults, 12 of them on the chain test, 98 input pins tapped
     PATTERNS PASS: 3702 patterns (3701 direct, 4 serial), 121 of 121 injected faults caught (387 s)
 
+The bench loads a scan cell by depositing its value on the flop's internal scan multiplexer at the load edge, and compares every cell with its load before the capture. A sampled input-pin fault runs on a copy of the netlist in the build folder in which that pin sits behind a multiplexer of its own, selected through an added port, because the simulator ties a cell's input port to its outside net and a force on the pin would force the whole net. The fault runs first check that their patterns pass on that copy without a fault. The serial runs of the last pattern and of the first reset capture do not compare their first unload, since the chains do not hold the previous pattern's response then; each is captured and its own response unloaded and compared at the pins.
+
 Its bad inputs failed as they must. ``make check-patterns-fails`` flipped one expected value (pattern 2, ``bist_done`` from H to L) and simulated up to that pattern:
 
 ::
 
     PATTERNS FAIL: 1 pattern run mismatched (first: pattern 2 direct: output bist_done expected L got 1) (31 s)
+
+On the earlier file of 4,658 patterns, from the same generator before the changes of the third try, the check also failed on a wrong unload value (exit 1), and could not run, exit 2, on a missing, truncated or binary pattern file, a missing netlist, a time-out, a run that the bench aborted, a simulator killed by hand with SIGSEGV, and a run that simulated fewer patterns than the file holds.
 
 ``make atpg-fails`` ran the generator on a small netlist whose registers and logic reach only a memory, which missed the target (``ATPG FAIL: test coverage 45.57% below 95.0%``), and ``make atpg-selftest`` reached 100% on the small netlist without a memory.
 
@@ -179,4 +183,4 @@ The sign-off command is still version 1.6d. ``signoff run signoff/pwe_chip_eco.t
 Not checked
 -----------
 
-The patterns were not run through a whole ``make signoff`` of a clean checkout; that recorded run is the next step of release 1.3. The chain test's credit comes from a flush simulated from a directly loaded state through 1,401 shifts, as ``make check-patterns`` also runs it, not from the pattern file's own chain test data. No transition-delay or bridging faults were generated.
+The patterns were not run through a whole ``make signoff`` of a clean checkout; that recorded run is the next step of release 1.3. The chain test's credit comes from a flush simulated from a directly loaded state through 1,401 shifts, as ``make check-patterns`` also runs it, not from the pattern file's own chain test data. No transition-delay or bridging faults were generated. Every chain of this netlist has an even number of inversions between each pair of cells, so the pattern file marks no inversion, and the check's handling of one was tried only against a small shift-register model, not in the simulator.
