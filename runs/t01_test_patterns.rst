@@ -171,6 +171,12 @@ Its bad inputs failed as they must. ``make check-patterns-fails`` flipped one ex
 
     PATTERNS FAIL: 1 pattern run mismatched (first: pattern 2 direct: output bist_done expected L got 1) (31 s)
 
+A fault sample of one fault that the generator classed redundant (``_30619_`` pin B1 stuck at 1, an ``sg13g2_o21ai_1`` in ``port[6]``), injected from pattern 1 on t01's file, failed the check as it must:
+
+::
+
+    PATTERNS FAIL: 0 of 1 injected faults caught, 1 not (first: fault 0, _30619_/B1 stuck-at-1 (sg13g2_o21ai_1), pattern 1) (323 s)
+
 On the earlier file of 4,658 patterns, from the same generator before the changes of the third try, the check also failed on a wrong unload value (exit 1), and could not run, exit 2, on a missing, truncated or binary pattern file, a missing netlist, a time-out, a run that the bench aborted, a simulator killed by hand with SIGSEGV, and a run that simulated fewer patterns than the file holds.
 
 ``make atpg-fails`` ran the generator on a small netlist whose registers and logic reach only a memory, which missed the target (``ATPG FAIL: test coverage 45.57% below 95.0%``), and ``make atpg-selftest`` reached 100% on the small netlist without a memory.
