@@ -189,4 +189,6 @@ The sign-off command is still version 1.6d. ``signoff run signoff/pwe_chip_eco.t
 Not checked
 -----------
 
+The fault simulator gives no credit for the outputs that a reset capture strobes after the release, only for its scan cells, although the pattern file holds and the check compares those strobes. The solver's model under the protocol leaves out the 707 nets that carry the memories' unknown read data, which is exact here only because they reach buffers and register D pins alone; the generator stops if they reach other logic. A cell with no hierarchical name takes the unit of the nearest cells it feeds, so logic shared between units counts in the one that reads it.
+
 The patterns were not run through a whole ``make signoff`` of a clean checkout; that recorded run is the next step of release 1.3. The chain test's credit comes from a flush simulated from a directly loaded state through 1,401 shifts, as ``make check-patterns`` also runs it, not from the pattern file's own chain test data. No transition-delay or bridging faults were generated. Every chain of this netlist has an even number of inversions between each pair of cells, so the pattern file marks no inversion, and the check's handling of one was tried only against a small shift-register model, not in the simulator.
