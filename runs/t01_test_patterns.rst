@@ -10,7 +10,7 @@ The run took the final netlist of run r17's build (``build/patched/pwe_chip_fina
     make BUILD=$T01 -o $T01/patched/pwe_chip_final.v atpg ATPG_THREADS=10
     make BUILD=$T01 -o $T01/patched/pwe_chip_final.v check-patterns check-patterns-fails
 
-``-o`` holds the netlist, so that no layout stage runs. The same ``make atpg`` in a second build folder at ``ATPG_THREADS=4`` wrote a pattern file and a fault sample equal byte for byte to the first (SHA-256 ``ad794bff...``), so the patterns do not depend on the thread count.
+``-o`` holds the netlist, so that no layout stage runs. The same ``make atpg`` in a second build folder at ``ATPG_THREADS=4`` wrote a pattern file and a fault sample equal byte for byte to the first (SHA-256 ``ad794bff...``), so the patterns do not depend on the thread count. A third build folder ran the targets as committed at 6fda7ba, ``make atpg check-atpg check-patterns-fails check-patterns atpg-selftest atpg-fails``, and gave the same pattern file, the same planted failure (22 s) and ``PATTERNS PASS: 3702 patterns (3701 direct, 4 serial), 121 of 121 injected faults caught (345 s)``, exit 0.
 
 Generation
 ----------
