@@ -261,7 +261,7 @@ The plan's section on release 1.2, a functional ECO of the recovery loop's refer
 Release 1.3 review
 ------------------
 
-The plan's section on release 1.3, stuck-at scan patterns for the netlist that is handed off, was read against concrete cases before the pattern generator was written. Rows T1 to T5 are the findings of that reading, T6 to T9 what the work itself found. Run t01 is the pattern generator on the final netlist of r17's ECO layout, with the simulation of its pattern file on that netlist (``make check-patterns``).
+The plan's section on release 1.3, stuck-at scan patterns for the netlist that is handed off, was read against concrete cases before the pattern generator was written. Rows T1 to T5 are the findings of that reading, T6 to T9 what the work itself found. Run t01 is the pattern generator on the final netlist of r17's ECO layout, with the simulation of its pattern file on that netlist (``make check-patterns``). Run r18, the recorded whole run of release 1.3, ran both again inside ``make signoff`` on its own build of the same layout, with the same pattern file and the same result, and their planted faults in ``make checks-fail``.
 
 .. list-table::
    :header-rows: 1

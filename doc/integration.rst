@@ -1,7 +1,7 @@
 Petropolis-PWE integration notes
 ================================
 
-Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r17 is the last whole run of the flow and of the sign-off command, recorded from a clean checkout. The layout handed off with release 1.2 is the frozen flow's routed layout with a functional ECO of the recovery loop's reference made on it (see "Release 1.2"); the figures below are that layout's, from r17 and from the power run p05 on r17's build, unless a line names another run. The design is not signed off (see "Open items").
+Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r18 is the last whole run of the flow and of the sign-off command, recorded from a clean checkout for release 1.3; its layouts, its sign-off figures and its own checks' reports are equal to those of r17, the run of release 1.2, so a figure named r17 below holds for r18 too. The layout handed off with releases 1.2 and 1.3 is the frozen flow's routed layout with a functional ECO of the recovery loop's reference made on it (see "Release 1.2"); the figures below are that layout's, from r17 and r18 and from the power run p05 on r17's build, unless a line names another run. The design is not signed off (see "Open items").
 
 Release 1.2
 -----------
@@ -203,9 +203,9 @@ BIST leaves the memories' contents undefined, so every pseudowire loses its lock
 Scan patterns
 ~~~~~~~~~~~~~
 
-The stuck-at patterns for the standard cells are in ``build/atpg/pwe_chip.stil``, which ``make atpg`` writes from the final netlist of the ECO's layout. The file is STIL (IEEE 1450) and follows the test protocol of the interface document's section "Scan": the procedures ``load_unload``, ``capture`` and ``capture_reset``, the macro ``test_setup``, one 40 ns waveform table and the eight chains with their cells from scan input to scan output. Every load and unload string holds 1,337 bits. On the chains of 1,336 cells the first bit of a load falls out at the scan output and the last strobe of an unload is X. The first pattern is a chain test, which loads a pseudo-random flush and checks it on the next unload. Run t01 gave:
+The stuck-at patterns for the standard cells are in ``build/atpg/pwe_chip.stil``, which ``make atpg`` writes from the final netlist of the ECO's layout. The file is STIL (IEEE 1450) and follows the test protocol of the interface document's section "Scan": the procedures ``load_unload``, ``capture`` and ``capture_reset``, the macro ``test_setup``, one 40 ns waveform table and the eight chains with their cells from scan input to scan output. Every load and unload string holds 1,337 bits. On the chains of 1,336 cells the first bit of a load falls out at the scan output and the last strobe of an unload is X. The first pattern is a chain test, which loads a pseudo-random flush and checks it on the next unload. Run r18 gave the figures below, with the same pattern file as run t01:
 
-.. list-table:: Scan patterns, run t01
+.. list-table:: Scan patterns, run r18
    :header-rows: 1
    :widths: 50 50
 
@@ -224,7 +224,7 @@ The stuck-at patterns for the standard cells are in ``build/atpg/pwe_chip.stil``
 
 Every pin of every logic, clock-tree and pad cell carries a stuck-at-0 and a stuck-at-1 fault. Test coverage counts the detected faults over all but the untestable ones (tied and redundant), and fault coverage over all faults.
 
-.. list-table:: Faults by class, run t01
+.. list-table:: Faults by class, run r18
    :header-rows: 1
    :widths: 28 14 14 44
 
@@ -259,7 +259,7 @@ Every pin of every logic, clock-tree and pad cell carries a stuck-at-0 and a stu
 
 The memories are black boxes for the patterns, and they hold the coverage back. A fault blocked by a macro can only be seen through a memory's read data or at a memory's input pins. Its five lowest units are:
 
-.. list-table:: Test coverage of the five lowest units, run t01
+.. list-table:: Test coverage of the five lowest units, run r18
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -296,7 +296,7 @@ The memories are black boxes for the patterns, and they hold the coverage back. 
 
 A memory bypass in test mode, which would pass each memory's data input to its read data with ``test_mode`` at 1, would make most of these faults testable. The 12,973 faults blocked by a macro are 3.1% of all faults, so such a bypass could raise the test coverage by up to 3.1 points. It would change the layout, so the patterns of this release leave the memories out.
 
-``make check-patterns`` simulates every pattern of the file on the final netlist with the kit's cell models and compares every unmasked strobe (see run t01 for its figures).
+``make check-patterns`` simulates every pattern of the file on the final netlist with the kit's cell models and compares every unmasked strobe. In run r18 all 3,702 patterns (the chain test and 3,701 captures) passed: 3,701 runs with the scan cells loaded and read directly, and 4 runs shifted whole through the chains at the pins. Each of the 121 injected faults made a pattern fail (432 s).
 
 Power
 -----
@@ -416,11 +416,11 @@ In r17's build the views were written from the ECO's layout and compared with th
 Known limits
 ------------
 
-- The design is not signed off. In the recorded whole sign-off run r17 both the frozen layout's configuration and the ECO's passed every check but the top-layer item below.
+- The design is not signed off. In the recorded whole sign-off run r18, as in r17, both the frozen layout's configuration and the ECO's passed every check but the top-layer item below (r18's lock item in a run of its own).
 - The Liberty views are aligned at the board drivers of the func constraints. With a weaker driver on ``clk`` some figures turn optimistic by up to 0.011 ns, as given above.
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
 - No simultaneous-switching analysis was run on the outputs.
-- The scan patterns test stuck-at faults only, with the memories as black boxes (run t01). No transition-delay patterns exist, and 76 scan enables stuck at 0 are left undecided.
+- The scan patterns test stuck-at faults only, with the memories as black boxes (runs t01 and r18). No transition-delay patterns exist, and 76 scan enables stuck at 0 are left undecided.
 - The memories have no -40 C view, so the fast corner takes their -55 C view.
 - The kit's extra DRC rules run only in the sign-off configuration of the layout that is handed off (the ECO's), because they take over two hours on one core on a die of this size; the frozen layout's configuration runs the main rules.
 - The chip holds about 40,000 standard cells, about 29% above the planned 31,000, with throughput unchanged (see the specification, section "Size").
@@ -429,9 +429,9 @@ Known limits
 Open items
 ----------
 
-What stays open is listed in ``signoff/pending``, one row each. After run r17 one item stands, with a row for each configuration:
+What stays open is listed in ``signoff/pending``, one row each. After run r18 one item stands, with a row for each configuration:
 
-.. list-table:: Open items, run r17
+.. list-table:: Open items, run r18
    :header-rows: 1
    :widths: 30 70
 
