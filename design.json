@@ -86,7 +86,11 @@
    "+test=ordering",
    "+test=resets",
    "+test=reset_start +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
-   "+test=reset_together +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
+   "+test=reset_together +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+   "+test=port_reset_ring",
+   "+test=context_sweep",
+   "+test=bist_traffic",
+   "+test=rx_counting"
   ]
  },
  "spec": "doc/plan.rst",

@@ -29,6 +29,8 @@ module line_tx (
   output logic [15:0] play_frame,
   output logic [7:0]  bit_index,
   output logic [7:0]  nco_top,
+  output logic        line_running,
+  output logic        bit_carry,
 
   output logic [15:0] idle_frames,
   output logic        frame_boundary
@@ -98,6 +100,11 @@ module line_tx (
   assign next_frame = play_frame + 16'd1;
 
   assign frame_boundary = wrap;
+
+  // The bit on the line: play_frame and bit_index move on one cycle after
+  // the NCO's carry, so bit_carry tells the contexts to count it
+  assign line_running = running;
+  assign bit_carry    = step;
 
   // Pick timeslot 0 or the F bit for the next frame
   always_comb begin

@@ -276,6 +276,8 @@ module pwe_core #(
   logic [7:0][15:0] play_frame;
   logic [7:0][7:0]  bit_index;
   logic [7:0][7:0]  nco_top;
+  logic [7:0]       line_running;
+  logic [7:0]       bit_carry;
   logic [7:0][31:0] owned_mask;
 
   // Depacketizer writes into the jitter buffers
@@ -382,6 +384,8 @@ module pwe_core #(
       .play_frame     (play_frame[k]),
       .bit_index      (bit_index[k]),
       .nco_top        (nco_top[k]),
+      .line_running   (line_running[k]),
+      .bit_carry      (bit_carry[k]),
       .idle_frames    (idle_frames[k]),
       .frame_boundary (tx_frame_boundary)
     );
@@ -758,6 +762,8 @@ module pwe_core #(
     .play_frame       (play_frame),
     .bit_index        (bit_index),
     .nco_top          (nco_top),
+    .line_running     (line_running),
+    .bit_carry        (bit_carry),
     .arr_valid        (arr_valid),
     .arr_ready        (arr_ready),
     .arr_port         (arr_port),

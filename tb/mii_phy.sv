@@ -27,6 +27,9 @@ module mii_phy (
   bit tx_clock_run = 1;
   bit rx_clock_run = 1;
 
+  // added once to the next low phase of rx_clk, to move its edges
+  real rx_stretch_ns = 0.0;
+
   // far end behaviour
   // nothing is judged until the bench has reset the chip
   bit loop_enable = 1;
@@ -74,6 +77,10 @@ module mii_phy (
     #(rx_period_ns / 2.0);
     if (rx_clock_run)
       rx_clk = ~rx_clk;
+    if (rx_clk == 1'b0 && rx_stretch_ns > 0.0) begin
+      #(rx_stretch_ns);
+      rx_stretch_ns = 0.0;
+    end
   end
 
   function automatic void set_action(int pw, int seq, int code, int arg = 0);

@@ -460,7 +460,12 @@ module pwe_tb;
     end
   endtask
 
+`include "pwe_tb_position.svh"
 `include "pwe_tb_tests.svh"
+`include "pwe_tb_ring.svh"
+`include "pwe_tb_sweep.svh"
+`include "pwe_tb_bist_traffic.svh"
+`include "pwe_tb_counting.svh"
 
   // ---------------------------------------------------------------
   // main
@@ -502,6 +507,10 @@ module pwe_tb;
       "reset_start": test_reset_start();
       "reset_together": test_reset_together();
       "xcheck": test_xcheck();
+      "port_reset_ring": test_port_reset_ring();
+      "context_sweep": test_context_sweep();
+      "bist_traffic": test_bist_traffic();
+      "rx_counting": test_rx_counting();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -537,6 +537,20 @@
     wait_frames(5.0);
     expect_data_flowing(3, 5);
     check_tx_counters();
+
+    // take every port down, so that nothing else reaches the contexts
+    progress("ports 3 to 5 down for the position sweeps");
+    for (int pw = 0; pw <= 3; pw++)
+      pw_disable(pw);
+    for (int k = 3; k <= 5; k++) begin
+      ref_model.add_loose(k, $realtime, 1.0e18);
+      reg_write(port_reg(k, PORT_CTRL), port_ctrl_value(0, k != 5, 0, 8'hFF));
+    end
+    for (int k = 3; k <= 5; k++)
+      poll_reg(port_reg(k, PORT_STATUS), 32'h3, 32'h0, 2.0 * FRAME_NS, $sformatf("PORT_STATUS %0d state", k));
+    position_sweep(6, 1, 6);
+    position_sweep(8, 0, 7);
+    position_report();
   endtask
 
   // ---------------------------------------------------------------
@@ -789,23 +803,6 @@
                      phase_high - phase_low, SHARED_LOOP_NS));
   endtask
 
-  // The delay takes the bit index and the accumulator in one cycle, and in
-  // the cycle of the accumulator's carry the bit index has not yet moved, so
-  // about one arrival in 56 measures one bit early. With window 0 and
-  // history 1 that arrival alone moves the increment by kp. A reading off
-  // target is therefore taken again one arrival later.
-  task automatic expect_increment_twice(input int port, input real target, input real tolerance, input string what);
-    logic [31:0] data;
-    reg_read(port_reg(port, PORT_NCO_FREQ), data);
-    if (real'(data) <= target + tolerance && real'(data) >= target - tolerance) begin
-      progress($sformatf("port %0d NCO_FREQ %0d, target %0.0f, %s", port, data, target, what));
-      return;
-    end
-    progress($sformatf("port %0d NCO_FREQ %0d off target %0.0f, read again one frame later", port, data, target));
-    wait_frames(1.0);
-    expect_increment(port, target, tolerance, what);
-  endtask
-
   task automatic test_recovery();
     logic [31:0] data;
     logic [31:0] held;
@@ -900,7 +897,7 @@
     // port 2 follows its source, not the drifting pseudowire
     tolerance = 0.3 * (real'(NCO_E1) - target2);
     tolerance = (tolerance < 0.0) ? -tolerance : tolerance;
-    expect_increment_twice(2, target2, tolerance + 800.0, "source on a steady delay");
+    expect_increment(2, target2, tolerance + 800.0, "source on a steady delay");
 
     // switching the source to the drifting pseudowire slows the port
     progress("clock source of port 2 moved to pw 2");
@@ -960,7 +957,7 @@
 
     // port 4's wait has long gone, and its loop is back on its own source
     shared_watch = 0;
-    expect_increment_twice(4, target_increment(0.0), 20000.0, "own source again");
+    expect_increment(4, target_increment(0.0), 20000.0, "own source again");
     shared_report(shared_from, $realtime);
     ref_model.log_departures = 0;
   endtask
@@ -1335,11 +1332,106 @@
                        data, below, offset));
     end
 
+    first_header_after_provisioning(provision_time, seq);
+
     // take port 3 down for the rest of the run
     pw_disable(2);
     reg_write(port_reg(3, PORT_CTRL), port_ctrl_value(0, 0, 0, 8'hFF));
     poll_reg(port_reg(3, PORT_STATUS), 32'h3, 32'h0, 2.0 * FRAME_NS, "PORT_STATUS 3 state");
     u_phy.route[2] = 2;
+  endtask
+
+  // Delay of a header sampled at a capture edge against the restarted frame
+  // count, in 1/256 bit. Before the line runs the position is frame 0, bit
+  // 0. From its start edge the accumulator adds the increment in every
+  // cycle, and the line parks on the last bit of the frame before frame 0
+  // until the first carry.
+  function automatic int restart_units(longint capture, longint start, logic [31:0] increment);
+    if (capture <= start)
+      return 0;
+    return int'(((capture - 1 - start) * longint'(increment)) >>> 24) - 256;
+  endfunction
+
+  // clk cycles from the first clk edge after a header at the pins to the
+  // edge that ends the depacketizer's check of the port state, on a quiet
+  // chip. The position is sampled four cycles later.
+  localparam int HEADER_CHECK_CYCLES = POSITION_LAG_CYCLES - 4;
+
+  // A header checked in the cycle of the port's start can be sampled one
+  // cycle early, as the first take meets it, and the ports that stay up can
+  // move a check by a cycle with a take: 16 steps cover three cycles.
+  localparam int RESTART_TOLERANCE = 16;
+
+  // Port 3 is taken down after the take of its frame 1 and provisioned
+  // again without a soft reset, with its loop off while it is down, so that
+  // the line starts at NCO_NOMINAL. The write is placed so that the header
+  // of the bad packet is checked in the first, second and third cycle in
+  // which the provisioned bit is set. The port accepts it only from the
+  // cycle after its restart edge, which is the cycle before its line starts.
+  // An accepted header must be placed on the restarted frame count, so
+  // NCO_FREQ lies below nominal by the second header's delay against the
+  // first, as the line pins give it. Otherwise the second packet sets the
+  // reference and NCO_FREQ reads nominal.
+  task automatic first_header_after_provisioning(input realtime provision_time, inout int seq);
+    logic [31:0] data;
+    byte_queue_t bad_packet;
+    realtime header_time;
+    realtime second_time;
+    longint header_edge;
+    longint second_edge;
+    longint start;
+    bit accepted;
+    int expected;
+    int below;
+    // Keep ports 1 and 2's packets off the MII, so that nothing ahead of
+    // the two packets moves their checks by a cycle
+    progress("port 3 provisioned again without a soft reset, a header checked in each of its first three cycles");
+    u_phy.loop_enable = 0;
+    for (int cycle = 1; cycle <= 3; cycle++) begin
+      #(provision_time + 122000.0 - $realtime);
+      pw_disable(2);
+      reg_write(port_reg(3, PORT_CTRL), port_ctrl_value(0, 0, 0, 8'hFF));
+      poll_reg(port_reg(3, PORT_STATUS), 32'h3, 32'h0, 2.0 * FRAME_NS, "PORT_STATUS 3 state");
+      pw_enable(2);
+
+      header_time = rx_rise + $ceil(($realtime + 20000.0 - rx_rise) / u_phy.rx_period_ns) * u_phy.rx_period_ns;
+      while (clk_phase(header_time) < 0.25 || clk_phase(header_time) > 0.75)
+        header_time += u_phy.rx_period_ns;
+      second_time = header_time + 250.0 * u_phy.rx_period_ns;
+      while (clk_phase(second_time) < 0.25 || clk_phase(second_time) > 0.75)
+        second_time += u_phy.rx_period_ns;
+      bad_packet = far_end_packet(2, seq, 0);
+      bad_packet[30] = ~bad_packet[30];
+      ref_model.add_rx_void(header_time - 4000.0, header_time);
+      u_phy.inject_with_header_at(bad_packet, header_time);
+      u_phy.inject_with_header_at(far_end_packet(2, seq + 1, 0), second_time);
+      seq += 2;
+
+      // set the provisioned bit at the edge a given number of cycles before
+      // the end of the header check
+      header_edge = cycle_at(clk_edge_before(header_time)) + 1;
+      second_edge = cycle_at(clk_edge_before(second_time)) + 1;
+      watch_line(3, 0);
+      write_at(port_reg(3, PORT_CTRL), port_ctrl_value(1, 0, 1, 8'hFF),
+               cycle_time(header_edge + HEADER_CHECK_CYCLES - cycle) + 0.5 * clk_measured_ns());
+      provision_time = $realtime;
+      #(header_time + 20000.0 - $realtime);
+
+      // the line's first falling edge, at the start of bit 1, gives its start edge
+      start = fall_cycle[0] - 1 - ((longint'(1) << 33) + longint'(NCO_E1) - 1) / longint'(NCO_E1);
+      watch_port = 0;
+      accepted = header_edge + HEADER_CHECK_CYCLES >= start;
+      expected = accepted ? restart_units(second_edge + POSITION_LAG_CYCLES, start, NCO_E1)
+                            - restart_units(header_edge + POSITION_LAG_CYCLES, start, NCO_E1) : 0;
+      reg_read(port_reg(3, PORT_NCO_FREQ), data);
+      below = int'(NCO_E1 - data);
+      progress($sformatf("header checked in cycle %0d after provisioning (edge %0d), %0s, line started at edge %0d: NCO_FREQ 3 %0d below nominal, %0d expected",
+                         cycle, header_edge + HEADER_CHECK_CYCLES, accepted ? "accepted" : "discarded", start, below, expected));
+      if (below > expected + RESTART_TOLERANCE || below < expected - RESTART_TOLERANCE)
+        fail($sformatf("port 3 NCO_FREQ %0d below nominal, a correct reference gives %0d, with the header checked in cycle %0d after provisioning",
+                       below, expected, cycle));
+    end
+    u_phy.loop_enable = 1;
   endtask
 
   task automatic test_ordering();

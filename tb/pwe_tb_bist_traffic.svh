@@ -1,0 +1,5 @@
+// BIST started under traffic
+
+  task automatic test_bist_traffic();
+    power_up();
+  endtask
