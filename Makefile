@@ -20,27 +20,17 @@ include tools/flow.mk
 .PHONY: all ci ci-signoff ci-flow signoff views model synth floorplan place cts grt route eco final gds check-placed-fails timing equiv early check-floorplan check-floorplan-fails picture congestion clean-flow FORCE
 all: ci-flow
 
-# CI: sign-off's lock, design and bench checks of the frozen RTL and of the
-# patched copy, then the flow through global placement and its checks, and
-# the pattern generator on its small netlists.
+# CI: sign-off's lock, design, bench, mutant and coverage checks of the RTL,
+# the flow through global placement and its checks, and the pattern
+# generator on its small netlists.
 ci: ci-signoff ci-flow atpg-selftest atpg-fails
 
-# The two configurations run side by side, CI_JOBS jobs each, since their
-# mutants are most of CI's time (about eleven minutes each at eight jobs);
-# both run to the end, and either failing fails the target.
-CI_JOBS ?= 7
+# Mutants are most of CI's time, so the sign-off checks take most cores.
+CI_JOBS ?= 12
 
-ci-signoff: patched-sources
+ci-signoff:
 	@mkdir -p $(SIGNOFF_BUILD)
-	@status=0; \
-	signoff run signoff/pwe_chip.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/ci -j $(CI_JOBS) \
-	  > $(SIGNOFF_BUILD)/ci.log 2>&1 & frozen=$$!; \
-	signoff run signoff/pwe_chip_eco.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/ci_eco -j $(CI_JOBS) \
-	  > $(SIGNOFF_BUILD)/ci_eco.log 2>&1 & eco=$$!; \
-	wait $$frozen || status=1; wait $$eco || status=1; \
-	echo "== signoff/pwe_chip.toml"; cat $(SIGNOFF_BUILD)/ci.log; \
-	echo "== signoff/pwe_chip_eco.toml"; cat $(SIGNOFF_BUILD)/ci_eco.log; \
-	exit $$status
+	signoff run signoff/pwe_chip.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_BUILD)/ci -j $(CI_JOBS)
 
 # The flow that CI runs, through global placement, and its checks.
 ci-flow: place check-placed-fails timing equiv early check-floorplan check-floorplan-fails
@@ -182,63 +172,26 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 
 eco: $(ECO_RESULTS)/6_final.odb
 
-# The router writes the final DEF and netlist with the database; the frozen
-# layout's sign-off reads these copies.
-FROZEN_ODB := $(ECO_RESULTS)/6_final.odb
-FROZEN_DEF := $(FLOW_BUILD)/pwe_chip_final.def
-FROZEN_NETLIST := $(FLOW_BUILD)/pwe_chip_final.v
-FROZEN_SPEF_CORNER = $(ECO_RESULTS)/6_final_$(1).spef
-FROZEN_SPEF := $(call FROZEN_SPEF_CORNER,slow)
+# The router writes the final DEF and netlist with the database; sign-off
+# and the hand-off views read these copies.
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_DEF := $(FLOW_BUILD)/pwe_chip_final.def
+FINAL_NETLIST := $(FLOW_BUILD)/pwe_chip_final.v
+FINAL_SPEF_CORNER = $(ECO_RESULTS)/6_final_$(1).spef
+FINAL_SPEF := $(call FINAL_SPEF_CORNER,slow)
 
-frozen: $(FROZEN_DEF) $(FROZEN_NETLIST) $(FROZEN_SPEF)
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 
 $(eval $(call stage_key,extract_final,$(KEYS)/eco.key flow/extract.tcl,))
-$(FROZEN_SPEF): $(KEYS)/extract_final.key $(FROZEN_ODB)
+$(FINAL_SPEF): $(KEYS)/extract_final.key $(FINAL_ODB)
 	DEF=$(ECO_RESULTS)/6_final.def SPEF_PREFIX=$(ECO_RESULTS)/6_final $(EXTRACT) \
 	  > $(ECO_LOGS)/6_extract.log 2>&1 || { tail -20 $(ECO_LOGS)/6_extract.log; exit 1; }
 
-$(FROZEN_DEF): $(FROZEN_ODB)
+$(FINAL_DEF): $(FINAL_ODB)
 	cp $(ECO_RESULTS)/6_final.def $@
 
-$(FROZEN_NETLIST): $(FROZEN_ODB)
+$(FINAL_NETLIST): $(FINAL_ODB)
 	cp $(ECO_RESULTS)/6_final.v $@
-
-# ---------------------------------------------------------------------------
-# Functional ECO after RTL freeze: the loop reference change. The RTL on main
-# stays frozen; eco/rtl.patch and eco/tb.patch are applied to copies in the
-# build folder, and the patched RTL is synthesized with the frozen synthesis
-# settings. Its netlist is the reference for the change made on the routed
-# layout.
-
-PATCHED := $(BUILD)/patched
-PATCHED_RTL_FILES = $(patsubst rtl/%,$(PATCHED)/rtl/%,$(RTL_FILES))
-PATCHED_SYNTH_NETLIST := $(PATCHED)/flow/synth/pwe_chip.v
-
-.PHONY: patched-sources patched-synth
-patched-sources: $(PATCHED)/rtl.done $(PATCHED)/tb.done $(PATCHED)/design.json
-
-# a copy of a source folder with its patch applied, redone when either changes
-define patched_copy
-$(eval $(call stage_key,patched_$(1),$(wildcard $(1)/*.sv $(1)/*.svh) eco/$(1).patch,))
-$(PATCHED)/$(1).done: $(KEYS)/patched_$(1).key
-	rm -rf $(PATCHED)/$(1) $$@ && mkdir -p $(PATCHED)
-	cp -r $(1) $(PATCHED)/$(1)
-	patch -d $(PATCHED) -p1 --no-backup-if-mismatch -s < eco/$(1).patch
-	touch $$@
-endef
-$(eval $(call patched_copy,rtl))
-$(eval $(call patched_copy,tb))
-
-# the design description that the ECO's sign-off reads: the patched copies
-$(PATCHED)/design.json: design.json
-	@mkdir -p $(PATCHED)
-	python3 -c 'import json,sys; d=json.load(open("design.json")); p=sys.argv[1]; \
-	  d["files"]=[p+"/"+f for f in d["files"]]; b=d["bench"]; b["files"]=[p+"/"+f for f in b["files"]]; \
-	  b["inc"]=[p+"/"+f for f in b["inc"]]; json.dump(d,open(sys.argv[2],"w"),indent=1)' $(PATCHED) $@
-
-patched-synth: $(PATCHED_SYNTH_NETLIST)
-$(PATCHED_SYNTH_NETLIST): $(PATCHED)/rtl.done FORCE
-	$(MAKE) --no-print-directory synth BUILD=$(PATCHED) RTL_FILES="$(PATCHED_RTL_FILES)"
 
 # ---------------------------------------------------------------------------
 # GDS: cells and macros merged from the final database, then the seal ring
@@ -250,9 +203,9 @@ KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) QT_QPA_PLATFORM=off
 DIE_WIDTH = $(word 3,$(shell grep '^export DIE_AREA' flow/config.mk | cut -d= -f2))
 DIE_HEIGHT = $(word 4,$(shell grep '^export DIE_AREA' flow/config.mk | cut -d= -f2))
 CORE_AREA = $(strip $(shell grep '^export CORE_AREA' flow/config.mk | cut -d= -f2))
-FROZEN_GDS := $(FLOW_BUILD)/pwe_chip.gds
+FINAL_GDS := $(FLOW_BUILD)/pwe_chip.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FROZEN_ODB)
+$(ECO_RESULTS)/6_final.gds: $(FINAL_ODB)
 	$(LAYOUT) FLOW_VARIANT=eco do-gds
 
 # Metal fill comes from the kit's filler, without its Activ and poly step,
@@ -278,94 +231,9 @@ $(3): $(1) flow/gds_seal.py flow/gds_fill.py
 	  -rd output=$(2)/chip.gds 2>&1 | tee $(2)/fill.log; test $$$${PIPESTATUS[0]} -eq 0
 	mv $(2)/chip.gds $$@
 endef
-$(eval $(call chip_gds,$(ECO_RESULTS)/6_final.gds,$(FLOW_BUILD)/gds,$(FROZEN_GDS)))
+$(eval $(call chip_gds,$(ECO_RESULTS)/6_final.gds,$(FLOW_BUILD)/gds,$(FINAL_GDS)))
 
-.PHONY: frozen frozen-gds
-frozen-gds: $(FROZEN_GDS) $(FROZEN_DEF) $(FROZEN_NETLIST)
-
-# ---------------------------------------------------------------------------
-# The functional ECO on the frozen routed layout (flow/patch_cones.py,
-# flow/patch_layout.tcl). Its result is the fill stage of the flow variant
-# patched, whose final report and GDS steps then run as in the base flow.
-# Everything that is handed off comes from this layout.
-
-PATCH_REGISTERS := u_core.u_pw_contexts.position_*
-PATCH_SETUP_MARGIN := 1.4
-PATCH_HOLD_MARGIN := 0.0
-PATCHED_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/pwe_chip/patched
-PATCHED_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/pwe_chip/patched
-PATCHED_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/pwe_chip/patched
-PATCH_EDIT := $(PATCHED)/patch_edit.tcl
-
-$(PATCH_EDIT): $(PATCHED_SYNTH_NETLIST) $(FROZEN_NETLIST) $(FROZEN_DEF) flow/patch_cones.py scripts/netlist.py
-	@mkdir -p $(PATCHED)
-	python3 flow/patch_cones.py --reference $(PATCHED_SYNTH_NETLIST) --layout-netlist $(FROZEN_NETLIST) \
-	  --def $(FROZEN_DEF) $(addprefix --lib ,$(SLOW_LIBS)) --registers '$(PATCH_REGISTERS)' --prefix patch \
-	  --tcl $@.new --report $(PATCHED)/patch_cones.txt
-	mv $@.new $@
-
-$(eval $(call stage_key,patch_layout,$(KEYS)/extract_final.key $(PATCH_EDIT) flow/patch_layout.tcl $(MODE_SDC_func),PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN)))
-
-$(PATCHED_RESULTS)/6_1_fill.odb: $(KEYS)/patch_layout.key $(FROZEN_ODB) $(FROZEN_SPEF)
-	@mkdir -p $(PATCHED_RESULTS) $(PATCHED_REPORTS) $(PATCHED_LOGS)
-	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  ROUTED_ODB=$(FROZEN_ODB) PATCH_SDC_FILES="$(MODE_SDC_func)" PATCH_EDIT=$(PATCH_EDIT) \
-	  PATCH_REGISTERS='$(PATCH_REGISTERS)' PATCH_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) PATCH_HOLD_MARGIN=$(PATCH_HOLD_MARGIN) \
-	  SLOW_SPEF=$(call FROZEN_SPEF_CORNER,slow) FAST_SPEF=$(call FROZEN_SPEF_CORNER,fast) \
-	  FILL_CELLS="$(shell grep '^export FILL_CELLS' flow/config.mk | cut -d= -f2)" \
-	  PATCH_REPORTS=$(PATCHED_REPORTS) PATCH_ODB=$@.new \
-	  $(LAYOUT_SCRIPT) flow/patch_layout.tcl > $(PATCHED_LOGS)/6_0_patch.log 2>&1 || { tail -20 $(PATCHED_LOGS)/6_0_patch.log; exit 1; }
-	cp $(ECO_RESULTS)/6_final.sdc $(PATCHED_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(PATCHED_RESULTS)/6_final.sdc
-	mv $@.new $@
-
-$(PATCHED_RESULTS)/6_final.odb: $(PATCHED_RESULTS)/6_1_fill.odb
-	$(LAYOUT) FLOW_VARIANT=patched do-6_report
-
-# The cells that the ECO removes must be the except list of the ECO's
-# sign-off configuration; the check must fail on a list with one name
-# dropped and one added.
-PATCH_REMOVED := $(PATCHED_REPORTS)/removed_cells.txt
-.PHONY: check-patch-removed check-patch-removed-fails
-check-patch-removed: $(PATCHED_RESULTS)/6_1_fill.odb
-	python3 scripts/check_removed.py signoff/pwe_chip_eco.toml $(PATCH_REMOVED)
-
-check-patch-removed-fails: $(PATCHED_RESULTS)/6_1_fill.odb
-	@{ tail -n +2 $(PATCH_REMOVED); echo not_removed_cell; } > $(PATCHED_REPORTS)/removed_cells_bad.txt
-	@if python3 scripts/check_removed.py signoff/pwe_chip_eco.toml $(PATCHED_REPORTS)/removed_cells_bad.txt; then \
-	  echo "removed-cells check passed a wrong list"; exit 1; else echo "removed-cells check failed on the wrong list, as it must"; fi
-
-# the hand-off layout
-FINAL_ODB := $(PATCHED_RESULTS)/6_final.odb
-FINAL_DEF := $(PATCHED)/pwe_chip_final.def
-FINAL_NETLIST := $(PATCHED)/pwe_chip_final.v
-FINAL_SPEF_CORNER = $(PATCHED_RESULTS)/6_final_$(1).spef
-FINAL_SPEF := $(call FINAL_SPEF_CORNER,slow)
-FINAL_GDS := $(PATCHED)/pwe_chip.gds
-
-final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
-
-$(eval $(call stage_key,extract_patched,$(KEYS)/patch_layout.key flow/extract.tcl,))
-$(FINAL_SPEF): $(KEYS)/extract_patched.key $(FINAL_ODB)
-	DEF=$(PATCHED_RESULTS)/6_final.def SPEF_PREFIX=$(PATCHED_RESULTS)/6_final $(EXTRACT) \
-	  > $(PATCHED_LOGS)/6_extract.log 2>&1 || { tail -20 $(PATCHED_LOGS)/6_extract.log; exit 1; }
-
-$(FINAL_DEF): $(FINAL_ODB)
-	cp $(PATCHED_RESULTS)/6_final.def $@
-
-$(FINAL_NETLIST): $(FINAL_ODB)
-	cp $(PATCHED_RESULTS)/6_final.v $@
-
-$(PATCHED_RESULTS)/6_final.gds: $(FINAL_ODB)
-	$(LAYOUT) FLOW_VARIANT=patched do-gds
-
-$(eval $(call chip_gds,$(PATCHED_RESULTS)/6_final.gds,$(PATCHED)/gds,$(FINAL_GDS)))
-
-.PHONY: patched-layout patched-gds
-patched-layout: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
-patched-gds: $(FINAL_GDS)
-
-gds: frozen-gds $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
+gds: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST)
 
 # Supply feed points for the power section of the sign-off configuration,
 # printed from the final database.
@@ -413,14 +281,12 @@ CORNER_NAME_slow := slow_1p08V_125C
 CORNER_NAME_fast := fast_1p32V_m40C
 
 # stage name, database and parasitics of each report
-TIMING_STAGES := placed cts grt routed frozen final
+TIMING_STAGES := placed cts grt routed final
 TIMING_DB_placed = $(PLACED_ODB)
 TIMING_DB_cts = $(LAYOUT_RESULTS)/4_cts.odb
 TIMING_DB_grt = $(LAYOUT_RESULTS)/5_1_grt.odb
 TIMING_DB_routed = $(LAYOUT_RESULTS)/6_final.odb
 TIMING_SPEF_routed = $(call ROUTED_SPEF,CORNER)
-TIMING_DB_frozen = $(FROZEN_ODB)
-TIMING_SPEF_frozen = $(call FROZEN_SPEF_CORNER,CORNER)
 TIMING_DB_final = $(FINAL_ODB)
 TIMING_SPEF_final = $(call FINAL_SPEF_CORNER,CORNER)
 
@@ -436,7 +302,6 @@ $(REPORTS)/timing_placed.txt: $(PLACED_DEF)
 $(REPORTS)/timing_cts.txt: $(LAYOUT_RESULTS)/4_cts.odb
 $(REPORTS)/timing_grt.txt: $(LAYOUT_RESULTS)/5_1_grt.odb
 $(REPORTS)/timing_routed.txt: $(LAYOUT_RESULTS)/6_final.odb $(call ROUTED_SPEF,slow)
-$(REPORTS)/timing_frozen.txt: $(FROZEN_ODB) $(FROZEN_SPEF)
 $(REPORTS)/timing_final.txt: $(FINAL_ODB) $(FINAL_SPEF)
 $(REPORTS)/timing_%.txt: flow/report_timing.tcl $(foreach m,$(MODES),$(MODE_SDC_$(m)))
 	@mkdir -p $(REPORTS)
@@ -465,20 +330,6 @@ $(REPORTS)/worst_setup_func_slow.txt $(REPORTS)/worst_hold_func_fast.txt: $(FINA
 	  SIDE=min COUNT=5 MODE=func CORNER=fast REPORT=$(REPORTS)/worst_hold_func_fast.txt \
 	  $(LAYOUT_SCRIPT) scripts/worst_paths.tcl > $(REPORTS)/worst_hold.log 2>&1 || { tail $(REPORTS)/worst_hold.log; exit 1; }
 	@cat $(REPORTS)/worst_setup_func_slow.txt $(REPORTS)/worst_hold_func_fast.txt
-
-# paths into the registers that the functional ECO changes, before (the
-# frozen layout) and after (the patched layout), setup at slow in func
-CHANGED_GROUPS := $(foreach g,taken play bit nco,u_core.u_pw_contexts.position_$(g))
-.PHONY: changed-paths
-changed-paths: $(REPORTS)/changed_paths_frozen.txt $(REPORTS)/changed_paths_final.txt
-	@cat $^
-$(REPORTS)/changed_paths_frozen.txt: $(FROZEN_ODB) $(FROZEN_SPEF)
-$(REPORTS)/changed_paths_final.txt: $(FINAL_ODB) $(FINAL_SPEF)
-$(REPORTS)/changed_paths_%.txt: scripts/changed_paths.tcl $(MODE_SDC_func)
-	@mkdir -p $(REPORTS)
-	LIBS="$(SLOW_LIBS)" SDC_FILES="$(MODE_SDC_func)" DATABASE=$(TIMING_DB_$*) SPEF=$(subst CORNER,slow,$(TIMING_SPEF_$*)) \
-	  SIDE=max STAGE=$* CORNER=slow REGISTER_GROUPS="$(CHANGED_GROUPS)" REPORT=$@ \
-	  $(LAYOUT_SCRIPT) scripts/changed_paths.tcl > $(REPORTS)/changed_paths_$*.log 2>&1 || { tail $(REPORTS)/changed_paths_$*.log; exit 1; }
 
 # delay cells, buffers and gates in the fan-in of each output pad on the
 # final layout
@@ -549,35 +400,29 @@ doc/images/pwe_chip_grid.png: $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=4 $(PICTURE) > $(REPORTS)/picture_grid.log 2>&1
 	@ls -l $@
 
-# the hand-off views align to the sign-off run of the ECO's layout
-VIEWS_REFERENCE := $(SIGNOFF_BUILD)/eco/timing/func
+# the hand-off views align to the sign-off run of the final layout
+VIEWS_REFERENCE := $(SIGNOFF_BUILD)/full/timing/func
 include scripts/views.mk
 
 # ---------------------------------------------------------------------------
-# Sign-off: the whole build from a clean checkout to GDS, then the frozen
-# layout and the ECO's layout, each signed off with its own configuration,
-# side by side with half the jobs each, and the own checks on the ECO's
-# layout, which is the one handed off. Every part runs, and any one failing
-# fails the target. Only the release's recording run takes
-# SIGNOFF_FLAGS=--record; without it both runs compare their figures with
-# runs/signoff.csv. The layout keeps THREADS, since its results repeat only
-# at a fixed thread count; the sign-off command's jobs are set apart.
+# Sign-off: the whole build from a clean checkout to GDS, the sign-off
+# command on the final layout, then the own checks and their planted faults,
+# the four-state check of the RTL among them, with the final timing and the
+# worst paths. Every part runs, and any one failing fails the target. Only
+# the release's recording run takes SIGNOFF_FLAGS=--record; without it the
+# run compares its figures with runs/signoff.csv. The layout keeps THREADS,
+# since its results repeat only at a fixed thread count; the sign-off
+# command's jobs are set apart.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-SIGNOFF_HALF = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
 
-signoff: frozen-gds $(FROZEN_SPEF) patched-sources $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+signoff: gds $(FINAL_SPEF)
 	@mkdir -p $(SIGNOFF_BUILD)
 	@status=0; \
-	signoff run signoff/pwe_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/full -j $(SIGNOFF_HALF) \
-	  > $(SIGNOFF_BUILD)/full.log 2>&1 & frozen=$$!; \
-	signoff run signoff/pwe_chip_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/eco -j $(SIGNOFF_HALF) \
-	  > $(SIGNOFF_BUILD)/eco.log 2>&1 & eco=$$!; \
-	wait $$frozen || status=1; wait $$eco || status=1; \
-	echo "== frozen layout, signoff/pwe_chip.toml"; cat $(SIGNOFF_BUILD)/full.log; \
-	echo "== ECO's layout, signoff/pwe_chip_eco.toml"; cat $(SIGNOFF_BUILD)/eco.log; \
-	$(MAKE) --no-print-directory checks checks-fail timing-frozen timing-final worst-paths changed-paths \
-	  check-patch-removed check-patch-removed-fails || status=1; \
+	signoff run signoff/pwe_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/full -j $(SIGNOFF_JOBS) \
+	  > $(SIGNOFF_BUILD)/full.log 2>&1 || status=1; \
+	cat $(SIGNOFF_BUILD)/full.log; \
+	$(MAKE) --no-print-directory checks checks-fail timing-final worst-paths || status=1; \
 	exit $$status
 
 # the ordering models, outside CI

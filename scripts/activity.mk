@@ -9,7 +9,7 @@ ACTIVITY_LAYOUT_RUN ?= r13
 ACTIVITY_NETLIST ?= $(FINAL_NETLIST)
 ACTIVITY_DATABASE ?= $(FINAL_ODB)
 # the slow corner's extraction where it exists, else the router's own
-ACTIVITY_SPEF ?= $(firstword $(wildcard $(FINAL_SPEF) $(PATCHED_RESULTS)/6_final.spef))
+ACTIVITY_SPEF ?= $(firstword $(wildcard $(FINAL_SPEF) $(ECO_RESULTS)/6_final.spef))
 ACTIVITY_IDLE_CASES := idle_data_random idle_lines_stopped idle_mii_noise idle_top
 
 POWER_RANGE = LIBS="$(CHECK_LIBS)" SDC_FILES="$(CHECK_SDC_func)" RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl SIM_THREADS=1 \

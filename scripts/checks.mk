@@ -8,7 +8,7 @@ CHECK_SDC_func = $(MODE_SDC_func)
 .PHONY: check-gating check-gating-fails check-insertion check-insertion-fails
 
 # the newest database and its parasitics, once they exist
-LAYOUT_STAGES := $(foreach s,3_place 4_cts 5_route 6_final,$(LAYOUT_RESULTS)/$(s).odb) $(ECO_RESULTS)/6_final.odb $(PATCHED_RESULTS)/6_final.odb
+LAYOUT_STAGES := $(foreach s,3_place 4_cts 5_route 6_final,$(LAYOUT_RESULTS)/$(s).odb) $(ECO_RESULTS)/6_final.odb
 CHECK_DATABASE ?= $(lastword $(wildcard $(LAYOUT_STAGES)))
 CHECK_SPEF ?= $(patsubst %.odb,%.spef,$(filter %/6_final.odb,$(CHECK_DATABASE)))
 
@@ -212,13 +212,14 @@ check-bist-fails:
 
 # ---------------------------------------------------------------------------
 # All own checks, and each one failing on its bad input. check-ir reads the
-# activity that check-power writes, so it comes after it.
+# activity that check-power writes, so it comes after it. The four-state
+# check runs on the RTL of design.json, which is the RTL of the layout.
 
 .PHONY: checks checks-fail
 checks: check-gating check-insertion check-top-layer check-scan check-bist check-power check-ir check-atpg \
-  check-patterns
+  check-patterns sim-xcheck
 checks-fail: check-gating-fails check-insertion-fails check-top-layer-fails check-scan-fails check-bist-fails \
-  check-power-fails check-ir-fails atpg-fails check-patterns-fails
+  check-power-fails check-ir-fails atpg-fails check-patterns-fails sim-xcheck-fails
 
 # ---------------------------------------------------------------------------
 # Synthesized size by unit, written as a page of the documents. SIZE_RUN

@@ -22,10 +22,10 @@ lef = [
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
 
-# The kit's main rules only: the extra rules run on one core and take over
-# an hour on a die of this size.
+# The kit's whole deck, extra rules included, since this is the layout that
+# is handed off. The extra rules run on one core for over an hour.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # modes
 [[mode]]

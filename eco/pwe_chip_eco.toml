@@ -1,5 +1,9 @@
 # Petropolis-PWE chip after the functional ECO of the loop reference
 #
+# Releases 1.2 and 1.3 only: the build of commit b9498ce makes this layout
+# and runs this configuration from signoff/ (make signoff). The current
+# Makefile lays out the RTL on main and no longer builds it.
+#
 # The layout is the frozen flow's routed layout with the change of
 # eco/rtl.patch made on it (make patched-layout). The reference netlist is
 # the patched RTL's synthesis with the frozen settings, and the design
