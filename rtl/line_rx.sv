@@ -3,12 +3,14 @@
 module line_rx (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       core_rst_n,
 
   input  logic       line_clk,
   input  logic       line_sync,
   input  logic       line_data,
   input  logic       t1_mode,
   input  logic       run,
+  input  logic       pkt_reset,
 
   output logic       asm_valid,
   input  logic       asm_ready,
@@ -98,7 +100,6 @@ module line_rx (
       slot        <= '0;
       bit_in_slot <= '0;
       byte_bits   <= '0;
-      ring_frame  <= '0;
     end else if (!run || lost_clock) begin
       counting    <= 1'b0;
       rx_lock     <= 1'b0;
@@ -120,7 +121,6 @@ module line_rx (
       if (frame_end) begin
         slot        <= '0;
         bit_in_slot <= '0;
-        ring_frame  <= ring_frame + 4'd1;
       end else if (slot_end) begin
         slot        <= slot + 5'd1;
         bit_in_slot <= '0;
@@ -130,10 +130,22 @@ module line_rx (
     end
   end
 
+  // Step the ring after each whole frame. The ring position, the waiting
+  // write and the frame event stay out of the port soft reset, because the
+  // contexts keep gathering and ready packets that point into the ring
+  // across it. The frame in progress is lost and its slot is written again.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ring_frame <= '0;
+    end else if (frame_done && !lost_clock) begin
+      ring_frame <= ring_frame + 4'd1;
+    end
+  end
+
   // Write each timeslot to the assembly buffer. A byte that finds the previous
   // write still waiting, which happens only while BIST holds the buffer, is dropped.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       asm_valid <= 1'b0;
       asm_addr  <= '0;
       asm_lane  <= '0;
@@ -150,9 +162,12 @@ module line_rx (
     end
   end
 
-  // Report the frame after its last write
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Report the frame after its last write. A frame that ended before or
+  // during a packetizer soft reset is not reported once the reset is over,
+  // since its event would count as the first boundary after the reset. BIST
+  // can hold the last write, and with it the event, past the reset.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       frame_due   <= 1'b0;
       due_index   <= '0;
       frame_valid <= 1'b0;
@@ -162,7 +177,9 @@ module line_rx (
         frame_valid <= 1'b0;
       end
 
-      if (frame_done && !frame_due) begin
+      if (pkt_reset) begin
+        frame_due <= 1'b0;
+      end else if (frame_done && !frame_due) begin
         frame_due <= 1'b1;
         due_index <= ring_frame;
       end else if (frame_due && !asm_valid && !frame_valid) begin
@@ -176,10 +193,10 @@ module line_rx (
   // The reset in disable iff is not a synchronous use, so the lint warning is
   // waived for the assertions.
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!core_rst_n)
     asm_valid && !asm_ready |=> asm_valid && $stable({asm_addr, asm_lane, asm_data}));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!core_rst_n)
     frame_valid && !frame_ready |=> frame_valid && $stable(frame_index));
   /* verilator lint_on SYNCASYNCNET */
 

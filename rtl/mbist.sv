@@ -89,9 +89,18 @@ module mbist (
         end
 
         // Give the branch gates two cycles to open and the units one to go
-        // quiet, then raise bist_en a full cycle before the first access
+        // quiet, then raise bist_en a full cycle before the first access.
+        // Clear the contexts at the first edge that their branch is sure to
+        // get, so that a take during BIST finds no arrival mark and plays
+        // idle rather than the words that BIST leaves behind.
         WAKE: begin
           step <= step + 2'd1;
+          if (step == 2'd0) begin
+            clear <= 1'b1;
+          end
+          if (step == 2'd1) begin
+            clear <= 1'b0;
+          end
           if (step == 2'd2) begin
             bist_en <= 1'b1;
           end

@@ -153,6 +153,7 @@ module pwe_core #(
   logic                    loop_soft_reset;
   logic                    pkt_reset_request;
   logic                    pkt_reset_done;
+  logic                    packetizer_in_reset;
   logic                    depkt_reset_request;
   logic                    depkt_reset_done;
   logic                    registers_request;
@@ -342,11 +343,13 @@ module pwe_core #(
     line_rx u_line_rx (
       .clk            (port_clk[k]),
       .rst_n          (port_rst_n),
+      .core_rst_n     (core_rst_n),
       .line_clk       (line_clk),
       .line_sync      (line_sync),
       .line_data      (line_data),
       .t1_mode        (port_t1_mode[k]),
       .run            (port_rx_run[k]),
+      .pkt_reset      (packetizer_in_reset),
       .asm_valid      (asm_valid[k]),
       .asm_ready      (asm_ready[k]),
       .asm_addr       (asm_addr[k]),
@@ -450,6 +453,8 @@ module pwe_core #(
   logic                    asm_buffer_busy;
   logic                    packetizer_busy;
 
+  assign packetizer_in_reset = !packetizer_rst_n;
+
   asm_buffer u_asm_buffer (
     .clk            (packetizer_clk),
     .rst_n          (core_rst_n),
@@ -476,8 +481,9 @@ module pwe_core #(
   // Count a port write only while the buffer is clocked
   assign asm_ready = asm_buffer_ready & {8{packetizer_clock_on}};
 
-  // Hold the packetizer between packets while BIST runs or its reset waits
-  assign packetizer_hold = bist_active || pkt_reset_busy;
+  // Hold the packetizer between packets from a BIST start to its end, or
+  // while its reset waits
+  assign packetizer_hold = bist_request || bist_active || pkt_reset_busy;
 
   packetizer #(
     .NUM_PW (NUM_PW)
@@ -837,10 +843,17 @@ module pwe_core #(
   // BIST and clock control
   // ---------------------------------------------------------------
 
+  // Let BIST take the assembly buffer only after the packetizer has sent
+  // its packet into the FIFO, since a payload read refused mid-packet would
+  // run the FIFO dry and cut the frame on the MII
+  logic bist_start_allowed;
+
+  assign bist_start_allowed = bist_request && !packetizer_busy;
+
   mbist u_mbist (
     .clk           (bist_clk),
     .rst_n         (core_rst_n),
-    .start         (bist_request),
+    .start         (bist_start_allowed),
     .active        (bist_active),
     .done          (bist_done),
     .fail          (bist_fail),
