@@ -219,7 +219,7 @@ module pw_contexts #(
   logic [NUM_PW-1:0]            clear_waiting;
   logic [NUM_PW-1:0]            sweep_columns;
   logic                         sweep_active;
-  logic [6:0]                   sweep_slot;
+  logic [7:0]                   sweep_slot;
   logic                         sweep_issue;
 
   logic                         op_issue;
@@ -240,7 +240,7 @@ module pw_contexts #(
   logic [3:0]                   op_pw;
 
   assign clear_mask  = sweep_columns | clear_waiting;
-  assign sweep_issue = sweep_active && !op_issue;
+  assign sweep_issue = sweep_active && !sweep_slot[7] && !op_issue;
 
   // Collect clears and sweep the slots
   always_ff @(posedge clk or negedge rst_n) begin
@@ -260,11 +260,14 @@ module pw_contexts #(
       end else begin
         clear_waiting <= clear_waiting | clear_request;
         if (sweep_issue) begin
-          sweep_slot <= sweep_slot + 7'd1;
-          if (sweep_slot == 7'(SLOTS - 1)) begin
-            sweep_active  <= 1'b0;
-            sweep_columns <= '0;
-          end
+          sweep_slot <= sweep_slot + 8'd1;
+        end
+
+        // Keep the columns masked until the last slot is written back, two
+        // cycles after its issue, because only clear_mask clears that write.
+        if (sweep_slot[7] && stage0_access != ACCESS_SWEEP) begin
+          sweep_active  <= 1'b0;
+          sweep_columns <= '0;
         end
       end
     end
@@ -287,7 +290,7 @@ module pw_contexts #(
         stage0_pw     <= op_pw;
       end else if (sweep_issue) begin
         stage0_access <= ACCESS_SWEEP;
-        stage0_slot   <= sweep_slot;
+        stage0_slot   <= sweep_slot[6:0];
         stage0_pw     <= '0;
       end else begin
         stage0_access <= ACCESS_NONE;
@@ -348,6 +351,7 @@ module pw_contexts #(
   logic [NUM_PW-1:0][15:0] seq_ref;
   logic [NUM_PW-1:0][15:0] frame_ref;
   logic [7:0][15:0]        last_take;
+  logic [7:0]              first_take_after_reset;
 
   logic                    lock_set;
   logic                    lock_release;
@@ -627,6 +631,7 @@ module pw_contexts #(
       owned_mask        <= '0;
       pw_r_bit          <= '0;
       last_take         <= '0;
+      first_take_after_reset <= '0;
       restart_valid     <= 1'b0;
       restart_port      <= '0;
       hdr_done          <= 1'b0;
@@ -665,9 +670,14 @@ module pw_contexts #(
       // starts from its own playout frame rather than a stale take. A take
       // that does not follow the last one means the line has restarted, and
       // the port's pseudowires are reset as if the port had gone down.
+      // The first take after a port reset, of frame 0 on a last take of 0, is
+      // not a restart. The reset has cleared the port's pseudowires already,
+      // and a second sweep would hold their headers until the receive FIFO
+      // overflows.
       for (int p = 0; p < 8; p++) begin
         if (port_reset[p]) begin
-          last_take[p] <= play_frame[p];
+          last_take[p]              <= play_frame[p];
+          first_take_after_reset[p] <= 1'b1;
         end
       end
 
@@ -696,7 +706,9 @@ module pw_contexts #(
             op_port   <= grant_port;
             op_frame  <= take_frame[grant_port];
             last_take[grant_port] <= take_frame[grant_port];
-            restart_valid         <= (take_frame[grant_port] != last_take[grant_port] + 16'd1);
+            restart_valid         <= (take_frame[grant_port] != last_take[grant_port] + 16'd1)
+                                     && !first_take_after_reset[grant_port];
+            first_take_after_reset[grant_port] <= 1'b0;
             restart_port          <= grant_port;
           end
         end
