@@ -77,6 +77,7 @@ module depacketizer #(
   logic [4:0]  header_index;
   logic        two_labels;
   logic        address_bad;
+  logic [39:0] address_rest;
   logic        ethertype_bad;
   logic        stack_bad;
   logic        control_bad;
@@ -112,9 +113,10 @@ module depacketizer #(
   logic              write_waiting;
   logic              write_allowed;
   logic              write_taken;
+  logic              write_kept;
   logic              commit_sent;
   logic              bist_seen;
-  logic              discarded;
+  logic              header_dropped;
   logic [8:0]        write_addr;
   logic [2:0]        write_lane;
   logic [7:0]        write_data;
@@ -167,6 +169,10 @@ module depacketizer #(
   assign write_allowed = port_accepting[packet_port] && enable_wide[pw_index] && !bist_active
                          && !bist_seen && !write_dropped;
   assign write_taken   = write_waiting && wr_ready[packet_port];
+
+  // Hold a waiting write through BIST, which refuses it, and withdraw it only
+  // when its port or pseudowire goes away. The packet aborts after BIST anyway.
+  assign write_kept = port_accepting[packet_port] && enable_wide[pw_index];
 
   // Find the next selected timeslot after the current one
   always_comb begin
@@ -226,6 +232,7 @@ module depacketizer #(
       header_index    <= '0;
       two_labels      <= 1'b0;
       address_bad     <= 1'b0;
+      address_rest    <= '0;
       ethertype_bad   <= 1'b0;
       stack_bad       <= 1'b0;
       control_bad     <= 1'b0;
@@ -258,7 +265,7 @@ module depacketizer #(
       write_lane      <= '0;
       write_data      <= '0;
       bist_seen       <= 1'b0;
-      discarded       <= 1'b0;
+      header_dropped  <= 1'b0;
       hdr_valid       <= 1'b0;
       hdr_pw          <= '0;
       hdr_seq         <= '0;
@@ -292,7 +299,7 @@ module depacketizer #(
       if (write_taken) begin
         write_waiting <= 1'b0;
         wr_valid      <= '0;
-      end else if (write_waiting && !write_allowed) begin
+      end else if (write_waiting && !write_kept) begin
         write_waiting <= 1'b0;
         wr_valid      <= '0;
         write_dropped <= 1'b1;
@@ -303,10 +310,11 @@ module depacketizer #(
           if (take_byte) begin
             frame_error     <= rxf_error;
             bist_seen       <= 1'b0;
-            discarded       <= 1'b0;
+            header_dropped  <= 1'b0;
             header_index    <= 5'd1;
             two_labels      <= 1'b0;
             address_bad     <= (rxf_data != local_mac[47:40]);
+            address_rest    <= local_mac[39:0];
             ethertype_bad   <= 1'b0;
             stack_bad       <= 1'b0;
             control_bad     <= 1'b0;
@@ -320,16 +328,18 @@ module depacketizer #(
           end
         end
 
-        // parse the Ethernet header, label stack and control word
+        // Parse the Ethernet header, label stack and control word. The rest of
+        // the address is taken with its first byte, so that a register write
+        // during the address cannot split it between two values.
         PHASE_HEADER: begin
           if (take_byte) begin
             header_index <= header_index + 5'd1;
             case (header_index)
-              5'd1:  address_bad <= address_bad || (rxf_data != local_mac[39:32]);
-              5'd2:  address_bad <= address_bad || (rxf_data != local_mac[31:24]);
-              5'd3:  address_bad <= address_bad || (rxf_data != local_mac[23:16]);
-              5'd4:  address_bad <= address_bad || (rxf_data != local_mac[15:8]);
-              5'd5:  address_bad <= address_bad || (rxf_data != local_mac[7:0]);
+              5'd1:  address_bad <= address_bad || (rxf_data != address_rest[39:32]);
+              5'd2:  address_bad <= address_bad || (rxf_data != address_rest[31:24]);
+              5'd3:  address_bad <= address_bad || (rxf_data != address_rest[23:16]);
+              5'd4:  address_bad <= address_bad || (rxf_data != address_rest[15:8]);
+              5'd5:  address_bad <= address_bad || (rxf_data != address_rest[7:0]);
               5'd12: ethertype_bad <= (rxf_data != 8'h88);
               5'd13: ethertype_bad <= ethertype_bad || (rxf_data != 8'h47);
               5'd14: bottom_label[19:12] <= rxf_data;
@@ -418,16 +428,19 @@ module depacketizer #(
           endcase
         end
 
-        // drop a bad frame, or ask the contexts about the packet
+        // drop a bad frame, or ask the contexts about the packet. A frame
+        // dropped here is counted here, whatever its FCS turns out to be.
         PHASE_CHECK: begin
           if (!hdr_valid && !accepted) begin
             if (address_bad || ethertype_bad || stack_bad || control_bad || !pw_found || !length_good) begin
-              discarded <= 1'b1;
-              phase     <= PHASE_SKIP;
+              header_dropped <= 1'b1;
+              rx_discards    <= rx_discards + 16'd1;
+              phase          <= PHASE_SKIP;
             end else if (!port_accepting[packet_port] || bist_active) begin
               // Count it as a discard without asking the contexts, because none of it could be written
-              discarded <= 1'b1;
-              phase     <= PHASE_SKIP;
+              header_dropped <= 1'b1;
+              rx_discards    <= rx_discards + 16'd1;
+              phase          <= PHASE_SKIP;
             end else begin
               hdr_valid <= 1'b1;
               hdr_pw    <= pw_index;
@@ -444,9 +457,11 @@ module depacketizer #(
             payload_left <= payload_size;
             tail_count   <= '0;
             first_frame  <= hdr_frame;
+            // the contexts count a late or duplicate packet themselves
             if (hdr_status != 2'd0) begin
-              accepted <= 1'b0;
-              phase    <= PHASE_SKIP;
+              accepted       <= 1'b0;
+              header_dropped <= 1'b1;
+              phase          <= PHASE_SKIP;
             end else if (payload_size == '0) begin
               phase <= PHASE_TAIL;
             end else begin
@@ -521,12 +536,15 @@ module depacketizer #(
             if (!accepted || cmt_done) begin
               phase <= PHASE_IDLE;
               crc   <= '1;
-              if (frame_overflow) begin
-                rx_overflows <= rx_overflows + 16'd1;
-              end else if (frame_error || !crc_good) begin
-                rx_fcs_errors <= rx_fcs_errors + 16'd1;
-              end else if (discarded || too_short) begin
-                rx_discards <= rx_discards + 16'd1;
+              // a frame dropped at its header was counted there
+              if (!header_dropped) begin
+                if (frame_overflow) begin
+                  rx_overflows <= rx_overflows + 16'd1;
+                end else if (frame_error || !crc_good) begin
+                  rx_fcs_errors <= rx_fcs_errors + 16'd1;
+                end else if (too_short) begin
+                  rx_discards <= rx_discards + 16'd1;
+                end
               end
               if (accepted && cmt_ok) begin
                 rx_packets <= rx_packets + 16'd1;

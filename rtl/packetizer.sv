@@ -120,7 +120,11 @@ module packetizer #(
   logic        l_bit_q;
   logic        tunnel_q;
   logic [19:0] tunnel_label_q;
+  logic [47:0] peer_mac_q;
+  logic [47:0] local_mac_q;
 
+  // Load the addresses with the rest of the header, so that a register write
+  // while the header is fetched cannot split an address between two values
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_q         <= '0;
@@ -133,6 +137,8 @@ module packetizer #(
       l_bit_q        <= 1'b0;
       tunnel_q       <= 1'b0;
       tunnel_label_q <= '0;
+      peer_mac_q     <= '0;
+      local_mac_q    <= '0;
     end else if (phase == PHASE_LOAD) begin
       port_q         <= sel_port;
       fpp_m1_q       <= sel_fpp_m1;
@@ -144,6 +150,8 @@ module packetizer #(
       l_bit_q        <= port_l_bit[sel_port];
       tunnel_q       <= tunnel_enable;
       tunnel_label_q <= tunnel_label;
+      peer_mac_q     <= peer_mac;
+      local_mac_q    <= local_mac;
     end
   end
 
@@ -189,18 +197,18 @@ module packetizer #(
 
   always_comb begin
     case (hdr_index)
-      5'd0:    hdr_mux = peer_mac[47:40];
-      5'd1:    hdr_mux = peer_mac[39:32];
-      5'd2:    hdr_mux = peer_mac[31:24];
-      5'd3:    hdr_mux = peer_mac[23:16];
-      5'd4:    hdr_mux = peer_mac[15:8];
-      5'd5:    hdr_mux = peer_mac[7:0];
-      5'd6:    hdr_mux = local_mac[47:40];
-      5'd7:    hdr_mux = local_mac[39:32];
-      5'd8:    hdr_mux = local_mac[31:24];
-      5'd9:    hdr_mux = local_mac[23:16];
-      5'd10:   hdr_mux = local_mac[15:8];
-      5'd11:   hdr_mux = local_mac[7:0];
+      5'd0:    hdr_mux = peer_mac_q[47:40];
+      5'd1:    hdr_mux = peer_mac_q[39:32];
+      5'd2:    hdr_mux = peer_mac_q[31:24];
+      5'd3:    hdr_mux = peer_mac_q[23:16];
+      5'd4:    hdr_mux = peer_mac_q[15:8];
+      5'd5:    hdr_mux = peer_mac_q[7:0];
+      5'd6:    hdr_mux = local_mac_q[47:40];
+      5'd7:    hdr_mux = local_mac_q[39:32];
+      5'd8:    hdr_mux = local_mac_q[31:24];
+      5'd9:    hdr_mux = local_mac_q[23:16];
+      5'd10:   hdr_mux = local_mac_q[15:8];
+      5'd11:   hdr_mux = local_mac_q[7:0];
       5'd12:   hdr_mux = 8'h88;
       5'd13:   hdr_mux = 8'h47;
       5'd14:   hdr_mux = tunnel_label_q[19:12];
