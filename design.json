@@ -78,19 +78,15 @@
    "+test=workload",
    "+test=partial",
    "+test=idle",
-   "+test=bist",
-   "+test=errors",
+   "+test=bist +then=bist_traffic",
+   "+test=errors +then=rx_counting",
    "+test=t1",
-   "+test=provision",
+   "+test=provision +then=port_reset_ring",
    "+test=recovery",
-   "+test=ordering",
+   "+test=ordering +then=context_sweep",
    "+test=resets",
    "+test=reset_start +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
-   "+test=reset_together +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-   "+test=port_reset_ring",
-   "+test=context_sweep",
-   "+test=bist_traffic",
-   "+test=rx_counting"
+   "+test=reset_together +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
   ]
  },
  "spec": "doc/plan.rst",

@@ -36,11 +36,17 @@ module mii_phy (
   bit check_enable = 0;
   bit tolerate_cut = 0;
   real loop_delay_ns = 500.0;
+  // byte, preamble included, that carries rx_er in a frame marked with it
+  int rx_error_byte = 30;
   int route[NUM_PW];
   real pw_delay_ns[NUM_PW];
   real pw_delay_step_ns[NUM_PW];
   int action[int];
   int action_arg[int];
+
+  // transmitted frames with a good FCS, kept for a run to read while set
+  bit keep_tx = 0;
+  byte_queue_t kept_tx[$];
 
   // counts
   int tx_frames = 0;
@@ -52,6 +58,29 @@ module mii_phy (
   realtime last_rx_end = 0;
 
   rx_item_t rx_queue[$];
+
+  // Put the far end back to its start for a second test in one run
+  function automatic void restore();
+    tx_period_ns = MII_TX_PERIOD_NS;
+    rx_period_ns = MII_RX_PERIOD_NS;
+    tx_clock_run = 1;
+    rx_clock_run = 1;
+    rx_stretch_ns = 0.0;
+    loop_enable = 1;
+    tolerate_cut = 0;
+    loop_delay_ns = 500.0;
+    rx_error_byte = 30;
+    for (int pw = 0; pw < NUM_PW; pw++) begin
+      route[pw] = pw;
+      pw_delay_ns[pw] = 0.0;
+      pw_delay_step_ns[pw] = 0.0;
+    end
+    action.delete();
+    action_arg.delete();
+    keep_tx = 0;
+    kept_tx.delete();
+    rx_queue.delete();
+  endfunction
 
   initial begin
     tx_clk = 0;
@@ -161,6 +190,8 @@ module mii_phy (
     end
     tx_frames++;
     last_tx_end = $realtime;
+    if (keep_tx)
+      kept_tx.push_back(frame);
     if (check_enable)
       ref_model.tx_frame(frame, capture_start, $realtime);
     if (loop_enable && check_enable)
@@ -404,7 +435,7 @@ module mii_phy (
       for (int half = 0; half < 2; half++) begin
         rx_dv = 1;
         rxd = half ? value[7:4] : value[3:0];
-        rx_er = item.rx_error && (i == 30);
+        rx_er = item.rx_error && (i == rx_error_byte);
         @(posedge rx_clk);
         #(rx_period_ns / 4.0);
       end

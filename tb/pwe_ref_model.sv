@@ -40,6 +40,14 @@ package pwe_ref_pkg;
   localparam realtime NEAR_BEFORE_NS = 600.0;
   localparam realtime NEAR_AFTER_NS = 1600.0;
 
+  // A frame may carry the addresses from before or after a write to one of
+  // them if it starts within this span around the end of the write's SPI
+  // transaction. The header can be fetched while up to 16 bytes of the frame
+  // before it wait in the transmit FIFO, and is fetched before its own
+  // address bytes leave.
+  localparam realtime MAC_NEW_BEFORE_NS = 4000.0;
+  localparam realtime MAC_OLD_AFTER_NS = 2000.0;
+
   typedef logic [7:0] byte_queue_t[$];
 
   typedef struct {
@@ -182,6 +190,9 @@ package pwe_ref_pkg;
     // register mirror
     logic [47:0] local_mac;
     logic [47:0] peer_mac;
+    logic [47:0] local_mac_before;
+    logic [47:0] peer_mac_before;
+    realtime mac_write_time;
     logic [31:0] tunnel;
     logic [31:0] port_ctrl[1:8];
     logic [31:0] nco_nominal[1:8];
@@ -285,6 +296,9 @@ package pwe_ref_pkg;
     function void reset_all();
       local_mac = '0;
       peer_mac = '0;
+      local_mac_before = '0;
+      peer_mac_before = '0;
+      mac_write_time = -1.0e18;
       tunnel = '0;
       for (int port = 1; port <= 8; port++) begin
         port_ctrl[port] = 32'h0000_FF00;
@@ -396,6 +410,11 @@ package pwe_ref_pkg;
       int port;
       int pw;
       int offset;
+      if (addr == REG_LOCAL_MAC_HI || addr == REG_LOCAL_MAC_LO || addr == REG_PEER_MAC_HI || addr == REG_PEER_MAC_LO) begin
+        local_mac_before = local_mac;
+        peer_mac_before = peer_mac;
+        mac_write_time = t;
+      end
       if (addr == REG_LOCAL_MAC_HI)
         local_mac[47:32] = data[15:0];
       else if (addr == REG_LOCAL_MAC_LO)
@@ -881,6 +900,20 @@ package pwe_ref_pkg;
       post(ev);
     endfunction
 
+    // Both addresses whole, from after the last address write, or from
+    // before it for a frame that started near it
+    function bit addresses_match(byte_queue_t bytes, realtime t_start);
+      logic [47:0] destination;
+      logic [47:0] source;
+      destination = {bytes[0], bytes[1], bytes[2], bytes[3], bytes[4], bytes[5]};
+      source = {bytes[6], bytes[7], bytes[8], bytes[9], bytes[10], bytes[11]};
+      if (destination == peer_mac && source == local_mac && t_start > mac_write_time - MAC_NEW_BEFORE_NS)
+        return 1;
+      if (destination == peer_mac_before && source == local_mac_before && t_start < mac_write_time + MAC_OLD_AFTER_NS)
+        return 1;
+      return 0;
+    endfunction
+
     function void do_tx(int id, realtime t_end);
       rx_packet record;
       byte_queue_t bytes;
@@ -911,11 +944,11 @@ package pwe_ref_pkg;
         error("transmitted frame with a bad FCS");
         return;
       end
-      for (int i = 0; i < 6; i++) begin
-        if (bytes[i] != peer_mac[8*(5-i) +: 8] || bytes[6+i] != local_mac[8*(5-i) +: 8]) begin
-          error("transmitted frame with wrong addresses");
-          return;
-        end
+      if (!addresses_match(bytes, record.t_start)) begin
+        error($sformatf("transmitted frame with wrong addresses, destination %012h, source %012h",
+                        {bytes[0], bytes[1], bytes[2], bytes[3], bytes[4], bytes[5]},
+                        {bytes[6], bytes[7], bytes[8], bytes[9], bytes[10], bytes[11]}));
+        return;
       end
       if ({bytes[12], bytes[13]} != ETHERTYPE_MPLS) begin
         error("transmitted frame with a wrong EtherType");
@@ -1283,6 +1316,8 @@ package pwe_ref_pkg;
       bit fcs_bad;
       bit too_short;
       bit discard;
+      bit header_drop;
+      bit header_pass;
       int d_now;
       int d_alt;
       rx_guess g;
@@ -1303,13 +1338,13 @@ package pwe_ref_pkg;
         if (pw < 0 || fcs_bad)
           return;
       end
-      if (fcs_bad) begin
-        rx_fcs_lo++;
-        rx_fcs_hi++;
-      end
+      // A frame dropped at its header is counted there alone, whatever its
+      // FCS. One that ends before its header is complete counts its FCS.
       if (pw < 0) begin
-        if (fcs_bad)
-          rx_discard_hi++;
+        if (fcs_bad && record.bytes.size() <= header_bytes(record.bytes)) begin
+          rx_fcs_lo++;
+          rx_fcs_hi++;
+        end
         else begin
           rx_discard_lo++;
           rx_discard_hi++;
@@ -1319,19 +1354,21 @@ package pwe_ref_pkg;
       end
       port = record.port;
       if (record.port_down) begin
-        if (fcs_bad)
-          rx_discard_hi++;
-        else begin
-          rx_discard_lo++;
-          rx_discard_hi++;
-        end
+        rx_discard_lo++;
+        rx_discard_hi++;
         return;
+      end
+      header_drop = (record.hdr_outcomes & (OUT_LATE | OUT_EARLY | OUT_DUPLICATE)) != 0;
+      header_pass = (record.hdr_outcomes & OUT_COMMIT) != 0 || record.hdr_outcomes == 0;
+      if (fcs_bad && header_pass) begin
+        rx_fcs_lo += header_drop ? 0 : 1;
+        rx_fcs_hi++;
       end
       too_short = record.bytes.size() < record.payload_offset + record.payload_size + 4;
       discard = too_short || !pw_enabled[pw] || !port_accepting[port]
              || pw_change_time[pw] > record.t_header || port_change_time[port] > record.t_header;
-      if (too_short) begin
-        rx_discard_lo += fcs_bad ? 0 : 1;
+      if (too_short && header_pass) begin
+        rx_discard_lo += (fcs_bad || header_drop) ? 0 : 1;
         rx_discard_hi++;
       end
 
@@ -1373,7 +1410,11 @@ package pwe_ref_pkg;
       if (outcomes == 0)
         outcomes = OUT_NONE;
       if (fcs_bad) begin
-        // header drops of a frame that later fails its FCS may or may not count
+        // a header drop counts as late or duplicate although the FCS fails
+        if (!header_pass && (record.hdr_outcomes & ~(OUT_LATE | OUT_EARLY)) == 0)
+          pw_late_lo[pw]++;
+        if (record.hdr_outcomes == OUT_DUPLICATE)
+          pw_dup_lo[pw]++;
         pw_late_hi[pw] += ((outcomes & OUT_LATE) != 0) ? 1 : 0;
         pw_late_hi[pw] += ((outcomes & OUT_EARLY) != 0) ? 1 : 0;
         pw_dup_hi[pw] += ((outcomes & OUT_DUPLICATE) != 0) ? 1 : 0;

@@ -101,6 +101,7 @@ module pwe_tb;
 
   real clk_period_ns = 8.695;
   string test_name = "workload";
+  string then_name;
   int seed = 1;
   int bench_errors = 0;
   realtime watchdog_ns = 8.0e6;
@@ -467,6 +468,52 @@ module pwe_tb;
 `include "pwe_tb_bist_traffic.svh"
 `include "pwe_tb_counting.svh"
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "partial": test_partial();
+      "idle": test_idle();
+      "bist": test_bist();
+      "errors": test_errors();
+      "t1": test_t1();
+      "provision": test_provision();
+      "recovery": test_recovery();
+      "holdover": test_holdover();
+      "ordering": test_ordering();
+      "resets": test_resets();
+      "reset_start": test_reset_start();
+      "reset_together": test_reset_together();
+      "xcheck": test_xcheck();
+      "port_reset_ring": test_port_reset_ring();
+      "context_sweep": test_context_sweep();
+      "bist_traffic": test_bist_traffic();
+      "rx_counting": test_rx_counting();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Return the chip, the far end, the lines and the model to their start,
+  // judging the first test's pending frames and packets first
+  task automatic restart_bench();
+    ref_model.flush();
+    outputs_checked = 0;
+    test_mode = 0;
+    scan_en = 0;
+    bist_start = 0;
+    u_phy.restore();
+    for (int k = 1; k <= 8; k++) begin
+      line_running[k] = 1;
+      line_slip[k] = 0;
+      line_zero[k] = 0;
+      line_t1[k] = 0;
+    end
+    u_phy.tolerate_cut = 1;
+    chip_reset(1000.0);
+    #(10000.0);
+    u_phy.tolerate_cut = 0;
+    watchdog_ns = $realtime + 8.0e6;
+  endtask
+
   // ---------------------------------------------------------------
   // main
 
@@ -492,27 +539,15 @@ module pwe_tb;
     line_defaults();
     $display("[%0t] %s: start, clk period %0.3f ns, seed %0d", $realtime, test_name, clk_period_ns, seed);
 
-    case (test_name)
-      "workload": test_workload();
-      "partial": test_partial();
-      "idle": test_idle();
-      "bist": test_bist();
-      "errors": test_errors();
-      "t1": test_t1();
-      "provision": test_provision();
-      "recovery": test_recovery();
-      "holdover": test_holdover();
-      "ordering": test_ordering();
-      "resets": test_resets();
-      "reset_start": test_reset_start();
-      "reset_together": test_reset_together();
-      "xcheck": test_xcheck();
-      "port_reset_ring": test_port_reset_ring();
-      "context_sweep": test_context_sweep();
-      "bist_traffic": test_bist_traffic();
-      "rx_counting": test_rx_counting();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // A second test after a chip reset, so that more tests share one run
+    if ($value$plusargs("then=%s", then_name)) begin
+      restart_bench();
+      test_name = then_name;
+      $display("[%0t] %s: start after a chip reset", $realtime, test_name);
+      run_test(test_name);
+    end
 
     ref_model.flush();
     if (unknown_outputs > 0)
