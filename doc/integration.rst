@@ -74,7 +74,7 @@ The soft resets time themselves once you write their bit, and the bit reads 1 un
    * - ``PORT_CTRL.soft_reset``
      - 32 ``clk`` cycles.
    * - ``GLOBAL_CTRL.pkt_reset``
-     - 32 ``clk`` cycles after the MII transmit side acknowledges, which takes at most one frame time plus 8 MII clock periods.
+     - 32 ``clk`` cycles after the MII transmit side acknowledges, which takes at most one frame time plus 8 MII clock periods. A packet that the packetizer has begun is first completed and sent, and no packet is started while the reset runs.
    * - ``GLOBAL_CTRL.depkt_reset``
      - 32 ``clk`` cycles after the MII receive side acknowledges, at most 8 MII clock periods.
    * - ``GLOBAL_CTRL.loop_reset``
@@ -185,7 +185,7 @@ Test
 
 Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk``, and the root and MII clock gates are open. ``scan_en`` at 1 also opens the register-bank gates, so every flop shifts. In capture, with ``scan_en`` low, each bank gate follows its own functional enable, so a flop whose enable is low keeps its value in the capture cycle. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r17 the chains held 10,692 flops, 1,336 or 1,337 on each chain, and a shift simulation on the final netlist passed through all eight.
 
-Memory BIST runs a March C- test on all ten memories in parallel at full speed, with ``test_mode`` and ``scan_en`` at 0. You start it either by a rising edge on ``bist_start``, which is synchronized into ``clk``, or by writing 1 to ``GLOBAL_CTRL.bist_start`` (address 0x0001, bit 0). It finishes within 6,000 ``clk`` cycles, and a start while it runs is ignored. While it runs, ``GLOBAL_STATUS[0]`` reads 1 and no packet is sent or committed.
+Memory BIST runs a March C- test on all ten memories in parallel at full speed, with ``test_mode`` and ``scan_en`` at 0. You start it either by a rising edge on ``bist_start``, which is synchronized into ``clk``, or by writing 1 to ``GLOBAL_CTRL.bist_start`` (address 0x0001, bit 0). It finishes within 6,000 ``clk`` cycles of the moment it begins to run, and a start while it runs is ignored. A start while the packetizer builds a packet waits until that packet has entered the transmit FIFO, at most 2,800 ``clk`` cycles with ``mii_tx_clk`` running at 25 MHz, so that the frame on the MII is completed. While it runs, ``GLOBAL_STATUS[0]`` reads 1 and no packet is sent or committed.
 
 .. list-table:: BIST results
    :header-rows: 1

@@ -114,7 +114,7 @@ Each port ``k`` is the generate block ``port[k-1]`` in ``pwe_core`` with instanc
 
 ``port_ctrl``: inputs ``provision``, ``soft_reset`` (the port's reset is running), ``rx_frame_boundary`` and ``tx_frame_boundary`` (one-cycle pulses), ``bist_active``. Outputs ``state[1:0]`` (0 idle, 1 active, 2 draining), ``rx_run``, ``tx_run``, ``accepting`` (active and not in reset), ``clock_request``.
 
-``line_rx``: inputs ``line_clk``, ``line_sync``, ``line_data`` (already synchronized into ``clk``), ``t1_mode``, ``run``. Assembly-buffer write request ``asm_valid``, ``asm_ready``, ``asm_addr[5:0]`` (ring frame ``[5:2]``, word ``[1:0]``), ``asm_lane[2:0]``, ``asm_data[7:0]``. Frame-done event ``frame_valid``, ``frame_ready``, ``frame_index[3:0]``. Status ``rx_los``, ``rx_lock``, pulse ``frame_boundary``.
+``line_rx``: inputs ``line_clk``, ``line_sync``, ``line_data`` (already synchronized into ``clk``), ``t1_mode``, ``run``, the chip reset ``core_rst_n`` beside the port reset, which resets only the ring position, the waiting write and the frame event, and ``pkt_reset``, the packetizer's soft reset, during which no frame event is raised. Assembly-buffer write request ``asm_valid``, ``asm_ready``, ``asm_addr[5:0]`` (ring frame ``[5:2]``, word ``[1:0]``), ``asm_lane[2:0]``, ``asm_data[7:0]``. Frame-done event ``frame_valid``, ``frame_ready``, ``frame_index[3:0]``. Status ``rx_los``, ``rx_lock``, pulse ``frame_boundary``.
 
 ``line_tx``: inputs ``t1_mode``, ``run``, ``freq_word[31:0]``, ``idle_pattern[7:0]``, ``owned_mask[31:0]``. Outputs ``tx_clk``, ``tx_sync``, ``tx_data`` (registered). Slot take ``take_valid``, ``take_ready``, ``take_frame[15:0]``, and its answer ``take_done``, ``take_mask[31:0]`` (timeslots that arrived) one or more cycles after the transfer. Jitter-buffer read ``jb_valid``, ``jb_ready``, ``jb_addr[8:0]``, answer ``jb_rdata[63:0]`` valid in the cycle ``jb_rdata_valid``. Playout position ``play_frame[15:0]``, ``bit_index[7:0]``, ``nco_top[7:0]``. Status ``idle_frames[15:0]``, pulse ``frame_boundary``.
 
@@ -125,7 +125,7 @@ Assembly buffer and packetizer
 
 ``asm_buffer`` (instance ``u_asm_buffer``, wrapper ``u_sram``): eight write ports with the ``line_rx`` signals as ``[7:0]`` arrays, one read port ``rd_valid``, ``rd_ready``, ``rd_addr[8:0]``, ``rd_rdata[63:0]``, ``rd_rdata_valid`` for the packetizer, and the BIST port as for ``jitter_buffer``. Word address is port ``[8:6]``, ring frame ``[5:2]``, word ``[1:0]``.
 
-``packetizer``: from the contexts ``tx_ready[NUM_PW]``, ``tx_first_frame[NUM_PW][3:0]``, ``tx_seq[NUM_PW][15:0]``, and the request ``sent_valid``, ``sent_ready``, ``sent_pw[3:0]`` when a packet has gone into the FIFO. Configuration ``pw_port``, ``pw_fpp_m1``, ``pw_ts_mask``, ``pw_tx_label``, ``local_mac[47:0]``, ``peer_mac[47:0]``, ``tunnel_label[19:0]``, ``tunnel_enable``, and for the control word ``port_l_bit[7:0]`` and ``pw_r_bit[NUM_PW]``. FIFO write ``txf_valid``, ``txf_ready``, ``txf_data[7:0]``, ``txf_last``. Counter ``tx_packets[15:0]``. ``bist_active`` holds it between packets.
+``packetizer``: from the contexts ``tx_ready[NUM_PW]``, ``tx_first_frame[NUM_PW][3:0]``, ``tx_seq[NUM_PW][15:0]``, and the request ``sent_valid``, ``sent_ready``, ``sent_pw[3:0]`` when a packet has gone into the FIFO. Configuration ``pw_port``, ``pw_fpp_m1``, ``pw_ts_mask``, ``pw_tx_label``, ``local_mac[47:0]``, ``peer_mac[47:0]``, ``tunnel_label[19:0]``, ``tunnel_enable``, and for the control word ``port_l_bit[7:0]`` and ``pw_r_bit[NUM_PW]``. FIFO write ``txf_valid``, ``txf_ready``, ``txf_data[7:0]``, ``txf_last``. Counter ``tx_packets[15:0]``. The addresses, the tunnel label and the pseudowire's fields are loaded as a packet starts. Its ``bist_active`` input, high from a BIST request to BIST's end and while its soft reset waits, holds it between packets.
 
 Receive path
 ~~~~~~~~~~~~
@@ -141,9 +141,9 @@ Recovery loop and BIST
 
 ``clock_recovery`` (instance ``u_clock_recovery``, history wrapper ``u_history``): the arrival event above, configuration ``loop_enable``, ``loop_source_pw``, ``loop_source_valid``, ``loop_window``, ``loop_history_len``, ``loop_kp``, ``loop_ki``, ``nco_nominal``, ``port_t1_mode``, ``pw_enable``, ``port_reset[7:0]``. Outputs ``freq_word[7:0][31:0]``, ``loop_locked[7:0]``, ``loop_holdover[7:0]``, ``clock_request``. BIST port of the history as for ``jitter_buffer``.
 
-``mbist``: ``start`` (a level held until ``active`` rises), BIST ports of all ten wrappers, outputs ``active`` (opens every branch with a macro and holds functional requests), ``done``, ``fail``, ``result[9:0]``, and the one-cycle ``clear`` to the contexts.
+``mbist``: ``start`` (the BIST request, passed on only while the packetizer is not busy, a level held until ``active`` rises), BIST ports of all ten wrappers, outputs ``active`` (opens every branch with a macro and holds functional requests), ``done``, ``fail``, ``result[9:0]``, and the one-cycle ``clear`` to the contexts, given as BIST starts and again as it ends.
 
-The loop serves the ports one at a time. An arrival is accepted only while the engine is idle, so the contexts hold it until then. The delay is a signed 32-bit number, and window minima are taken as signed. For T1 the multiplication by 193 is a constant shift and add. At the end of a window the engine writes the minimum to history address ``{port, index}``, reads back the last ``history length`` minima (fewer if fewer have been written since the last start), and runs the integral and increment steps on the shared multiply-accumulate, in about 50 cycles. The increment uses the integral after this window's update. The first window after a start or relock only takes ``m_ref`` and sets ``locked``.
+The loop serves the ports one at a time. An arrival is accepted only while the engine is idle, so the contexts hold it until then. The delay is a signed 32-bit number, and window minima are taken as signed. For T1 the multiplication by 193 is a constant shift and add. At the end of a window the engine writes the minimum to history address ``{port, index}``, reads back the last ``history length`` minima (fewer if fewer have been written since the last start), and runs the integral and increment steps on the shared multiply-accumulate, in about 50 cycles. The increment uses the integral after this window's update. The first window after a start or relock takes ``m_ref``, sets ``locked`` and sets the increment to ``NCO_NOMINAL`` - integral (the formula with e = 0), with the integral at 0 after a start and kept over a relock.
 
 Holdover starts when the source is invalid or disabled, or at the 64th tick of silence. A 16-bit prescaler in ``clock_control``, running only while some ``loop_enable`` is set, raises a tick every 65,536 cycles and holds it until the loop takes it, so the loop needs no clock between ticks. It clears ``locked`` and restarts the window and history count, and holds the increment. The next source arrival ends it, and the loop relocks at the end of that window. A change of source or of its valid bit relocks in the same way and keeps the integral. ``port_reset`` or clearing ``loop_enable`` clears the port's state, so the increment is ``NCO_NOMINAL`` at once. BIST relocks every port, because it overwrites the history.
 
@@ -152,11 +152,11 @@ Receive path details
 
 The jitter buffer's grant is registered, so the macro sees an access in the cycle after its transfer. ``wr_ready`` is low only during BIST, and ``rd_ready`` is also low in a cycle with a write request. Read data comes exactly three cycles after the read transfer, so the NCO tick to port register latency is five cycles without a competing write. An access already granted when BIST starts is dropped at the macro, and a dropped read is answered with undefined data.
 
-The port's current playout frame for the header check, the lock and the commit recheck is the port's last taken frame. The lock is taken at the header and released again if the locking packet does not commit. Header checks, commits and takes run one at a time, in that order of priority, with takes from the lowest port first. A take answers in about 16 cycles when nothing waits and within about 200 cycles at worst, against 449 cycles before the first fetch of an E1 frame. Clearing a pseudowire's arrival bits (on disable, after BIST, on a port reset or a line restart) takes effect at once through a mask, and the rows are then swept in free cycles. A header for a pseudowire whose clear is still pending waits for the sweep, at most about 130 cycles. A take whose frame is not the last taken frame plus one means that the line restarted, so the port's pseudowires are unlocked and cleared and the packet in flight is spoiled. A commit judged in the first cycle of a disable or port reset is refused. ``owned_mask`` is rebuilt at each take, so it follows a configuration change one frame later and always matches that frame's take mask.
+The port's current playout frame for the header check, the lock and the commit recheck is the port's last taken frame. The lock is taken at the header and released again if the locking packet does not commit. Header checks, commits and takes run one at a time, in that order of priority, with takes from the lowest port first. A take answers in about 16 cycles when nothing waits and within about 200 cycles at worst, against 449 cycles before the first fetch of an E1 frame. Clearing a pseudowire's arrival bits (on disable, at BIST's start and end, on a port reset or a line restart) takes effect at once through a mask, and the rows are then swept in free cycles. A header for a pseudowire whose clear is still pending waits for the sweep, at most about 130 cycles. A take whose frame is not the last taken frame plus one, other than the first take after a port soft reset, means that the line restarted, so the port's pseudowires are unlocked and cleared and the packet in flight is spoiled. A commit judged in the first cycle of a disable or port reset is refused. ``owned_mask`` is rebuilt at each take, so it follows a configuration change one frame later and always matches that frame's take mask.
 
-Timeslot masks are limited to timeslots 1 to 31 for E1 and 1 to 24 for T1 on both sides. The lowest-numbered enabled pseudowire wins a duplicate label. A frame is counted once, by the first of overflow, FCS or receive error, and discard. A packet for a port that is not accepting, or one arriving during BIST, is dropped before the header check and not counted. After one discarded write, the rest of that packet writes nothing. Every accepted header gets its commit or abort before the next frame is read. ``mii_rx`` skips a frame that was already under way at reset or that has a broken preamble, and marks a dribble nibble as an error on the last entry.
+Timeslot masks are limited to timeslots 1 to 31 for E1 and 1 to 24 for T1 on both sides. The lowest-numbered enabled pseudowire wins a duplicate label. A frame is counted once. A frame dropped at its header, as a discard or as a late, too early or duplicate packet, is counted there only, whatever its FCS or receive error turns out to be. Any other frame is counted at its end by the first of overflow, FCS or receive error, and too short. A frame whose header is checked for a port that is not accepting, or while BIST runs, is discarded there without asking the contexts and counted in ``RX_DISCARDS``. A frame that arrives while BIST holds the depacketizer fills the receive FIFO and is counted in ``RX_OVERFLOWS``. After one discarded write, the rest of that packet writes nothing. Every accepted header gets its commit or abort before the next frame is read. ``mii_rx`` skips a frame that was already under way at reset or that has a broken preamble, and marks a dribble nibble as an error on the last entry.
 
-On the transmit side, gathering starts at the second frame boundary after the pseudowire is enabled, so the first packet holds whole frames. If a packet is still pending when the next one completes, the sequence number still advances and the pending packet's frames are replaced, so the far end sees one packet lost. A packetizer soft reset drops pending packets and restarts gathering, and keeps the sequence numbers running.
+On the transmit side, gathering starts with the next whole frame after the first whole frame that ends after the pseudowire is enabled or after a packetizer soft reset, so the first packet holds whole frames. If a packet is still pending when the next one completes, the sequence number still advances and the pending packet's frames are replaced, so the far end sees one packet lost. A packetizer soft reset drops pending packets and restarts gathering, and the next packet takes the sequence number of a dropped complete one, so the far end sees no lost packet. A port soft reset keeps the port's write position in the assembly-buffer ring, so every pseudowire's gathering and ready packet survive it.
 
 Soft resets
 ~~~~~~~~~~~
@@ -281,6 +281,8 @@ Timing budgets
      - Flop to gate with no logic, gate near the root.
    * - Line outputs, ``spi_miso``, ``bist_*``
      - Valid 12 ns after ``clk`` at its pin, into 10 pF, so the maximum output delay is 8.695 - 12 = -3.305 ns against the pin. The output path is insertion (at most 3.5 ns with the input pad), clock to output (about 0.4 ns) and the 16 mA pad (about 4.3 ns), which leaves about 3.8 ns. No receiver times these outputs against ``clk``. The far end takes ``line_tx_data`` and ``line_tx_sync`` on the rising edge of ``line_tx_clk``, half a line bit (at least 244 ns at E1 and 324 ns at T1) after they change with its falling edge, and all three leave the chip from registers on ``clk``. The SPI host takes ``spi_miso`` on its own rising ``spi_sclk`` edge, and the chip changes it only after the next falling edge has passed the synchronizer. ``bist_done`` and ``bist_fail`` are levels. The minimum output delay is therefore 0.0 ns, which only asks that an output not change before ``clk`` at its pin, and which every path meets through its insertion and clock-to-output delay with no delay cells. Because the minimum lies above the maximum, the timer warns that both count as given.
+   * - SPI read data
+     - ``spi_miso`` is valid at most 4 x 8.695 + 12 = 46.8 ns after a falling ``spi_sclk`` edge at the pins. The edge reaches the first synchronizer stage within the input bound of one period, that stage captures it within one more period, the second stage and the ``spi_miso`` register add one each, and the output is valid 12 ns after the last of those ``clk`` edges. A host at 10 MHz with equal phases (50 ns low) keeps 3.2 ns of its low phase for the board's delay and its own setup time, and needs a longer low phase or a lower rate for reads if those take more.
    * - MII
      - Input delay 20 ns against ``mii_rx_clk``, output delay 16 ns against ``mii_tx_clk``, 10 pF.
    * - Asynchronous inputs
@@ -362,4 +364,4 @@ Test coverage is the detected faults over all but the untestable ones, and fault
 RTL freeze
 ----------
 
-The RTL is frozen at commit edb0f2b, "Put the reset bypass on a kit mux cell and open the inferred bank gates on scan_en", the last RTL change that the first full layout pass called for (run r13 in ``runs/``). The die and core outline are fixed with it: the die is 3,058 by 2,790 um (8,531,820 um2) and the core 2,316.96 by 2,048.76 um (4,746,895 um2), as sign-off measured them in r13. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and that reason goes into its run record.
+The RTL is frozen at commit edb0f2b, "Put the reset bypass on a kit mux cell and open the inferred bank gates on scan_en", the last RTL change that the first full layout pass called for (run r13 in ``runs/``). The die and core outline are fixed with it: the die is 3,058 by 2,790 um (8,531,820 um2) and the core 2,316.96 by 2,048.76 um (4,746,895 um2), as sign-off measured them in r13. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and that reason goes into its run record. The RTL on main carries two sets of such changes since the freeze, the recovery loop's reference and the repairs of the ring position, the clear sweep, BIST under traffic, the receive counting and the address loads. Each has a bench test that fails without it, and both are laid out by the flow itself (run r19).
