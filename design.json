@@ -77,8 +77,8 @@
   "plusargs": [
    "+test=workload",
    "+test=partial",
-   "+test=idle",
-   "+test=bist +then=bist_traffic",
+   "+test=idle +then=bist_traffic",
+   "+test=bist",
    "+test=errors +then=rx_counting",
    "+test=t1",
    "+test=provision +then=port_reset_ring",

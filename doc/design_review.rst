@@ -26,7 +26,7 @@ The plan was reviewed before design work by working concrete cases through it: o
      - With A_BIST_CLK on another branch than A_CLK, bist mode times the read paths from the wrong clock. BIST through a closed wrapper register flags good macros. Changing A_BIST_EN during traffic breaks the datasheet's idle-cycle rule.
      - serious
      - A_CLK and A_BIST_CLK share one net. Every branch with a wrapper opens during BIST. One idle cycle on each side of an A_BIST_EN change. Functional requests are held during BIST, and arrival bits are cleared as it starts and again as it ends.
-     - bist-mode slack at every corner (r12). Testbench run ``bist``, and ``bist_traffic`` after it for the clear at the start. The own check ``make check-bist`` on the netlist.
+     - bist-mode slack at every corner (r12). Testbench run ``bist``, and ``bist_traffic`` (after ``idle``) for the clear at the start. The own check ``make check-bist`` on the netlist.
    * - R4
      - A packetizer soft reset cleared the transmit FIFO's write pointer while ``mii_tx`` ran, so a Gray pointer could move by four and unwritten bytes went out. A chip reset with ``mii_tx_clk`` stopped left the read side in reset while the FIFO filled.
      - serious
