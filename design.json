@@ -76,10 +76,10 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=partial",
+   "+test=partial +then=rx_counting",
    "+test=idle +then=bist_traffic",
    "+test=bist",
-   "+test=errors +then=rx_counting",
+   "+test=errors",
    "+test=t1",
    "+test=provision +then=port_reset_ring",
    "+test=recovery",

@@ -2,6 +2,11 @@
 include = "signoff/pwe_chip.limits.toml"
 design = "design.json"
 
+# The final netlist simulates at about 6.4 us of chip time a second, so a
+# bench run of 8 ms takes over 20 minutes at gate level. Every tool gets
+# twice its time-out.
+patience = 2
+
 [vars]
 kit_io = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
 kit_sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"

@@ -6,6 +6,7 @@
   localparam logic [15:0] SWEEP_MAC_HI = 16'h0200;
   localparam logic [31:0] SWEEP_MAC_A = 32'h1122_3344;
   localparam logic [31:0] SWEEP_MAC_B = 32'hAABB_CCDD;
+  localparam int SWEEP_STEPS = 14;
 
   bit address_watch = 0;
   realtime line_sync_time = 0.0;
@@ -77,15 +78,16 @@
     farthest = 0.0;
     value = SWEEP_MAC_A;
 
-    // aim at the frame after the last one seen, which is the last target
-    for (int step = 0; step < 30; step++) begin
+    // aim at the frame after the last one seen, from 420 ns before its start
+    // to 108 ns before, across the header fetch
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
       start = tx_start_time;
       if (tx_starts - first_count >= 1)
         frame_period = (start - first_start) / real'(tx_starts - first_count);
       else
         frame_period = FRAME_NS;
       target = start + frame_period;
-      sclk_edge = target - 700.0 + real'(step) * 24.0;
+      sclk_edge = target - 420.0 + real'(step) * 24.0;
 
       // the first rising edge comes 60 ns after the select, the 48th 47 periods later
       if (sclk_edge - 60.0 - 47.0 * u_spi.period_ns < $realtime) begin
@@ -109,8 +111,8 @@
         old_seen++;
     end
 
-    progress($sformatf("%s written 30 times, 48th edge %0.0f to %0.0f ns before the frame start, %0d frames with the new value, %0d with the old",
-                       name, farthest, nearest, new_seen, old_seen));
+    progress($sformatf("%s written %0d times, 48th edge %0.0f to %0.0f ns before the frame start, %0d frames with the new value, %0d with the old",
+                       name, SWEEP_STEPS, farthest, nearest, new_seen, old_seen));
     if (new_seen == 0 || old_seen == 0)
       fail($sformatf("the writes of %s did not cross the header fetch", name));
   endtask
