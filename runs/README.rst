@@ -175,6 +175,14 @@ Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (`
      - 0
      - 0, extra rules included; LVS clean
      - 3.058 x 2.790 mm, 54.2%
+   * - `r19 <r19_repairs.rst>`_
+     - sign-off of the repaired RTL's own layout, recorded; gate-level runs timed out
+     - 0.761 / 0.761 / 19.388 (capture 19.388)
+     - 0
+     - 0.084 (shift and capture 0.031)
+     - 0
+     - 0, extra rules included; LVS clean
+     - 3.058 x 2.790 mm, 55% with macros
 
 Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.
 
