@@ -115,7 +115,7 @@ The lock item compared the project's limits with the locked limits and passed, s
 After the run
 -------------
 
-Commit dcf7ba6 answers the gate-level time-outs: ``rx_counting`` sweeps its address writes in 14 steps of 24 ns across the header fetch instead of 30 across 700 ns and follows ``partial`` (11 ms of chip time in all), and the configuration gives every tool twice its time-out (``patience = 2``), since ``resets`` alone takes 8 ms. Its bench passes on the RTL (``make sim``: 12 passed, 77.3 s on a loaded machine), and ``rx_counting`` still fails on the RTL before the repairs with torn addresses (destination 02:00:11:bb:cc:dd against 02:00:11:22:33:44 and 02:00:aa:bb:cc:dd). On the same layout in the second build, ``signoff run --only gatesim,bench,mutants`` at commit dcf7ba6 (``build/signoff/trial_gates``) had not ended when this record was written. Every run that had ended passed, on the synthesized netlist and on the final netlist, among them ``partial`` followed by ``rx_counting`` on the final netlist from all ones in 1,917 s for 11 ms of chip time, within the 40-minute time-out. A whole run of the sign-off command at that commit has not been made.
+Commit dcf7ba6 answers the gate-level time-outs: ``rx_counting`` sweeps its address writes in 14 steps of 24 ns across the header fetch instead of 30 across 700 ns and follows ``partial`` (11 ms of chip time in all), and the configuration gives every tool twice its time-out (``patience = 2``), since ``resets`` alone takes 8 ms. Its bench passes on the RTL (``make sim``: 12 passed, 77.3 s on a loaded machine), and ``rx_counting`` still fails on the RTL before the repairs with torn addresses (destination 02:00:11:bb:cc:dd against 02:00:11:22:33:44 and 02:00:aa:bb:cc:dd). On the same layout in the second build, ``signoff run --only gatesim,bench,mutants`` at commit dcf7ba6 (``build/signoff/trial_gates``) was stopped after 51 minutes, before it ended, to free the machine for CI's test command. Every run that had ended by then passed, on the synthesized netlist and on the final netlist, among them ``partial`` followed by ``rx_counting`` on the final netlist from all ones in 1,917 s for 11 ms of chip time, within the 40-minute time-out. A whole run of the sign-off command at that commit has not been made.
 
 Own checks
 ----------
