@@ -1,17 +1,25 @@
 Petropolis-PWE integration notes
 ================================
 
-Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. A figure below names the run that made it. Run r18 is the last whole run of the flow and of the sign-off command, recorded from a clean checkout for release 1.3; its layouts, its sign-off figures and its own checks' reports are equal to those of r17, the run of release 1.2, so a figure named r17 below holds for r18 too. The layout handed off with releases 1.2 and 1.3 is the frozen flow's routed layout with a functional ECO of the recovery loop's reference made on it (see "Release 1.2"); the figures below are that layout's, from r17 and r18 and from the power run p05 on r17's build, unless a line names another run. The design is not signed off (see "Open items").
+Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. The layout is the one that the flow makes from the RTL on main (see "Layout"). A figure below names the run that made it. Run r19 is the recorded whole run of the flow and of the sign-off command on this layout, from a clean checkout of commit a0e7598. A few figures come from earlier layouts, and each says so: those of run r17 and of the power run p05 from the layout of releases 1.2 and 1.3 (the ECO's layout, a functional ECO on the routed layout of the frozen RTL), and those of run v01 from the flow's layout after release 1.1. The design is not signed off (see "Known limits" and "Open items").
 
-Release 1.2
------------
+Layout
+------
 
-Release 1.2 changes what a packet header measures, as an ECO on the routed layout; the RTL of the frozen flow and its layout stay as they were, and the change is kept as a patch beside them.
+The flow lays out the RTL on main directly, and that layout is the one handed off. The RTL carries the change of the recovery loop's reference that releases 1.2 and 1.3 made as a functional ECO on the routed layout, together with the repairs below. One sign-off configuration, ``signoff/pwe_chip.toml``, checks the layout with the kit's whole DRC deck, extra rules included. The ECO's patches and configuration (``eco/``) and its scripts (``flow/patch_cones.py``, ``flow/patch_layout.tcl``, ``scripts/check_removed.py`` and ``scripts/changed_paths.tcl``) stay in the repository outside the build and CI. They run from the build of commit b9498ce, which makes the release 1.3 layout.
 
-- The port position that a header samples for the recovery loop is the bit on the line. In the cycle of the NCO's carry it is the next bit, and past a frame's last bit (255 for E1, 192 for T1) bit 0 of the next frame. Before, about one arrival in 56 on E1 and one in 74 on T1 measured one bit early, which with window 0 and history 1 moved the increment by ``kp``.
-- A port that is provisioned again takes its last taken frame from the restarted frame count. A header checked before the port's transmit side starts finds the port at frame 0, bit 0, and one checked before its first take is placed on frame 0, never on a take from before the port went down. You no longer need to soft-reset a port before provisioning it again; before, ``NCO_FREQ`` could step by up to 32,767 times ``kp`` / 256 when you did not.
-- No register was added, so the scan chains, the clock tree and every placed cell stay as they were. The ECO added 493 cells (353 in the new logic, 140 by its timing repair), removed the 104 that fed only the old logic, and rerouted 1,179 nets by sign-off's count (run r17). The paths into the changed registers lost slack (worst 2.239 ns before, 1.056 ns after, at slow) but stay above the design's worst path, the assembly buffer's read (0.980 ns, run r17).
-- The Liberty views are never more optimistic than sign-off at any port (run v01).
+The repairs change what you see at the pins and registers as follows. Each behaviour is stated in the section of the Petropolis-PWE interface document that is named with it.
+
+- A port soft reset keeps the assembly buffer's ring position, so packets gathered across it carry only their own frames and only the receive frame in progress is lost (section "Reset").
+- Clearing a pseudowire's arrival marks clears all 128 slots, slot 127 included (section "Reception").
+- The first take after a port soft reset does not count as a line restart, so it starts no second clear sweep, and a header of the port waits for one sweep at most (section "Reception").
+- A BIST start waits until the packet under way has entered the transmit FIFO, at most 2,800 ``clk`` cycles, so that no frame is cut on the MII, and BIST clears every arrival mark and lock as it starts as well as at its end (section "Memory BIST").
+- A jitter-buffer write that is waiting when BIST starts is held through BIST (section "Memory BIST").
+- A frame dropped at its header is counted there only, whatever its FCS or ``mii_rx_er`` (section "Reception").
+- The packetizer loads ``PEER_MAC`` and ``LOCAL_MAC`` as a packet starts, and the depacketizer takes ``LOCAL_MAC`` with the first destination byte, so a register write never splits an address (section "Packet format").
+- A frame event that BIST holds past a packetizer soft reset is dropped, so gathering restarts at the right frame (section "Packet format").
+
+The repairs add 145 flops to the scan chains, 136 for the addresses and 9 in the pseudowire contexts.
 
 Die and pads
 ------------
@@ -52,7 +60,7 @@ The core runs from VDD at 1.2 V nominal (1.08 V at the slow corner) and the pad 
      - 33 and 40, 58 and 57, 81 and 74
      - The pad ring's IO rails, which run round the whole ring and supply the drivers of all 72 signal pads.
 
-Every core supply pad feeds the core ring directly by a strap of its own: the north and south pads (56, 66, 59, 48, 7 and 19) by straps onto the ring, and the west and east ones (82, 73, 32 and 41) by TopMetal2 bars across it. The static IR drop in run r17 was VDD 0.323% and VSS 0.370% at the parallel-BIST power (sign-off), and VDD 0.605% and VSS 0.776% at 1.25 times that power (own check), against the specification's 2%.
+Every core supply pad feeds the core ring directly by a strap of its own: the north and south pads (56, 66, 59, 48, 7 and 19) by straps onto the ring, and the west and east ones (82, 73, 32 and 41) by TopMetal2 bars across it. The specification allows a static IR drop of 2% on each rail. In run r19 sign-off found VDD 0.348% and VSS 0.391% at the parallel-BIST power. At 1.25 times that power the own check found VDD 0.572% and VSS 0.763%, and at 1.25 times the full load's power VDD 0.281% and VSS 0.480%.
 
 Clocks and reset
 ----------------
@@ -166,7 +174,7 @@ The budgets below are those of the constraints that sign-off reads, one set for 
      - Held at 1 in shift. In capture, input delay at most 10 ns, at least 0 ns.
      -
 
-In run r17 sign-off found every port path met in every mode and corner. The clocked outputs kept 2.397 ns of setup slack at the slow corner against their 12 ns budget. The ``clk`` insertion delay was at most 2.653 ns at the slow corner, pad included (limit 3.5 ns).
+In run r19 sign-off found every port path met in every mode and corner. The clocked outputs kept at least 1.883 ns of setup slack at the slow corner against their 12 ns budget (``line_tx_data[3]``, in func and bist). The ``clk`` insertion delay in run r19 was at most 2.712 ns at the slow corner, pad included (limit 3.5 ns).
 
 Bring-up
 --------
@@ -183,7 +191,7 @@ To take the port down, clear ``PW_CTRL.enable`` of its pseudowires first and the
 Test
 ----
 
-Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk``, and the root and MII clock gates are open. ``scan_en`` at 1 also opens the register-bank gates, so every flop shifts. In capture, with ``scan_en`` low, each bank gate follows its own functional enable, so a flop whose enable is low keeps its value in the capture cycle. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r17 the chains held 10,692 flops, 1,336 or 1,337 on each chain, and a shift simulation on the final netlist passed through all eight.
+Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk``, and the root and MII clock gates are open. ``scan_en`` at 1 also opens the register-bank gates, so every flop shifts. In capture, with ``scan_en`` low, each bank gate follows its own functional enable, so a flop whose enable is low keeps its value in the capture cycle. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r19 the chains held 10,837 flops, 1,354 or 1,355 on each chain, and a shift simulation on the final netlist passed through all eight.
 
 Memory BIST runs a March C- test on all ten memories in parallel at full speed, with ``test_mode`` and ``scan_en`` at 0. You start it either by a rising edge on ``bist_start``, which is synchronized into ``clk``, or by writing 1 to ``GLOBAL_CTRL.bist_start`` (address 0x0001, bit 0). It finishes within 6,000 ``clk`` cycles of the moment it begins to run, and a start while it runs is ignored. A start while the packetizer builds a packet waits until that packet has entered the transmit FIFO, at most 2,800 ``clk`` cycles with ``mii_tx_clk`` running at 25 MHz, so that the frame on the MII is completed. While it runs, ``GLOBAL_STATUS[0]`` reads 1 and no packet is sent or committed.
 
@@ -198,33 +206,33 @@ Memory BIST runs a March C- test on all ten memories in parallel at full speed, 
    * - ``bist_fail``
      - High with ``bist_done`` when at least one memory failed. It is a copy of ``GLOBAL_STATUS[2]``, and ``BIST_RESULT`` names the failing memories (bits 0 to 7 the jitter buffers of ports 1 to 8, bit 8 the assembly buffer, bit 9 the minima history).
 
-BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r17, BIST of all ten macros passed in simulation on the final netlist.
+BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r19, BIST of all ten macros passed in simulation on the final netlist, started by pin and by register, at idle and under traffic.
 
 Scan patterns
 ~~~~~~~~~~~~~
 
-The stuck-at patterns for the standard cells are in ``build/atpg/pwe_chip.stil``, which ``make atpg`` writes from the final netlist of the ECO's layout. The file is STIL (IEEE 1450) and follows the test protocol of the interface document's section "Scan": the procedures ``load_unload``, ``capture`` and ``capture_reset``, the macro ``test_setup``, one 40 ns waveform table and the eight chains with their cells from scan input to scan output. Every load and unload string holds 1,337 bits. On the chains of 1,336 cells the first bit of a load falls out at the scan output and the last strobe of an unload is X. The first pattern is a chain test, which loads a pseudo-random flush and checks it on the next unload. Run r18 gave the figures below, with the same pattern file as run t01:
+The stuck-at patterns for the standard cells are in ``build/atpg/pwe_chip.stil``, which ``make atpg`` writes from the final netlist of the layout. The file is STIL (IEEE 1450) and follows the test protocol of the interface document's section "Scan": the procedures ``load_unload``, ``capture`` and ``capture_reset``, the macro ``test_setup``, one 40 ns waveform table and the eight chains with their cells from scan input to scan output. Every load and unload string holds 1,355 bits. On the chains of 1,354 cells the first bit of a load falls out at the scan output and the last strobe of an unload is X. The first pattern is a chain test, which loads a pseudo-random flush and checks it on the next unload. Run r19 gave the figures below:
 
-.. list-table:: Scan patterns, run r18
+.. list-table:: Scan patterns, run r19
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Patterns
-     - 3,701 (13 of them reset captures), after the chain test
+     - 3,712 (13 of them reset captures), after the chain test
    * - Test time per chip at 40 ns
-     - 198.3 ms (4,956,991 cycles)
+     - 201.5 ms (5,038,554 cycles)
    * - Stuck-at faults
-     - 422,202 (296,841 after collapsing by equivalence)
+     - 431,572 (297,162 after collapsing by equivalence)
    * - Test coverage
-     - 96.86% (specification: at least 95%)
+     - 97.03% (specification: at least 95%)
    * - Fault coverage
-     - 95.29%
+     - 95.46%
 
 Every pin of every logic, clock-tree and pad cell carries a stuck-at-0 and a stuck-at-1 fault. Test coverage counts the detected faults over all but the untestable ones (tied and redundant), and fault coverage over all faults.
 
-.. list-table:: Faults by class, run r18
+.. list-table:: Faults by class, run r19
    :header-rows: 1
    :widths: 28 14 14 44
 
@@ -233,33 +241,33 @@ Every pin of every logic, clock-tree and pad cell carries a stuck-at-0 and a stu
      - Collapsed
      - Meaning
    * - Detected by the patterns
-     - 269,632
-     - 180,083
+     - 274,287
+     - 180,672
      - Detected by the patterns, at a strobed output or an unmasked scan cell
    * - Detected by the chain test
-     - 132,676
-     - 103,584
+     - 137,699
+     - 103,261
      - Detected by the chain test, decided fault by fault by simulating the flush
    * - Tied
-     - 2,481
-     - 2,220
+     - 2,565
+     - 2,292
      - Needs ``test_mode`` at 0 or a tie cell at its other value (untestable)
    * - Redundant
-     - 4,364
-     - 4,229
+     - 4,422
+     - 4,272
      - Proved untestable even with every memory output free and every memory input observed, or on a net that reaches nothing (untestable)
    * - Blocked by a macro
-     - 12,973
-     - 6,649
+     - 12,530
+     - 6,596
      - Testable only through a memory, so not detected
    * - Aborted
-     - 76
-     - 76
+     - 69
+     - 69
      - Undecided, so not detected: a scan enable stuck at 0 that shift excites but neither flush shows
 
 The memories are black boxes for the patterns, and they hold the coverage back. A fault blocked by a macro can only be seen through a memory's read data or at a memory's input pins. Its five lowest units are:
 
-.. list-table:: Test coverage of the five lowest units, run r18
+.. list-table:: Test coverage of the five lowest units, run r19
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -269,41 +277,41 @@ The memories are black boxes for the patterns, and they hold the coverage back. 
      - Test coverage
      - Fault coverage
    * - ``u_asm_buffer``
-     - 2,232
-     - 717
-     - 65.06%
-     - 59.81%
+     - 2,002
+     - 630
+     - 65.42%
+     - 59.54%
    * - ``u_mbist``
-     - 7,986
-     - 1,852
-     - 76.79%
-     - 76.77%
+     - 8,132
+     - 1,900
+     - 76.61%
+     - 76.59%
    * - ``port[0]``
-     - 14,702
-     - 1,559
-     - 89.26%
-     - 88.21%
-   * - ``port[4]``
-     - 14,036
-     - 1,287
-     - 90.68%
-     - 89.60%
+     - 14,908
+     - 1,582
+     - 89.24%
+     - 88.16%
+   * - ``port[6]``
+     - 13,806
+     - 1,153
+     - 91.53%
+     - 90.37%
    * - ``port[1]``
-     - 14,072
-     - 1,267
-     - 90.88%
-     - 89.75%
+     - 14,108
+     - 1,168
+     - 91.59%
+     - 90.45%
 
-A memory bypass in test mode, which would pass each memory's data input to its read data with ``test_mode`` at 1, would make most of these faults testable. The 12,973 faults blocked by a macro are 3.1% of all faults, so such a bypass could raise the test coverage by up to 3.1 points. It would change the layout, so the patterns of this release leave the memories out.
+A memory bypass in test mode, which would pass each memory's data input to its read data with ``test_mode`` at 1, would make most of these faults testable. The 12,530 faults blocked by a macro are 2.9% of all faults, so such a bypass could raise the test coverage by up to 2.9 points. It would change the layout, so the patterns leave the memories out.
 
-``make check-patterns`` simulates every pattern of the file on the final netlist with the kit's cell models and compares every unmasked strobe. In run r18 all 3,702 patterns (the chain test and 3,701 captures) passed: 3,701 runs with the scan cells loaded and read directly, and 4 runs shifted whole through the chains at the pins. Each of the 121 injected faults made a pattern fail (432 s).
+``make check-patterns`` simulates every pattern of the file on the final netlist with the kit's cell models and compares every unmasked strobe. In run r19 all 3,713 patterns (the chain test and 3,712 captures) passed: 3,712 runs with the scan cells loaded and read directly, and 4 runs shifted whole through the chains at the pins. Each of the 121 injected faults made a pattern fail (357 s).
 
 Power
 -----
 
-Power depends on the activity at the pins, so each figure holds for the activity given with it. In every run below the line clocks toggle at their line rate on all eight ports, the MII clocks run at 25 MHz and SPI is quiet after configuration. The figures come from the project's own power check at the slow corner, on the final netlist with the slow corner's extracted parasitics.
+Power depends on the activity at the pins, so each figure holds for the activity given with it. In every run below the line clocks toggle at their line rate on all eight ports, the MII clocks run at 25 MHz and SPI is quiet after configuration, but for one status read in the parallel-BIST window. The figures come from the project's own power check (``make check-power``) at the slow corner, on the final netlist with the slow corner's extracted parasitics.
 
-.. list-table:: Power by workload, run r17
+.. list-table:: Power by workload, run r19
    :header-rows: 1
    :widths: 16 36 12 12 12 12
 
@@ -315,32 +323,32 @@ Power depends on the activity at the pins, so each figure holds for the activity
      - Total (mW)
    * - Full load
      - Eight E1 ports, every pseudowire at one frame per packet, every loop updating on each arrival.
-     - 12.912
+     - 12.985
      - 0.063
-     - 2.814
-     - 15.789
+     - 2.816
+     - 15.864
    * - Partial load
      - Ports 1 and 2 at full load, the other six unprovisioned.
-     - 4.565
+     - 4.701
      - 0.033
-     - 0.699
-     - 5.297
+     - 0.701
+     - 5.435
    * - Idle
      - Nothing provisioned and no frame on the MII.
-     - 1.423
+     - 1.577
      - 0.024
-     - 0.013
-     - 1.461
+     - 0.015
+     - 1.616
    * - Parallel BIST
      - BIST of all ten memories, started by pin, nothing provisioned.
-     - 19.553
+     - 19.006
      - 50.426
-     - 0.017
-     - 69.996
+     - 0.018
+     - 69.451
 
-Idle is 11.0% and partial load 35.4% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 73.8 mW. Parallel BIST draws the most, so plan the supply for it.
+Idle is 12.1% and partial load 36.2% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 73.2 mW in run r19. Parallel BIST draws the most, so plan the supply for it.
 
-The idle and partial-load figures move with the activity at the line and MII pins. The table below bounds them by the least and the most activity that an access multiplexer can present, one pin group at a time, as the specification's power section describes.
+The idle and partial-load figures move with the activity at the line and MII pins. The table below bounds them by the least and the most activity that an access multiplexer can present, one pin group at a time, as the specification's power section describes. It comes from ``make power-activity`` in run p05 on the ECO's layout of r17's build, and has not been run on the current layout.
 
 .. include:: power_activity.rst
 
@@ -352,9 +360,9 @@ All 32 outputs are 16 mA pads on three IOVDD and IOVSS pairs. Up to 27 of them c
 Hand-off views
 --------------
 
-``make views`` builds the views in ``build/views`` from the final database, and ``make views-compare`` compares the Liberty views with sign-off.
+``make views`` writes the views in ``build/views`` from the final database of the layout, and aligns the Liberty views to sign-off's timing of that layout (``build/signoff/full/timing/func``). ``make views-compare`` compares the Liberty views with sign-off.
 
-.. list-table:: Hand-off views, release 1.2
+.. list-table:: Hand-off views
    :header-rows: 1
    :widths: 18 26 56
 
@@ -382,9 +390,9 @@ Hand-off views
 
 The Liberty views carry sign-off's 5% on-chip variation already, so leave their instance out of your own derates (``set_timing_derate -cell_delay 1.0`` on it, early and late). The timing model that the layout tool writes leaves out the derates, and it counts the clock latency into the arcs of the asynchronous inputs, whose bound ignores it. Each arc of that model is therefore moved onto a target slack for its port, side and clock. The model is timed for this exactly as you would time the view: as the one instance of a wrapper, under the func constraints in full with their board drivers (``sg13g2_buf_4`` on every input), at the view's corner. The target is the layout's own slack under the same constraints and parasitics. Where sign-off's last whole run gives a port a smaller worst slack at that corner, the port's worst figure takes sign-off's instead. Each target lies 0.00001 ns (one step of the tables' five decimals) below, and every moved table value is rounded away from optimism. The clock-tree insertion arcs are not moved and carry no derate.
 
-The views are therefore aligned to the board drivers of the func constraints, and at those drivers every port figure is at least as pessimistic as both the layout's own and sign-off's. With another driver on ``clk`` the figures move with the model's own slew tables, which do not follow the slew at ``clk`` as the layout does. In run v01, with ``sg13g2_buf_1`` on ``clk`` instead of ``sg13g2_buf_4``, 56 of the 136 slow figures came out optimistic against the layout's own timing, by up to 0.011 ns (the asynchronous inputs' setup), and with ``sg13g2_buf_16`` 26 did, by up to 0.0013 ns. Time the view with the board drivers, or add that much margin to your own.
+The views are therefore aligned to the board drivers of the func constraints, and at those drivers every port figure is at least as pessimistic as both the layout's own and sign-off's. With another driver on ``clk`` the figures move with the model's own slew tables, which do not follow the slew at ``clk`` as the layout does. In run v01, on the flow's layout after release 1.1, with ``sg13g2_buf_1`` on ``clk`` instead of ``sg13g2_buf_4``, 56 of the 136 slow figures came out optimistic against the layout's own timing, by up to 0.011 ns (the asynchronous inputs' setup), and with ``sg13g2_buf_16`` 26 did, by up to 0.0013 ns. Time the view with the board drivers, or add that much margin to your own.
 
-Building the Liberty views needs sign-off's func timing at each corner from a whole run (the ECO's layout's, ``build/signoff/eco/timing/func``, or the folder that ``VIEWS_REFERENCE`` names). ``make views`` fails without it, and rebuilds a view when that timing changes.
+Building the Liberty views needs sign-off's func timing at each corner from a whole run of ``signoff/pwe_chip.toml`` on the same layout (``build/signoff/full/timing/func``, or the folder that ``VIEWS_REFERENCE`` names). ``make views`` fails without it, and rebuilds a view when that timing changes.
 
 The asynchronous inputs' maximum delay (8.695 ns, ignoring the clock latency) also ends at pins without a clock: for ``rst_n`` the data pins of the reset synchronizers' bypass multiplexers, and for every such input its bond pad and antenna diode. Each view carries those ends as an internal pin ``<port>_unclocked_end`` (bus bits written as ``_N``) with an arc from the input, so that your timer ends a path there under the same maximum delay as sign-off does. If your timer does not end paths at internal pins, give the maximum delay a ``-to`` on those pins.
 
@@ -411,31 +419,30 @@ The asynchronous inputs' maximum delay (8.695 ns, ignoring the clock latency) al
      - 0.02%, pass
      - 0.14%, pass
 
-In r17's build the views were written from the ECO's layout and compared with the ECO configuration's sign-off timing of r17; the figures above are that comparison's. Run v01 first wrote them from the final layout of the flow after release 1.1 (its signal nets equal r16's) and compared them with the sign-off timing of r16. No figure of any corner is optimistic against either reference. Against sign-off the views lie at most 0.0013 ns on the pessimistic side. Against the layout's own timing the largest difference, 0.022 ns at slow (0.24%), is on ``line_tx_data[3]``'s latest arrival, where the layout's timer reads a lightly loaded net faster than sign-off's and the view takes sign-off's figure.
+The figures above come from r17's build, where the views were written from the ECO's layout and compared with that layout's sign-off timing. The views of the current layout have not been compared yet. Run v01 first wrote them from the final layout of the flow after release 1.1 (its signal nets equal r16's) and compared them with the sign-off timing of r16. No figure of any corner is optimistic against either reference. Against sign-off the views lie at most 0.0013 ns on the pessimistic side. Against the layout's own timing the largest difference, 0.022 ns at slow (0.24%), is on ``line_tx_data[3]``'s latest arrival, where the layout's timer reads a lightly loaded net faster than sign-off's and the view takes sign-off's figure.
 
 Known limits
 ------------
 
-- The design is not signed off. In the recorded whole sign-off run r18, as in r17, both the frozen layout's configuration and the ECO's passed every check but the top-layer item below (r18's lock item in a run of its own).
+- The design is not signed off. Run r19 ended ``SIGNOFF FAIL`` with 27 checks passed, DRC with the kit's whole deck and LVS among them. Besides the top-layer item below, the gatesim check failed on the final netlist: two testbench runs (``errors`` then ``rx_counting``, and ``provision`` then ``port_reset_ring``) gave no verdict within the check's 20 minutes, and the five after them were not run. All twelve runs passed on the synthesized netlist.
 - The Liberty views are aligned at the board drivers of the func constraints. With a weaker driver on ``clk`` some figures turn optimistic by up to 0.011 ns, as given above.
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
 - No simultaneous-switching analysis was run on the outputs.
-- The scan patterns test stuck-at faults only, with the memories as black boxes (runs t01 and r18). No transition-delay patterns exist, and 76 scan enables stuck at 0 are left undecided.
+- The scan patterns test stuck-at faults only, with the memories as black boxes. No transition-delay patterns exist, and in run r19 69 scan enables stuck at 0 were left undecided.
 - The memories have no -40 C view, so the fast corner takes their -55 C view.
-- The kit's extra DRC rules run only in the sign-off configuration of the layout that is handed off (the ECO's), because they take over two hours on one core on a die of this size; the frozen layout's configuration runs the main rules.
-- The chip holds about 40,000 standard cells, about 29% above the planned 31,000, with throughput unchanged (see the specification, section "Size").
+- The chip holds 40,168 standard cells by sign-off's count in run r19, about 30% above the planned 31,000, with throughput unchanged (see the specification, section "Size").
 - While two ports' packets become ready within one frame time of each other, the later port's packets leave at the earlier port's rate, so a far-end loop that steers from them follows the other port (see the interface document, section "Clock recovery").
 
 Open items
 ----------
 
-What stays open is listed in ``signoff/pending``, one row each. After run r18 one item stands, with a row for each configuration:
+What stays open is listed in ``signoff/pending``, one row each. One item stands, in one row for ``pwe_chip``. The gatesim failure of run r19 was not on that list, so the run ended ``SIGNOFF FAIL`` (see "Known limits").
 
-.. list-table:: Open items, run r18
+.. list-table:: Open items
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - State
-   * - ``routing:top_layer``
-     - A fault of the sign-off check: it counts the 72 signal ports as nets above Metal5, because their pin shapes stand on the bond pads' TopMetal2, so it cannot pass on a padded chip. The own check ``make check-top-layer`` stands in for it and passes: no signal or clock wire lies above Metal5, and every port shape above Metal5 lies on its own bond pad.
+   * - ``pwe_chip:routing:top_layer``
+     - A fault of the sign-off check: it counts the 72 signal ports as nets above Metal5, because their pin shapes stand on the bond pads' TopMetal2, so it cannot pass on a padded chip. The own check ``make check-top-layer`` stands in for it and passed in run r19: no signal or clock wire lies above Metal5, and each of the 72 port shapes above Metal5 lies on its own bond pad.
