@@ -113,7 +113,6 @@ module depacketizer #(
   logic              write_waiting;
   logic              write_allowed;
   logic              write_taken;
-  logic              write_kept;
   logic              commit_sent;
   logic              bist_seen;
   logic              header_dropped;
@@ -169,10 +168,6 @@ module depacketizer #(
   assign write_allowed = port_accepting[packet_port] && enable_wide[pw_index] && !bist_active
                          && !bist_seen && !write_dropped;
   assign write_taken   = write_waiting && wr_ready[packet_port];
-
-  // Hold a waiting write through BIST, which refuses it, and withdraw it only
-  // when its port or pseudowire goes away. The packet aborts after BIST anyway.
-  assign write_kept = port_accepting[packet_port] && enable_wide[pw_index];
 
   // Find the next selected timeslot after the current one
   always_comb begin
@@ -295,14 +290,13 @@ module depacketizer #(
         end
       end
 
-      // retire or drop the waiting write
+      // Retire the waiting write once the jitter buffer takes it. Only BIST
+      // refuses a write, so a write waits only while BIST runs, and it stays
+      // requested until BIST ends, whatever happens to its pseudowire or
+      // port meanwhile. The packet does not commit, because BIST was seen.
       if (write_taken) begin
         write_waiting <= 1'b0;
         wr_valid      <= '0;
-      end else if (write_waiting && !write_kept) begin
-        write_waiting <= 1'b0;
-        wr_valid      <= '0;
-        write_dropped <= 1'b1;
       end
 
       case (phase)

@@ -21,6 +21,7 @@ module line_rx (
   output logic       frame_valid,
   input  logic       frame_ready,
   output logic [3:0] frame_index,
+  output logic       frame_held,
 
   output logic       rx_los,
   output logic       rx_lock,
@@ -189,6 +190,9 @@ module line_rx (
       end
     end
   end
+
+  // A frame that has ended and waits for its last write to be reported
+  assign frame_held = frame_due;
 
   // The reset in disable iff is not a synchronous use, so the lint warning is
   // waived for the assertions.

@@ -16,6 +16,7 @@ module pw_contexts #(
   input  logic [7:0]              frame_valid,
   output logic [7:0]              frame_ready,
   input  logic [7:0][3:0]         frame_index,
+  input  logic [7:0]              frame_held,
 
   output logic [NUM_PW-1:0]       tx_ready,
   output logic [NUM_PW-1:0][3:0]  tx_first_frame,
@@ -144,6 +145,8 @@ module pw_contexts #(
   logic [NUM_PW-1:0][3:0] frame_event_index;
   logic [NUM_PW-1:0]      sent_event;
   logic [NUM_PW-1:0]      packet_complete;
+  logic [NUM_PW-1:0]      event_before_enable;
+  logic [NUM_PW-1:0]      gather_event;
 
   assign frame_ready = {8{running}};
   assign sent_ready  = running;
@@ -153,7 +156,29 @@ module pw_contexts #(
       frame_event[i]       = running && pw_enable[i] && frame_valid[pw_port[i]];
       frame_event_index[i] = frame_index[pw_port[i]];
       sent_event[i]        = running && sent_valid && (sent_pw == 4'(i));
-      packet_complete[i]   = frame_event[i] && tx_started[i] && (tx_count[i] == pw_fpp_m1[i]);
+      gather_event[i]      = frame_event[i] && !event_before_enable[i];
+      packet_complete[i]   = gather_event[i] && tx_started[i] && (tx_count[i] == pw_fpp_m1[i]);
+    end
+  end
+
+  // A port's frame event that waits as a pseudowire is enabled belongs to a
+  // frame that ended before the enable: BIST can hold the frame's last
+  // assembly-buffer write, and with it the event, for a frame or more. It is
+  // not the first boundary after the enable, so the pseudowire skips it.
+  // While disabled, a pseudowire notes whether its port has an event waiting
+  // that this edge does not take; once enabled, the note ends with its next
+  // event, or when the port drops its waiting event at a packetizer reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_before_enable <= '0;
+    end else begin
+      for (int i = 0; i < NUM_PW; i++) begin
+        if (!pw_enable[i]) begin
+          event_before_enable[i] <= frame_held[pw_port[i]] || (frame_valid[pw_port[i]] && !running);
+        end else if (frame_event[i] || !(frame_held[pw_port[i]] || frame_valid[pw_port[i]])) begin
+          event_before_enable[i] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -178,7 +203,7 @@ module pw_contexts #(
           tx_count[i]   <= '0;
           tx_ready[i]   <= 1'b0;
         end else begin
-          if (frame_event[i]) begin
+          if (gather_event[i]) begin
             if (!tx_started[i]) begin
               tx_started[i] <= 1'b1;
             end else if (tx_count[i] == pw_fpp_m1[i]) begin

@@ -267,6 +267,7 @@ module pwe_core #(
   logic [7:0]       frame_valid;
   logic [7:0]       frame_ready;
   logic [7:0][3:0]  frame_index;
+  logic [7:0]       frame_held;
 
   // Slot takes and playout position
   logic [7:0]       take_valid;
@@ -358,6 +359,7 @@ module pwe_core #(
       .frame_valid    (frame_valid[k]),
       .frame_ready    (frame_ready[k]),
       .frame_index    (frame_index[k]),
+      .frame_held     (frame_held[k]),
       .rx_los         (rx_los[k]),
       .rx_lock        (rx_lock[k]),
       .frame_boundary (rx_frame_boundary)
@@ -739,6 +741,7 @@ module pwe_core #(
     .frame_valid      (frame_valid),
     .frame_ready      (contexts_frame_ready),
     .frame_index      (frame_index),
+    .frame_held       (frame_held),
     .tx_ready         (tx_ready),
     .tx_first_frame   (tx_first_frame),
     .tx_seq           (tx_seq),
