@@ -80,7 +80,7 @@
    "+test=idle +then=bist_traffic",
    "+test=bist",
    "+test=errors",
-   "+test=t1",
+   "+test=t1 +then=bist_withdraw",
    "+test=provision +then=port_reset_ring",
    "+test=recovery",
    "+test=ordering +then=context_sweep",

@@ -488,6 +488,7 @@ module pwe_tb;
       "context_sweep": test_context_sweep();
       "bist_traffic": test_bist_traffic();
       "rx_counting": test_rx_counting();
+      "bist_withdraw": test_bist_withdraw();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -144,6 +144,55 @@
       fail($sformatf("the frame under way has %0d bytes, expected 274", bist_frame_bytes));
     else
       progress($sformatf("the frame under way ended whole, %0d bytes with a good FCS", bist_frame_bytes));
+
+    // ---------------------------------------------------------------
+    // a start while mii_tx_clk is stopped 6 us into a frame: BIST waits for
+    // the clock, then starts once the frame has been built, and the frame
+    // ends whole
+
+    @(posedge mii_tx_en);
+    frame_on = $realtime;
+    #(6000.0);
+    if (mii_tx_en !== 1'b1)
+      fail("the next frame of pw 0 ended within 6 us");
+    u_phy.tx_clock_run = 0;
+    frames_before = u_phy.tx_frames;
+    rejected_before = u_phy.tx_rejected;
+    bist_frames_seen = 0;
+    bist_start = 1;
+    #(100.0);
+    bist_start = 0;
+    progress("bist_start pulsed with mii_tx_clk stopped 6 us into a frame");
+    #(30000.0);
+    if (bist_done !== 1'b1)
+      fail("BIST started while mii_tx_clk was stopped in a frame");
+    expect_reg(REG_GLOBAL_CTRL, 32'h1, 32'h1, "GLOBAL_CTRL bist_start while BIST waits for mii_tx_clk");
+    expect_reg(REG_GLOBAL_STATUS, 32'h0, 32'h1, "GLOBAL_STATUS BIST not running while it waits for mii_tx_clk");
+    pulse = $realtime;
+    fork
+      watch_accepted_frames(pulse, pulse + 150000.0);
+    join_none
+    u_phy.tx_clock_run = 1;
+    while (bist_done !== 1'b0 && $realtime - pulse < 40000.0)
+      #(10.0);
+    if (bist_done !== 1'b0) begin
+      fail("BIST did not start within 40 us of mii_tx_clk running again");
+      return;
+    end
+    bist_begin = $realtime;
+    progress($sformatf("BIST started %0.2f us after mii_tx_clk ran again", (bist_begin - pulse) / 1000.0));
+    ref_model.add_loose(1, frame_on, bist_begin + 100.0 * FRAME_NS);
+    wait_bist_done(70000.0, "after mii_tx_clk ran again");
+    ref_model.bist_end($realtime);
+    if (u_phy.tx_rejected != rejected_before)
+      fail($sformatf("the PHY rejected %0d frames around the stopped clock", u_phy.tx_rejected - rejected_before));
+    if (u_phy.tx_frames != frames_before + 1 || bist_frames_seen != 1)
+      fail($sformatf("%0d frames accepted by the PHY around the stopped clock, expected the one under way",
+                     u_phy.tx_frames - frames_before));
+    else if (bist_frame_bytes != 274)
+      fail($sformatf("the frame under way has %0d bytes, expected 274", bist_frame_bytes));
+    else
+      progress($sformatf("the frame under way ended whole after the stop, %0d bytes with a good FCS", bist_frame_bytes));
     pw_disable(0);
 
     // ---------------------------------------------------------------

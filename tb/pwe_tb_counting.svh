@@ -247,8 +247,10 @@
   // ---------------------------------------------------------------
   // BIST while a received payload is written
 
-  task automatic bist_in_payload(input int pw, input int seq, input int step, input int steps);
+  task automatic bist_in_payload(input int pw, input int seq, input int step, input int steps,
+                                 input int withdraw = 0);
     byte_queue_t bytes;
+    logic [31:0] data;
     int nibble;
     realtime delay;
     realtime start;
@@ -276,8 +278,26 @@
     bist_start = 1;
     #(100.0);
     bist_start = 0;
+
+    // 1: the pseudowire of a write that BIST holds is disabled while BIST
+    // runs; 2: its port is deprovisioned as well. The held write stays
+    // requested until the jitter buffer takes it after BIST.
+    if (withdraw != 0) begin
+      #(2000.0);
+      pw_disable(pw);
+      if (withdraw == 2)
+        deprovision_port(1, 0);
+      expect_reg(REG_GLOBAL_STATUS, 32'h1, 32'h1, "GLOBAL_STATUS BIST running after the disable");
+    end
     wait_bist_done(70000.0, $sformatf("at payload nibble %0d plus %0.1f ns", nibble - 60, delay));
     ref_model.bist_end($realtime);
+    if (withdraw == 2) begin
+      poll_reg(port_reg(1, PORT_STATUS), 32'h3, 32'h0, 2.0 * FRAME_NS + 20000.0, "PORT_STATUS 1 idle");
+      ref_model.add_loose(1, $realtime - FRAME_NS, $realtime + 4.0 * FRAME_NS);
+      provision_port(1, 0, 0);
+    end
+    if (withdraw != 0)
+      pw_enable(pw);
     ref_model.add_loose(1, start, $realtime + 4.0 * FRAME_NS);
     ref_model.add_rx_void(start, $realtime + 10000.0);
     #(9000.0);
@@ -380,5 +400,61 @@
     u_phy.loop_enable = 1;
     wait_frames(9.0);
     expect_reg(pw_reg(0, PW_STATUS), 32'h1, 32'h1, "PW_STATUS 0 locked after BIST");
+    expect_data_flowing(1, 1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // A write that BIST holds, with its pseudowire disabled or its port
+  // deprovisioned while BIST runs. The jitter buffer's hold assertion checks
+  // that the write stays requested until it is taken.
+
+  task automatic test_bist_withdraw();
+    logic [31:0] data;
+    int seq;
+    int held;
+    int withdraw;
+    int held_by[1:2];
+
+    watchdog_ns = $realtime + 12.0e6;
+    power_up();
+    outputs_checked = 1;
+    base_config(0);
+    progress("pw 0 at two frames per packet, locked by the far end's packets");
+    u_phy.loop_enable = 1;
+    provision_port(1, 0, 0);
+    pw_setup(0, 1, 32'hFFFF_FFFE, 2, 6);
+    wait_frames(2.0);
+    while (ref_model.guess[0][1].alive || !ref_model.guess[0][0].locked)
+      wait_frames(1.0);
+    u_phy.loop_enable = 0;
+    while (u_phy.rx_queue.size() != 0)
+      #(1000.0);
+    wait_frames(1.0);
+
+    // the sweep of rx_counting, each BIST with pw 0 disabled while it runs,
+    // and every sixth with port 1 deprovisioned too
+    progress("BIST in received payloads, pw 0 disabled while BIST runs");
+    held = 0;
+    held_by = '{0, 0};
+    seq = seq_at(0, 1, 20);
+    for (int step = 0; step < 36; step++) begin
+      withdraw = (step % 6 == 5) ? 2 : 1;
+      bist_in_payload(0, (seq + step) & 'hFFFF, step, 36, withdraw);
+      reg_read(REG_RX_OVERFLOWS, data);
+      if (int'(data[15:0]) != held) begin
+        held_by[withdraw] += int'(data[15:0]) - held;
+        held = int'(data[15:0]);
+      end
+    end
+    progress($sformatf("%0d of 36 BIST starts held a payload write: %0d with pw 0 disabled, %0d with port 1 deprovisioned as well",
+                       held, held_by[1], held_by[2]));
+    if (held == 0)
+      fail("no BIST start met a waiting jitter-buffer write");
+
+    // the pseudowire relocks and plays again, its target depth after the
+    // lock, since the last round enabled it anew
+    u_phy.loop_enable = 1;
+    poll_reg(pw_reg(0, PW_STATUS), 32'h1, 32'h1, 12.0 * FRAME_NS, "PW_STATUS 0 locked after BIST");
+    wait_frames(8.0);
     expect_data_flowing(1, 1);
   endtask

@@ -233,5 +233,45 @@
         fail("no packet of pw 0 after the packetizer reset");
       frame += 5;
     end
+
+    // Enable of pw 0 5 or 9 us into line frame F of port 1, with BIST
+    // started 21 or 12 us before F and pw 0 disabled a frame before that.
+    // The event of frame F-1 waits for its last write until BIST ends, and
+    // must not count as the first boundary after the enable: the first
+    // packet starts with F+1, at sequence number 0.
+    frame += 2;
+    for (int round = 0; round < 2; round++) begin
+      bist_effect = ring_frame_start(1, frame) - ((round == 1) ? 12000.0 : 21000.0);
+      effect = ring_frame_start(1, frame) + ((round == 1) ? 9000.0 : 5000.0);
+      ring_wait_until(bist_effect - FRAME_NS - 6000.0);
+      ring_check_packets();
+      for (int k = 1; k <= 2; k++)
+        ref_model.add_loose(k, bist_effect - 2.0 * FRAME_NS, effect + 5.0 * FRAME_NS);
+      pw_disable(0);
+      ring_wait_until(bist_effect - 6000.0);
+      ring_check_packets();
+      progress($sformatf("BIST %0.0f us before line frame %0d of port 1, pw 0 enabled %0.0f us into it",
+                         (ring_frame_start(1, frame) - bist_effect) / 1000.0, frame,
+                         (effect - ring_frame_start(1, frame)) / 1000.0));
+      write_at(REG_GLOBAL_CTRL, 32'h1, bist_effect);
+      write_at(pw_reg(0, PW_CTRL), ref_model.pw_ctrl[0] | 32'h1, effect);
+      expect_reg(REG_GLOBAL_STATUS, 32'h1, 32'h1, "GLOBAL_STATUS BIST running after the enable");
+      wait_bist_done(70000.0, "over the enable");
+      ref_model.bist_end($realtime);
+      for (int pw = 0; pw <= 4; pw++)
+        ref_model.skip_frames(pw);
+      ring_check_packets();
+      ring_next_frame[0] = frame + 1;
+      ring_next_seq[0] = 0;
+      ring_report[0] = 1;
+      checked = ring_checked[0];
+
+      // the first packet after the enable must start with frame F+1
+      ring_wait_until(ring_frame_start(1, frame + 4) + 40000.0);
+      ring_check_packets();
+      if (ring_checked[0] == checked)
+        fail("no packet of pw 0 after the enable");
+      frame += 6;
+    end
     u_phy.keep_tx = 0;
   endtask
