@@ -374,7 +374,7 @@ Every packet is an Ethernet frame, sent and expected in this byte order.
      - 4
      - IEEE 802.3 CRC-32 over the destination address to the pad, complemented, least significant byte first.
 
-The length field is the control word plus the payload in bytes when that is less than 64, and 0 otherwise. Each byte goes out on the MII low nibble first, with ``mii_tx_en`` high from the first preamble nibble to the last FCS nibble. At least 12 byte times of idle separate frames. The sequence number starts at 0 when the pseudowire is enabled and adds 1 for every packet. The packetizer takes ``PEER_MAC``, ``LOCAL_MAC`` and ``TUNNEL`` with the pseudowire's fields as a packet starts, so a frame carries each register's old value or its new one whole. Gathering starts with the next whole frame after the first whole frame that ends after the pseudowire is enabled or after a packetizer soft reset, and a packet is ready when the pseudowire has gathered ``fpp`` whole frames from its port. A receive frame lost to a misplaced sync, a stopped line clock, a port soft reset or a packetizer soft reset is not sent, and the sequence numbers that follow are not shifted, so the far end's frames then arrive one frame later against its playout for each frame lost. Give such a far end a target depth of at least 5 frames.
+The length field is the control word plus the payload in bytes when that is less than 64, and 0 otherwise. Each byte goes out on the MII low nibble first, with ``mii_tx_en`` high from the first preamble nibble to the last FCS nibble. At least 12 byte times of idle separate frames. The sequence number starts at 0 when the pseudowire is enabled and adds 1 for every packet. The packetizer takes ``PEER_MAC``, ``LOCAL_MAC`` and ``TUNNEL`` with the pseudowire's fields as a packet starts, so a frame carries each register's old value or its new one whole. Gathering starts with the next whole frame after the first whole frame that ends after the pseudowire is enabled or after a packetizer soft reset, also where BIST holds the report of a frame that ended before, and a packet is ready when the pseudowire has gathered ``fpp`` whole frames from its port. A receive frame lost to a misplaced sync, a stopped line clock, a port soft reset or a packetizer soft reset is not sent, and the sequence numbers that follow are not shifted, so the far end's frames then arrive one frame later against its playout for each frame lost. Give such a far end a target depth of at least 5 frames.
 
 Reception
 ~~~~~~~~~
@@ -468,7 +468,7 @@ The phase moved 0.5 us further than the departures within that span, which is th
 Memory BIST
 -----------
 
-A rising edge on ``bist_start``, or a write of 1 to ``GLOBAL_CTRL.bist_start``, runs a March C- test on all ten memories in parallel at full speed. It finishes within 6,000 cycles of the moment it begins to run. A start that comes while the packetizer is building a packet begins to run once the whole packet has entered the transmit FIFO, at most 2,800 ``clk`` cycles later with ``mii_tx_clk`` at 25 MHz, so that the frame on the MII is completed as built. Meanwhile ``GLOBAL_CTRL.bist_start`` reads 1, ``GLOBAL_STATUS[0]`` reads 0, ``bist_done`` keeps its level and no further packet starts. If ``mii_tx_clk`` stops while a packet is being built, BIST waits until the clock runs again or ``rst_n`` is asserted. While BIST runs, every functional request to a memory is refused and held, packets are neither sent nor committed, and ``GLOBAL_STATUS[0]`` reads 1. A frame that arrives while BIST runs fills the receive FIFO, is cut short and is counted in ``RX_OVERFLOWS``, and the frames after it until BIST ends are lost without a count. At the end ``bist_done`` rises and stays high until the next start or reset, and ``bist_fail`` and ``BIST_RESULT`` show the result. BIST leaves the memories' contents undefined, so it clears every arrival mark and unlocks every pseudowire as it starts and again as it ends. A frame taken while BIST runs therefore plays ``idle_pattern`` in every timeslot of the port's enabled pseudowires, sets R in their next packets and is counted in ``IDLE_FRAMES``. The first packets built after BIST may carry undefined payload, until the assembly buffer has been refilled from the lines. A start while BIST runs is ignored.
+A rising edge on ``bist_start``, or a write of 1 to ``GLOBAL_CTRL.bist_start``, runs a March C- test on all ten memories in parallel at full speed. It finishes within 6,000 cycles of the moment it begins to run. A start that comes while the packetizer is building a packet begins to run once the whole packet has entered the transmit FIFO, at most 2,800 ``clk`` cycles later with ``mii_tx_clk`` at 25 MHz, so that the frame on the MII is completed as built. Meanwhile ``GLOBAL_CTRL.bist_start`` reads 1, ``GLOBAL_STATUS[0]`` reads 0, ``bist_done`` keeps its level and no further packet starts. If ``mii_tx_clk`` stops while a packet is being built, BIST waits until the clock runs again or ``rst_n`` is asserted. While BIST runs, every functional request to a memory is refused and held, packets are neither sent nor committed, and ``GLOBAL_STATUS[0]`` reads 1. A payload write that BIST holds stays requested until BIST ends, even if its pseudowire is disabled or its port is deprovisioned or soft-reset meanwhile, and its packet is not committed. A frame that arrives while BIST runs fills the receive FIFO, is cut short and is counted in ``RX_OVERFLOWS``, and the frames after it until BIST ends are lost without a count. At the end ``bist_done`` rises and stays high until the next start or reset, and ``bist_fail`` and ``BIST_RESULT`` show the result. BIST leaves the memories' contents undefined, so it clears every arrival mark and unlocks every pseudowire as it starts and again as it ends. A frame taken while BIST runs therefore plays ``idle_pattern`` in every timeslot of the port's enabled pseudowires, sets R in their next packets and is counted in ``IDLE_FRAMES``. The first packets built after BIST may carry undefined payload, until the assembly buffer has been refilled from the lines. A start while BIST runs is ignored.
 
 Scan
 ----

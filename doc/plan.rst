@@ -114,7 +114,7 @@ Each port ``k`` is the generate block ``port[k-1]`` in ``pwe_core`` with instanc
 
 ``port_ctrl``: inputs ``provision``, ``soft_reset`` (the port's reset is running), ``rx_frame_boundary`` and ``tx_frame_boundary`` (one-cycle pulses), ``bist_active``. Outputs ``state[1:0]`` (0 idle, 1 active, 2 draining), ``rx_run``, ``tx_run``, ``accepting`` (active and not in reset), ``clock_request``.
 
-``line_rx``: inputs ``line_clk``, ``line_sync``, ``line_data`` (already synchronized into ``clk``), ``t1_mode``, ``run``, the chip reset ``core_rst_n`` beside the port reset, which resets only the ring position, the waiting write and the frame event, and ``pkt_reset``, the packetizer's soft reset, during which no frame event is raised. Assembly-buffer write request ``asm_valid``, ``asm_ready``, ``asm_addr[5:0]`` (ring frame ``[5:2]``, word ``[1:0]``), ``asm_lane[2:0]``, ``asm_data[7:0]``. Frame-done event ``frame_valid``, ``frame_ready``, ``frame_index[3:0]``. Status ``rx_los``, ``rx_lock``, pulse ``frame_boundary``.
+``line_rx``: inputs ``line_clk``, ``line_sync``, ``line_data`` (already synchronized into ``clk``), ``t1_mode``, ``run``, the chip reset ``core_rst_n`` beside the port reset, which resets only the ring position, the waiting write and the frame event, and ``pkt_reset``, the packetizer's soft reset, during which no frame event is raised. Assembly-buffer write request ``asm_valid``, ``asm_ready``, ``asm_addr[5:0]`` (ring frame ``[5:2]``, word ``[1:0]``), ``asm_lane[2:0]``, ``asm_data[7:0]``. Frame-done event ``frame_valid``, ``frame_ready``, ``frame_index[3:0]``, and ``frame_held``, high while a frame has ended and its event waits for the frame's last write. Status ``rx_los``, ``rx_lock``, pulse ``frame_boundary``.
 
 ``line_tx``: inputs ``t1_mode``, ``run``, ``freq_word[31:0]``, ``idle_pattern[7:0]``, ``owned_mask[31:0]``. Outputs ``tx_clk``, ``tx_sync``, ``tx_data`` (registered). Slot take ``take_valid``, ``take_ready``, ``take_frame[15:0]``, and its answer ``take_done``, ``take_mask[31:0]`` (timeslots that arrived) one or more cycles after the transfer. Jitter-buffer read ``jb_valid``, ``jb_ready``, ``jb_addr[8:0]``, answer ``jb_rdata[63:0]`` valid in the cycle ``jb_rdata_valid``. Playout position ``play_frame[15:0]``, ``bit_index[7:0]``, ``nco_top[7:0]``. Status ``idle_frames[15:0]``, pulse ``frame_boundary``.
 
@@ -132,9 +132,9 @@ Receive path
 
 ``mii_rx`` writes the receive FIFO with entries of data ``[7:0]``, ``last``, ``error`` and ``overflow``. A full FIFO ends the frame with an entry that has ``last``, ``error`` and ``overflow`` set, and the rest of the frame is dropped.
 
-``depacketizer``: FIFO read ``rxf_valid``, ``rxf_ready``, ``rxf_data[7:0]``, ``rxf_last``, ``rxf_error``, ``rxf_overflow``. Configuration ``local_mac``, ``pw_enable``, ``pw_rx_label``, ``pw_port``, ``pw_fpp_m1``, ``pw_ts_mask``, and ``port_accepting[7:0]``. Header request ``hdr_valid``, ``hdr_ready``, ``hdr_pw[3:0]``, ``hdr_seq[15:0]``, answer ``hdr_done``, ``hdr_status[1:0]`` (0 accept, 1 late, 2 too early, 3 duplicate), ``hdr_frame[15:0]``. Commit request ``cmt_valid``, ``cmt_ready``, ``cmt_pw[3:0]``, ``cmt_frame[15:0]``, ``cmt_abort`` (count the packet without committing), answer ``cmt_done``, ``cmt_ok``. Jitter-buffer writes as ``[7:0]`` arrays of the ``jitter_buffer`` write port. Counters ``rx_packets``, ``rx_fcs_errors``, ``rx_discards``, ``rx_overflows``, all ``[15:0]``. ``bist_active`` holds it between frames.
+``depacketizer``: FIFO read ``rxf_valid``, ``rxf_ready``, ``rxf_data[7:0]``, ``rxf_last``, ``rxf_error``, ``rxf_overflow``. Configuration ``local_mac``, ``pw_enable``, ``pw_rx_label``, ``pw_port``, ``pw_fpp_m1``, ``pw_ts_mask``, and ``port_accepting[7:0]``. Header request ``hdr_valid``, ``hdr_ready``, ``hdr_pw[3:0]``, ``hdr_seq[15:0]``, answer ``hdr_done``, ``hdr_status[1:0]`` (0 accept, 1 late, 2 too early, 3 duplicate), ``hdr_frame[15:0]``. Commit request ``cmt_valid``, ``cmt_ready``, ``cmt_pw[3:0]``, ``cmt_frame[15:0]``, ``cmt_abort`` (count the packet without committing), answer ``cmt_done``, ``cmt_ok``. Jitter-buffer writes as ``[7:0]`` arrays of the ``jitter_buffer`` write port. Counters ``rx_packets``, ``rx_fcs_errors``, ``rx_discards``, ``rx_overflows``, all ``[15:0]``. ``bist_active`` holds it between frames. A jitter-buffer write waits only while BIST refuses it, and stays requested until taken, whatever happens meanwhile to its pseudowire or port.
 
-``pw_contexts``: configuration ``pw_enable``, ``pw_port``, ``pw_fpp_m1``, ``pw_depth[NUM_PW][6:0]``, ``pw_ts_mask``, ``port_t1_mode``. Frame-done events from the eight ``line_rx`` as arrays. The packetizer signals above. Slot takes from the eight ``line_tx`` as arrays. The depacketizer's header and commit requests. Playout positions ``bit_index``, ``nco_top`` of every port. Arrival event to the loop ``arr_valid``, ``arr_ready``, ``arr_port[2:0]``, ``arr_pw[3:0]``, ``arr_frame_diff[15:0]`` (playout frame less the packet's first frame), ``arr_bit[7:0]``, ``arr_nco[7:0]``, taken at the header check. Outputs ``owned_mask[7:0][31:0]``, ``pw_locked``, ``pw_r_bit``, and the counters ``pw_tx_packets``, ``pw_rx_packets``, ``pw_rx_late``, ``pw_rx_duplicates``, each ``[NUM_PW][15:0]``. Input ``bist_clear`` (one cycle, held as a request) clears every arrival bit and unlocks every pseudowire, and ``port_reset[7:0]`` clears the arrival bits of that port's pseudowires. Header checks, commits and takes are done one at a time, so each sees the others' results.
+``pw_contexts``: configuration ``pw_enable``, ``pw_port``, ``pw_fpp_m1``, ``pw_depth[NUM_PW][6:0]``, ``pw_ts_mask``, ``port_t1_mode``. Frame-done events from the eight ``line_rx`` as arrays. The packetizer signals above. Slot takes from the eight ``line_tx`` as arrays. The depacketizer's header and commit requests. Playout positions ``bit_index``, ``nco_top`` of every port. Arrival event to the loop ``arr_valid``, ``arr_ready``, ``arr_port[2:0]``, ``arr_pw[3:0]``, ``arr_frame_diff[15:0]`` (playout frame less the packet's first frame), ``arr_bit[7:0]``, ``arr_nco[7:0]``, taken at the header check. Outputs ``owned_mask[7:0][31:0]``, ``pw_locked``, ``pw_r_bit``, and the counters ``pw_tx_packets``, ``pw_rx_packets``, ``pw_rx_late``, ``pw_rx_duplicates``, each ``[NUM_PW][15:0]``. Input ``bist_clear`` (one cycle, held as a request) clears every arrival bit and unlocks every pseudowire, and ``port_reset[7:0]`` clears the arrival bits of that port's pseudowires. Header checks, commits and takes are done one at a time, so each sees the others' results. A pseudowire enabled while its port's frame event waits (``frame_held``, or ``frame_valid`` not yet taken) skips that event, which belongs to a frame that ended before the enable, and gathers from the next.
 
 Recovery loop and BIST
 ~~~~~~~~~~~~~~~~~~~~~~
