@@ -2,10 +2,10 @@
 include = "signoff/pwe_chip.limits.toml"
 design = "design.json"
 
-# The final netlist simulates at about 6.4 us of chip time a second, so a
-# bench run of 8 ms takes over 20 minutes at gate level. Every tool gets
-# twice its time-out.
-patience = 2
+# The final netlist simulates at about 6.4 us of chip time a second, and
+# slower beside the other checks, so a bench run of 11 ms took 32 minutes
+# at gate level. Every tool gets three times its time-out.
+patience = 3
 
 [vars]
 kit_io = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
