@@ -478,7 +478,7 @@ With ``test_mode`` at 1, eight scan chains run on ``clk``: chain ``k`` enters on
 Test protocol
 ~~~~~~~~~~~~~
 
-Hold ``test_mode`` at 1 for the whole test, and ``mii_tx_clk`` and ``mii_rx_clk`` at 0. Both MII domains then run on ``clk``, the root clock gate and the MII clock gates are open, ``rst_n`` reaches every register directly without its synchronizers, and the four soft resets are masked. Every register of the chip is a scan cell, on one of the eight chains. The chains hold 1,354 or 1,355 cells, so each load and unload takes 1,355 shifts.
+Hold ``test_mode`` at 1 for the whole test, and ``mii_tx_clk`` and ``mii_rx_clk`` at 0. Both MII domains then run on ``clk``, the root clock gate and the MII clock gates are open, ``rst_n`` reaches every register directly without its synchronizers, and the four soft resets are masked. Every register of the chip is a scan cell, on one of the eight chains. The chains hold 1,355 or 1,356 cells, so each load and unload takes 1,356 shifts.
 
 Every cycle of the test is 40 ns long. Inputs change 10 ns after a rising edge of ``clk``, outputs are strobed 10 ns before the next one, and a clock pulse is high for the last 10 ns of its cycle.
 
@@ -494,7 +494,7 @@ Every cycle of the test is 40 ns long. Inputs change 10 ns after a rising edge o
    * - Load and unload
      - 1
      - 1
-     - 1,355 pulses
+     - 1,356 pulses
      - Chain ``k`` is shifted in on ``line_rx_data[k-1]`` and out on ``line_tx_data[k-1]``. The unload of one pattern overlaps the load of the next, and each output is strobed before the edge that shifts it.
    * - Capture
      - 0
