@@ -225,7 +225,7 @@ Size
      - 12,189
      - 0.95
 
-Throughput does not depend on ``NUM_PW``: eight bundles of 31 timeslots at one frame per packet carry 1,984 payload bytes per millisecond each way, as twelve do. Most of the flops are per-pseudowire and per-port state that the function needs: the arrival bits (128 per pseudowire), the per-pseudowire counters and configuration, and the recovery loop's per-port state. No logic was added to reach a size, and no function was cut, so the chip stays about 29% above the planned count. The core grows to match, as the floorplan section derives.
+Throughput does not depend on ``NUM_PW``: eight bundles of 31 timeslots at one frame per packet carry 1,984 payload bytes per millisecond each way, as twelve do. Most of the flops are per-pseudowire and per-port state that the function needs: the arrival bits (128 per pseudowire), the per-pseudowire counters and configuration, and the recovery loop's per-port state. No logic was added to reach a size, and no function was cut, so the chip stays about 30% above the planned count (40,252 cells in run r21). The core grows to match, as the floorplan section derives.
 
 The table gives the synthesized size by unit.
 
