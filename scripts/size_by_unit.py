@@ -180,7 +180,8 @@ def main():
         named = unit_of_name(instance.name, modules)
         if named:
             unit[instance.name] = named
-            method["their own name"] += 1
+            # macros are placed by their name too, but are not standard cells
+            method["macro" if kind[instance.name] == "macro" else "their own name"] += 1
     for net, (instance, pin) in drivers.items():
         if instance.name in unit:
             continue
