@@ -260,8 +260,10 @@ module mii_phy (
         out[label_at+1] = ref_model.pw_rx_label[arg][11:4];
         out[label_at+2][7:4] = ref_model.pw_rx_label[arg][3:0];
       end
+      // arg 0 to 5 counts back from the destination's last byte, and
+      // the bit that flips has the same number
       ACT_BAD_MAC: begin
-        flip_bit(out, 5, 0);
+        flip_bit(out, 5 - arg, arg);
         ref_model.renew_fcs(out);
       end
       ACT_BAD_TYPE: begin

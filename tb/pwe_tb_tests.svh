@@ -464,6 +464,12 @@
     u_phy.set_action(4, seq + 7, ACT_UNKNOWN_LABEL);
     u_phy.set_action(4, seq + 8, ACT_SHORT);
 
+    // a destination wrong in one byte alone, each byte in turn, on pw 7
+    progress("destination wrong in each of its six bytes on pw 7");
+    seq = ref_model.tx_seq_next[7];
+    for (int i = 0; i < 6; i++)
+      u_phy.set_action(7, seq + 2 + i, ACT_BAD_MAC, i);
+
     // late at the header and too early on pw 5
     progress("late at header and too early on pw 5");
     seq = ref_model.tx_seq_next[5];
