@@ -21,9 +21,9 @@ include tools/flow.mk
 all: ci-flow
 
 # CI: sign-off's lock, design, bench, mutant and coverage checks of the RTL,
-# the flow through global placement and its checks, and the pattern
-# generator on its small netlists.
-ci: ci-signoff ci-flow atpg-selftest atpg-fails
+# the runs too long for the bench section, the flow through global placement
+# and its checks, and the pattern generator on its small netlists.
+ci: ci-signoff sim-long ci-flow atpg-selftest atpg-fails
 
 # Mutants are most of CI's time, so the sign-off checks take most cores.
 CI_JOBS ?= 12
@@ -39,6 +39,12 @@ ci-flow: place check-placed-fails timing equiv early check-floorplan check-floor
 # Simulation
 
 include tools/sim.mk
+
+# Runs of the RTL alone, too long for the bench section of design.json,
+# whose runs the gate-level check repeats: holdover simulates 37 ms.
+.PHONY: sim-long
+sim-long:
+	$(MAKE) sim-run TEST=holdover SIM_BUILD=$(BUILD)/sim_long
 
 # ---------------------------------------------------------------------------
 # Modes and their constraints
