@@ -191,6 +191,14 @@ Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (`
      - 0
      - 0, extra rules included; LVS clean
      - 3.058 x 2.790 mm, 55% with macros
+   * - `r22 <r22_bench.rst>`_
+     - sign-off of r21's RTL with the bench's new destination cases, recorded; every recorded figure equals r21's; SIGNOFF OPEN, only the top-layer tool row open
+     - 0.952 / 0.952 / 18.935 (capture 18.935)
+     - 0
+     - 0.091 (shift and capture 0.056)
+     - 0
+     - 0, extra rules included; LVS clean
+     - 3.058 x 2.790 mm, 55% with macros
 
 Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.
 
