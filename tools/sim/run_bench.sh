@@ -54,18 +54,34 @@ models="$kit/sg13g2_io/verilog/sg13g2_io.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
-# build once, as the sign-off bench does
-mkdir -p "$build"
-echo "building the bench in $build"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-     --x-initial unique --x-assign unique --timescale 1ns/1ps \
-     -DFUNCTIONAL --top-module pwe_tb $include_flags ${SIM_VFLAGS:-} --Mdir "$build" \
-     $models $rtl_files $bench_files > "$build/build.log" 2>&1; then
-  grep -E '^%Error' "$build/build.log" | head -20
+# Build once, as the sign-off bench does. Verilator writes the C++, and the
+# files that hold a function of more than 10,000 lines, the bench's long
+# initial blocks that run once, are compiled at -O0 and without the
+# precompiled header (which is made at -Os): at the default -Os each takes
+# about ten minutes, at -O0 under a minute. The rest stays at -Os.
+build_failed() {
+  grep -E '^%Error|error:' "$build/build.log" | head -20
   echo "bench build failed, see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"
   exit 1
+}
+mkdir -p "$build"
+echo "building the bench in $build"
+verilator --cc --exe --main --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  --x-initial unique --x-assign unique --timescale 1ns/1ps \
+  -DFUNCTIONAL --top-module pwe_tb $include_flags ${SIM_VFLAGS:-} --Mdir "$build" \
+  $models $rtl_files $bench_files > "$build/build.log" 2>&1 || build_failed
+long_objects=$(awk 'FNR == 1 || /^[A-Za-z].*\) \{$/ { lines = 0 }
+                    ++lines > 10000 { print FILENAME; nextfile }' "$build"/*.cpp |
+               sed 's|.*/||; s|\.cpp$|.o|' | tr '\n' ' ')
+make_args=(-C "$build" -f Vpwe_tb.mk -j 4)
+if [ -n "$long_objects" ]; then
+  echo "compiled at -O0: $long_objects"
+  make_args+=("--eval=${long_objects% }: OPT_FAST = -O0"
+              "--eval=${long_objects% }: VK_PCH_I_FAST =")
 fi
+make "${make_args[@]}" >> "$build/build.log" 2>&1 || build_failed
+[ -x "$build/Vpwe_tb" ] || build_failed
 
 # one run per plusargs entry, from the project root
 passed=0
