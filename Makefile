@@ -22,10 +22,15 @@ all: ci-flow
 
 # CI: sign-off's lock, design, bench, mutant and coverage checks of the RTL,
 # the runs too long for the bench section, the flow through global placement
-# and its checks, and the pattern generator on its small netlists.
-ci: ci-signoff sim-long ci-flow atpg-selftest atpg-fails
+# and its checks, and the pattern generator on its small netlists. The long
+# runs go side by side with the sign-off checks, on the cores those leave;
+# each one's output is printed whole when it ends.
+ci:
+	$(MAKE) -j 2 --output-sync=recurse ci-signoff sim-long
+	$(MAKE) ci-flow atpg-selftest atpg-fails
 
-# Mutants are most of CI's time, so the sign-off checks take most cores.
+# Mutants are most of CI's time, so the sign-off checks take most cores:
+# twelve jobs, and the long runs' build and run use one to four more.
 CI_JOBS ?= 12
 
 ci-signoff:
