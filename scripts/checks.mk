@@ -113,6 +113,56 @@ check-top-layer-fails:
 	  || { echo "top-layer check ran without a database"; exit 1; }
 	@echo "top-layer check: all three bad inputs failed"
 
+# ---------------------------------------------------------------------------
+# Wide TopMetal2 space on the final GDS: the kit's recommended rule TM2.bR,
+# which the kit's deck reports only where the neighbour of a wide line is
+# narrow. The rule's own deck is the sign-off configuration's, and runs here
+# alone.
+
+.PHONY: check-wide-space check-wide-space-fails
+
+WIDE_SPACE = $(CHECK_TIMEOUT) klayout -b -r signoff/rules/tm2_wide_space.drc
+
+# fails on a marker, and on a run that prints no count
+define WIDE_SPACE_COUNT
+awk '/^TM2\.bR: [0-9]+ markers$$/ { found = 1; n = $$2 } \
+  END { if (!found) { print "WIDE SPACE FAIL: cannot run: no count in $(1)"; exit 2 } \
+        if (n > 0) { print "WIDE SPACE FAIL: " n " TM2.bR markers in $(2)"; exit 1 } \
+        print "wide TopMetal2 space: 0 TM2.bR markers" }' $(1)
+endef
+
+check-wide-space:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/wide_space.lyrdb
+	@$(WIDE_SPACE) -rd input=$(abspath $(FINAL_GDS)) -rd top_cell=pwe_chip \
+	  -rd report=$(abspath $(CHECKS)/wide_space.lyrdb) > $(CHECKS)/wide_space.log 2>&1; \
+	  status=$$?; grep 'TM2\|ERROR' $(CHECKS)/wide_space.log | head -5; \
+	  test $$status -eq 0 && ! grep -q ERROR $(CHECKS)/wide_space.log && test -s $(CHECKS)/wide_space.lyrdb \
+	  || { echo "WIDE SPACE FAIL: cannot run (exit $$status, or an error, or no report)"; exit 1; }
+	@$(call WIDE_SPACE_COUNT,$(CHECKS)/wide_space.log,$(CHECKS)/wide_space.lyrdb)
+
+# The six planted gaps must each give a marker and the five legal pairs none,
+# and a layout without TopMetal2 and a missing layout must stop the check.
+BAD_SPACE = $(abspath $(CHECKS)/wide_space_bad)
+
+check-wide-space-fails:
+	@mkdir -p $(BAD_SPACE) && rm -f $(BAD_SPACE)/*.lyrdb
+	@klayout -b -r tests/cases/tm2_wide_space_cases.py -rd output=$(BAD_SPACE)
+	@$(WIDE_SPACE) -rd input=$(BAD_SPACE)/cases.gds -rd top_cell=cases \
+	  -rd report=$(BAD_SPACE)/cases.lyrdb > $(BAD_SPACE)/cases.log 2>&1; \
+	  $(call WIDE_SPACE_COUNT,$(BAD_SPACE)/cases.log,$(BAD_SPACE)/cases.lyrdb); \
+	  test $$? -eq 1 && grep -q '^TM2\.bR: 6 markers$$' $(BAD_SPACE)/cases.log && test -s $(BAD_SPACE)/cases.lyrdb \
+	  || { echo "wide-space check did not mark exactly the six planted gaps"; exit 1; }
+	@for case in no_topmetal2:'no TopMetal2 shapes' no_such_layout:'no layout'; do \
+	  name=$${case%%:*}; pattern=$${case#*:}; \
+	  $(WIDE_SPACE) -rd input=$(BAD_SPACE)/$$name.gds -rd top_cell=cases \
+	    -rd report=$(BAD_SPACE)/$$name.lyrdb > $(BAD_SPACE)/$$name.log 2>&1; \
+	  status=$$?; grep -m1 "$$pattern" $(BAD_SPACE)/$$name.log; \
+	  test $$status -ne 0 && grep -q "$$pattern" $(BAD_SPACE)/$$name.log \
+	    && ! grep -q '^TM2\.bR: ' $(BAD_SPACE)/$$name.log \
+	    || { echo "wide-space check ran on $$name"; exit 1; }; \
+	done
+	@echo "wide-space check: all three bad inputs failed"
+
 .PHONY: check-power check-power-fails check-ir check-ir-fails check-scan check-scan-fails check-bist check-bist-fails
 
 # ---------------------------------------------------------------------------
@@ -216,9 +266,9 @@ check-bist-fails:
 # check runs on the RTL of design.json, which is the RTL of the layout.
 
 .PHONY: checks checks-fail
-checks: check-gating check-insertion check-top-layer check-scan check-bist check-power check-ir check-atpg \
+checks: check-gating check-insertion check-top-layer check-wide-space check-scan check-bist check-power check-ir check-atpg \
   check-patterns sim-xcheck
-checks-fail: check-gating-fails check-insertion-fails check-top-layer-fails check-scan-fails check-bist-fails \
+checks-fail: check-gating-fails check-insertion-fails check-top-layer-fails check-wide-space-fails check-scan-fails check-bist-fails \
   check-power-fails check-ir-fails atpg-fails check-patterns-fails sim-xcheck-fails
 
 # ---------------------------------------------------------------------------

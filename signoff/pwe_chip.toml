@@ -28,9 +28,13 @@ lef = [
 ]
 
 # The kit's whole deck, extra rules included, since this is the layout that
-# is handed off. The extra rules run on one core for over an hour.
+# is handed off. The extra rules run on one core for over an hour. The own
+# deck checks the kit's recommended rule TM2.bR, the wide TopMetal2 space,
+# which the kit's deck reports only where the neighbour of a wide line is
+# narrow, and so not between the core ring's wires.
 [decks]
 extra_rules = true
+own = ["signoff/rules/tm2_wide_space.drc"]
 
 # modes
 [[mode]]
