@@ -16,9 +16,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. The five VDD and five VSS pads feed a TopMetal ring in the 50 um
 # between the pad row and the core; TopMetal2 and TopMetal1 straps cross the
-# core and reach the cell rails on Metal1.
+# core and reach the cell rails on Metal1. The ring's wires are 15 um wide and
+# 5 um apart, its north and south sides on TopMetal2, where the kit's rule
+# TM2.bR asks 5 um beside a line wider than 5 um over a run of more than
+# 50 um (signoff/rules/tm2_wide_space.drc); its west and east sides on
+# TopMetal1 keep the same spacing, so the ring's corners meet. The outer wire
+# ends 43 um from the core, 7 um short of the pad row.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 5.0 \
   -core_offsets 8.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # TopMetal1 reaches the rails through via stacks that close the signal layers
