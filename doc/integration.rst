@@ -1,7 +1,7 @@
 Petropolis-PWE integration notes
 ================================
 
-Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. The layout is the one that the flow makes from the RTL on main (see "Layout"). A figure below names the run that made it. Run r21 is the recorded whole run of the flow and of the sign-off command on this layout, from a clean checkout of commit ea94837. The hand-off views and the power run p06 come from a working build whose final database equals r21's byte for byte. A few figures come from earlier layouts, and each says so: those of run v01 from the flow's layout after release 1.1. The design is not signed off (see "Known limits" and "Open items").
+Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. The layout is the one that the flow makes from the RTL on main (see "Layout"). A figure below names the run that made it. Run r23 is the recorded whole run of the flow and of the sign-off command on this layout, from a clean checkout of commit 7fddfeb. The hand-off views and the power run p07 come from a working build whose final database equals r23's byte for byte. A few figures come from earlier layouts, and each says so: those of run v01 from the flow's layout after release 1.1. The design is not signed off (see "Known limits" and "Open items").
 
 Layout
 ------
@@ -60,7 +60,7 @@ The core runs from VDD at 1.2 V nominal (1.08 V at the slow corner) and the pad 
      - 33 and 40, 58 and 57, 81 and 74
      - The pad ring's IO rails, which run round the whole ring and supply the drivers of all 72 signal pads.
 
-Every core supply pad feeds the core ring directly by a strap of its own: the north and south pads (56, 66, 59, 48, 7 and 19) by straps onto the ring, and the west and east ones (82, 73, 32 and 41) by TopMetal2 bars across it. The specification allows a static IR drop of 2% on each rail. In run r21 sign-off found VDD 0.325% and VSS 0.352% at the parallel-BIST power. At 1.25 times that power the own check found VDD 0.538% and VSS 0.654%, and at 1.25 times the full load's power VDD 0.312% and VSS 0.391%.
+Every core supply pad feeds the core ring directly by a strap of its own: the north and south pads (56, 66, 59, 48, 7 and 19) by straps onto the ring, and the west and east ones (82, 73, 32 and 41) by TopMetal2 bars across it. The specification allows a static IR drop of 2% on each rail. In run r23 sign-off found VDD 0.340% and VSS 0.365% at the parallel-BIST power. At 1.25 times that power the own check found VDD 0.561% and VSS 0.738%, and at 1.25 times the full load's power VDD 0.287% and VSS 0.535%.
 
 Clocks and reset
 ----------------
@@ -174,7 +174,7 @@ The budgets below are those of the constraints that sign-off reads, one set for 
      - Held at 1 in shift. In capture, input delay at most 10 ns, at least 0 ns.
      -
 
-In run r21 sign-off found every port path met in every mode and corner. The clocked outputs kept at least 1.814 ns of setup slack at the slow corner against their 12 ns budget (``line_tx_data[4]``, in func and bist). The ``clk`` insertion delay in run r21 was at most 2.758 ns at the slow corner, pad included (limit 3.5 ns).
+In run r23 sign-off found every port path met in every mode and corner. The ``clk`` insertion delay in run r23 was at most 2.516 ns at the slow corner, pad included (limit 3.5 ns).
 
 Bring-up
 --------
@@ -191,7 +191,7 @@ To take the port down, clear ``PW_CTRL.enable`` of its pseudowires first and the
 Test
 ----
 
-Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk``, and the root and MII clock gates are open. ``scan_en`` at 1 also opens the register-bank gates, so every flop shifts. In capture, with ``scan_en`` low, each bank gate follows its own functional enable, so a flop whose enable is low keeps its value in the capture cycle. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r21 the chains held 10,845 flops, 1,355 or 1,356 on each chain, and a shift simulation on the final netlist passed through all eight.
+Scan uses the functional pins. With ``test_mode`` at 1 every flop is on one of eight chains clocked by ``clk``, both MII domains run on ``clk``, and the root and MII clock gates are open. ``scan_en`` at 1 also opens the register-bank gates, so every flop shifts. In capture, with ``scan_en`` low, each bank gate follows its own functional enable, so a flop whose enable is low keeps its value in the capture cycle. Chain ``k`` enters on ``line_rx_data[k-1]`` and leaves on ``line_tx_data[k-1]``, and ``scan_en`` at 1 shifts. Shift at up to 25 MHz, changing the inputs 10 ns after the rising edge of ``clk`` and sampling the outputs 10 ns before it. In run r23 the chains held 10,845 flops, 1,355 or 1,356 on each chain, and a shift simulation on the final netlist passed through all eight.
 
 Memory BIST runs a March C- test on all ten memories in parallel at full speed, with ``test_mode`` and ``scan_en`` at 0. You start it either by a rising edge on ``bist_start``, which is synchronized into ``clk``, or by writing 1 to ``GLOBAL_CTRL.bist_start`` (address 0x0001, bit 0). It finishes within 6,000 ``clk`` cycles of the moment it begins to run, and a start while it runs is ignored. A start while the packetizer builds a packet waits until that packet has entered the transmit FIFO, at most 2,800 ``clk`` cycles with ``mii_tx_clk`` running at 25 MHz, so that the frame on the MII is completed. While it runs, ``GLOBAL_STATUS[0]`` reads 1 and no packet is sent or committed.
 
@@ -206,33 +206,33 @@ Memory BIST runs a March C- test on all ten memories in parallel at full speed, 
    * - ``bist_fail``
      - High with ``bist_done`` when at least one memory failed. It is a copy of ``GLOBAL_STATUS[2]``, and ``BIST_RESULT`` names the failing memories (bits 0 to 7 the jitter buffers of ports 1 to 8, bit 8 the assembly buffer, bit 9 the minima history).
 
-BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r21, BIST of all ten macros passed in simulation on the final netlist, started by pin and by register, at idle and under traffic.
+BIST leaves the memories' contents undefined, so every pseudowire loses its lock and its arrival marks. In run r23, BIST of all ten macros passed in simulation on the final netlist (``make check-bist``), and the gate-level check ran every bench run on it, the BIST runs among them.
 
 Scan patterns
 ~~~~~~~~~~~~~
 
-The stuck-at patterns for the standard cells are in ``build/atpg/pwe_chip.stil``, which ``make atpg`` writes from the final netlist of the layout. The file is STIL (IEEE 1450) and follows the test protocol of the interface document's section "Scan": the procedures ``load_unload``, ``capture`` and ``capture_reset``, the macro ``test_setup``, one 40 ns waveform table and the eight chains with their cells from scan input to scan output. Every load and unload string holds 1,356 bits. On the chains of 1,355 cells the first bit of a load falls out at the scan output and the last strobe of an unload is X. The first pattern is a chain test, which loads a pseudo-random flush and checks it on the next unload. Run r21 gave the figures below:
+The stuck-at patterns for the standard cells are in ``build/atpg/pwe_chip.stil``, which ``make atpg`` writes from the final netlist of the layout. The file is STIL (IEEE 1450) and follows the test protocol of the interface document's section "Scan": the procedures ``load_unload``, ``capture`` and ``capture_reset``, the macro ``test_setup``, one 40 ns waveform table and the eight chains with their cells from scan input to scan output. Every load and unload string holds 1,356 bits. On the chains of 1,355 cells the first bit of a load falls out at the scan output and the last strobe of an unload is X. The first pattern is a chain test, which loads a pseudo-random flush and checks it on the next unload. Run r23 gave the figures below:
 
-.. list-table:: Scan patterns, run r21
+.. list-table:: Scan patterns, run r23
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Patterns
-     - 3,837 (13 of them reset captures), after the chain test
+     - 3,817 (13 of them reset captures), after the chain test
    * - Test time per chip at 40 ns
-     - 208.5 ms (5,212,017 cycles)
+     - 207.4 ms (5,184,857 cycles)
    * - Stuck-at faults
-     - 425,000 (298,492 after collapsing by equivalence)
+     - 424,140 (297,931 after collapsing by equivalence)
    * - Test coverage
-     - 97.04% (specification: at least 95%)
+     - 96.98% (specification: at least 95%)
    * - Fault coverage
-     - 95.44%
+     - 95.40%
 
 Every pin of every logic, clock-tree and pad cell carries a stuck-at-0 and a stuck-at-1 fault. Test coverage counts the detected faults over all but the untestable ones (tied and redundant), and fault coverage over all faults.
 
-.. list-table:: Faults by class, run r21
+.. list-table:: Faults by class, run r23
    :header-rows: 1
    :widths: 28 14 14 44
 
@@ -241,33 +241,33 @@ Every pin of every logic, clock-tree and pad cell carries a stuck-at-0 and a stu
      - Collapsed
      - Meaning
    * - Detected by the patterns
-     - 271,490
-     - 181,764
+     - 270,795
+     - 181,251
      - Detected by the patterns, at a strobed output or an unmasked scan cell
    * - Detected by the chain test
-     - 134,148
-     - 103,442
+     - 133,833
+     - 103,455
      - Detected by the chain test, decided fault by fault by simulating the flush
    * - Tied
-     - 2,558
-     - 2,280
+     - 2,555
+     - 2,278
      - Needs ``test_mode`` at 0 or a tie cell at its other value (untestable)
    * - Redundant
-     - 4,422
-     - 4,308
+     - 4,373
+     - 4,260
      - Proved untestable even with every memory output free and every memory input observed, or on a net that reaches nothing (untestable)
    * - Blocked by a macro
-     - 12,311
-     - 6,627
+     - 12,515
+     - 6,618
      - Testable only through a memory, so not detected
    * - Aborted
-     - 71
-     - 71
-     - Undecided, so not detected: a scan enable stuck at 0 that shift excites but neither flush shows
+     - 69
+     - 69
+     - Undecided, so not detected
 
 The memories are black boxes for the patterns, and they hold the coverage back. A fault blocked by a macro can only be seen through a memory's read data or at a memory's input pins. Its five lowest units are:
 
-.. list-table:: Test coverage of the five lowest units, run r21
+.. list-table:: Test coverage of the five lowest units, run r23
    :header-rows: 1
    :widths: 30 14 14 14 14
 
@@ -277,41 +277,41 @@ The memories are black boxes for the patterns, and they hold the coverage back. 
      - Test coverage
      - Fault coverage
    * - ``u_asm_buffer``
-     - 2,024
-     - 558
-     - 69.69%
-     - 63.39%
+     - 1,922
+     - 535
+     - 69.31%
+     - 62.85%
    * - ``u_mbist``
-     - 7,958
-     - 1,760
-     - 77.88%
-     - 77.88%
+     - 8,090
+     - 1,900
+     - 76.51%
+     - 76.51%
    * - ``port[0]``
-     - 14,512
-     - 1,571
-     - 88.96%
-     - 87.54%
+     - 14,902
+     - 1,707
+     - 88.37%
+     - 87.22%
    * - ``port[1]``
-     - 14,346
-     - 1,199
-     - 91.52%
-     - 90.35%
-   * - ``port[5]``
-     - 14,066
-     - 1,123
-     - 91.90%
-     - 90.75%
+     - 14,436
+     - 1,238
+     - 91.31%
+     - 90.23%
+   * - ``port[6]``
+     - 13,664
+     - 1,105
+     - 91.80%
+     - 90.68%
 
-A memory bypass in test mode, which would pass each memory's data input to its read data with ``test_mode`` at 1, would make most of these faults testable. The 12,311 faults blocked by a macro are 2.9% of all faults, so such a bypass could raise the test coverage by up to 2.9 points. It would change the layout, so the patterns leave the memories out.
+A memory bypass in test mode, which would pass each memory's data input to its read data with ``test_mode`` at 1, would make most of these faults testable. The 12,515 faults blocked by a macro are 3.0% of all faults, so such a bypass could raise the test coverage by up to 3.0 points. It would change the layout, so the patterns leave the memories out.
 
-``make check-patterns`` simulates every pattern of the file on the final netlist with the kit's cell models and compares every unmasked strobe. In run r21 all 3,838 patterns (the chain test and 3,837 captures) passed: 3,837 runs with the scan cells loaded and read directly, and 4 runs shifted whole through the chains at the pins. Each of the 121 injected faults made a pattern fail (275 s).
+``make check-patterns`` simulates every pattern of the file on the final netlist with the kit's cell models and compares every unmasked strobe. In run r23 all 3,818 patterns (the chain test and 3,817 captures) passed: 3,817 runs with the scan cells loaded and read directly, and 4 runs shifted whole through the chains at the pins. Of the 121 injected faults, 120 made a pattern fail; fault 95, ``rebuffer13037/A`` stuck-at-1, which the generator counts as detected by its pattern 1, made none fail, so the check failed (403 s). Which of the two simulations is wrong is not known, so the coverage above may count a fault that the patterns do not detect.
 
 Power
 -----
 
 Power depends on the activity at the pins, so each figure holds for the activity given with it. In every run below the line clocks toggle at their line rate on all eight ports, the MII clocks run at 25 MHz and SPI is quiet after configuration, but for one status read in the parallel-BIST window. The figures come from the project's own power check (``make check-power``) at the slow corner, on the final netlist with the slow corner's extracted parasitics.
 
-.. list-table:: Power by workload, run r21
+.. list-table:: Power by workload, run r23
    :header-rows: 1
    :widths: 16 36 12 12 12 12
 
@@ -323,32 +323,32 @@ Power depends on the activity at the pins, so each figure holds for the activity
      - Total (mW)
    * - Full load
      - Eight E1 ports, every pseudowire at one frame per packet, every loop updating on each arrival.
-     - 12.636
+     - 13.042
      - 0.063
      - 2.816
-     - 15.514
+     - 15.920
    * - Partial load
      - Ports 1 and 2 at full load, the other six unprovisioned.
-     - 4.359
+     - 4.644
      - 0.033
      - 0.700
-     - 5.092
+     - 5.377
    * - Idle
      - Nothing provisioned and no frame on the MII.
-     - 1.262
+     - 1.288
      - 0.024
      - 0.014
-     - 1.301
+     - 1.326
    * - Parallel BIST
      - BIST of all ten memories, started by pin, nothing provisioned.
-     - 18.711
+     - 19.197
      - 50.426
      - 0.018
-     - 69.156
+     - 69.641
 
-Idle is 10.0% and partial load 34.5% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 72.9 mW in run r21. Parallel BIST draws the most, so plan the supply for it.
+Idle is 9.9% and partial load 35.6% of the full load's standard-cell power, against limits of 15% and 40%. Sign-off's own power figure for the parallel-BIST workload was 73.4 mW in run r23. Parallel BIST draws the most, so plan the supply for it.
 
-The idle and partial-load figures move with the activity at the line and MII pins. The table below bounds them by the least and the most activity that an access multiplexer can present, one pin group at a time, as the specification's power section describes. It comes from ``make power-activity`` in run p06 on this layout, in a working build whose final database equals r21's byte for byte.
+The idle and partial-load figures move with the activity at the line and MII pins. The table below bounds them by the least and the most activity that an access multiplexer can present, one pin group at a time, as the specification's power section describes. It comes from ``make power-activity`` in run p07 on this layout, in a working build whose final database equals r23's byte for byte.
 
 .. include:: power_activity.rst
 
@@ -398,7 +398,7 @@ The asynchronous inputs' maximum delay (8.695 ns, ignoring the clock latency) al
 
 ``make views-compare`` times each Liberty view in that way and takes each port's worst slack for setup (``max``) and for hold (``min``). It compares that with the worst slack that sign-off's last whole run gives for paths from or to the port in the func mode at the same corner. Both face the same budget, so the slack that the view lacks against sign-off is how much more pessimistic the view's port figure is. The figure is the setup or hold constraint for an input, the arrival time from the clock edge for an output, and the latest arrival for an input's unclocked ends. A view passes when none of its 105 port figures is more optimistic than sign-off's by any amount, none is more pessimistic by over 1% of the figure, and it has exactly the arcs that sign-off times. The same comparison against the layout's own timing, with the same parasitics and board drivers, runs clock by clock with the unclocked ends as figures of their own (136 per corner), and tells whether a failure lies in the view or in the parasitics. ``make views-compare-fails`` checks that the comparison catches a clock-to-output arc made 5% longer and a view without ``rst_n``'s internal pin, both against the layout's own timing, and a clock-to-output arc of ``line_tx_data[3]`` made 0.005 ns shorter, against sign-off's.
 
-.. list-table:: Liberty views of this layout against port timing, run r21
+.. list-table:: Liberty views of this layout against port timing, run r23
    :header-rows: 1
    :widths: 22 14 32 32
 
@@ -408,35 +408,36 @@ The asynchronous inputs' maximum delay (8.695 ns, ignoring the clock latency) al
      - Most pessimistic against the layout's own timing (136 figures)
    * - slow_1p08V_125C
      - 0
-     - 0.03%, pass
-     - 0.18%, pass
+     - 0.61%, pass
+     - 0.46%, pass
    * - typ_1p20V_25C
      - 0
-     - 0.04%, pass
-     - 0.17%, pass
+     - 0.62%, pass
+     - 0.34%, pass
    * - fast_1p32V_m40C
      - 0
-     - 0.07%, pass
-     - 0.08%, pass
+     - 0.02%, pass
+     - 0.20%, pass
 
-The views above were written in a working build whose final database equals r21's byte for byte, aligned to and compared with r21's sign-off timing (``make views views-compare views-compare-fails`` with ``VIEWS_REFERENCE`` at the func timing of r21's sign-off run, 13 minutes beside that run). 57, 65 and 63 port figures of the slow, typical and fast views took sign-off's figure, and ``make views-compare-fails`` caught each of its three planted faults. Run v01 first wrote them from the final layout of the flow after release 1.1 (its signal nets equal r16's) and compared them with the sign-off timing of r16. No figure of any corner is optimistic against either reference. Against sign-off the views lie at most 0.0013 ns on the pessimistic side. Against the layout's own timing the largest difference, 0.022 ns at slow (0.24%), is on ``line_tx_data[3]``'s latest arrival, where the layout's timer reads a lightly loaded net faster than sign-off's and the view takes sign-off's figure.
+The views above were written in a working build whose final database equals r23's byte for byte, aligned to and compared with r23's sign-off timing (``make views views-compare views-compare-fails`` with ``VIEWS_REFERENCE`` at the func timing of r23's sign-off run), and ``make views-compare-fails`` caught each of its three planted faults. Run v01 first wrote them from the final layout of the flow after release 1.1 and compared them with the sign-off timing of r16. No figure of any corner is optimistic against either reference.
 
 Known limits
 ------------
 
-- The design is not signed off. Run r21 ended ``SIGNOFF OPEN`` with 28 checks passed, DRC with the kit's whole deck, LVS and the gate-level runs on the final netlist among them. The one open item is the top-layer count below, a fault of the check.
+- The design is not signed off. Run r23 ended ``SIGNOFF OPEN`` with 28 checks passed, DRC with the kit's whole deck and the own deck of the wide TopMetal2 space (TM2.bR), LVS and the gate-level runs on the final netlist among them. The one open item is the top-layer count below, a fault of the check.
+- The pattern check caught 120 of its 121 injected faults in run r23 (see "Scan patterns").
 - The Liberty views are aligned at the board drivers of the func constraints. With a weaker driver on ``clk`` some figures turn optimistic by up to 0.011 ns, as given above.
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
 - No simultaneous-switching analysis was run on the outputs.
-- The scan patterns test stuck-at faults only, with the memories as black boxes. No transition-delay patterns exist, and in run r21 71 clock-gate scan enables stuck at 0 were left undecided.
+- The scan patterns test stuck-at faults only, with the memories as black boxes. No transition-delay patterns exist, and in run r23 69 faults were left undecided (aborted).
 - The memories have no -40 C view, so the fast corner takes their -55 C view.
-- The chip holds 40,324 standard cells by sign-off's count in run r21, about 30% above the planned 31,000, with throughput unchanged (see the specification, section "Size").
+- The chip holds 40,324 standard cells by sign-off's count in run r23, about 30% above the planned 31,000, with throughput unchanged (see the specification, section "Size").
 - While two ports' packets become ready within one frame time of each other, the later port's packets leave at the earlier port's rate, so a far-end loop that steers from them follows the other port (see the interface document, section "Clock recovery").
 
 Open items
 ----------
 
-What stays open is listed in ``signoff/pending``, one row each. One item stands, in one row for ``pwe_chip``, and it is the only item that run r21 left open, so the run ended ``SIGNOFF OPEN``.
+What stays open is listed in ``signoff/pending``, one row each. One item stands, in one row for ``pwe_chip``, and it is the only item that run r23 left open, so the run ended ``SIGNOFF OPEN``.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -445,4 +446,4 @@ What stays open is listed in ``signoff/pending``, one row each. One item stands,
    * - Item
      - State
    * - ``pwe_chip:routing:top_layer``
-     - A fault of the sign-off check: it counts the 72 signal ports as nets above Metal5, because their pin shapes stand on the bond pads' TopMetal2, so it cannot pass on a padded chip. The own check ``make check-top-layer`` stands in for it and passed in run r21: no signal or clock wire lies above Metal5, and each of the 72 port shapes above Metal5 lies on its own bond pad.
+     - A fault of the sign-off check: it counts the 72 signal ports as nets above Metal5, because their pin shapes stand on the bond pads' TopMetal2, so it cannot pass on a padded chip. The own check ``make check-top-layer`` stands in for it and passed in run r23: no signal or clock wire lies above Metal5, and each of the 72 port shapes above Metal5 lies on its own bond pad.

@@ -199,6 +199,14 @@ Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (`
      - 0
      - 0, extra rules included; LVS clean
      - 3.058 x 2.790 mm, 55% with macros
+   * - `r23 <r23_ring_space.rst>`_
+     - sign-off of the core ring with its wires 5 um apart and the own deck of the wide TopMetal2 space, recorded; SIGNOFF OPEN, only the top-layer tool row open; the pattern check caught 120 of 121 injected faults
+     - 1.156 / 1.156 / 19.372 (capture 19.372)
+     - 0
+     - 0.094 (shift and capture 0.046)
+     - 0
+     - 0, extra rules and TM2.bR included; LVS clean
+     - 3.058 x 2.790 mm, 55% with macros
 
 Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.
 
@@ -206,4 +214,4 @@ Hold is repaired after the clock tree, so the hold column of the placed runs sho
 
 From r09 on the netlist has the jitter buffer's shifted lane mask, and r12 the on-demand clocking of the contexts, the loop and the packetizer.
 
-Records of other runs: `p01 <p01_partial_load_power.rst>`_ and `p02 <p02_power_activity.rst>`_ (power, p02 with p03 on r14, p04 on r16, p05 on r17 and p06 on r21), `c01 <c01_checks_fail.rst>`_ (the own checks' planted faults on r13), `a01 <a01_shared_transmit.rst>`_ (recovered clock behind a shared MII), `rel1 <rel1_release.rst>`_ (the release run of sign-off on r14), `d01 <d01_extra_rules.rst>`_ (the kit's extra DRC rules on the release GDS of r16), `rel11 <rel11_release.rst>`_ (the release run of sign-off on r16), `e01 <e01_bench_patch.rst>`_ (the release 1.2 bench patch on the frozen and the patched RTL), `e02 <e02_eco_layout.rst>`_ (the functional ECO of release 1.2 on the routed layout, with its tries), `v01 <v01_views_pessimistic.rst>`_ (hand-off views never more optimistic than sign-off), `rel12 <rel12_release.rst>`_ (the release run of sign-off on r17's ECO layout), `t01 <t01_test_patterns.rst>`_ (stuck-at scan patterns for r17's final netlist, with their simulation) `rel13 <rel13_release.rst>`_ (the release run of sign-off on r18's ECO layout) and `ci01 <ci01_ci_time.rst>`_ (``make ci`` brought within 20 minutes).
+Records of other runs: `p01 <p01_partial_load_power.rst>`_ and `p02 <p02_power_activity.rst>`_ (power, p02 with p03 on r14, p04 on r16, p05 on r17, p06 on r21 and p07 on r23), `c01 <c01_checks_fail.rst>`_ (the own checks' planted faults on r13), `a01 <a01_shared_transmit.rst>`_ (recovered clock behind a shared MII), `rel1 <rel1_release.rst>`_ (the release run of sign-off on r14), `d01 <d01_extra_rules.rst>`_ (the kit's extra DRC rules on the release GDS of r16), `rel11 <rel11_release.rst>`_ (the release run of sign-off on r16), `e01 <e01_bench_patch.rst>`_ (the release 1.2 bench patch on the frozen and the patched RTL), `e02 <e02_eco_layout.rst>`_ (the functional ECO of release 1.2 on the routed layout, with its tries), `v01 <v01_views_pessimistic.rst>`_ (hand-off views never more optimistic than sign-off), `rel12 <rel12_release.rst>`_ (the release run of sign-off on r17's ECO layout), `t01 <t01_test_patterns.rst>`_ (stuck-at scan patterns for r17's final netlist, with their simulation) `rel13 <rel13_release.rst>`_ (the release run of sign-off on r18's ECO layout) and `ci01 <ci01_ci_time.rst>`_ (``make ci`` brought within 20 minutes).

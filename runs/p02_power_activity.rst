@@ -86,3 +86,5 @@ The same cases ran as run p04 on the final netlist and database of r16, in the w
 The same cases ran as run p05 on the final netlist and database of release 1.2's layout, the ECO's, first in the working build of e02, then in the build of r17's second try (the clean checkout of commit b347f9d) and again in that of its third, recorded try (commit 4467be2) (``make power-activity ACTIVITY_RUN=p05 ACTIVITY_LAYOUT_RUN=r17``, about twenty minutes beside the two sign-off runs). All three gave the same figures and the same generated table. Idle is 1.423 mW (11.0%), within 1.403 to 1.428 mW, 11.1% of full load at the top of its range. Partial load is 4.565 mW (35.4%), within 4.535 to 4.935 mW, 38.2% of full load at the top and 38.4% against the full load with its line data at 0. Both budgets hold at the top of their ranges, and the check ended with POWER RANGE PASS. The generated table in the specification now gives p05.
 
 The same cases ran as run p06 on the final netlist and database of r21's layout, the first made by the flow from the RTL with the repairs, in the working build of commit ea94837, whose ``6_final.odb`` equals r21's byte for byte (``make power-activity ACTIVITY_RUN=p06 ACTIVITY_LAYOUT_RUN=r21``, about ten minutes beside r21's sign-off). Full load is 12.636 mW, 12.576 mW with its line data at 0. Idle is 1.262 mW (10.0%), within 1.242 to 1.268 mW, 10.0% of full load at the top of its range and 10.1% against the full load with its line data at 0. Partial load is 4.359 mW (34.5%), within 4.328 to 4.739 mW, 37.5% of full load at the top and 37.7% against the full load with its line data at 0. Both budgets hold at the top of their ranges, and the check ended with POWER RANGE PASS. ``make power-activity-fails`` then failed on its three bad inputs, as it must (the open port gates took idle to 76.5% of full load). The generated table in the specification now gives p06.
+
+The same cases ran as run p07 on the final netlist and database of r23's layout, whose core ring's wires are 5 um apart, in the working build of commit 7fddfeb, whose ``6_final.odb`` equals r23's byte for byte (``make power-activity ACTIVITY_RUN=p07 ACTIVITY_LAYOUT_RUN=r23``, 8 min 46 s beside r23's sign-off). Full load is 13.042 mW, 12.983 mW with its line data at 0. Idle is 1.288 mW (9.9%), within 1.268 to 1.293 mW, 9.9% of full load at the top of its range and 10.0% against the full load with its line data at 0. Partial load is 4.644 mW (35.6%), within 4.613 to 5.042 mW, 38.7% of full load at the top and 38.8% against the full load with its line data at 0. Both budgets hold at the top of their ranges, and the check ended with POWER RANGE PASS. ``make power-activity-fails`` then failed on its three bad inputs, as it must (the open port gates took idle to 77.1% of full load). The generated table in the specification now gives p07.

@@ -8,19 +8,19 @@ pwe_chip,bench_shared_departure_range_ns,5772
 pwe_chip,bench_shared_frame_ns,6737
 pwe_chip,bench_shared_phase_excursion_ns,6274
 pwe_chip,bench_tx_payload_bytes_per_ms,1984
-pwe_chip,cell_area_um2,1.18688e+06
+pwe_chip,cell_area_um2,1.18866e+06
 pwe_chip,core_area_um2,4.74689e+06
 pwe_chip,die_area_um2,8.53182e+06
-pwe_chip,excepted_endpoints,940
+pwe_chip,excepted_endpoints,952
 pwe_chip,exceptions,17
-pwe_chip,hold_slack_ns,0.056007
+pwe_chip,hold_slack_ns,0.045547
 pwe_chip,max_delays_ns,8.695
 pwe_chip,period_ns,8.695
-pwe_chip,power_mw,72.949
-pwe_chip,setup_slack_ns,0.951787
+pwe_chip,power_mw,73.4338
+pwe_chip,setup_slack_ns,1.15563
 pwe_chip,synth_cells,40324
-pwe_chip,timed_endpoints,154231
-pwe_chip,wire_length_um,4.34999e+06
+pwe_chip,timed_endpoints,154237
+pwe_chip,wire_length_um,4.34916e+06
 pwe_chip_eco,bench_partial_rx_payload_bytes_per_ms,496
 pwe_chip_eco,bench_partial_tx_payload_bytes_per_ms,496
 pwe_chip_eco,bench_power_from_ns,25350
