@@ -59,7 +59,10 @@ check-patterns: $(ATPG)/pwe_chip.stil
 	  test $${PIPESTATUS[0]} -eq 0
 
 # A pattern file with one expected value planted wrong must fail, simulated
-# up to the pattern that holds it.
+# up to the pattern that holds it. The sampled faults that hold scan enables
+# at 1, run directly one after another on the pattern that holds most of
+# them, must all be caught: with the scan muxes' inputs steady after a load,
+# a direct run must still capture SCD where the scan enable stays at 1.
 check-patterns-fails: $(ATPG)/pwe_chip.stil
 	@mkdir -p $(ATPG)/sim_bad
 	@python3 atpg/stil_sim.py plant $< $(ATPG)/sim_bad/planted.stil > $(ATPG)/sim_bad/plant.log 2>&1 \
@@ -71,3 +74,12 @@ check-patterns-fails: $(ATPG)/pwe_chip.stil
 	  --out $(ATPG)/sim_bad > $(ATPG)/sim_bad/check.log 2>&1; status=$$?; tail -1 $(ATPG)/sim_bad/check.log; \
 	  test $$status -eq 1 || { echo "pattern check passed a planted wrong expected value"; exit 1; }
 	@echo "pattern check: the planted wrong value failed, as it must"
+	@mkdir -p $(ATPG)/sim_scan_enable
+	@python3 tests/cases/scan_enable_faults.py --netlist $(FINAL_NETLIST) --stil $< --faults $(ATPG)/fault_sample.tsv \
+	  --out $(ATPG)/sim_scan_enable > $(ATPG)/sim_scan_enable/case.log 2>&1 || { cat $(ATPG)/sim_scan_enable/case.log; exit 1; }
+	@cat $(ATPG)/sim_scan_enable/case.log
+	@$(PATTERN_CHECK) --stil $(ATPG)/sim_scan_enable/scan_enable.stil --faults $(ATPG)/sim_scan_enable/scan_enable_faults.tsv \
+	  --out $(ATPG)/sim_scan_enable > $(ATPG)/sim_scan_enable/check.log 2>&1; status=$$?; \
+	  tail -1 $(ATPG)/sim_scan_enable/check.log; \
+	  test $$status -eq 0 || { echo "pattern check missed a fault that holds scan enables at 1"; exit 1; }
+	@echo "pattern check: every fault that holds scan enables at 1 was caught, as it must be"
