@@ -78,7 +78,16 @@ module pattern_tb;
       if (drive[i] == "P")
         pin_in[i] = 1'b1;
     vectors++;
-    #(period_ns - edge_ns);
+    if (load) begin
+      // Once the edge has taken the deposit, every scan mux is given the
+      // value of its own inputs again. A mux whose inputs then stay steady
+      // would keep the deposit, and a capture with its scan enable held at 1
+      // would take it in place of SCD.
+      #((period_ns - edge_ns) / 2);
+      settle_cells();
+      #((period_ns - edge_ns) / 2);
+    end else
+      #(period_ns - edge_ns);
     if (load && !in_fault)
       check_load();
   endtask

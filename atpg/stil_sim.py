@@ -621,11 +621,16 @@ def escaped(instance):
 
 
 class Models:
-    """Pin directions of the kit's cells, and the data node of each scan flop."""
+    """Pin directions of the kit's cells, and the scan multiplexer of each scan flop.
+
+    load_node names the multiplexer's output, which a direct run loads, and
+    mux its terminals: output, data input, scan data input and select.
+    """
 
     def __init__(self, root):
         self.pins = {}
         self.load_node = {}
+        self.mux = {}
         for relative in KIT_MODELS:
             path = os.path.join(root, relative)
             try:
@@ -640,9 +645,14 @@ class Models:
                     for pin in re.split(r"\s*,\s*", names.strip()):
                         pins[pin] = (direction, width)
                 self.pins[name] = pins
-                node = re.search(r"^\s*\w+\s*\(\s*(\w+)\s*,[^;]*\bdelayed_SCD\b", body, re.M)
+                node = re.search(r"^\s*(\w+)\s*\(([^;]*\bdelayed_SCD\b[^;]*)\)\s*;", body, re.M)
                 if node:
-                    self.load_node[name] = node.group(1)
+                    terminals = [part.strip() for part in node.group(2).split(",")]
+                    if node.group(1) != "ihp_mux2" or len(terminals) != 4 or terminals[2] != "delayed_SCD":
+                        raise CannotRun(f"the kit's model of {name} feeds SCD through {node.group(1)} "
+                                        f"({', '.join(terminals)}), not a two-input multiplexer with SCD second")
+                    self.load_node[name] = terminals[0]
+                    self.mux[name] = tuple(terminals)
 
 
 # ---------------------------------------------------------------------------
@@ -775,6 +785,7 @@ class Cells:
     def __init__(self, stil, netlist, models):
         self.names = []
         self.nodes = []
+        self.settles = []
         self.outputs = []
         self.chain_of = []
         for chain in stil.chains:
@@ -789,6 +800,8 @@ class Cells:
                     raise CannotRun(f"scan cell {name} has no net on Q")
                 self.names.append(name)
                 self.nodes.append(f"{escaped(name)}.{models.load_node[cell]}")
+                node, zero, one, select = (f"{escaped(name)}.{terminal}" for terminal in models.mux[cell])
+                self.settles.append(f"$deposit({node}, {select} ? {one} : {zero});")
                 self.outputs.append(reference(net))
                 self.chain_of.append((chain.name, position))
         if len(set(self.names)) != len(self.names):
@@ -872,6 +885,12 @@ def write_bench_files(folder, stil, netlist, cells, faults, with_cells, tapped):
         if with_cells:
             for index, node in enumerate(cells.nodes):
                 handle.write(f"    $deposit({node}, cell_load[{index}]);\n")
+        else:
+            handle.write("    $fatal(1, \"this build loads no scan cells\");\n")
+        handle.write("  endtask\n\n  task settle_cells;\n")
+        if with_cells:
+            for settle in cells.settles:
+                handle.write(f"    {settle}\n")
         else:
             handle.write("    $fatal(1, \"this build loads no scan cells\");\n")
         handle.write("  endtask\n")
