@@ -138,7 +138,7 @@ def make(options):
           f"{len(chosen)} faults hold scan enables at 1:")
     for row, held in chosen:
         print(f"  fault {row['index']}: {row['instance']}/{row['pin']} stuck-at-{row['stuck']} ({row['kind']}), "
-              f"{held} scan enables")
+              f"{held} scan enable{'s' if held != 1 else ''}")
     return 0
 
 
