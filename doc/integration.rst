@@ -1,7 +1,7 @@
 Petropolis-PWE integration notes
 ================================
 
-Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. The layout is the one that the flow makes from the RTL on main (see "Layout"). A figure below names the run that made it. Run r23 is the recorded whole run of the flow and of the sign-off command on this layout, from a clean checkout of commit 7fddfeb. The hand-off views and the power run p07 come from a working build whose final database equals r23's byte for byte. A few figures come from earlier layouts, and each says so: those of run v01 from the flow's layout after release 1.1. The design is not signed off (see "Known limits" and "Open items").
+Petropolis-PWE is delivered as one flat layout with its own 88-pad ring and seal ring, so you place it as a die, not as a block. The behaviour at the pins and in the registers is in the Petropolis-PWE interface document. The layout is the one that the flow makes from the RTL on main (see "Layout"). A figure below names the run that made it. Run r23 is the recorded whole run of the flow and of the sign-off command that made this layout, from a clean checkout of commit 7fddfeb. Run r24, the latest recorded whole run, from a clean checkout of commit 8ef6d51, rebuilt the same layout (its final database and netlist equal r23's byte for byte) and its pattern file, so a figure of r23 holds for r24 unless the text gives r24's. The hand-off views and the power run p07 come from a working build whose final database equals r23's byte for byte. A few figures come from earlier layouts, and each says so: those of run v01 from the flow's layout after release 1.1. The design is not signed off (see "Known limits" and "Open items").
 
 Layout
 ------
@@ -211,7 +211,7 @@ BIST leaves the memories' contents undefined, so every pseudowire loses its lock
 Scan patterns
 ~~~~~~~~~~~~~
 
-The stuck-at patterns for the standard cells are in ``build/atpg/pwe_chip.stil``, which ``make atpg`` writes from the final netlist of the layout. The file is STIL (IEEE 1450) and follows the test protocol of the interface document's section "Scan": the procedures ``load_unload``, ``capture`` and ``capture_reset``, the macro ``test_setup``, one 40 ns waveform table and the eight chains with their cells from scan input to scan output. Every load and unload string holds 1,356 bits. On the chains of 1,355 cells the first bit of a load falls out at the scan output and the last strobe of an unload is X. The first pattern is a chain test, which loads a pseudo-random flush and checks it on the next unload. Run r23 gave the figures below:
+The stuck-at patterns for the standard cells are in ``build/atpg/pwe_chip.stil``, which ``make atpg`` writes from the final netlist of the layout. The file is STIL (IEEE 1450) and follows the test protocol of the interface document's section "Scan": the procedures ``load_unload``, ``capture`` and ``capture_reset``, the macro ``test_setup``, one 40 ns waveform table and the eight chains with their cells from scan input to scan output. Every load and unload string holds 1,356 bits. On the chains of 1,355 cells the first bit of a load falls out at the scan output and the last strobe of an unload is X. The first pattern is a chain test, which loads a pseudo-random flush and checks it on the next unload. Run r23 gave the figures below, and run r24 wrote the same pattern file byte for byte:
 
 .. list-table:: Scan patterns, run r23
    :header-rows: 1
@@ -304,7 +304,7 @@ The memories are black boxes for the patterns, and they hold the coverage back. 
 
 A memory bypass in test mode, which would pass each memory's data input to its read data with ``test_mode`` at 1, would make most of these faults testable. The 12,515 faults blocked by a macro are 3.0% of all faults, so such a bypass could raise the test coverage by up to 3.0 points. It would change the layout, so the patterns leave the memories out.
 
-``make check-patterns`` simulates every pattern of the file on the final netlist with the kit's cell models and compares every unmasked strobe. In run r23 all 3,818 patterns (the chain test and 3,817 captures) passed: 3,817 runs with the scan cells loaded and read directly, and 4 runs shifted whole through the chains at the pins. Of the 121 injected faults, 120 made a pattern fail; fault 95, ``rebuffer13037/A`` stuck-at-1, which the generator counts as detected by its pattern 1, made none fail, so the check failed (403 s). Which of the two simulations is wrong is not known, so the coverage above may count a fault that the patterns do not detect.
+``make check-patterns`` simulates every pattern of the file on the final netlist with the kit's cell models and compares every unmasked strobe. Most runs load and read the scan cells directly: each cell is set through its scan multiplexer at the loading edge, after which every scan multiplexer takes the value of its own inputs again, so that the capture sees what a load shifted at the pins gives it. A few runs shift whole through the chains at the pins. Each of the generator's 121 sampled faults is injected alone, from the pattern that the generator credits with its first detection, and must make that pattern fail. In run r24 all 3,818 patterns (the chain test and 3,817 captures) passed, 3,817 of them directly and 4 through the chains, and all 121 injected faults were caught (280 s). ``make check-patterns-fails`` requires the check to fail a planted wrong expected value and to catch the sampled faults that hold scan enables at 1 when they run one after another on one pattern; in run r24 both held, the second with faults 93, 94, 95, 107 and 115 on pattern 1 (5 of 5 caught).
 
 Power
 -----
@@ -424,20 +424,19 @@ The views above were written in a working build whose final database equals r23'
 Known limits
 ------------
 
-- The design is not signed off. Run r23 ended ``SIGNOFF OPEN`` with 28 checks passed, DRC with the kit's whole deck and the own deck of the wide TopMetal2 space (TM2.bR), LVS and the gate-level runs on the final netlist among them. The one open item is the top-layer count below, a fault of the check.
-- The pattern check caught 120 of its 121 injected faults in run r23 (see "Scan patterns").
+- The design is not signed off. Run r24 ended ``SIGNOFF OPEN`` with 28 checks passed, DRC with the kit's whole deck and the own deck of the wide TopMetal2 space (TM2.bR), LVS and the gate-level runs on the final netlist among them. The one open item is the top-layer count below, a fault of the check.
 - The Liberty views are aligned at the board drivers of the func constraints. With a weaker driver on ``clk`` some figures turn optimistic by up to 0.011 ns, as given above.
 - The Liberty views model the func mode only. The bist mode has the same port budgets, and the shift mode is not modeled.
 - No simultaneous-switching analysis was run on the outputs.
-- The scan patterns test stuck-at faults only, with the memories as black boxes. No transition-delay patterns exist, and in run r23 69 faults were left undecided (aborted).
+- The scan patterns test stuck-at faults only, with the memories as black boxes. No transition-delay patterns exist, and in run r24 69 faults were left undecided (aborted).
 - The memories have no -40 C view, so the fast corner takes their -55 C view.
-- The chip holds 40,324 standard cells by sign-off's count in run r23, about 30% above the planned 31,000, with throughput unchanged (see the specification, section "Size").
+- The chip holds 40,324 standard cells by sign-off's count in run r24, about 30% above the planned 31,000, with throughput unchanged (see the specification, section "Size").
 - While two ports' packets become ready within one frame time of each other, the later port's packets leave at the earlier port's rate, so a far-end loop that steers from them follows the other port (see the interface document, section "Clock recovery").
 
 Open items
 ----------
 
-What stays open is listed in ``signoff/pending``, one row each. One item stands, in one row for ``pwe_chip``, and it is the only item that run r23 left open, so the run ended ``SIGNOFF OPEN``.
+What stays open is listed in ``signoff/pending``, one row each. One item stands, in one row for ``pwe_chip``, and it is the only item that run r24 left open, so the run ended ``SIGNOFF OPEN``.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -446,4 +445,4 @@ What stays open is listed in ``signoff/pending``, one row each. One item stands,
    * - Item
      - State
    * - ``pwe_chip:routing:top_layer``
-     - A fault of the sign-off check: it counts the 72 signal ports as nets above Metal5, because their pin shapes stand on the bond pads' TopMetal2, so it cannot pass on a padded chip. The own check ``make check-top-layer`` stands in for it and passed in run r23: no signal or clock wire lies above Metal5, and each of the 72 port shapes above Metal5 lies on its own bond pad.
+     - A fault of the sign-off check: it counts the 72 signal ports as nets above Metal5, because their pin shapes stand on the bond pads' TopMetal2, so it cannot pass on a padded chip. The own check ``make check-top-layer`` stands in for it and passed in run r24: no signal or clock wire lies above Metal5, and each of the 72 port shapes above Metal5 lies on its own bond pad.

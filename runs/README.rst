@@ -207,6 +207,14 @@ Every figure is taken at the slow corner (slow_1p08V_125C) by ``make timing`` (`
      - 0
      - 0, extra rules and TM2.bR included; LVS clean
      - 3.058 x 2.790 mm, 55% with macros
+   * - `r24 <r24_scan_enable.rst>`_
+     - sign-off of r23's layout, rebuilt unchanged, with the pattern check's scan multiplexers given their inputs' value after a direct load, recorded; every recorded figure equals r23's; SIGNOFF OPEN, only the top-layer tool row open; every own check passed, 121 of 121 injected faults caught
+     - 1.156 / 1.156 / 19.372 (capture 19.372)
+     - 0
+     - 0.094 (shift and capture 0.046)
+     - 0
+     - 0, extra rules and TM2.bR included; LVS clean
+     - 3.058 x 2.790 mm, 55% with macros
 
 Runs r01 to r04 placed a netlist without register-bank clock gates, at NUM_PW 12 (r01) and 8; from r05 on the netlist has them.
 
