@@ -9,7 +9,7 @@ What changed since r23
 The RTL, the bench, the constraints and the flow are those of r23, and so is the layout: r24's final database (``6_final.odb``) and final netlist equal r23's byte for byte. Three commits changed the pattern check and its test of bad inputs:
 
 - Commit 3760b06: ``make check-patterns-fails`` also takes, from the generator's fault sample, the faults whose stuck value holds the scan enable (SCE) of scan flops at 1, on the pin itself or through buffers and inverters, and keeps those credited to the pattern that holds most of them (``tests/cases/scan_enable_faults.py``). It cuts the pattern file after that pattern and runs the check on these faults alone: the good run of the pattern, then each fault directly, one after another, so that every faulty run follows a run of the same pattern. The check must catch every one.
-- Commit 6e154df: after a direct load the bench gives every scan multiplexer the value of its own inputs again (below).
+- Commit 870fd86: after a direct load the bench gives every scan multiplexer the value of its own inputs again (below).
 - Commit 8ef6d51: the case names one scan enable in the singular.
 
 The miss of r23
@@ -28,7 +28,7 @@ On r23's final netlist and pattern file (in r23's clone, outside the record), ea
      - Pattern
      - Scan enables held at 1
      - Bench of 6724169
-     - Bench of 6e154df
+     - Bench of 870fd86
    * - 93, ``rebuffer11937/A`` stuck-at-1
      - 1
      - 4
